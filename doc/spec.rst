@@ -1,0 +1,343 @@
+Specification
+=============
+
+``mmse_engine`` is the uplink MMSE combining engine of a 64T64R radio unit. It takes the 16
+beams of each resource element (RE) after the fixed spatial DFT and combines them into up to
+8 layers with MMSE weights. It is one flat ASAP7 hard macro with one clock at 1,228.8 MHz
+(period 813.8 ps) and six ``fakeram7_256x256`` SRAMs, and it owns up to 144 PRBs at 30 kHz
+spacing. A slot of 0.5 ms is 614,400 cycles.
+
+The ports, beat formats, configuration packet, ordering rules and reset behaviour are in
+:doc:`interface`. This page gives the arithmetic, which every output follows bit for bit, and
+the implementation: units, memories, passes, budgets, clocking and floorplan.
+
+In each slot the engine does three things with its eight-lane complex multiply-accumulate
+array:
+
+- it accumulates the covariance ``R = sum y y^H`` of every 12-PRB subband over the even
+  subcarriers of the DMRS and SRS symbols;
+- at the next slot strobe it forms ``A = R + lambda I`` for each subband and refines the
+  inverse estimate ``X ~ A^-1`` with two Newton-Schulz iterations, warm-started from the
+  previous slot's estimate, and multiplies ``X`` by the arriving channel estimates into
+  weights ``W = H^H X``;
+- it applies the weights to every data RE, ``z = W y``.
+
+Arithmetic
+----------
+
+The reference model ``model/mmse_model.py`` implements this section, and the testbench holds
+every output to it bit for bit.
+
+Notation and formats
+~~~~~~~~~~~~~~~~~~~~
+
+A complex value has a real part (I) and an imaginary part (Q), each a two's-complement
+integer. Samples, channel estimates, mantissas of ``A``, ``T``, ``U``, ``X`` and ``W`` are
+12-bit; covariance sums are 32-bit; outputs are 16-bit. ``conj`` is exact: the conjugate of a
+12-bit value whose Q is -2048 has Q = +2048 inside the arithmetic, because conjugation is done
+by the sign of the partial products and never by negating a stored 12-bit value. Products and
+sums are exact (no intermediate rounding); accumulators are 40 bits wide, which no sum below
+can exceed.
+
+Every rounding uses one function. For an integer ``x``, an integer shift ``s`` (positive to
+the right) and a width ``w``,
+
+    ``rs(x, s, w) = sat_w(rne(x * 2^-s))``
+
+where ``rne`` rounds to the nearest integer with ties to even, and ``sat_w`` clamps to
+``[-2^(w-1), 2^(w-1) - 1]``. A complex value is rounded part by part. ``bitlen(m)`` is the
+number of bits of a non-negative integer (``bitlen(0) = 0``, ``bitlen(2047) = 11``), and
+``clog2(m)`` is the smallest ``c >= 0`` with ``2^c >= m``. ``|v|max`` of a complex value is
+``max(|I|, |Q|)``.
+
+Covariance
+~~~~~~~~~~
+
+For each subband ``s`` the engine keeps the upper triangle ``R(i, j)``, ``0 <= i <= j <= 15``.
+Each DMRS or SRS symbol adds the even REs ``y`` of the subband:
+
+    ``R(i, j) = sat_32(Rold(i, j) + sum_k y_k(i) conj(y_k(j)))``
+
+where ``Rold`` is the stored sum, or 0 for the first symbol accumulated into subband ``s`` in
+the current slot. The saturation is applied once per symbol, after the whole subband's sum.
+
+The update
+~~~~~~~~~~
+
+At the strobe that starts slot ``n`` the engine updates each active subband ``s`` (in the new
+configuration) in ascending order. ``R`` is the covariance gathered in slot ``n-1``, or zero
+if the subband had none; ``lambda`` is the subband's regularization from the new
+configuration.
+
+1. Diagonal: ``a_i = Re R(i, i) + lambda`` for each ``i``. ``D = max_i a_i``,
+   ``S = sum_i a_i``, ``eA = max(0, bitlen(max(D, 0)) - 11)``.
+2. Normalized ``A``: ``Am(i, j) = rs(R(i, j) + lambda delta(i, j), eA, 12)`` for ``i <= j``,
+   and then ``Re Am(i, i) = max(Re Am(i, i), 1)``. The full matrix is Hermitian:
+   ``Am(j, i) = conj(Am(i, j))``. ``A = Am 2^eA``.
+3. Start: the start is warm if the subband has a valid inverse estimate and the PRB range
+   (start and count) and the layer mask equal those of the previous slot. A warm start takes
+   the stored mantissas ``Xm`` (an upper triangle, Hermitian as above), its exponent ``eX``
+   and its magnitude class (below). Otherwise the start is the scaled identity:
+   ``Xm = 1024 I``, ``eX = -clog2(max(S, 0)) - 10``, class 2. ``X = Xm 2^eX``.
+4. Two iterations, ``k = 0, 1``. Each forms ``T = A X`` in full, the test (k = 0, warm
+   start only) and ``X' = X (2I - T)`` in its upper triangle:
+
+   a. ``Tm(r, c) = rs(sum_m Am(r, m) Xm(m, c), -(eA + eX + 10), 12)`` for all ``r, c``.
+      ``Tm`` is ``T`` with 10 fractional bits.
+   b. Test: ``rho = max_r sum_c (|Re d(r, c)| + |Im d(r, c)|)`` with
+      ``d(r, c) = 1024 delta(r, c) - Tm(r, c)``. If ``rho >= 1024``, the warm start is
+      dropped: the start becomes the scaled identity of step 3 and step a is repeated, with
+      no second test.
+   c. ``Um(r, c) = sat_12(2048 delta(r, c) - Tm(r, c))``.
+   d. Exponent: with class 2 (largest ``|Xm|max`` at least 1024) ``e' = eX + 1``; with
+      class 0 (largest below 256) ``e' = eX - 1``; otherwise ``e' = eX``. ``e'`` is then
+      clamped to -48 to 15.
+   e. ``Xm'(r, c) = rs(sum_m Xm(r, m) Um(m, c), 10 + e' - eX, 12)`` for ``r <= c``.
+      ``X'`` has exponent ``e'``, and its class is that of the largest ``|Xm'(r, c)|max``
+      over the triangle.
+
+5. The result of the second iteration is stored as the subband's inverse estimate, with its
+   exponent and class, and the subband has a valid inverse estimate from then on.
+
+The exponent ``eX`` is stored as ``eX + 48`` in 6 bits. The test of step b follows the
+plan's convergence rule: from the scaled identity the iteration converges for any positive
+definite ``A``, and a warm start that would diverge (``||I - A X|| >= 1``) is replaced before
+it does harm. The class rule of step d keeps the mantissas between 256 and 2047 for a
+converging iteration, because one iteration can at most double ``X``.
+
+Weights
+~~~~~~~
+
+When the last estimate column of subband ``s`` arrives and the subband has a valid inverse
+estimate, the engine computes for every active layer ``l`` and every beam ``b``
+
+    ``v(l, b) = sum_i conj(H(i, l)) X(i, b)``, with ``X`` taken as ``Xm`` (full Hermitian).
+
+With ``M`` the largest ``|v(l, b)|max`` over active layers, ``sW = max(0, bitlen(M) - 11)``,
+``Wm(l, b) = rs(v(l, b), sW, 12)`` and ``eW = eX + sW``. Inactive layers get
+``Wm(l, b) = 0``. ``W = Wm 2^eW`` is ``H^H X`` (not ``H^H conj(X)``).
+
+Apply
+~~~~~
+
+A data RE ``y`` of subband ``s`` with weights becomes, for every active layer ``l``,
+
+    ``z(l) = rs(sum_b Wm(l, b) y(b), -(eW + g), 16)``
+
+where ``g`` is ``out_gain``. Inactive layers are 0. An RE without weights gives zeros and the
+flag (:doc:`interface`, section Zero weights).
+
+Size of the numbers
+~~~~~~~~~~~~~~~~~~~
+
+A product of two 12-bit complex values has parts within +-2^23, which take 25 bits. 72
+products and a 32-bit preload stay within 2^38, so the 40-bit accumulators never wrap.
+``rs`` shifts lie within -75 to +48 and are carried as 8-bit signed values.
+
+Units
+-----
+
+============================  ==============  ===================================================
+unit                          module          job
+============================  ==============  ===================================================
+staging buffer, parser        ``mmse_stage``  input register, RE and column counting, configuration
+                                              shadow registers, the 256-entry ring in two SRAMs,
+                                              the work queue, the bypass for an isolated data RE
+slot sequencer                ``mmse_seq``    slot markers, the update, accumulation, weight and
+                                              apply passes, SRAM addresses, per-subband state
+MAC lanes                     ``mmse_lanes``  eight ``mmse_lane`` copies: a 12 x 12 complex
+                                              multiply-accumulate each, a 16-entry operand file
+operand network               ``mmse_opnet``  SRAM output registers, the Hermitian row expander,
+                                              normalization of ``A``, the broadcast register,
+                                              per-lane beam selection, the write-back paths
+normalize and round           ``mmse_norm``   ``rs`` units, the test and class logic, the
+                                              triangle packer, the output buffer and stream
+rounding unit                 ``mmse_round``  one pipelined ``rs``
+wrappers                      ``mmse_sram``,  the SRAM macro, the ICG cell and the reset
+                              ``mmse_clock_   synchronizer
+                              gate``,
+                              ``mmse_reset_
+                              sync``
+============================  ==============  ===================================================
+
+Passes
+~~~~~~
+
+All work on the array is done in passes. A pass streams one element per cycle into the
+lanes. Each element either loads the lanes' operand files or is a multiply-accumulate step,
+in which every lane multiplies an A operand (the broadcast value, or its own beam of the
+current RE) by a B operand (an operand-file entry, its own slice of an SRAM word, or its own
+beam) and adds the product to its accumulator. At the last step of a sum every lane hands its
+sum to the normalize unit. One task holds the array for a whole pass, and the sequencer waits
+for a pass's last write-back before it starts a pass that reads it.
+
+====================  ============================  ============================  ==========
+pass                  lane operand file             stream, per cycle             cycles
+====================  ============================  ============================  ==========
+accumulate (s, p)     not used                      one staged RE; lane ``l``     <= 72
+                                                    takes ``y(i) conj(y(j))`` of
+                                                    its entry ``8p + l``
+T, group g            column ``8g + l`` of ``X``,   row ``r`` of ``Am``,          136 + 256
+                      from the triangle stream      ``r = 0..15``
+XU, group g           column ``8g + l`` of ``U``,   row ``r`` of ``Xm``,          16 + 128 or
+                      one SRAM word per row         ``r = 0..7`` (g = 0) or       16 + 256
+                                                    ``0..15`` (g = 1)
+weights (s)           ``conj(H(:, l))``, one        column ``b`` of ``Xm``,       2 x 256
+                      column beat per lane          ``b = 0..15``, twice
+                                                    (measure, then write)
+apply                 not used                      ``y(b)`` broadcast, lane      16
+                                                    ``l`` takes ``Wm(l, b)``
+====================  ============================  ============================  ==========
+
+Loading a column of a Hermitian matrix from its stored triangle takes one triangle element
+per cycle (136 cycles): every lane watches the stream and keeps the elements of its column,
+conjugating those that come from the mirrored half. The product ``T = A X`` therefore costs
+2 x (136 + 256) = 784 cycles, and the upper triangle of ``X U`` costs 16 + 128 + 16 + 256 =
+416 cycles, because the group of lanes holding columns 8 to 15 needs all 16 rows.
+
+The plan interleaved two subbands so that one subband's pass runs while the other's result
+drains. In this implementation a result drains in 8 cycles after a pass of at least 144
+cycles, which costs about 1,000 cycles in a full slot (0.2%). The passes of one subband
+therefore run back to back, with no partner subband, and a lone subband (24 PRBs and fewer)
+costs the same per subband as a full slot.
+
+Memories
+~~~~~~~~
+
+All six SRAMs are ``fakeram7_256x256``: 256 words of 256 bits, one port, full-word writes
+only. Their only Liberty view is typical, so every timing figure that rests on it is an
+estimate.
+
+=========================  =======================================================  ======
+instance                   contents                                                 words
+=========================  =======================================================  ======
+``u_stage_lo``             ring entries: beams 0 to 7 of an RE or column (bits      256
+                           191:0), entry kind and tags (bits 255:192), or the
+                           first half of a slot marker's configuration
+``u_stage_hi``             ring entries: beams 8 to 15, or the second half of a     256
+                           slot marker's configuration
+``u_cov_0``, ``u_cov_1``   covariance triangles of subbands 0 to 5 and 6 to 11,     204
+                           34 words each; entry ``e`` in word ``e / 4``, slot
+                           ``e mod 4`` (64 bits: I in 31:0, Q in 63:32)
+``u_inv``                  inverse triangles, 14 words a subband, 10 mantissas a    168
+                           word (24 bits: I in 11:0, Q in 23:12)
+``u_wgt``                  weights, word ``16 s + b`` holds ``Wm(0..7, b)``         192 +
+                           (lane ``l`` in bits 24l+23:24l); scratch: ``Um`` rows    46
+                           (words 192 to 223) and the first iterate (224 to 237)
+=========================  =======================================================  ======
+
+A covariance triangle is stored row by row (entry ``e(i, j) = 16 i - i (i - 1) / 2 + j - i``),
+so that accumulation pass ``p`` reads and writes exactly words ``2p`` and ``2p + 1``. An
+inverse triangle is stored by column group: first the 36 entries with ``c <= 7``, row by row,
+then the 100 entries with ``c >= 8``, row by row. That is the order in which the two XU
+passes produce them, so the packer fills words in sequence. The per-subband exponents
+(``eX``, class, ``eW``) and the state bits live in registers of the sequencer.
+
+Port use never collides: a pass reads one macro per cycle while its write-backs go to
+another, and the only shared port is the staging ring's, where a write of an arriving beat
+wins and a read of the accumulation stream waits one cycle.
+
+======================  ==================  ==================  =========================
+pass                    reads every cycle   reads at load       writes
+======================  ==================  ==================  =========================
+accumulate              stage (RE)          cov (preload)       cov
+T, iteration 0          cov (``A``)         inv (``X``)         wgt (``Um``)
+T, iteration 1          cov (``A``)         wgt (first iter.)   wgt (``Um``)
+XU, iteration 0         inv (``X``)         wgt (``Um``)        wgt (first iterate)
+XU, iteration 1         wgt (first iter.)   wgt (``Um``)        inv (result)
+weights                 inv (``X``)         stage (columns)     wgt (``Wm``)
+apply                   wgt (``Wm``)        stage (RE)          output
+======================  ==================  ==================  =========================
+
+The staging ring and the work queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted beat that the engine keeps becomes one ring entry: data REs, even in-range
+DMRS and SRS REs, estimate columns and slot markers. A slot marker is written at each strobe
+ahead of the beat accepted in the strobe's cycle, and carries the shadow configuration in its
+two words. The queue is the ring itself, in order. Complete DMRS or SRS subbands are counted
+in a small FIFO of their lengths, so that the sequencer knows when a subband's REs are all in
+the ring before it starts its 17 accumulation passes over them. Configuration beats and
+dropped REs do not enter the ring.
+
+An isolated data RE skips the ring: when the ring is empty and the array is idle, the input
+register hands it to the RE register directly.
+
+Apply pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted in clock edges from the input handshake (edge 0) for an isolated data RE:
+
+====  ===========================================================
+edge  stage
+====  ===========================================================
+0     input register
+1     RE register (bypass); weight read address for beam 0
+2     weight SRAM samples the address
+3     SRAM output register, broadcast register for ``y(0)``
+4     lane operand register
+5, 6  two multiply stages
+7     first accumulation (beam 0); beam 15 at edge 22
+23    ``rs``, first stage
+24    ``rs``, second stage and output register: ``m_axis_tvalid``
+25    output handshake
+====  ===========================================================
+
+The latency is 25 cycles against the limit of 29, which leaves 4 cycles for repeater stages
+in the operand network if layout needs them.
+
+Throughput
+----------
+
+At eight lanes a full slot (144 PRBs, 12 data symbols, 2 DMRS symbols, 8 layers) needs these
+array cycles:
+
+===============================================  ========
+task                                             cycles
+===============================================  ========
+apply, 20,736 REs x 16                           331,776
+accumulation, 2 x 12 subbands x 17 x 72          29,376
+update, 12 x (2 x (784 + 416) + 32)              29,184
+weights, 12 x 512                                6,144
+total before pass overhead and port stalls       396,480
+===============================================  ========
+
+A warm start that fails the test costs another 784 cycles. The 24-PRB workload (2 subbands,
+otherwise the same) needs 55,296 + 4,896 + 4,864 + 1,024 = 66,080 cycles before overhead,
+against its bound of 102,400. The testbench measures ``slot24_cycles`` from the strobe of the
+measured slot to its last output beat, after a first slot that fills the covariance, with the
+input offered in every cycle and the output always ready.
+
+Clocks, reset and test
+----------------------
+
+One clock, ``clk``, reaches every register and all six SRAMs. The SRAM clock pins join the
+register tree, so that their insertion delay matches the registers around them. The reset
+synchronizer (``mmse_reset_sync``) asserts asynchronously and releases after two clock edges;
+every other register takes the synchronized reset as a synchronous input, so every functional
+register can be an ASAP7 scan flip-flop, which has no asynchronous reset. The synchronized
+reset is ORed into every clock gate's enable, so that gated registers see it.
+
+Clock gates (``mmse_clock_gate``, the kit's ICG cell) sit on each lane's pipeline, each
+lane's operand file, the output buffer and the configuration registers. Their test enable is
+``scan_en``. Scan uses 16 chains stitched by placement. Shift runs at 200 MHz in mode
+``shift``, where ``scan_en`` is 1 by case analysis.
+
+Timing budgets
+--------------
+
+=====================================  =============================  =====
+interface                              budget outside the boundary    mode
+=====================================  =============================  =====
+``s_axis_*`` (beam DFT block, west)    285 ps, both directions        func
+``m_axis_*`` (layer demapper, east)    325 ps, both directions        func
+``slot_strobe`` (radio timing unit)    445 ps                         func
+other ports (scan, reset)              445 ps                         func
+every port                             2.0 ns of the 5 ns period      shift
+=====================================  =============================  =====
+
+Setup uncertainty is 24 ps and hold 8 ps in both modes, with 5% OCV on cells and nets and 10%
+on the SRAMs. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Every port is
+driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. The input stream is
+registered just east of the staging SRAMs, the output stream at the east edge and the slot
+strobe in the first flip-flop it meets.
