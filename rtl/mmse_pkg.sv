@@ -1,0 +1,152 @@
+// Shared types and index maps
+
+package mmse_pkg;
+
+  // Element operations
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_MAC  = 3'd1;
+  localparam logic [2:0] OP_FW   = 3'd2;
+  localparam logic [2:0] OP_FL   = 3'd3;
+  localparam logic [2:0] OP_PRE  = 3'd4;
+  localparam logic [2:0] OP_DIAG = 3'd5;
+
+  // Element sources
+  localparam logic [2:0] SRC_NONE  = 3'd0;
+  localparam logic [2:0] SRC_STAGE = 3'd1;
+  localparam logic [2:0] SRC_COV   = 3'd2;
+  localparam logic [2:0] SRC_INV   = 3'd3;
+  localparam logic [2:0] SRC_WGT   = 3'd4;
+  localparam logic [2:0] SRC_IDENT = 3'd5;
+  localparam logic [2:0] SRC_ZERO  = 3'd6;
+
+  // Operand modes of a multiply-accumulate element
+  localparam logic [1:0] MODE_ELEM  = 2'd0;
+  localparam logic [1:0] MODE_APPLY = 2'd1;
+  localparam logic [1:0] MODE_ACC   = 2'd2;
+
+  // Result destinations
+  localparam logic [2:0] DEST_NONE   = 3'd0;
+  localparam logic [2:0] DEST_OUT    = 3'd1;
+  localparam logic [2:0] DEST_COVWB  = 3'd2;
+  localparam logic [2:0] DEST_UM     = 3'd3;
+  localparam logic [2:0] DEST_XU     = 3'd4;
+  localparam logic [2:0] DEST_WMEAS  = 3'd5;
+  localparam logic [2:0] DEST_WWRITE = 3'd6;
+
+  // SRAM targets of a write-back
+  localparam logic [1:0] TGT_COV0 = 2'd0;
+  localparam logic [1:0] TGT_COV1 = 2'd1;
+  localparam logic [1:0] TGT_INV  = 2'd2;
+  localparam logic [1:0] TGT_WGT  = 2'd3;
+
+  // Ring entry kinds
+  localparam logic [1:0] KIND_DATA   = 2'd0;
+  localparam logic [1:0] KIND_ACC    = 2'd1;
+  localparam logic [1:0] KIND_COLUMN = 2'd2;
+  localparam logic [1:0] KIND_MARKER = 2'd3;
+
+  // Weight SRAM scratch areas
+  localparam logic [7:0] WGT_UM_BASE    = 8'd192;
+  localparam logic [7:0] WGT_FIRST_BASE = 8'd224;
+
+  // What happens to the sum of a pass element marked last
+  typedef struct packed {
+    logic [2:0] dest;
+    logic [7:0] shift;
+    logic [1:0] width;
+    logic [1:0] target;
+    logic [7:0] addr;
+    logic [3:0] row;
+    logic       group;
+    logic       zero;
+    logic       flag;
+    logic       tlast;
+    logic       test;
+  } ctx_t;
+
+  // One element of a pass
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] op;
+    logic [2:0] src;
+    logic [3:0] slot;
+    logic       conj;
+    logic       diag;
+    logic       anorm;
+    logic [1:0] mode;
+    logic       first;
+    logic       last;
+    logic       preload;
+    logic [3:0] idx;
+    logic [2:0] lane;
+    logic [4:0] pass;
+    ctx_t       ctx;
+  } cmd_t;
+
+  // Ring entry tags, bits 255:192 of the low staging word
+  typedef struct packed {
+    logic [2:0] unused_high;
+    logic [4:0] gain;
+    logic [7:0] mask;
+    logic [7:0] prb_count;
+    logic [7:0] prb_start;
+    logic [18:0] unused_low;
+    logic       forget;
+    logic       column_last;
+    logic [2:0] layer;
+    logic [3:0] subband;
+    logic       out_of_range;
+    logic       tlast;
+    logic [1:0] kind;
+  } tags_t;
+
+  // Covariance entry of (i, j), i <= j, stored row by row
+  function automatic logic [7:0] cov_entry(input logic [3:0] i, input logic [3:0] j);
+    int row;
+    int column;
+    row = int'(i);
+    column = int'(j);
+    return 8'(16 * row - (row * (row - 1)) / 2 + column - row);
+  endfunction
+
+  // Inverse triangle entry of (i, j), i <= j: columns 0 to 7 first, then 8 to 15, each row by row
+  function automatic logic [7:0] tri_entry(input logic [3:0] i, input logic [3:0] j);
+    int row;
+    int column;
+    int result;
+    row = int'(i);
+    column = int'(j);
+    if (column < 8) begin
+      result = 8 * row - (row * (row - 1)) / 2 + column - row;
+    end else if (row <= 8) begin
+      result = 36 + 8 * row + column - 8;
+    end else begin
+      result = 136 - ((16 - row) * (17 - row)) / 2 + column - row;
+    end
+    return 8'(result);
+  endfunction
+
+  // Word and slot of an inverse triangle entry, ten entries a word
+  function automatic logic [3:0] tri_word(input logic [7:0] entry);
+    return 4'((16'(entry) * 16'd205) >> 11);
+  endfunction
+
+  function automatic logic [3:0] tri_slot(input logic [7:0] entry);
+    return 4'(entry - 8'(tri_word(entry)) * 8'd10);
+  endfunction
+
+  // Beam pair (i, j) of covariance entry e
+  function automatic logic [7:0] cov_pair(input logic [7:0] entry);
+    logic [7:0] pair;
+    pair = 8'd0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = i; j < 16; j++) begin
+        if (cov_entry(4'(i), 4'(j)) == entry) begin
+          pair = {4'(i), 4'(j)};
+        end
+      end
+    end
+    return pair;
+  endfunction
+
+endpackage
