@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it: ordinary operation, limits, errors and mode changes, and the area, timing,
+clock and power budgets. Each row gives the failing case that was shown, its severity, the
+fix now in the specification, and the test or run that covers it. The implementation changed
+the plan once (row C1), and that change was worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lane ``l`` holds ``conj(H(:, l))`` and row ``b`` of ``X`` is broadcast, so the lane
+       forms ``(H^H conj(X))(l, b)``. With ``X = [[2, j], [-j, 2]]`` and ``H(:, 0) = [1, 0]``,
+       ``W(0, 1)`` must be ``j`` and came out ``-j``.
+     - high
+     - Column ``b`` of ``X`` is broadcast (Arithmetic, Weights).
+     - ``model/test_model.py`` (weights against a floating-point ``H^H A^-1`` with a
+       non-real off-diagonal); every bench run, bit-true
+   * - R2
+     - After reset the first update read covariance words that were never written, and a
+       range of 144, then 24, then 144 PRBs gave subbands 2 to 11 covariance from an older
+       slot.
+     - high
+     - Per-subband state bits for covariance written, covariance of the previous slot,
+       inverse valid and weights valid; reset clears them and the SRAMs are never cleared.
+     - bench runs ``reset`` and ``range``; gate-level runs from random starts
+   * - R3
+     - A beam that held noise in slot ``n-1`` gets a strong user in slot ``n``: with
+       ``A X = 3`` on that beam the warm start diverges. A beam 36 dB above the others rounds
+       their diagonal of ``A`` to 0.
+     - high
+     - The row-sum test on the first ``T`` restarts from the scaled identity; every
+       normalized diagonal is at least one LSB.
+     - bench run ``interferer`` (restart taken, checked in the model), bench run
+       ``strong_beam``
+   * - R4
+     - The output buffer held two beats under backpressure when reset came; its clock gate
+       was off during reset, so the two beats left after release.
+     - high
+     - The synchronized reset is ORed into every clock gate's enable.
+     - bench run ``reset``; the four-state reset check
+   * - R5
+     - A block of estimate columns with one column missing shifted every later column into
+       the wrong layer, unflagged.
+     - medium
+     - A block must hold exactly ``n_sb * L`` columns; any other length writes no weights
+       and every data RE of the slot is flagged.
+     - bench run ``columns``
+   * - R6
+     - Configuration switched at the strobe reached old-slot REs still queued, and a packet
+       split by the strobe gave the new range with the old regularization.
+     - medium
+     - A packet counts only when complete; the parser switches at the strobe, the
+       sequencer at the slot marker, from a copy in the marker.
+     - bench run ``config``
+   * - R7
+     - A 215 um core at 48% left 0.109 um2 a cell, less than the scan flip-flops alone
+       need.
+     - medium
+     - The outline is sized from the first full synthesis (spec, Floorplan).
+     - the first synthesis and placement records in ``runs/``; the floorplan check in CI
+   * - R8
+     - The lane range excluded 7 lanes on a wrong latency argument.
+     - medium
+     - LANES may be 7 to 10; this implementation uses 8, with a 25-cycle apply latency.
+     - bench run ``latency`` (``FIGURE latency_cycles``)
+   * - R9
+     - The upper triangle of ``X (2I - T)`` costs 384 cycles, not 272, and at 24 PRBs no
+       interleave partner existed.
+     - low
+     - The cycle table was corrected, and row C1 removes the need for a partner.
+     - bench run ``workload`` (``FIGURE slot24_cycles``); ``scripts/slot_cycles.py`` for
+       the full slot
+   * - C1
+     - Worked case: the passes of one subband run back to back. Each dependent pass waits
+       about 8 cycles for its predecessor's write-back; a full slot has 12 x 8 such waits,
+       about 800 cycles of 614,400. Column loads from the stored triangle take 136 cycles a
+       group, so the update costs 2,432 cycles a subband instead of the plan's 1,792. No
+       failing case was found; the full slot stays near 400,000 cycles.
+     - none
+     - None needed; the specification's cycle table carries the new figures.
+     - bench run ``workload``; ``scripts/slot_cycles.py``
