@@ -27,7 +27,7 @@ module mmse_lane (
   output logic [39:0]  res_im
 );
 
-  // Clock gates
+  // Gate the pipeline and file clocks
   logic valid_1;
   logic valid_2;
   logic valid_3;
@@ -53,7 +53,7 @@ module mmse_lane (
     .gclk    (file_clk)
   );
 
-  // Operand file
+  // Write the operand file
   logic [23:0] file_data [16];
   logic [15:0] file_conj;
 
@@ -76,7 +76,7 @@ module mmse_lane (
   assign b_select = op_b_ext ? op_b : file_data[op_b_idx];
   assign b_conj_select = op_b_ext ? op_b_conj : file_conj[op_b_idx];
 
-  // Operand register
+  // Capture the operands
   logic        first_1;
   logic        last_1;
   logic        preload_en_1;
@@ -142,7 +142,7 @@ module mmse_lane (
   assign ir_high = a_im * b_re_high;
   assign ir_low = a_im * b_re_low;
 
-  // First multiply stage
+  // Register the half products
   logic               first_2;
   logic               last_2;
   logic               preload_en_2;
@@ -223,7 +223,7 @@ module mmse_lane (
   assign addend_re = rr_high_term + rr_low_term + ii_high_term + ii_low_term + re_carry + preload_re;
   assign addend_im = ri_high_term + ri_low_term + ir_high_term + ir_low_term + im_carry + preload_im;
 
-  // Second multiply stage
+  // Register the addends
   logic               first_3;
   logic               last_3;
   logic signed [32:0] addend_re_3;
@@ -246,7 +246,7 @@ module mmse_lane (
     addend_im_3 <= addend_im;
   end
 
-  // Accumulate
+  // Accumulate, restarting at the first product
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
   logic signed [39:0] base_re;

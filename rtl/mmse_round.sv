@@ -11,8 +11,9 @@ module mmse_round (
   output logic [31:0] y
 );
 
-  // Clamp the shift to -31..40. Any left shift of 31 or more saturates every nonzero
-  // x at all widths, and any right shift of 40 or more rounds every x to zero.
+  // Clamp the shift to -31..40, which changes no result. A left shift of 31 or more
+  // takes every nonzero x to a limit at all widths, and a right shift of 40 or more
+  // rounds every x to zero.
   logic signed [7:0] shift_signed;
   logic signed [7:0] shift_clamped;
   logic        [6:0] amount;
@@ -38,7 +39,7 @@ module mmse_round (
   assign round_bit = |(scaled & half_mask);
   assign sticky_bit = |(scaled & sticky_mask);
 
-  // Stage one
+  // Register the shifted value
   logic               valid_1;
   logic signed [70:0] quotient_1;
   logic               round_1;
@@ -115,7 +116,7 @@ module mmse_round (
     endcase
   end
 
-  // Stage two
+  // Register the result
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
