@@ -28,17 +28,364 @@ module mmse_norm
   input  logic         m_axis_tready
 );
 
-  assign wr_valid = 1'b0;
-  assign wr_target = 2'd0;
-  assign wr_addr = 8'd0;
-  assign wr_data = '0;
-  assign test_fail = 1'b0;
-  assign x_class = 2'd0;
-  assign weight_bits = 6'd0;
-  assign out_pop = 1'b0;
-  assign m_axis_tdata = '0;
-  assign m_axis_tuser = 1'b0;
-  assign m_axis_tlast = 1'b0;
-  assign m_axis_tvalid = 1'b0;
+  // Delay the context to the lanes' result
+  ctx_t ctx_d [4];
+  ctx_t ctx_r1;
+  ctx_t ctx_r2;
+
+  always_ff @(posedge clk) begin
+    ctx_d[0] <= issue_ctx;
+    ctx_d[1] <= ctx_d[0];
+    ctx_d[2] <= ctx_d[1];
+    ctx_d[3] <= ctx_d[2];
+    ctx_r1 <= ctx_d[3];
+    ctx_r2 <= ctx_r1;
+  end
+
+  // Round every part of every lane
+  logic [15:0] round_valid;
+  logic [31:0] rounded [16];
+
+  for (genvar part = 0; part < 16; part++) begin : g_round
+    logic [39:0] part_value;
+
+    if (part % 2 == 0) begin : g_re
+      assign part_value = res_re[40*(part/2) +: 40];
+    end else begin : g_im
+      assign part_value = res_im[40*(part/2) +: 40];
+    end
+
+    mmse_round u_round (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (res_valid),
+      .x         (part_value),
+      .shift     (ctx_d[3].shift),
+      .width_sel (ctx_d[3].width),
+      .out_valid (round_valid[part]),
+      .y         (rounded[part])
+    );
+  end
+
+  logic result_valid;
+  logic is_out;
+  logic is_cov;
+  logic is_um;
+  logic is_xu;
+  logic is_meas;
+  logic is_weight;
+
+  assign result_valid = round_valid[0];
+  assign is_out = result_valid & (ctx_r2.dest == DEST_OUT);
+  assign is_cov = result_valid & (ctx_r2.dest == DEST_COVWB);
+  assign is_um = result_valid & (ctx_r2.dest == DEST_UM);
+  assign is_xu = result_valid & (ctx_r2.dest == DEST_XU);
+  assign is_meas = result_valid & (ctx_r2.dest == DEST_WMEAS);
+  assign is_weight = result_valid & (ctx_r2.dest == DEST_WWRITE);
+
+  // Covariance words, four sums each
+  logic [255:0] cov_word_low;
+  logic [255:0] cov_word_high;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      cov_word_low[64*lane +: 64] = {rounded[2*lane+1], rounded[2*lane]};
+      cov_word_high[64*lane +: 64] = {rounded[2*lane+9], rounded[2*lane+8]};
+    end
+  end
+
+  // U = 2I - T, and the row sums of I - T for the convergence test
+  logic [255:0] um_word;
+  logic [17:0]  test_part;
+
+  always_comb begin
+    logic signed [13:0] t_re;
+    logic signed [13:0] t_im;
+    logic signed [13:0] u_re;
+    logic signed [13:0] u_im;
+    logic signed [13:0] d_re;
+    logic        [13:0] d_abs_re;
+    logic        [13:0] d_abs_im;
+    logic               on_diagonal;
+    um_word = '0;
+    test_part = 18'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      t_re = 14'(signed'(rounded[2*lane][11:0]));
+      t_im = 14'(signed'(rounded[2*lane+1][11:0]));
+      on_diagonal = {ctx_r2.group, 3'(lane)} == ctx_r2.row;
+      u_re = (on_diagonal ? 14'sd2048 : 14'sd0) - t_re;
+      u_im = -t_im;
+      if (u_re > 14'sd2047) begin
+        u_re = 14'sd2047;
+      end
+      if (u_im > 14'sd2047) begin
+        u_im = 14'sd2047;
+      end
+      um_word[24*lane +: 24] = {u_im[11:0], u_re[11:0]};
+      d_re = (on_diagonal ? 14'sd1024 : 14'sd0) - t_re;
+      d_abs_re = d_re[13] ? 14'(-d_re) : 14'(d_re);
+      d_abs_im = t_im[13] ? 14'(-t_im) : 14'(t_im);
+      test_part = test_part + 18'(d_abs_re) + 18'(d_abs_im);
+    end
+  end
+
+  // Row sums of group 0, then the test over whole rows
+  logic [17:0] row_sum [16];
+  logic        test_valid;
+  logic        test_group;
+  logic [3:0]  test_row;
+  logic [17:0] test_part_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_valid <= 1'b0;
+    end else begin
+      test_valid <= is_um & ctx_r2.test;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_part_q <= test_part;
+    test_group <= ctx_r2.group;
+    test_row <= ctx_r2.row;
+    if (test_valid & ~test_group) begin
+      row_sum[test_row] <= test_part_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | norm_clear) begin
+      test_fail <= 1'b0;
+    end else if (test_valid & test_group & ((row_sum[test_row] + test_part_q) >= 18'd1024)) begin
+      test_fail <= 1'b1;
+    end
+  end
+
+  // Weight words: inactive layers are zero
+  logic [255:0] weight_word;
+
+  always_comb begin
+    weight_word = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (layer_mask[lane]) begin
+        weight_word[24*lane +: 24] = {rounded[2*lane+1][11:0], rounded[2*lane][11:0]};
+      end
+    end
+  end
+
+  // Largest weight before scaling, as the OR of magnitudes over active layers
+  logic [31:0] measure_now;
+  logic [31:0] measure_or;
+
+  always_comb begin
+    measure_now = 32'd0;
+    for (int part = 0; part < 16; part++) begin
+      if (layer_mask[part/2]) begin
+        measure_now = measure_now | (rounded[part][31] ? 32'(-rounded[part]) : rounded[part]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | norm_clear) begin
+      measure_or <= 32'd0;
+    end else if (is_meas) begin
+      measure_or <= measure_or | measure_now;
+    end
+  end
+
+  always_comb begin
+    weight_bits = 6'd0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (measure_or[bit_index]) begin
+        weight_bits = 6'(bit_index + 1);
+      end
+    end
+  end
+
+  // Triangle packer, ten mantissas a word
+  logic [23:0] pack_buffer [9];
+  logic [3:0]  pack_fill;
+  logic [3:0]  pack_word;
+  logic [23:0] merged [17];
+  logic [4:0]  merged_count;
+  logic [3:0]  first_lane;
+  logic        pack_emit;
+  logic        pack_end;
+  logic [11:0] magnitude_or;
+  logic [11:0] class_or;
+
+  always_comb begin
+    logic [3:0] lane_index;
+    if (!ctx_r2.group) begin
+      first_lane = ctx_r2.row;
+    end else if (ctx_r2.row > 4'd8) begin
+      first_lane = ctx_r2.row - 4'd8;
+    end else begin
+      first_lane = 4'd0;
+    end
+    merged_count = 5'(pack_fill) + 5'd8 - 5'(first_lane);
+    for (int position = 0; position < 17; position++) begin
+      lane_index = 4'(position) - pack_fill + first_lane;
+      if (position < 9 && 4'(position) < pack_fill) begin
+        merged[position] = pack_buffer[position];
+      end else if (lane_index < 4'd8) begin
+        merged[position] = {rounded[2*lane_index+1][11:0], rounded[2*lane_index][11:0]};
+      end else begin
+        merged[position] = 24'd0;
+      end
+    end
+    pack_end = ctx_r2.group & (ctx_r2.row == 4'd15);
+    pack_emit = is_xu & ((merged_count >= 5'd10) | pack_end);
+    magnitude_or = 12'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic signed [11:0] part_re;
+      logic signed [11:0] part_im;
+      part_re = rounded[2*lane][11:0];
+      part_im = rounded[2*lane+1][11:0];
+      if (4'(lane) >= first_lane) begin
+        magnitude_or = magnitude_or | (part_re[11] ? 12'(-part_re) : 12'(part_re))
+                                    | (part_im[11] ? 12'(-part_im) : 12'(part_im));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | norm_clear) begin
+      pack_fill <= 4'd0;
+      pack_word <= 4'd0;
+      class_or <= 12'd0;
+    end else if (is_xu) begin
+      class_or <= class_or | magnitude_or;
+      if (pack_end) begin
+        pack_fill <= 4'd0;
+      end else if (merged_count >= 5'd10) begin
+        pack_fill <= 4'(merged_count - 5'd10);
+      end else begin
+        pack_fill <= 4'(merged_count);
+      end
+      if (pack_emit) begin
+        pack_word <= pack_word + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_xu) begin
+      for (int position = 0; position < 9; position++) begin
+        if (merged_count >= 5'd10) begin
+          pack_buffer[position] <= merged[position+10 > 16 ? 16 : position+10];
+        end else begin
+          pack_buffer[position] <= merged[position];
+        end
+      end
+    end
+  end
+
+  assign x_class = (class_or[11:10] != 2'd0) ? 2'd2 : ((class_or[9:8] != 2'd0) ? 2'd1 : 2'd0);
+
+  // Write port
+  logic         second_pending;
+  logic [7:0]   second_addr;
+  logic [1:0]   second_target;
+  logic [255:0] second_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+      second_pending <= 1'b0;
+    end else begin
+      wr_valid <= is_cov | is_um | pack_emit | is_weight | second_pending;
+      second_pending <= is_cov;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_cov) begin
+      second_word <= cov_word_high;
+      second_addr <= ctx_r2.addr + 8'd1;
+      second_target <= ctx_r2.target;
+    end
+    if (second_pending) begin
+      wr_data <= second_word;
+      wr_addr <= second_addr;
+      wr_target <= second_target;
+    end else begin
+      wr_target <= ctx_r2.target;
+      wr_addr <= ctx_r2.addr;
+      if (is_cov) begin
+        wr_data <= cov_word_low;
+      end else if (is_um) begin
+        wr_data <= um_word;
+      end else if (is_xu) begin
+        wr_addr <= ctx_r2.addr + 8'(pack_word);
+        wr_data <= '0;
+        for (int position = 0; position < 10; position++) begin
+          wr_data[24*position +: 24] <= merged[position];
+        end
+      end else begin
+        wr_data <= weight_word;
+      end
+    end
+  end
+
+  // Output buffer, two beats
+  logic [255:0] out_data [2];
+  logic [1:0]   out_user;
+  logic [1:0]   out_last;
+  logic [1:0]   out_count;
+  logic         out_write_ptr;
+  logic         out_read_ptr;
+  logic [255:0] out_word;
+  logic         out_clk;
+
+  always_comb begin
+    out_word = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (layer_mask[lane] & ~ctx_r2.zero) begin
+        out_word[32*lane +: 32] = {rounded[2*lane+1][15:0], rounded[2*lane][15:0]};
+      end
+    end
+  end
+
+  mmse_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (is_out | rst),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_user <= 2'd0;
+      out_last <= 2'd0;
+    end else begin
+      out_user[out_write_ptr] <= ctx_r2.flag;
+      out_last[out_write_ptr] <= ctx_r2.tlast;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_data[out_write_ptr] <= out_word;
+  end
+
+  assign out_pop = m_axis_tvalid & m_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_count <= 2'd0;
+      out_write_ptr <= 1'b0;
+      out_read_ptr <= 1'b0;
+    end else begin
+      out_count <= out_count + 2'(is_out) - 2'(out_pop);
+      out_write_ptr <= out_write_ptr ^ is_out;
+      out_read_ptr <= out_read_ptr ^ out_pop;
+    end
+  end
+
+  assign m_axis_tvalid = (out_count != 2'd0) & ~rst;
+  assign m_axis_tdata = out_data[out_read_ptr];
+  assign m_axis_tuser = out_user[out_read_ptr];
+  assign m_axis_tlast = out_last[out_read_ptr];
 
 endmodule

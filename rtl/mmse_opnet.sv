@@ -70,46 +70,316 @@ module mmse_opnet
   output ctx_t         issue_ctx
 );
 
-  assign head_lo = ring_rdata_lo;
-  assign head_hi = ring_rdata_hi;
-  assign cov0_ce = 1'b0;
-  assign cov0_we = 1'b0;
-  assign cov0_addr = 8'd0;
-  assign cov1_ce = 1'b0;
-  assign cov1_we = 1'b0;
-  assign cov1_addr = 8'd0;
-  assign inv_ce = 1'b0;
-  assign inv_we = 1'b0;
-  assign inv_addr = 8'd0;
-  assign wgt_ce = 1'b0;
-  assign wgt_we = 1'b0;
-  assign wgt_addr = 8'd0;
+  // SRAM ports: reads from the sequencer, write-backs from the normalize unit
+  logic write_cov0;
+  logic write_cov1;
+  logic write_inv;
+  logic write_wgt;
+
+  assign write_cov0 = wr_valid & (wr_target == TGT_COV0);
+  assign write_cov1 = wr_valid & (wr_target == TGT_COV1);
+  assign write_inv = wr_valid & (wr_target == TGT_INV);
+  assign write_wgt = wr_valid & (wr_target == TGT_WGT);
+
+  assign cov0_ce = sram_rd_cov0 | write_cov0;
+  assign cov0_we = write_cov0;
+  assign cov0_addr = write_cov0 ? wr_addr : sram_rd_addr;
+  assign cov1_ce = sram_rd_cov1 | write_cov1;
+  assign cov1_we = write_cov1;
+  assign cov1_addr = write_cov1 ? wr_addr : sram_rd_addr;
+  assign inv_ce = sram_rd_inv | write_inv;
+  assign inv_we = write_inv;
+  assign inv_addr = write_inv ? wr_addr : sram_rd_addr;
+  assign wgt_ce = sram_rd_wgt | write_wgt;
+  assign wgt_we = write_wgt;
+  assign wgt_addr = write_wgt ? wr_addr : sram_rd_addr;
   assign sram_wdata = wr_data;
-  assign diag_shift = 5'd0;
-  assign diag_clog2 = 6'd0;
-  assign op_valid = 1'b0;
-  assign op_first = 1'b0;
-  assign op_last = 1'b0;
-  assign op_a = 24'd0;
-  assign op_a_conj = 1'b0;
-  assign op_b_ext = 1'b0;
-  assign op_b_idx = 4'd0;
-  assign op_preload_en = 1'b0;
-  assign op_a_lane_sel = 8'd0;
-  assign op_a_lane = '0;
+
+  // Element pipeline
+  cmd_t s1;
+  cmd_t s2;
+  cmd_t s3;
+  cmd_t s4;
+  cmd_t s5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1.valid <= 1'b0;
+      s2.valid <= 1'b0;
+      s3.valid <= 1'b0;
+      s4.valid <= 1'b0;
+      s5.valid <= 1'b0;
+    end else begin
+      s1.valid <= cmd.valid;
+      s2.valid <= s1.valid;
+      s3.valid <= s2.valid;
+      s4.valid <= s3.valid;
+      s5.valid <= s4.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1[$bits(cmd_t)-2:0] <= cmd[$bits(cmd_t)-2:0];
+    s2[$bits(cmd_t)-2:0] <= s1[$bits(cmd_t)-2:0];
+    s3[$bits(cmd_t)-2:0] <= s2[$bits(cmd_t)-2:0];
+    s4[$bits(cmd_t)-2:0] <= s3[$bits(cmd_t)-2:0];
+    s5[$bits(cmd_t)-2:0] <= s4[$bits(cmd_t)-2:0];
+  end
+
+  // SRAM output registers
+  logic         read_cov0;
+  logic         read_cov1;
+  logic         read_inv;
+  logic         read_wgt;
+  logic [255:0] cov_q;
+  logic [255:0] inv_q;
+  logic [255:0] wgt_q;
+  logic [255:0] stage_lo_q;
+  logic [255:0] stage_hi_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_cov0 <= 1'b0;
+      read_cov1 <= 1'b0;
+      read_inv <= 1'b0;
+      read_wgt <= 1'b0;
+    end else begin
+      read_cov0 <= sram_rd_cov0;
+      read_cov1 <= sram_rd_cov1;
+      read_inv <= sram_rd_inv;
+      read_wgt <= sram_rd_wgt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_cov0) begin
+      cov_q <= cov0_rdata;
+    end else if (read_cov1) begin
+      cov_q <= cov1_rdata;
+    end
+    if (read_inv) begin
+      inv_q <= inv_rdata;
+    end
+    if (read_wgt) begin
+      wgt_q <= wgt_rdata;
+    end
+    if (ring_rd_valid) begin
+      stage_lo_q <= ring_rdata_lo;
+      stage_hi_q <= ring_rdata_hi;
+    end
+  end
+
+  assign head_lo = stage_lo_q;
+  assign head_hi = stage_hi_q;
+
+  // RE register and its beam stream
+  logic [383:0] re_q;
+  logic [383:0] stage_beams;
+  logic [23:0]  beam_1;
+  logic [23:0]  beam_2;
+
+  assign stage_beams = {stage_hi_q[191:0], stage_lo_q[191:0]};
+
+  always_ff @(posedge clk) begin
+    if (re_load) begin
+      re_q <= re_bypass ? bypass_data : stage_beams;
+    end
+    beam_1 <= re_q[24*cmd.idx +: 24];
+    beam_2 <= beam_1;
+  end
+
+  // Element of the word read
+  logic [255:0] element_word;
+  logic [23:0]  element;
+  logic [63:0]  cov_element;
+
+  assign element_word = (s2.src == SRC_INV) ? inv_q : wgt_q;
+
+  always_comb begin
+    element = element_word[24*s2.slot +: 24];
+    if (s2.slot > 4'd9) begin
+      element = 24'd0;
+    end
+    if (s2.src == SRC_IDENT) begin
+      element = s2.diag ? 24'd1024 : 24'd0;
+    end
+    if (s2.src == SRC_ZERO) begin
+      element = 24'd0;
+    end
+    cov_element = cov_q[64*s2.slot[1:0] +: 64];
+    if (s2.src == SRC_ZERO) begin
+      cov_element = 64'd0;
+    end
+  end
+
+  // Regularize A on the diagonal
+  logic signed [39:0] a_re;
+  logic signed [39:0] a_im;
+
+  always_ff @(posedge clk) begin
+    a_re <= 40'(signed'(cov_element[31:0])) + (s2.diag ? 40'(lambda) : 40'sd0);
+    a_im <= 40'(signed'(cov_element[63:32]));
+  end
+
+  // Normalize A to 12-bit mantissas
+  logic        norm_valid;
+  logic [31:0] norm_re;
+  logic [31:0] norm_im;
+  logic        norm_im_valid;
+
+  mmse_round u_round_re (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (s3.valid & s3.anorm),
+    .x         (a_re),
+    .shift     (a_shift),
+    .width_sel (2'd0),
+    .out_valid (norm_valid),
+    .y         (norm_re)
+  );
+
+  mmse_round u_round_im (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (s3.valid & s3.anorm),
+    .x         (a_im),
+    .shift     (a_shift),
+    .width_sel (2'd0),
+    .out_valid (norm_im_valid),
+    .y         (norm_im)
+  );
+
+  // Floor the diagonal at one LSB
+  logic [11:0] floor_re;
+
+  assign floor_re = (s5.diag & (signed'(norm_re[11:0]) < 12'sd1)) ? 12'd1 : norm_re[11:0];
+
+  // Diagonal maximum and sum of A
+  logic signed [39:0] diag_max;
+  logic signed [39:0] diag_sum;
+
+  always_ff @(posedge clk) begin
+    if (s3.valid & (s3.op == OP_DIAG)) begin
+      if (s3.first) begin
+        diag_max <= a_re;
+        diag_sum <= a_re;
+      end else begin
+        diag_max <= (a_re > diag_max) ? a_re : diag_max;
+        diag_sum <= diag_sum + a_re;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [39:0] sum_less;
+    diag_shift = 5'd0;
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      if (!diag_max[39] && diag_max[bit_index] && bit_index >= 11) begin
+        diag_shift = 5'(bit_index - 10);
+      end
+    end
+    sum_less = diag_sum - 40'sd1;
+    diag_clog2 = 6'd0;
+    if (!diag_sum[39] && (diag_sum > 40'sd1)) begin
+      for (int bit_index = 0; bit_index < 39; bit_index++) begin
+        if (sum_less[bit_index]) begin
+          diag_clog2 = 6'(bit_index + 1);
+        end
+      end
+    end
+  end
+
+  // Beam pair of each lane's covariance entry
+  logic [3:0] pair_i [8];
+  logic [3:0] pair_j [8];
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [7:0] entry;
+      logic [7:0] pair;
+      entry = {s2.pass, 3'(lane)};
+      pair = COV_PAIRS[8*entry +: 8];
+      pair_i[lane] = pair[7:4];
+      pair_j[lane] = pair[3:0];
+    end
+  end
+
+  // Issue registers
+  logic short_mac;
+  logic long_mac;
+
+  assign short_mac = s2.valid & (s2.op == OP_MAC) & ~s2.anorm;
+  assign long_mac = s5.valid & (s5.op == OP_MAC) & s5.anorm;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+      fw_en <= 1'b0;
+      fl_lane_en <= 8'd0;
+      issue_last <= 1'b0;
+    end else begin
+      op_valid <= short_mac | long_mac;
+      fw_en <= s2.valid & (s2.op == OP_FW);
+      fl_lane_en <= (s2.valid & (s2.op == OP_FL)) ? (8'd1 << s2.lane) : 8'd0;
+      issue_last <= (short_mac & s2.last) | (long_mac & s5.last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (long_mac) begin
+      op_first <= s5.first;
+      op_last <= s5.last;
+      op_a <= {norm_im[11:0], floor_re};
+      op_a_conj <= s5.conj;
+      op_b_ext <= 1'b0;
+      op_b_idx <= s5.idx;
+      op_preload_en <= 1'b0;
+      op_a_lane_sel <= 8'd0;
+      op_b_lane_conj <= 8'd0;
+      issue_ctx <= s5.ctx;
+    end else begin
+      op_first <= s2.first;
+      op_last <= s2.last;
+      op_a <= (s2.mode == MODE_APPLY) ? beam_2 : element;
+      op_a_conj <= (s2.mode == MODE_ELEM) & s2.conj;
+      op_b_ext <= s2.mode != MODE_ELEM;
+      op_b_idx <= s2.idx;
+      op_preload_en <= s2.preload;
+      op_a_lane_sel <= (s2.mode == MODE_ACC) ? 8'hff : 8'd0;
+      op_b_lane_conj <= (s2.mode == MODE_ACC) ? 8'hff : 8'd0;
+      issue_ctx <= s2.ctx;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      op_a_lane[24*lane +: 24] <= stage_beams[24*pair_i[lane] +: 24];
+      if (s2.mode == MODE_ACC) begin
+        op_b_lane[24*lane +: 24] <= stage_beams[24*pair_j[lane] +: 24];
+      end else begin
+        op_b_lane[24*lane +: 24] <= wgt_q[24*lane +: 24];
+      end
+    end
+    fw_idx <= s2.idx;
+    fw_data <= element;
+    fw_conj <= s2.conj;
+    fw_lane_en <= 8'd1 << s2.lane;
+  end
+
   assign op_a_lane_conj = 8'd0;
-  assign op_b_lane = '0;
-  assign op_b_lane_conj = 8'd0;
-  assign op_preload_lane = '0;
-  assign fw_en = 1'b0;
-  assign fw_idx = 4'd0;
-  assign fw_data = 24'd0;
-  assign fw_conj = 1'b0;
-  assign fw_lane_en = 8'd0;
-  assign fl_lane_en = 8'd0;
-  assign fl_data = '0;
-  assign fl_conj = 1'b0;
-  assign issue_last = 1'b0;
-  assign issue_ctx = '0;
+  assign fl_data = stage_beams;
+  assign fl_conj = 1'b1;
+
+  // Preload of the stored covariance sums
+  logic [511:0] preload_q;
+
+  always_ff @(posedge clk) begin
+    if (s2.valid & (s2.op == OP_PRE)) begin
+      if (s2.lane[0]) begin
+        preload_q[511:256] <= cov_q;
+      end else begin
+        preload_q[255:0] <= cov_q;
+      end
+    end
+  end
+
+  assign op_preload_lane = preload_q;
 
 endmodule

@@ -135,18 +135,21 @@ package mmse_pkg;
     return 4'(entry - 8'(tri_word(entry)) * 8'd10);
   endfunction
 
-  // Beam pair (i, j) of covariance entry e
-  function automatic logic [7:0] cov_pair(input logic [7:0] entry);
-    logic [7:0] pair;
-    pair = 8'd0;
+  // Beam pairs (i, j) of the covariance entries, in entry order
+  function automatic logic [1087:0] cov_pairs();
+    logic [1087:0] table_bits;
+    int entry;
+    table_bits = '0;
+    entry = 0;
     for (int i = 0; i < 16; i++) begin
       for (int j = i; j < 16; j++) begin
-        if (cov_entry(4'(i), 4'(j)) == entry) begin
-          pair = {4'(i), 4'(j)};
-        end
+        table_bits[8*entry +: 8] = {4'(i), 4'(j)};
+        entry = entry + 1;
       end
     end
-    return pair;
+    return table_bits;
   endfunction
+
+  localparam logic [1087:0] COV_PAIRS = cov_pairs();
 
 endpackage

@@ -41,22 +41,943 @@ module mmse_seq
   output logic [7:0]   layer_mask
 );
 
-  assign ring_rd_req = 1'b0;
-  assign ring_rd_addr = 8'd0;
-  assign ring_head = 9'd0;
-  assign group_pop = 1'b0;
-  assign bypass_ready = 1'b0;
-  assign cmd = '0;
-  assign re_load = 1'b0;
-  assign re_bypass = 1'b0;
-  assign sram_rd_cov0 = 1'b0;
-  assign sram_rd_cov1 = 1'b0;
-  assign sram_rd_inv = 1'b0;
-  assign sram_rd_wgt = 1'b0;
-  assign sram_rd_addr = 8'd0;
-  assign lambda = 32'd0;
-  assign a_shift = 8'd0;
-  assign norm_clear = 1'b0;
-  assign layer_mask = 8'hff;
+  // Pass types
+  localparam logic [3:0] PT_APPLY    = 4'd0;
+  localparam logic [3:0] PT_FL       = 4'd1;
+  localparam logic [3:0] PT_ACC      = 4'd2;
+  localparam logic [3:0] PT_DIAG     = 4'd3;
+  localparam logic [3:0] PT_TLOAD    = 4'd4;
+  localparam logic [3:0] PT_TSTREAM  = 4'd5;
+  localparam logic [3:0] PT_XULOAD   = 4'd6;
+  localparam logic [3:0] PT_XUSTREAM = 4'd7;
+  localparam logic [3:0] PT_WSTREAM  = 4'd8;
+
+  // Sources of X
+  localparam logic [1:0] XS_INV   = 2'd0;
+  localparam logic [1:0] XS_FIRST = 2'd1;
+  localparam logic [1:0] XS_IDENT = 2'd2;
+
+  // Cycles from a pass's last element until its last write-back has landed
+  localparam int DRAIN = 20;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [3:0] subband;
+    logic       group;
+    logic [1:0] xsrc;
+    logic       zero;
+    logic       flag;
+    logic       tlast;
+    logic [7:0] shift;
+    logic [4:0] index;
+    logic [6:0] len;
+    logic [8:0] base;
+    logic       preload;
+    logic       write;
+    logic [2:0] lane;
+    logic       test;
+    logic       second;
+    logic       cov_valid;
+  } pass_t;
+
+  // Controller states
+  typedef enum logic [4:0] {
+    C_IDLE,
+    C_GROUP,
+    C_GROUP_WAIT,
+    C_MARKER,
+    C_DIAG,
+    C_DIAG_WAIT,
+    C_DECIDE,
+    C_TLOAD,
+    C_TSTREAM,
+    C_TCHECK,
+    C_XULOAD,
+    C_XUSTREAM,
+    C_XDONE,
+    C_WMEAS,
+    C_WMEAS_WAIT,
+    C_WWRITE,
+    C_WWRITE_WAIT
+  } state_t;
+
+  state_t state;
+
+  // Active configuration, from the slot marker
+  logic [7:0]   cfg_start;
+  logic [7:0]   cfg_count;
+  logic [7:0]   cfg_mask;
+  logic [4:0]   cfg_gain;
+  logic [383:0] cfg_lambda;
+  logic         cfg_same;
+  logic         marker_load;
+  logic         cfg_clk;
+  tags_t        head_tags;
+
+  assign head_tags = head_lo[255:192];
+
+  mmse_clock_gate u_config_gate (
+    .clk     (clk),
+    .en      (marker_load | rst),
+    .test_en (scan_en),
+    .gclk    (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      cfg_start <= 8'd0;
+      cfg_count <= 8'd144;
+      cfg_mask <= 8'hff;
+      cfg_gain <= 5'd0;
+      cfg_lambda <= '0;
+      cfg_same <= 1'b0;
+    end else begin
+      cfg_start <= head_tags.prb_start;
+      cfg_count <= head_tags.prb_count;
+      cfg_mask <= head_tags.mask;
+      cfg_gain <= head_tags.gain;
+      cfg_lambda <= {head_hi[191:0], head_lo[191:0]};
+      cfg_same <= (head_tags.prb_start == cfg_start) & (head_tags.prb_count == cfg_count)
+                  & (head_tags.mask == cfg_mask);
+    end
+  end
+
+  assign layer_mask = cfg_mask;
+
+  logic [3:0] subband_count;
+
+  assign subband_count = 4'((cfg_count + 8'd11) / 8'd12);
+
+  // Per-subband state
+  logic [11:0] cov_written;
+  logic [11:0] cov_previous;
+  logic [11:0] inverse_valid;
+  logic [11:0] weights_valid;
+  logic [5:0]  exponent_x [12];
+  logic [1:0]  class_x [12];
+  logic [6:0]  exponent_w [12];
+
+  // Ring head
+  logic [8:0] head_ptr;
+  logic [8:0] fetch_ptr;
+  logic       head_valid;
+  logic [1:0] fetch_flight;
+  logic [1:0] fetch_block;
+  logic       fetch_req;
+  logic       fetch_grant;
+
+  assign ring_head = head_ptr;
+
+  // Pass engine
+  pass_t      pass_q;
+  pass_t      run;
+  pass_t      start_pass;
+  logic       start;
+  logic       active;
+  logic [4:0] outer_q;
+  logic [6:0] inner_q;
+  logic [4:0] outer;
+  logic [6:0] inner;
+  logic [4:0] outer_last;
+  logic [6:0] inner_last;
+  logic       running;
+  logic       needs_stage;
+  logic       advance;
+  logic       element_last;
+  logic [4:0] quiet;
+  logic [3:0] last_kind;
+  logic       compatible;
+  logic       can_start;
+
+  assign run = start ? start_pass : pass_q;
+  assign outer = start ? ((start_pass.kind == PT_ACC) & ~start_pass.preload ? 5'd1 : 5'd0) : outer_q;
+  assign inner = start ? 7'd0 : inner_q;
+  assign running = start | active;
+
+  // Loop bounds of each pass
+  always_comb begin
+    outer_last = 5'd0;
+    inner_last = 7'd15;
+    case (run.kind)
+      PT_APPLY: begin
+        inner_last = run.zero ? 7'd0 : 7'd15;
+      end
+      PT_FL: begin
+        inner_last = 7'd0;
+      end
+      PT_ACC: begin
+        outer_last = 5'd1;
+        inner_last = (outer == 5'd0) ? 7'd1 : run.len - 7'd1;
+      end
+      PT_TLOAD, PT_XULOAD: begin
+        outer_last = 5'd7;
+      end
+      PT_TSTREAM, PT_WSTREAM: begin
+        outer_last = 5'd15;
+      end
+      PT_XUSTREAM: begin
+        outer_last = run.group ? 5'd15 : 5'd7;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign element_last = (outer == outer_last) & (inner == inner_last);
+  assign needs_stage = (run.kind == PT_ACC) & (outer == 5'd1);
+  assign advance = running & (~needs_stage | ring_rd_grant);
+
+  // A pass starts when the engine is idle and the previous results have landed,
+  // except that applies and column loads may follow each other at once.
+  assign compatible = ((last_kind == PT_APPLY) | (last_kind == PT_FL))
+                      & ((start_pass.kind == PT_APPLY) | (start_pass.kind == PT_FL));
+  assign can_start = ~active & ((quiet == 5'(DRAIN)) | compatible);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      outer_q <= 5'd0;
+      inner_q <= 7'd0;
+      quiet <= 5'(DRAIN);
+      last_kind <= PT_APPLY;
+    end else begin
+      if (advance) begin
+        last_kind <= run.kind;
+        quiet <= 5'd0;
+        if (element_last) begin
+          active <= 1'b0;
+        end else begin
+          active <= 1'b1;
+          if (inner == inner_last) begin
+            inner_q <= 7'd0;
+            outer_q <= outer + 5'd1;
+          end else begin
+            inner_q <= inner + 7'd1;
+            outer_q <= outer;
+          end
+        end
+      end else begin
+        active <= running;
+        outer_q <= outer;
+        inner_q <= inner;
+        if (quiet != 5'(DRAIN)) begin
+          quiet <= quiet + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pass_q <= start_pass;
+    end
+  end
+
+  // Build the element
+  logic [3:0] pair_u;
+  logic [3:0] pair_v;
+  logic [3:0] pair_low;
+  logic [3:0] pair_high;
+  logic       pair_conj;
+  logic [7:0] cov_index;
+  logic [7:0] tri_index;
+  logic [3:0] tri_word_index;
+  logic [3:0] tri_slot_index;
+  logic [7:0] cov_base;
+  logic [7:0] inv_base;
+  logic [7:0] xsrc_addr;
+  cmd_t       element;
+  logic       rd_cov0;
+  logic       rd_cov1;
+  logic       rd_inv;
+  logic       rd_wgt;
+  logic [7:0] rd_addr;
+
+  always_comb begin
+    case (run.subband)
+      4'd0, 4'd6: cov_base = 8'd0;
+      4'd1, 4'd7: cov_base = 8'd34;
+      4'd2, 4'd8: cov_base = 8'd68;
+      4'd3, 4'd9: cov_base = 8'd102;
+      4'd4, 4'd10: cov_base = 8'd136;
+      default: cov_base = 8'd170;
+    endcase
+  end
+
+  assign inv_base = 8'(14 * run.subband);
+
+  // Element (u, v) of the Hermitian operand
+  always_comb begin
+    pair_u = inner[3:0];
+    pair_v = inner[3:0];
+    case (run.kind)
+      PT_DIAG: begin
+        pair_u = inner[3:0];
+        pair_v = inner[3:0];
+      end
+      PT_TLOAD: begin
+        pair_u = inner[3:0];
+        pair_v = {run.group, outer[2:0]};
+      end
+      PT_TSTREAM, PT_XUSTREAM: begin
+        pair_u = outer[3:0];
+        pair_v = inner[3:0];
+      end
+      PT_WSTREAM: begin
+        pair_u = inner[3:0];
+        pair_v = outer[3:0];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign pair_conj = pair_u > pair_v;
+  assign pair_low = pair_conj ? pair_v : pair_u;
+  assign pair_high = pair_conj ? pair_u : pair_v;
+  assign cov_index = cov_entry(pair_low, pair_high);
+  assign tri_index = tri_entry(pair_low, pair_high);
+  assign tri_word_index = tri_word(tri_index);
+  assign tri_slot_index = tri_slot(tri_index);
+  assign xsrc_addr = (run.xsrc == XS_FIRST) ? (WGT_FIRST_BASE + 8'(tri_word_index))
+                                             : (inv_base + 8'(tri_word_index));
+
+  always_comb begin
+    element = '0;
+    rd_cov0 = 1'b0;
+    rd_cov1 = 1'b0;
+    rd_inv = 1'b0;
+    rd_wgt = 1'b0;
+    rd_addr = 8'd0;
+    element.valid = advance;
+    element.first = inner == 7'd0;
+    element.last = inner == inner_last;
+    element.idx = inner[3:0];
+    element.conj = pair_conj;
+    element.diag = pair_u == pair_v;
+    element.pass = run.index;
+    element.preload = run.preload;
+    element.ctx.zero = run.zero;
+    element.ctx.flag = run.flag;
+    element.ctx.tlast = run.tlast;
+    element.ctx.shift = run.shift;
+    element.ctx.group = run.group;
+    element.ctx.test = run.test;
+    element.ctx.row = outer[3:0];
+
+    // Operand source of X
+    if ((run.kind == PT_TLOAD) | (run.kind == PT_XUSTREAM) | (run.kind == PT_WSTREAM)) begin
+      element.slot = tri_slot_index;
+      rd_addr = xsrc_addr;
+      case (run.xsrc)
+        XS_INV: begin
+          element.src = SRC_INV;
+          rd_inv = 1'b1;
+        end
+        XS_FIRST: begin
+          element.src = SRC_WGT;
+          rd_wgt = 1'b1;
+        end
+        default: begin
+          element.src = SRC_IDENT;
+        end
+      endcase
+    end
+
+    // Operand source of A
+    if ((run.kind == PT_DIAG) | (run.kind == PT_TSTREAM)) begin
+      element.slot = {2'b00, cov_index[1:0]};
+      rd_addr = cov_base + 8'(cov_index[7:2]);
+      if (run.cov_valid) begin
+        element.src = SRC_COV;
+        rd_cov0 = run.subband < 4'd6;
+        rd_cov1 = run.subband >= 4'd6;
+      end else begin
+        element.src = SRC_ZERO;
+      end
+    end
+
+    case (run.kind)
+      PT_APPLY: begin
+        element.op = OP_MAC;
+        element.mode = MODE_APPLY;
+        element.src = run.zero ? SRC_NONE : SRC_WGT;
+        rd_wgt = ~run.zero;
+        rd_addr = {run.subband, inner[3:0]};
+        element.ctx.dest = DEST_OUT;
+        element.ctx.width = 2'd1;
+      end
+      PT_FL: begin
+        element.op = OP_FL;
+        element.lane = run.lane;
+      end
+      PT_ACC: begin
+        element.ctx.dest = DEST_COVWB;
+        element.ctx.width = 2'd2;
+        element.ctx.shift = 8'd0;
+        element.ctx.target = (run.subband < 4'd6) ? TGT_COV0 : TGT_COV1;
+        element.ctx.addr = cov_base + {2'b00, run.index, 1'b0};
+        if (outer == 5'd0) begin
+          element.op = OP_PRE;
+          element.src = SRC_COV;
+          element.lane = {2'b00, inner[0]};
+          element.last = 1'b0;
+          rd_cov0 = run.subband < 4'd6;
+          rd_cov1 = run.subband >= 4'd6;
+          rd_addr = cov_base + {2'b00, run.index, inner[0]};
+        end else begin
+          element.op = OP_MAC;
+          element.mode = MODE_ACC;
+          element.src = SRC_STAGE;
+        end
+      end
+      PT_DIAG: begin
+        element.op = OP_DIAG;
+      end
+      PT_TLOAD: begin
+        element.op = OP_FW;
+        element.lane = outer[2:0];
+        element.diag = inner[3:0] == {run.group, outer[2:0]};
+      end
+      PT_TSTREAM: begin
+        element.op = OP_MAC;
+        element.mode = MODE_ELEM;
+        element.anorm = 1'b1;
+        element.ctx.dest = DEST_UM;
+        element.ctx.width = 2'd0;
+        element.ctx.target = TGT_WGT;
+        element.ctx.addr = WGT_UM_BASE + {3'd0, outer[3:0], run.group};
+      end
+      PT_XULOAD: begin
+        element.op = OP_FW;
+        element.src = SRC_WGT;
+        element.lane = outer[2:0];
+        element.slot = {1'b0, outer[2:0]};
+        element.conj = 1'b0;
+        rd_wgt = 1'b1;
+        rd_addr = WGT_UM_BASE + {3'd0, inner[3:0], run.group};
+      end
+      PT_XUSTREAM: begin
+        element.op = OP_MAC;
+        element.mode = MODE_ELEM;
+        element.ctx.dest = DEST_XU;
+        element.ctx.width = 2'd0;
+        element.ctx.target = run.second ? TGT_INV : TGT_WGT;
+        element.ctx.addr = run.second ? inv_base : WGT_FIRST_BASE;
+      end
+      PT_WSTREAM: begin
+        element.op = OP_MAC;
+        element.mode = MODE_ELEM;
+        element.ctx.dest = run.write ? DEST_WWRITE : DEST_WMEAS;
+        element.ctx.width = run.write ? 2'd0 : 2'd2;
+        element.ctx.shift = run.write ? run.shift : 8'd0;
+        element.ctx.target = TGT_WGT;
+        element.ctx.addr = {run.subband, outer[3:0]};
+      end
+      default: begin
+      end
+    endcase
+
+    if (!advance) begin
+      rd_cov0 = 1'b0;
+      rd_cov1 = 1'b0;
+      rd_inv = 1'b0;
+      rd_wgt = 1'b0;
+    end
+  end
+
+  // Element and SRAM read registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd.valid <= 1'b0;
+      sram_rd_cov0 <= 1'b0;
+      sram_rd_cov1 <= 1'b0;
+      sram_rd_inv <= 1'b0;
+      sram_rd_wgt <= 1'b0;
+    end else begin
+      cmd.valid <= element.valid;
+      sram_rd_cov0 <= rd_cov0;
+      sram_rd_cov1 <= rd_cov1;
+      sram_rd_inv <= rd_inv;
+      sram_rd_wgt <= rd_wgt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd[$bits(cmd_t)-2:0] <= element[$bits(cmd_t)-2:0];
+    sram_rd_addr <= rd_addr;
+  end
+
+  // Ring reads: the accumulation stream, else the head fetch
+  assign fetch_req = ~head_valid & (fetch_flight == 2'd0) & (fetch_block == 2'd0)
+                     & (fetch_ptr != ring_tail) & (state != C_GROUP) & (state != C_GROUP_WAIT);
+  assign ring_rd_req = needs_stage & running | fetch_req & ~(needs_stage & running);
+  assign ring_rd_addr = (needs_stage & running) ? 8'(run.base + 9'(inner)) : fetch_ptr[7:0];
+  assign fetch_grant = fetch_req & ~(needs_stage & running) & ring_rd_grant;
+
+  // Update state
+  logic [3:0]        update_subband;
+  logic [4:0]        acc_pass;
+  logic [1:0]        x_source;
+  logic signed [6:0] exponent_cur;
+  logic [1:0]        class_cur;
+  logic signed [6:0] exponent_cold;
+  logic signed [6:0] exponent_next;
+  logic [4:0]        shift_a;
+  logic              warm_test;
+  logic              second;
+  logic              group_step;
+  logic [4:0]        weight_shift;
+  logic [7:0]        shift_t;
+  logic [7:0]        shift_xu;
+  logic [3:0]        group_subband;
+  logic [6:0]        group_length;
+  logic              group_preload;
+
+  assign lambda = cfg_lambda[32*update_subband +: 32];
+  assign a_shift = {3'd0, shift_a};
+
+  always_comb begin
+    logic signed [7:0] stepped;
+    stepped = 8'(exponent_cur);
+    if (class_cur == 2'd2) begin
+      stepped = stepped + 8'sd1;
+    end else if (class_cur == 2'd0) begin
+      stepped = stepped - 8'sd1;
+    end
+    if (stepped < -8'sd48) begin
+      exponent_next = -7'sd48;
+    end else if (stepped > 8'sd15) begin
+      exponent_next = 7'sd15;
+    end else begin
+      exponent_next = 7'(stepped);
+    end
+  end
+
+  assign shift_t = 8'(-(8'(signed'({1'b0, shift_a})) + 8'(exponent_cur) + 8'sd10));
+  assign shift_xu = 8'(8'sd10 + 8'(exponent_next) - 8'(exponent_cur));
+
+  // Data RE of the head or the bypass
+  logic [3:0]        re_subband;
+  logic              re_out_of_range;
+  logic              re_tlast;
+  logic              re_zero;
+  logic              re_flag;
+  logic signed [7:0] re_shift;
+  logic              from_bypass;
+  logic [1:0]        credits;
+
+  assign from_bypass = bypass_valid;
+  assign re_subband = from_bypass ? bypass_subband : head_tags.subband;
+  assign re_out_of_range = from_bypass ? bypass_out_of_range : head_tags.out_of_range;
+  assign re_tlast = from_bypass ? bypass_tlast : head_tags.tlast;
+
+  always_comb begin
+    logic no_weights;
+    no_weights = re_out_of_range | (re_subband >= 4'd12);
+    if (!no_weights) begin
+      no_weights = ~weights_valid[re_subband];
+    end
+    re_zero = no_weights | (cfg_mask == 8'd0);
+    re_flag = no_weights & (cfg_mask != 8'd0);
+    re_shift = 8'sd0;
+    if (re_subband < 4'd12) begin
+      re_shift = -(8'(signed'(exponent_w[re_subband])) + 8'(signed'({1'b0, cfg_gain})));
+    end
+  end
+
+  // Controller
+  logic    dispatch_apply;
+  logic    dispatch_column;
+  logic    dispatch_group;
+  logic    dispatch_marker;
+  pass_t   apply_pass;
+
+  always_comb begin
+    apply_pass = '0;
+    apply_pass.kind = PT_APPLY;
+    apply_pass.subband = re_subband;
+    apply_pass.zero = re_zero;
+    apply_pass.flag = re_flag;
+    apply_pass.tlast = re_tlast;
+    apply_pass.shift = re_shift;
+  end
+
+  assign bypass_ready = (state == C_IDLE) & ~head_valid & (fetch_flight == 2'd0) & ~active
+                        & (credits != 2'd0) & ((quiet == 5'(DRAIN)) | (last_kind == PT_APPLY) | (last_kind == PT_FL));
+
+  always_comb begin
+    start = 1'b0;
+    start_pass = apply_pass;
+    re_load = 1'b0;
+    re_bypass = 1'b0;
+    dispatch_apply = 1'b0;
+    dispatch_column = 1'b0;
+    dispatch_group = 1'b0;
+    dispatch_marker = 1'b0;
+    norm_clear = 1'b0;
+    case (state)
+      C_IDLE: begin
+        if (head_valid) begin
+          case (head_tags.kind)
+            KIND_DATA: begin
+              if (can_start & (credits != 2'd0)) begin
+                start = 1'b1;
+                re_load = 1'b1;
+                dispatch_apply = 1'b1;
+              end
+            end
+            KIND_COLUMN: begin
+              start_pass = '0;
+              start_pass.kind = PT_FL;
+              start_pass.lane = head_tags.layer;
+              if (head_tags.forget) begin
+                dispatch_column = 1'b1;
+              end else if (can_start) begin
+                start = 1'b1;
+                dispatch_column = 1'b1;
+              end
+            end
+            KIND_ACC: begin
+              dispatch_group = group_valid;
+            end
+            default: begin
+              dispatch_marker = ~active & (quiet == 5'(DRAIN));
+            end
+          endcase
+        end else if (bypass_valid) begin
+          start = 1'b1;
+          re_load = 1'b1;
+          re_bypass = 1'b1;
+          dispatch_apply = 1'b1;
+        end
+      end
+      C_GROUP: begin
+        start_pass = '0;
+        start_pass.kind = PT_ACC;
+        start_pass.subband = group_subband;
+        start_pass.index = acc_pass;
+        start_pass.len = group_length;
+        start_pass.base = head_ptr;
+        start_pass.preload = group_preload;
+        start = can_start;
+      end
+      C_DIAG: begin
+        start_pass = '0;
+        start_pass.kind = PT_DIAG;
+        start_pass.subband = update_subband;
+        start_pass.cov_valid = cov_previous[update_subband];
+        start = can_start;
+      end
+      C_TLOAD, C_TSTREAM, C_XULOAD, C_XUSTREAM: begin
+        start_pass = '0;
+        start_pass.subband = update_subband;
+        start_pass.group = group_step;
+        start_pass.xsrc = x_source;
+        start_pass.cov_valid = cov_previous[update_subband];
+        start_pass.test = warm_test;
+        start_pass.second = second;
+        case (state)
+          C_TLOAD: start_pass.kind = PT_TLOAD;
+          C_TSTREAM: begin
+            start_pass.kind = PT_TSTREAM;
+            start_pass.shift = shift_t;
+          end
+          C_XULOAD: start_pass.kind = PT_XULOAD;
+          default: begin
+            start_pass.kind = PT_XUSTREAM;
+            start_pass.shift = shift_xu;
+          end
+        endcase
+        start = can_start;
+        norm_clear = can_start & ~group_step & ((state == C_TLOAD) | (state == C_XULOAD));
+      end
+      C_WMEAS, C_WWRITE: begin
+        start_pass = '0;
+        start_pass.kind = PT_WSTREAM;
+        start_pass.subband = update_subband;
+        start_pass.xsrc = XS_INV;
+        start_pass.write = state == C_WWRITE;
+        start_pass.shift = {3'd0, weight_shift};
+        start = can_start;
+        norm_clear = can_start & (state == C_WMEAS);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Output credits: the output buffer holds two beats
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= 2'd2;
+    end else begin
+      credits <= credits - 2'(dispatch_apply) + 2'(out_pop);
+    end
+  end
+
+  // Head fetch and release
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_ptr <= 9'd0;
+      fetch_ptr <= 9'd0;
+      head_valid <= 1'b0;
+      fetch_flight <= 2'd0;
+      fetch_block <= 2'd0;
+    end else begin
+      fetch_flight <= {fetch_flight[0], fetch_grant};
+      if (fetch_grant) begin
+        fetch_ptr <= fetch_ptr + 9'd1;
+      end
+      if (fetch_block != 2'd0) begin
+        fetch_block <= fetch_block - 2'd1;
+      end
+      if (fetch_flight[1]) begin
+        head_valid <= 1'b1;
+      end
+      if ((dispatch_apply & ~re_bypass) | dispatch_column | dispatch_marker) begin
+        head_valid <= 1'b0;
+        head_ptr <= head_ptr + 9'd1;
+      end
+      if (dispatch_column) begin
+        fetch_block <= 2'd2;
+      end
+      if (dispatch_group) begin
+        head_valid <= 1'b0;
+      end
+      if ((state == C_GROUP_WAIT) & (acc_pass == 5'd16) & ~active & (quiet == 5'(DRAIN))) begin
+        head_ptr <= head_ptr + 9'(group_length);
+        fetch_ptr <= head_ptr + 9'(group_length);
+      end
+    end
+  end
+
+  assign group_pop = (state == C_GROUP_WAIT) & (acc_pass == 5'd16) & ~active & (quiet == 5'(DRAIN));
+
+  // Task sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= C_IDLE;
+      cov_written <= 12'd0;
+      cov_previous <= 12'd0;
+      inverse_valid <= 12'd0;
+      weights_valid <= 12'd0;
+      update_subband <= 4'd0;
+      acc_pass <= 5'd0;
+      marker_load <= 1'b0;
+    end else begin
+      marker_load <= 1'b0;
+      case (state)
+        C_IDLE: begin
+          if (dispatch_group) begin
+            state <= C_GROUP;
+            acc_pass <= 5'd0;
+          end
+          if (dispatch_marker) begin
+            marker_load <= 1'b1;
+            state <= C_MARKER;
+          end
+          if (dispatch_column) begin
+            if (head_tags.forget) begin
+              weights_valid <= 12'd0;
+            end else if (head_tags.column_last) begin
+              update_subband <= head_tags.subband;
+              if (inverse_valid[head_tags.subband]) begin
+                state <= C_WMEAS;
+              end else begin
+                weights_valid[head_tags.subband] <= 1'b0;
+              end
+            end
+          end
+        end
+        C_GROUP: begin
+          if (start) begin
+            state <= C_GROUP_WAIT;
+          end
+        end
+        C_GROUP_WAIT: begin
+          if (~active & (quiet == 5'(DRAIN))) begin
+            if (acc_pass == 5'd16) begin
+              cov_written[group_subband] <= 1'b1;
+              state <= C_IDLE;
+            end else begin
+              acc_pass <= acc_pass + 5'd1;
+              state <= C_GROUP;
+            end
+          end
+        end
+        C_MARKER: begin
+          cov_previous <= cov_written;
+          cov_written <= 12'd0;
+          weights_valid <= 12'd0;
+          update_subband <= 4'd0;
+          state <= (subband_count == 4'd0) ? C_IDLE : C_DIAG;
+        end
+        C_DIAG: begin
+          if (start) begin
+            state <= C_DIAG_WAIT;
+          end
+        end
+        C_DIAG_WAIT: begin
+          if (~active & (quiet == 5'(DRAIN))) begin
+            state <= C_DECIDE;
+          end
+        end
+        C_DECIDE: begin
+          state <= C_TLOAD;
+        end
+        C_TLOAD: begin
+          if (start) begin
+            state <= C_TSTREAM;
+          end
+        end
+        C_TSTREAM: begin
+          if (start) begin
+            if (group_step) begin
+              state <= C_TCHECK;
+            end else begin
+              state <= C_TLOAD;
+            end
+          end
+        end
+        C_TCHECK: begin
+          if (~active & (quiet == 5'(DRAIN))) begin
+            if (warm_test & test_fail) begin
+              state <= C_TLOAD;
+            end else begin
+              state <= C_XULOAD;
+            end
+          end
+        end
+        C_XULOAD: begin
+          if (start) begin
+            state <= C_XUSTREAM;
+          end
+        end
+        C_XUSTREAM: begin
+          if (start) begin
+            if (group_step) begin
+              state <= C_XDONE;
+            end else begin
+              state <= C_XULOAD;
+            end
+          end
+        end
+        C_XDONE: begin
+          if (~active & (quiet == 5'(DRAIN))) begin
+            if (second) begin
+              inverse_valid[update_subband] <= 1'b1;
+              if (update_subband == subband_count - 4'd1) begin
+                state <= C_IDLE;
+              end else begin
+                update_subband <= update_subband + 4'd1;
+                state <= C_DIAG;
+              end
+            end else begin
+              state <= C_TLOAD;
+            end
+          end
+        end
+        C_WMEAS: begin
+          if (start) begin
+            state <= C_WMEAS_WAIT;
+          end
+        end
+        C_WMEAS_WAIT: begin
+          if (~active & (quiet == 5'(DRAIN))) begin
+            state <= C_WWRITE;
+          end
+        end
+        C_WWRITE: begin
+          if (start) begin
+            state <= C_WWRITE_WAIT;
+          end
+        end
+        C_WWRITE_WAIT: begin
+          if (~active & (quiet == 5'(DRAIN))) begin
+            weights_valid[update_subband] <= 1'b1;
+            state <= C_IDLE;
+          end
+        end
+        default: begin
+          state <= C_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Update registers
+  always_ff @(posedge clk) begin
+    if (state == C_IDLE) begin
+      group_subband <= head_tags.subband;
+      group_length <= group_len;
+      group_preload <= cov_written[head_tags.subband];
+    end
+
+    case (state)
+      C_DIAG_WAIT: begin
+        shift_a <= diag_shift;
+        exponent_cold <= 7'(-7'(diag_clog2) - 7'sd10);
+      end
+      C_DECIDE: begin
+        group_step <= 1'b0;
+        second <= 1'b0;
+        if (inverse_valid[update_subband] & cfg_same) begin
+          x_source <= XS_INV;
+          exponent_cur <= 7'(signed'({1'b0, exponent_x[update_subband]})) - 7'sd48;
+          class_cur <= class_x[update_subband];
+          warm_test <= 1'b1;
+        end else begin
+          x_source <= XS_IDENT;
+          exponent_cur <= exponent_cold;
+          class_cur <= 2'd2;
+          warm_test <= 1'b0;
+        end
+      end
+      C_TSTREAM: begin
+        if (start) begin
+          group_step <= ~group_step;
+        end
+      end
+      C_TCHECK: begin
+        if (~active & (quiet == 5'(DRAIN)) & warm_test & test_fail) begin
+          x_source <= XS_IDENT;
+          exponent_cur <= exponent_cold;
+          class_cur <= 2'd2;
+        end
+        if (~active & (quiet == 5'(DRAIN))) begin
+          warm_test <= 1'b0;
+        end
+      end
+      C_XUSTREAM: begin
+        if (start) begin
+          group_step <= ~group_step;
+        end
+      end
+      C_XDONE: begin
+        if (~active & (quiet == 5'(DRAIN))) begin
+          if (second) begin
+            exponent_x[update_subband] <= 6'(exponent_next + 7'sd48);
+            class_x[update_subband] <= x_class;
+          end
+          exponent_cur <= exponent_next;
+          class_cur <= x_class;
+          x_source <= XS_FIRST;
+          second <= 1'b1;
+        end
+      end
+      C_WMEAS_WAIT: begin
+        weight_shift <= (weight_bits > 6'd11) ? 5'(weight_bits - 6'd11) : 5'd0;
+      end
+      C_WWRITE_WAIT: begin
+        if (~active & (quiet == 5'(DRAIN))) begin
+          exponent_w[update_subband] <= 7'(7'(signed'({1'b0, exponent_x[update_subband]})) - 7'sd48
+                                           + 7'(signed'({2'b00, weight_shift})));
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
 endmodule
