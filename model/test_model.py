@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+# Reference model self-tests
+
+import random
+import sys
+from fractions import Fraction
+
+import mmse_model as model
+
+BEAMS = model.BEAMS
+
+
+# Floating-point reference
+
+def float_inverse(matrix):
+    size = len(matrix)
+    work = [list(row) + [1.0 if r == c else 0.0 for c in range(size)] for r, row in enumerate(matrix)]
+    for col in range(size):
+        pivot = max(range(col, size), key=lambda r: abs(work[r][col]))
+        work[col], work[pivot] = work[pivot], work[col]
+        scale = work[col][col]
+        work[col] = [v / scale for v in work[col]]
+        for r in range(size):
+            if r != col and work[r][col] != 0:
+                factor = work[r][col]
+                work[r] = [a - factor * b for a, b in zip(work[r], work[col])]
+    return [row[size:] for row in work]
+
+
+def random_covariance(rng, samples, noise):
+    """Upper triangle of sum y y^H with two strong directions and complex off-diagonals."""
+    directions = [[complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(BEAMS)] for _ in range(3)]
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    for _ in range(samples):
+        y = [0j] * BEAMS
+        for d, gain in zip(directions, (300.0, 120.0, 40.0)):
+            x = complex(rng.choice((-1, 1)), rng.choice((-1, 1))) / 2 ** 0.5
+            for b in range(BEAMS):
+                y[b] += gain * d[b] * x
+        quantized = []
+        for b in range(BEAMS):
+            v = y[b] + complex(rng.gauss(0, noise), rng.gauss(0, noise))
+            quantized.append((model.saturate(round(v.real), 12), model.saturate(round(v.imag), 12)))
+        for (i, j) in model.TRIANGLE:
+            p = model.cmul_conj(quantized[i], quantized[j])
+            old = upper[i][j]
+            upper[i][j] = (old[0] + p[0], old[1] + p[1])
+    return upper
+
+
+def random_hermitian(rng, diagonal, spread):
+    """Upper triangle of a well-conditioned Hermitian matrix with complex off-diagonals."""
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    for (i, j) in model.TRIANGLE:
+        if i == j:
+            upper[i][j] = (diagonal + rng.randint(0, diagonal // 2), 0)
+        else:
+            upper[i][j] = (rng.randint(-spread, spread), rng.randint(-spread, spread))
+    return upper
+
+
+def to_complex_full(upper, lam):
+    full = [[0j] * BEAMS for _ in range(BEAMS)]
+    for (i, j) in model.TRIANGLE:
+        v = complex(upper[i][j][0] + (lam if i == j else 0), upper[i][j][1])
+        full[i][j] = v
+        full[j][i] = v.conjugate()
+    return full
+
+
+def weights_error(wm, e_w, reference, layers):
+    scale = 2.0 ** e_w
+    largest = max(abs(reference[l][b]) for l in layers for b in range(BEAMS))
+    error = 0.0
+    sign_errors = 0
+    for l in layers:
+        for b in range(BEAMS):
+            got = complex(wm[l][b][0], wm[l][b][1]) * scale
+            want = reference[l][b]
+            error = max(error, abs(got - want))
+            if abs(want.imag) > 0.005 * largest and (got.imag > 0) != (want.imag > 0):
+                sign_errors += 1
+    return error / largest, sign_errors
+
+
+WEIGHT_TOLERANCE = 0.02
+
+
+def check_weights_against_float(conjugate_x=False, seed=11):
+    rng = random.Random(seed)
+    upper = random_hermitian(rng, 400000, 9000)
+    lam = 20000
+    start = None
+    history = []
+    for slot in range(10):
+        trace = {}
+        start = model.update_inverse(upper, lam, start, trace)
+        history.append(trace)
+    xm, e_x, _ = start
+    off_diagonal = [upper[i][j] for (i, j) in model.TRIANGLE if i != j]
+    assert any(v[1] != 0 for v in off_diagonal), "covariance has no non-real off-diagonal"
+
+    layers = [0, 1, 2, 3]
+    columns = {}
+    for l in layers:
+        columns[l] = [(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in range(BEAMS)]
+
+    # Make layer 0 a real unit column on beam 0, so that its weights are row 0 of X
+    columns[0] = [(1000, 0)] + [(0, 0)] * (BEAMS - 1)
+    used = xm
+    if conjugate_x:
+        used = [[model.conj(v) for v in row] for row in xm]
+    wm, e_w, _ = model.compute_weights(columns, used, e_x, layers)
+
+    inverse = float_inverse(to_complex_full(upper, lam))
+    reference = [[0j] * BEAMS for _ in range(model.LAYERS)]
+    for l in layers:
+        for b in range(BEAMS):
+            reference[l][b] = sum(complex(columns[l][i][0], -columns[l][i][1]) * inverse[i][b]
+                                  for i in range(BEAMS))
+    error, sign_errors = weights_error(wm, e_w, reference, layers)
+    return error, sign_errors, history
+
+
+def test_weights_match_float_inverse():
+    error, sign_errors, history = check_weights_against_float()
+    print("R1: relative weight error %.5f, imaginary sign errors %d, tolerance %.3f"
+          % (error, sign_errors, WEIGHT_TOLERANCE))
+    assert history[-1]["warm"] and not history[-1]["restart"]
+    assert error < WEIGHT_TOLERANCE
+    assert sign_errors == 0
+
+
+def test_weights_check_rejects_conjugated_inverse():
+    error, sign_errors, _ = check_weights_against_float(conjugate_x=True)
+    print("R1 negative control: H^H conj(X) gives error %.3f and %d sign errors"
+          % (error, sign_errors))
+    assert error >= WEIGHT_TOLERANCE and sign_errors > 0
+
+
+# Rounding against exact rationals
+
+def rs_exact(x, shift, width):
+    value = round(Fraction(x) / Fraction(2) ** shift)
+    high = 2 ** (width - 1) - 1
+    return min(max(value, -high - 1), high)
+
+
+def rs_ties_away(x, shift, width):
+    """Deliberately wrong rounding, for the negative control."""
+    value = Fraction(x) / Fraction(2) ** shift
+    magnitude = int(abs(value) + Fraction(1, 2))
+    value = magnitude if value >= 0 else -magnitude
+    high = 2 ** (width - 1) - 1
+    return min(max(value, -high - 1), high)
+
+
+def rounding_cases(seed=5, count=20000):
+    rng = random.Random(seed)
+    cases = []
+    for x in (-5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5):
+        for shift in (-2, -1, 0, 1, 2, 3):
+            for width in (12, 16, 32):
+                cases.append((x, shift, width))
+    for width in (12, 16, 32):
+        top = 2 ** (width - 1)
+        for x in (top - 1, top, -top, -top - 1, 2 * top - 1, 2 * top + 1, -2 * top - 1):
+            for shift in (0, 1, 2):
+                cases.append((x, shift, width))
+    for _ in range(count):
+        x = rng.randint(-(1 << 39), (1 << 39) - 1) >> rng.randint(0, 39)
+        shift = rng.randint(-75, 48)
+        width = rng.choice((12, 16, 32))
+        cases.append((x, shift, width))
+        tie_shift = rng.randint(1, 20)
+        cases.append(((rng.randint(-2000, 2000) << tie_shift) + (1 << (tie_shift - 1)), tie_shift,
+                      width))
+    return cases
+
+
+def rounding_mismatches(function):
+    return sum(1 for (x, s, w) in rounding_cases() if function(x, s, w) != rs_exact(x, s, w))
+
+
+def test_rs_matches_exact_rationals():
+    mismatches = rounding_mismatches(model.rs)
+    print("rs: %d cases, %d mismatches" % (len(rounding_cases()), mismatches))
+    assert mismatches == 0
+
+
+def test_rs_check_rejects_ties_away():
+    mismatches = rounding_mismatches(rs_ties_away)
+    print("rs negative control: ties away from zero gives %d mismatches" % mismatches)
+    assert mismatches > 0
+
+
+# Warm start rules
+
+def test_restart_on_new_interferer():
+    rng = random.Random(3)
+    quiet = random_covariance(rng, 72, 4.0)
+    lam = int(2 * 16 * 72)
+    start = None
+    for _ in range(4):
+        start = model.update_inverse(quiet, lam, start, {})
+    loud = [row[:] for row in quiet]
+    beam = 5
+    for (i, j) in model.TRIANGLE:
+        if i == beam and j == beam:
+            loud[i][j] = (loud[i][j][0] + 72 * 2 * 1800 * 1800, 0)
+    trace = {}
+    model.update_inverse(loud, lam, start, trace)
+    print("R3: rho %d, restart %d" % (trace["rho"], trace["restart"]))
+    assert trace["warm"] and trace["restart"]
+
+
+def test_warm_start_kept_at_realistic_snr():
+    rng = random.Random(11)
+    upper = random_covariance(rng, 144, 6.0)
+    lam = int(2 * 36 * 144)
+    start = None
+    restarts = []
+    for _ in range(8):
+        trace = {}
+        start = model.update_inverse(upper, lam, start, trace)
+        if trace["warm"]:
+            restarts.append((trace["rho"], trace["restart"]))
+    print("warm starts at about 30 dB SNR, (rho, restart) per slot: %s" % restarts)
+    assert not all(restart for _, restart in restarts)
+
+
+def test_diagonal_floor():
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    upper[0][0] = (1 << 30, 0)
+    for b in range(1, BEAMS):
+        upper[b][b] = (1 << 16, 0)
+    trace = {}
+    model.update_inverse(upper, 0, None, trace)
+    diagonal = [trace["am"][b][b][0] for b in range(BEAMS)]
+    print("diagonal floor: eA %d, normalized diagonal %s" % (trace["e_a"], diagonal[:3]))
+    assert min(diagonal) == 1
+
+
+def test_configuration_packet_rules():
+    first, second = model.config_beats(0, 24, 0x0F, 3, [7] * 12)
+    bad_first, _ = model.config_beats(0, 145, 0x0F, 3, [7] * 12)
+    events = [("beat", 4, 0, first), ("beat", 4, 0, second), ("beat", 4, 1, second),
+              ("beat", 4, 0, bad_first), ("beat", 4, 1, second),
+              ("beat", 4, 1, first)]
+    engine = model.run(events)
+    assert engine.shadow.prb_count == 144
+    engine = model.run(events + [("beat", 4, 0, first), ("beat", 4, 1, second), ("strobe",)])
+    assert engine.slot_config.prb_count == 24 and engine.slot_config.out_gain == 3
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failures = 0
+    for test in tests:
+        try:
+            test()
+            print("PASS %s" % test.__name__)
+        except AssertionError as error:
+            failures += 1
+            print("FAIL %s %s" % (test.__name__, error))
+    print("%d of %d tests passed" % (len(tests) - failures, len(tests)))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
