@@ -1,0 +1,629 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import cmath
+import math
+import os
+import random
+import shutil
+import sys
+
+import mmse_model as model
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+COMMAND = "python3 model/gen_cases.py"
+
+DATA = model.KIND_DATA
+DMRS = model.KIND_DMRS
+SRS = model.KIND_SRS
+COLUMN = model.KIND_COLUMN
+CONFIG = model.KIND_CONFIG
+
+DMRS_SYMBOLS = (2, 11)
+
+
+# Radio scene
+
+def beam_response(offset):
+    """Response of one DFT beam to a plane wave offset beams away from its centre."""
+    nearest = round(offset)
+    if abs(offset - nearest) < 1e-9:
+        return 1.0 if nearest % 16 == 0 else 0.0
+    x = math.pi * offset
+    return math.sin(x) / (16 * math.sin(x / 16)) * cmath.exp(1j * x * 15 / 16)
+
+
+def gaussian(rng):
+    return complex(rng.gauss(0, 1), rng.gauss(0, 1)) / math.sqrt(2)
+
+
+def quantize(value):
+    return (model.saturate(round(value.real), 12), model.saturate(round(value.imag), 12))
+
+
+class Scene:
+    """UEs seen through the beam DFT: a few paths per layer, flat within a subband."""
+
+    def __init__(self, rng, subbands, layers, amplitude=400.0, snr_db=20.0, on_grid=False,
+                 avoid=(), beams_of=None, spread_db=6.0):
+        self.rng = rng
+        self.layers = layers
+        self.channels = []
+        paths = []
+        for l in range(layers):
+            level = 10 ** (-rng.uniform(0, spread_db) / 20)
+            for p in range(rng.randint(1, 3)):
+                if beams_of is not None:
+                    angle = beams_of[l][p % len(beams_of[l])]
+                elif on_grid:
+                    angle = rng.choice([b for b in range(16) if b not in avoid])
+                else:
+                    angle = rng.uniform(0, 16)
+                gain = level * 10 ** (-p * rng.uniform(3, 9) / 20)
+                paths.append((l, angle, gain * gaussian(rng), rng.uniform(0, 0.2)))
+        for s in range(subbands):
+            h = [[0j] * layers for _ in range(16)]
+            for (l, angle, gain, delay) in paths:
+                tap = gain * cmath.exp(-2j * math.pi * delay * s)
+                for b in range(16):
+                    h[b][l] += tap * beam_response(b - angle)
+            self.channels.append(h)
+        power = sum(abs(h[b][l]) ** 2 for h in self.channels for b in range(16)
+                    for l in range(layers)) / (16 * subbands)
+        self.scale = amplitude / math.sqrt(max(power, 1e-12))
+        self.noise_power = amplitude ** 2 / 10 ** (snr_db / 10)
+        self.extra = []
+
+    def add_interferer(self, beam, amplitude):
+        self.extra.append((beam, amplitude))
+
+    def symbols(self, qam):
+        values = []
+        for _ in range(self.layers):
+            if qam == 4:
+                values.append(complex(self.rng.choice((-1, 1)), self.rng.choice((-1, 1))) / math.sqrt(2))
+            else:
+                values.append(complex(self.rng.choice((-3, -1, 1, 3)),
+                                      self.rng.choice((-3, -1, 1, 3))) / math.sqrt(10))
+        return values
+
+    def sample(self, subband, qam=4):
+        h = self.channels[min(subband, len(self.channels) - 1)]
+        x = self.symbols(qam)
+        sigma = math.sqrt(self.noise_power)
+        values = []
+        for b in range(16):
+            v = sum(h[b][l] * x[l] for l in range(self.layers)) * self.scale
+            v += sigma * gaussian(self.rng)
+            for (beam, amplitude) in self.extra:
+                if beam == b:
+                    v += amplitude * gaussian(self.rng)
+            values.append(quantize(v))
+        return values
+
+    def column(self, subband, layer):
+        h = self.channels[subband % len(self.channels)]
+        return [quantize(h[b][layer % self.layers] * self.scale) for b in range(16)]
+
+    def regularization(self, samples, factor=1.0):
+        return int(round(self.noise_power * samples * factor))
+
+
+# Case writer
+
+class Case:
+    def __init__(self, name, seed, valid_percent=100, ready_percent=100):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.valid_percent = valid_percent
+        self.ready_percent = ready_percent
+        self.words = []
+        self.events = []
+        self.strobe_next = False
+        self.measure_next = False
+        self.segment_data = 0
+        self.segment_start = 0
+        self.total_data = 0
+        self.cycles = 2000
+        self.engine = model.Engine()
+        self.slot = 0
+        self.subbands = 12
+        self.layers = 8
+
+    # Stimulus steps
+
+    def beat(self, kind, tlast, data, isolated=False):
+        word = data | (kind << 384) | ((1 if tlast else 0) << 387)
+        if self.strobe_next:
+            word |= 1 << 388
+            self.events.append(("strobe",))
+            self.engine.strobe()
+            if self.measure_next:
+                word |= 1 << 389
+        if isolated:
+            word |= 1 << 390
+        self.words.append(word)
+        self.events.append(("beat", kind, 1 if tlast else 0, data))
+        self.engine.beat(kind, 1 if tlast else 0, data)
+        self.strobe_next = False
+        self.measure_next = False
+        self.cycles += 1
+        if kind == DATA:
+            self.segment_data += 1
+            self.total_data += 1
+            self.cycles += 17
+
+    def strobe(self, measure=False):
+        self.strobe_next = True
+        self.measure_next = measure
+        self.slot += 1
+        self.cycles += 3000 * self.subbands
+
+    def config(self, prb_count, layer_mask, out_gain, lambdas, prb_start=0):
+        first, second = model.config_beats(prb_start, prb_count, layer_mask, out_gain, lambdas)
+        self.beat(CONFIG, False, first)
+        self.beat(CONFIG, True, second)
+
+    def raw_config(self, beats):
+        for index, data in enumerate(beats):
+            self.beat(CONFIG, index == len(beats) - 1, data)
+
+    def columns(self, scene, subbands, layers, drop=None, extra=False):
+        beats = []
+        for s in range(subbands):
+            for l in range(layers):
+                beats.append(model.pack_beat(scene.column(s, l)))
+        if drop is not None:
+            del beats[drop]
+        if extra:
+            beats.append(beats[-1])
+        for index, data in enumerate(beats):
+            self.beat(COLUMN, index == len(beats) - 1, data)
+        self.cycles += 600 * subbands
+
+    def symbol(self, scene, kind, count, qam=4, last=True):
+        for k in range(count):
+            data = model.pack_beat(scene.sample(k // 144, qam))
+            self.beat(kind, last and k == count - 1, data)
+        if kind != DATA:
+            self.cycles += 17 * 80 * ((count + 143) // 144)
+
+    def slot_symbols(self, scene, res, data_symbols=12, qam=4, data_res=None):
+        for symbol in range(14):
+            if symbol in DMRS_SYMBOLS:
+                self.symbol(scene, DMRS, res)
+            elif symbol - sum(1 for d in DMRS_SYMBOLS if d < symbol) < data_symbols:
+                self.symbol(scene, DATA, res if data_res is None else data_res, qam)
+
+    def idle(self, cycles):
+        self.words.append((cycles & 0xFFFFFFFF) | (model.OP_IDLE << 392))
+        self.cycles += cycles
+
+    def drain(self, cycles):
+        self.words.append((cycles & 0xFFFFFFFF) | (self.segment_data << 32) | (model.OP_DRAIN << 392))
+        self.cycles += cycles + 100
+
+    def reset(self, cycles=4, hold=40):
+        self.words.append(("reset", cycles, hold))
+        self.events.append(("reset",))
+        self.engine.outputs.append(("reset",))
+        self.engine.reset()
+        self.segment_data = 0
+        self.cycles += cycles + hold + 10
+
+    def set_shape(self, prb_count, layer_mask):
+        self.subbands = (prb_count + 11) // 12
+        self.layers = model.popcount(layer_mask)
+
+    # Output files
+
+    def write(self):
+        folder = os.path.join(CASES, self.name)
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        os.makedirs(folder)
+
+        # Check the incremental engine against a fresh run
+        check = model.run(self.events)
+        assert check.outputs == self.engine.outputs, self.name
+
+        expected = []
+        segment = 0
+        starts = [0]
+        for output in self.engine.outputs:
+            if output[0] == "reset":
+                segment += 1
+                starts.append(len(expected))
+                continue
+            tdata, tuser, tlast = output
+            expected.append(tdata | (tuser << 256) | (tlast << 257) | (segment << 264))
+
+        words = []
+        resets = 0
+        for word in self.words:
+            if isinstance(word, tuple):
+                resets += 1
+                _, cycles, hold = word
+                word = cycles | (hold << 32) | (starts[resets] << 64) | (model.OP_RESET << 392)
+            words.append(word)
+        words.append(model.OP_END << 392)
+
+        header = "// generated by %s from the reference model; do not edit\n" % COMMAND
+        with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
+            handle.write(header)
+            for word in words:
+                handle.write("%0100x\n" % word)
+        with open(os.path.join(folder, "expected.hex"), "w") as handle:
+            handle.write(header)
+            for word in expected:
+                handle.write("%068x\n" % word)
+        with open(os.path.join(folder, "meta.hex"), "w") as handle:
+            handle.write(header)
+            for value in (len(words), len(expected), 4 * self.cycles + 20000, self.valid_percent,
+                          self.ready_percent):
+                handle.write("%08x\n" % value)
+        flagged = sum(1 for e in expected if (e >> 256) & 1)
+        print("%-14s %6d stimulus words, %5d outputs (%d flagged), %d slots, about %d cycles"
+              % (self.name, len(words), len(expected), flagged, self.slot, self.cycles))
+        return self.engine
+
+
+def updates_of(engine, slot):
+    return [u for u in engine.updates if u["slot"] == slot]
+
+
+# Cases
+
+def lambdas_for(scene, subbands, samples, factor=1.0):
+    value = scene.regularization(samples, factor)
+    return [value] * subbands + [0] * (12 - subbands)
+
+
+def gain_for(samples):
+    return min(31, int(math.log2(samples)) + 9)
+
+
+def case_workload():
+    case = Case("workload", 101)
+    scene = Scene(case.rng, 2, 8, amplitude=350.0, snr_db=22.0)
+    samples = 72 * len(DMRS_SYMBOLS)
+    case.config(24, 0xFF, gain_for(samples), lambdas_for(scene, 2, samples))
+    case.set_shape(24, 0xFF)
+    for measured in (False, True):
+        case.strobe(measure=measured)
+        case.columns(scene, 2, 8)
+        case.slot_symbols(scene, 288, qam=16)
+    return case.write()
+
+
+def case_latency():
+    case = Case("latency", 102)
+    scene = Scene(case.rng, 2, 8, snr_db=20.0)
+    samples = 72
+    case.config(24, 0xFF, gain_for(samples), lambdas_for(scene, 2, samples))
+    case.set_shape(24, 0xFF)
+    case.strobe()
+    case.columns(scene, 2, 8)
+    case.symbol(scene, DMRS, 288)
+    case.strobe()
+    case.columns(scene, 2, 8)
+
+    # Wait for the weights, then send isolated REs across the symbol
+    case.symbol(scene, DATA, 1, last=False)
+    case.drain(200)
+    positions = [1, 2, 71, 143, 144, 145, 200, 286]
+    for index, k in enumerate(positions):
+        case.beat(DATA, False, model.pack_beat(scene.sample(k // 144)), isolated=True)
+        case.drain(60)
+        if index + 1 < len(positions):
+            for _ in range(positions[index + 1] - k - 1):
+                case.beat(DATA, False, model.pack_beat(scene.sample(k // 144)))
+            case.drain(60)
+    case.symbol(scene, DATA, 1)
+    case.drain(60)
+    case.beat(DATA, False, model.pack_beat(scene.sample(0)), isolated=True)
+    case.drain(60)
+    case.beat(DATA, True, model.pack_beat(scene.sample(1)), isolated=True)
+    case.drain(60)
+    return case.write()
+
+
+def case_reset():
+    case = Case("reset", 103, valid_percent=100, ready_percent=40)
+    scene = Scene(case.rng, 2, 4, snr_db=18.0)
+    samples = 72
+    case.config(24, 0x0F, gain_for(samples), lambdas_for(scene, 2, samples))
+    case.set_shape(24, 0x0F)
+    case.strobe()
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DMRS, 288)
+    case.strobe()
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DATA, 288)
+    case.symbol(scene, DATA, 100, last=False)
+    case.reset(cycles=4, hold=40)
+
+    # First beat straight after reset, then a fresh start
+    case.set_shape(144, 0xFF)
+    case.symbol(scene, DATA, 3)
+    case.config(24, 0x0F, gain_for(samples), lambdas_for(scene, 2, samples))
+    case.set_shape(24, 0x0F)
+    case.strobe()
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DMRS, 288)
+    case.symbol(scene, DATA, 40)
+    case.strobe()
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DATA, 288)
+    return case.write()
+
+
+def case_range():
+    case = Case("range", 104)
+    scene = Scene(case.rng, 12, 2, snr_db=18.0)
+    samples = 72
+    gain = gain_for(samples)
+    full = lambdas_for(scene, 12, samples)
+    case.config(144, 0x03, gain, full)
+    case.set_shape(144, 0x03)
+    case.strobe()
+    case.columns(scene, 12, 2)
+    case.symbol(scene, DMRS, 1728)
+    case.symbol(scene, DATA, 300)
+    case.config(24, 0x03, gain, [v + 5000 for v in full])
+    case.strobe()
+    case.set_shape(24, 0x03)
+    case.columns(scene, 2, 2)
+    case.symbol(scene, DMRS, 288)
+    case.symbol(scene, DATA, 288)
+    case.config(144, 0x03, gain, full)
+    case.strobe()
+    case.set_shape(144, 0x03)
+    case.columns(scene, 12, 2)
+    case.symbol(scene, DATA, 1728)
+    engine = case.write()
+
+    # Subbands 2 to 11 have no covariance from the 24-PRB slot
+    for update in updates_of(engine, 3):
+        assert not update["warm"]
+        assert update["covariance"] == (update["subband"] < 2), update
+    return engine
+
+
+def case_interferer():
+    case = Case("interferer", 105)
+    quiet_beam = 6
+    scene = Scene(case.rng, 2, 4, amplitude=60.0, snr_db=0.0, on_grid=True, avoid=(quiet_beam,))
+    samples = 72
+    lambdas = lambdas_for(scene, 2, samples, factor=10.0)
+    case.config(24, 0x0F, 16, lambdas)
+    case.set_shape(24, 0x0F)
+    for slot in range(1, 6):
+        if slot == 4:
+            scene.add_interferer(quiet_beam, 1200.0)
+        case.strobe()
+        case.columns(scene, 2, 4)
+        case.symbol(scene, DMRS, 288)
+        case.symbol(scene, DATA, 60)
+    engine = case.write()
+
+    # Warm starts kept while the beam is quiet, dropped after the interferer appears
+    for slot in (3, 4):
+        for update in updates_of(engine, slot):
+            assert update["warm"] and not update["restart"], update
+    for update in updates_of(engine, 5):
+        assert update["warm"] and update["restart"], update
+    return engine
+
+
+def case_strong_beam():
+    case = Case("strong_beam", 106)
+    scene = Scene(case.rng, 2, 2, amplitude=12.0, snr_db=10.0, beams_of=[[3], [9]])
+    scene.add_interferer(0, 1200.0)
+    samples = 72
+    case.config(24, 0x03, 12, lambdas_for(scene, 2, samples))
+    case.set_shape(24, 0x03)
+    for slot in range(3):
+        case.strobe()
+        case.columns(scene, 2, 2)
+        case.symbol(scene, DMRS, 288)
+        case.symbol(scene, DATA, 100)
+    engine = case.write()
+    for update in engine.updates:
+        if update["slot"] >= 2:
+            assert update["floored"] > 0, update
+    return engine
+
+
+def case_columns():
+    case = Case("columns", 107)
+    scene = Scene(case.rng, 2, 4, snr_db=15.0)
+    samples = 72
+    lambdas = lambdas_for(scene, 2, samples)
+
+    # Columns before the first strobe meet no inverse estimate
+    case.config(24, 0x0F, gain_for(samples), lambdas)
+    case.set_shape(24, 0x0F)
+    case.columns(scene, 12, 8)
+    case.symbol(scene, DATA, 20)
+    case.strobe()
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DMRS, 288)
+    case.symbol(scene, DATA, 40)
+
+    # One column missing, then one extra
+    case.strobe()
+    case.columns(scene, 2, 4, drop=5)
+    case.symbol(scene, DATA, 288)
+    case.strobe()
+    case.columns(scene, 2, 4, extra=True)
+    case.symbol(scene, DATA, 288)
+
+    # A short block, then a good one with a data RE between subbands
+    case.strobe()
+    case.columns(scene, 1, 4)
+    for l in range(4):
+        case.beat(COLUMN, False, model.pack_beat(scene.column(0, l)))
+    case.symbol(scene, DATA, 2, last=False)
+    for l in range(4):
+        case.beat(COLUMN, l == 3, model.pack_beat(scene.column(1, l)))
+    case.symbol(scene, DATA, 288)
+    return case.write()
+
+
+def case_config_switch():
+    case = Case("config_switch", 108)
+    scene = Scene(case.rng, 2, 8, snr_db=20.0)
+    samples = 72
+    lambdas = lambdas_for(scene, 2, samples)
+    case.config(24, 0xFF, gain_for(samples), lambdas)
+    case.set_shape(24, 0xFF)
+    case.strobe()
+    case.columns(scene, 2, 8)
+    case.symbol(scene, DMRS, 288)
+
+    # New mask, gain and regularization while old REs are queued
+    case.strobe()
+    case.columns(scene, 2, 8)
+    case.symbol(scene, DATA, 288)
+    case.config(24, 0x0F, gain_for(samples) + 2, [v * 3 for v in lambdas])
+    case.symbol(scene, DMRS, 288)
+    case.symbol(scene, DATA, 288)
+    case.strobe()
+    case.set_shape(24, 0x0F)
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DATA, 288)
+
+    # A packet that straddles the strobe takes effect one slot later
+    first, second = model.config_beats(0, 12, 0x3C, gain_for(samples) - 1, lambdas)
+    case.beat(CONFIG, False, first)
+    case.strobe()
+    case.beat(CONFIG, True, second)
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DATA, 288)
+    case.strobe()
+    case.set_shape(12, 0x3C)
+    case.columns(scene, 1, 4)
+    case.symbol(scene, DATA, 200)
+    engine = case.write()
+    assert engine.slot_config.prb_count == 12
+    return engine
+
+
+def case_corners():
+    case = Case("corners", 109)
+    scene = Scene(case.rng, 2, 4, snr_db=25.0, amplitude=700.0)
+    samples = 72
+
+    # Data before the first strobe, with the reset configuration
+    case.symbol(scene, DATA, 5)
+    case.symbol(scene, SRS, 30)
+
+    # Odd PRB count, sparse layer mask, SRS accumulation and a saturating gain
+    lambdas = lambdas_for(scene, 2, samples)
+    case.config(13, 0xA5, 31, lambdas)
+    case.set_shape(13, 0xA5)
+    case.strobe()
+    case.columns(scene, 2, 4)
+    case.symbol(scene, SRS, 156)
+    case.symbol(scene, DATA, 160)
+    case.config(13, 0xA5, gain_for(samples), lambdas, prb_start=7)
+    case.strobe()
+    case.columns(scene, 2, 4)
+    case.symbol(scene, DATA, 156)
+
+    # Layer mask of zero, with a column block
+    case.config(13, 0x00, 10, lambdas, prb_start=7)
+    case.strobe()
+    case.columns(scene, 1, 1)
+    case.symbol(scene, DATA, 50)
+
+    # Full-scale DMRS until the covariance sums saturate, and the largest regularization
+    full = Scene(case.rng, 1, 1, amplitude=4000.0, snr_db=40.0, beams_of=[[4.5]])
+    case.config(12, 0x01, 0, [0xFFFFFFFF] + [0] * 11, prb_start=7)
+    case.strobe()
+    case.set_shape(12, 0x01)
+    for _ in range(5):
+        case.symbol(full, DMRS, 144)
+    case.config(12, 0x01, 5, [0] * 12, prb_start=7)
+    case.strobe()
+    case.columns(full, 1, 1)
+    case.symbol(full, DATA, 40)
+    case.strobe()
+    case.columns(full, 1, 1)
+    case.symbol(full, DATA, 40)
+    engine = case.write()
+
+    for update in updates_of(engine, 2):
+        assert not update["warm"]
+    return engine
+
+
+def random_packet(rng, scene, samples):
+    prb = rng.choice((12, 24, 30, 36))
+    mask = rng.choice((0x0F, 0x33, 0xFF, 0x81))
+    return prb, mask, model.config_beats(0, prb, mask, gain_for(samples),
+                                         lambdas_for(scene, 3, samples, rng.uniform(0.5, 3)))
+
+
+def case_stress(name, seed):
+    case = Case(name, seed, valid_percent=70, ready_percent=60)
+    rng = case.rng
+    scene = Scene(rng, 3, 8, snr_db=15.0)
+    samples = 72
+    prb, mask = 36, 0x0F
+    first, second = model.config_beats(0, prb, mask, gain_for(samples), lambdas_for(scene, 3, samples))
+    case.raw_config([first, second])
+    for slot in range(4):
+        case.strobe()
+        case.set_shape(prb, mask)
+        subbands = (prb + 11) // 12
+        layers = model.popcount(mask)
+        res = 12 * prb
+        case.columns(scene, subbands, layers)
+        case.symbol(scene, DMRS, res)
+
+        # Malformed beats: reserved kinds, long symbols, bad packets
+        case.beat(5 + rng.randint(0, 2), True, rng.getrandbits(384))
+        for _ in range(2):
+            count = rng.randint(20, 90)
+            for k in range(count):
+                if rng.random() < 0.05:
+                    case.beat(5 + rng.randint(0, 2), False, rng.getrandbits(384))
+                case.beat(DATA, k == count - 1, model.pack_beat(scene.sample(min(k // 144, 2))))
+        case.symbol(scene, DATA, res + rng.randint(1, 30))
+        case.symbol(scene, DMRS, res + rng.randint(1, 30))
+        bad_first, bad_second = model.config_beats(0, rng.choice((0, 145, 200)), 0xFF, 3, [1] * 12)
+        case.raw_config([bad_first, bad_second])
+        case.raw_config([first])
+        case.raw_config([first, second, second])
+        new_prb, new_mask, (first, second) = random_packet(rng, scene, samples)
+        case.raw_config([first, second])
+        prb, mask = new_prb, new_mask
+        case.symbol(scene, DATA, rng.randint(30, 120))
+    return case.write()
+
+
+def main():
+    only = sys.argv[1:]
+    makers = [
+        ("workload", case_workload),
+        ("latency", case_latency),
+        ("reset", case_reset),
+        ("range", case_range),
+        ("interferer", case_interferer),
+        ("strong_beam", case_strong_beam),
+        ("columns", case_columns),
+        ("config_switch", case_config_switch),
+        ("corners", case_corners),
+        ("stress_a", lambda: case_stress("stress_a", 201)),
+        ("stress_b", lambda: case_stress("stress_b", 202)),
+    ]
+    for name, maker in makers:
+        if not only or name in only:
+            maker()
+
+
+if __name__ == "__main__":
+    main()
