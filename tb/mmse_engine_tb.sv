@@ -1,0 +1,417 @@
+// MMSE engine top-level testbench
+
+module mmse_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int STIMULUS_DEPTH = 16384;
+  localparam int EXPECTED_DEPTH = 8192;
+  localparam int LATENCY_LIMIT = 29;
+  localparam int STALL_LIMIT = 100000;
+  localparam int QUIET_CYCLES = 400;
+  localparam int PROGRESS_STEP = 1000;
+
+  localparam logic [3:0] OP_BEAT = 4'd0;
+  localparam logic [3:0] OP_IDLE = 4'd1;
+  localparam logic [3:0] OP_DRAIN = 4'd2;
+  localparam logic [3:0] OP_RESET = 4'd3;
+  localparam logic [3:0] OP_END = 4'd4;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [383:0] s_axis_tdata = '0;
+  logic [2:0]   s_axis_tuser = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [0:0]   m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         slot_strobe = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  mmse_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .slot_strobe   (slot_strobe),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  int    seed = 1;
+  real   period_ns = 0.8138;
+  int    valid_percent = 100;
+  int    ready_percent = 100;
+
+  // Case files
+  logic [399:0] stimulus [STIMULUS_DEPTH];
+  logic [271:0] expected [EXPECTED_DEPTH];
+  logic [31:0]  meta [8];
+  int           stimulus_count = 0;
+  int           expected_count = 0;
+  int           cycle_limit = 0;
+
+  // Load the case and start the clock
+  initial begin
+    string path;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    path = {case_dir, "/", test_name};
+    $readmemh({path, "/meta.hex"}, meta);
+    $readmemh({path, "/stimulus.hex"}, stimulus);
+    $readmemh({path, "/expected.hex"}, expected);
+    stimulus_count = int'(meta[0]);
+    expected_count = int'(meta[1]);
+    cycle_limit = int'(meta[2]);
+    valid_percent = int'(meta[3]);
+    ready_percent = int'(meta[4]);
+    void'($value$plusargs("valid=%d", valid_percent));
+    void'($value$plusargs("ready=%d", ready_percent));
+    if (stimulus_count <= 0 || stimulus_count > STIMULUS_DEPTH || expected_count < 0
+        || expected_count > EXPECTED_DEPTH || $isunknown(meta[0]) || $isunknown(meta[1])) begin
+      $display("case %s: unreadable case files in %s", test_name, path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("case %s: %0d stimulus words, %0d output beats, seed %0d, input %0d%%, output %0d%%, period %0.4f ns",
+             test_name, stimulus_count, expected_count, seed, valid_percent, ready_percent, period_ns);
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
+    if (random_state == 32'h0) random_state = 32'h1;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Random source
+  logic [31:0] random_state = 32'h1;
+
+  task automatic roll(input int percent, output logic hit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    hit = (random_state % 100) < percent;
+  endtask
+
+  // Reset pin, changed on the falling edge
+  logic reset_request = 1'b1;
+
+  always @(negedge clk) begin
+    rst_n <= !reset_request;
+  end
+
+  // Bench state
+  typedef enum logic [2:0] {
+    PHASE_RESET,
+    PHASE_RELEASE,
+    PHASE_RUN,
+    PHASE_IDLE,
+    PHASE_DRAIN,
+    PHASE_HOLD,
+    PHASE_END
+  } phase_t;
+
+  phase_t      phase = PHASE_RESET;
+  int          cycle = 0;
+  int          phase_count = 0;
+  int          reset_cycles = 8;
+  int          drain_target = 0;
+  int          stimulus_index = 0;
+  int          expected_index = 0;
+  int          segment = 0;
+  int          segment_received = 0;
+  int          slot = 0;
+  int          last_activity = 0;
+  int          quiet_count = 0;
+  logic        presenting = 1'b0;
+  logic        first_after_reset = 1'b0;
+  logic        strobe_pending = 1'b0;
+  int          measure_strobe_cycle = -1;
+  int          slot24_cycles = -1;
+  int          latency_max = -1;
+  int          latency_count = 0;
+  int          input_cycles [$];
+  logic        input_isolated [$];
+  logic        held = 1'b0;
+  logic [257:0] held_beat = '0;
+  logic        pending_at_reset = 1'b0;
+
+  function automatic string layer_text(input logic [255:0] data);
+    string text = "";
+    for (int l = 0; l < 8; l++) begin
+      text = {text, $sformatf(" L%0d(%0d,%0d)", l, $signed(data[32*l +: 16]), $signed(data[32*l+16 +: 16]))};
+    end
+    return text;
+  endfunction
+
+  task automatic fail(input string reason);
+    $display("[%0d] case %s: %s", cycle, test_name, reason);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Drive, check and measure on each rising edge
+  always @(posedge clk) begin
+    logic [399:0] word;
+    logic [3:0]   op;
+    logic         hit;
+    logic         accepted;
+    logic         delivered;
+    logic [271:0] want;
+
+    cycle = cycle + 1;
+    if (cycle_limit > 0 && cycle > cycle_limit) begin
+      fail($sformatf("watchdog: cycle limit %0d reached, %0d of %0d output beats received, stimulus word %0d of %0d",
+                     cycle_limit, expected_index, expected_count, stimulus_index, stimulus_count));
+    end
+    if (phase != PHASE_END && phase != PHASE_RESET && phase != PHASE_RELEASE
+        && cycle - last_activity > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no handshake for %0d cycles, %0d of %0d output beats received",
+                     STALL_LIMIT, expected_index, expected_count));
+    end
+
+    // Check the ports held quiet in reset
+    if (phase == PHASE_RESET || phase == PHASE_RELEASE) begin
+      if (phase == PHASE_RELEASE || phase_count >= 2) begin
+        if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+          fail($sformatf("in reset: s_axis_tready %b, m_axis_tvalid %b, both must be 0", s_axis_tready, m_axis_tvalid));
+        end
+      end
+    end else begin
+      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
+        fail($sformatf("unknown control output after reset: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+      end
+      if (m_axis_tvalid && $isunknown({m_axis_tuser, m_axis_tlast})) begin
+        fail($sformatf("unknown m_axis_tuser %b or m_axis_tlast %b with m_axis_tvalid", m_axis_tuser, m_axis_tlast));
+      end
+    end
+
+    // Output side
+    delivered = 1'b0;
+    if (phase != PHASE_RESET && phase != PHASE_RELEASE) begin
+      if (held && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== held_beat)) begin
+        fail("output beat changed or withdrawn while m_axis_tready was low");
+      end
+      delivered = m_axis_tvalid && m_axis_tready;
+      held = m_axis_tvalid && !m_axis_tready;
+      held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    end
+    if (delivered) begin
+      last_activity = cycle;
+      if (expected_index >= expected_count || int'(expected[expected_index][271:264]) != segment) begin
+        fail($sformatf("extra output beat after %0d beats of segment %0d: tdata %h tuser %b tlast %b",
+                       segment_received, segment, m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      end
+      want = expected[expected_index];
+      if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} !== want[257:0]) begin
+        $display("[%0d] case %s: output beat %0d (beat %0d after reset %0d) differs", cycle, test_name,
+                 expected_index, segment_received, segment);
+        $display("  expected tuser %b tlast %b tdata %h", want[256], want[257], want[255:0]);
+        $display("  actual   tuser %b tlast %b tdata %h", m_axis_tuser, m_axis_tlast, m_axis_tdata);
+        $display("  expected%s", layer_text(want[255:0]));
+        $display("  actual  %s", layer_text(m_axis_tdata));
+        fail("output mismatch");
+      end
+      if (input_cycles.size() == 0) begin
+        fail("output beat without a data RE at the input");
+      end
+      if (input_isolated[0]) begin
+        latency_count = latency_count + 1;
+        $display("[%0d] isolated data RE %0d: %0d cycles from input to output handshake", cycle,
+                 expected_index, cycle - input_cycles[0]);
+        if (cycle - input_cycles[0] > latency_max) begin
+          latency_max = cycle - input_cycles[0];
+        end
+        if (cycle - input_cycles[0] > LATENCY_LIMIT) begin
+          fail($sformatf("isolated data RE left %0d cycles after its input handshake, limit %0d",
+                         cycle - input_cycles[0], LATENCY_LIMIT));
+        end
+      end
+      void'(input_cycles.pop_front());
+      void'(input_isolated.pop_front());
+      if (expected_index == expected_count - 1 && measure_strobe_cycle >= 0) begin
+        slot24_cycles = cycle - measure_strobe_cycle;
+      end
+      expected_index = expected_index + 1;
+      segment_received = segment_received + 1;
+      if (expected_index % PROGRESS_STEP == 0) begin
+        $display("[%0d] %0d of %0d output beats checked", cycle, expected_index, expected_count);
+      end
+    end
+
+    // Input side
+    accepted = presenting && s_axis_tvalid && s_axis_tready;
+    if (first_after_reset) begin
+      first_after_reset = 1'b0;
+      if (presenting && s_axis_tready !== 1'b1) begin
+        fail("first input beat after reset not accepted in the first cycle");
+      end
+    end
+    if (slot_strobe) begin
+      slot = slot + 1;
+      $display("[%0d] slot strobe %0d, %0d of %0d output beats checked", cycle, slot, expected_index, expected_count);
+      if (strobe_pending) begin
+        measure_strobe_cycle = cycle;
+      end
+      slot_strobe <= 1'b0;
+      strobe_pending = 1'b0;
+    end
+    if (accepted) begin
+      last_activity = cycle;
+      word = stimulus[stimulus_index];
+      if (word[386:384] == 3'd0) begin
+        input_cycles.push_back(cycle);
+        input_isolated.push_back(word[390]);
+      end
+      presenting = 1'b0;
+      s_axis_tvalid <= 1'b0;
+      stimulus_index = stimulus_index + 1;
+    end
+
+    // Output readiness
+    if (phase == PHASE_HOLD || phase == PHASE_RESET || phase == PHASE_RELEASE) begin
+      m_axis_tready <= 1'b0;
+    end else if (phase == PHASE_END && expected_index >= expected_count) begin
+      m_axis_tready <= 1'b1;
+    end else begin
+      roll(ready_percent, hit);
+      m_axis_tready <= hit;
+    end
+
+    // Stimulus sequencing
+    case (phase)
+      PHASE_RESET: begin
+        phase_count = phase_count + 1;
+        if (phase_count >= reset_cycles) begin
+          reset_request = 1'b0;
+          phase = PHASE_RELEASE;
+          phase_count = 0;
+        end
+      end
+      PHASE_RELEASE: begin
+        phase_count = phase_count + 1;
+        if (phase_count == 2) begin
+          phase = PHASE_RUN;
+          first_after_reset = 1'b1;
+          last_activity = cycle;
+        end
+      end
+      PHASE_IDLE: begin
+        phase_count = phase_count - 1;
+        if (phase_count <= 0) phase = PHASE_RUN;
+      end
+      PHASE_DRAIN: begin
+        if (segment_received >= drain_target) begin
+          phase_count = phase_count - 1;
+          if (phase_count <= 0) phase = PHASE_RUN;
+        end
+      end
+      PHASE_HOLD: begin
+        phase_count = phase_count - 1;
+        if (phase_count <= 0) begin
+          pending_at_reset = m_axis_tvalid;
+          $display("[%0d] reset asserted with %0d output beats received in this segment, output beat waiting: %b",
+                   cycle, segment_received, m_axis_tvalid);
+          reset_request = 1'b1;
+          phase = PHASE_RESET;
+          phase_count = 0;
+          word = stimulus[stimulus_index];
+          reset_cycles = int'(word[31:0]);
+          expected_index = int'(word[95:64]);
+          segment = segment + 1;
+          segment_received = 0;
+          input_cycles.delete();
+          input_isolated.delete();
+          held = 1'b0;
+          stimulus_index = stimulus_index + 1;
+        end
+      end
+      PHASE_END: begin
+        if (expected_index >= expected_count) begin
+          quiet_count = quiet_count + 1;
+          if (quiet_count >= QUIET_CYCLES) begin
+            if (latency_count > 0) begin
+              $display("FIGURE latency_cycles %0d", latency_max);
+            end
+            if (slot24_cycles >= 0) begin
+              $display("FIGURE slot24_cycles %0d", slot24_cycles);
+            end
+            $display("[%0d] case %s: %0d output beats checked, %0d slots, %0d isolated REs measured",
+                     cycle, test_name, expected_count, slot, latency_count);
+            $display("BENCH PASS");
+            $finish;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    if (phase == PHASE_RUN && !presenting) begin
+      word = stimulus[stimulus_index];
+      op = word[395:392];
+      case (op)
+        OP_BEAT: begin
+          if (first_after_reset) begin
+            hit = 1'b1;
+          end else begin
+            roll(valid_percent, hit);
+          end
+          if (hit) begin
+            s_axis_tdata <= word[383:0];
+            s_axis_tuser <= word[386:384];
+            s_axis_tlast <= word[387];
+            s_axis_tvalid <= 1'b1;
+            presenting = 1'b1;
+            if (word[388]) begin
+              slot_strobe <= 1'b1;
+              strobe_pending = word[389];
+            end
+          end
+        end
+        OP_IDLE: begin
+          phase = PHASE_IDLE;
+          phase_count = int'(word[31:0]);
+          stimulus_index = stimulus_index + 1;
+        end
+        OP_DRAIN: begin
+          phase = PHASE_DRAIN;
+          phase_count = int'(word[31:0]);
+          drain_target = int'(word[63:32]);
+          stimulus_index = stimulus_index + 1;
+        end
+        OP_RESET: begin
+          phase = PHASE_HOLD;
+          phase_count = int'(word[63:32]);
+        end
+        OP_END: begin
+          phase = PHASE_END;
+          $display("[%0d] all %0d stimulus words sent, waiting for output", cycle, stimulus_count);
+        end
+        default: begin
+          fail($sformatf("bad stimulus word %0d", stimulus_index));
+        end
+      endcase
+    end
+  end
+
+endmodule
