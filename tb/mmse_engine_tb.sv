@@ -197,11 +197,9 @@ module mmse_engine_tb;
         end
       end
     end else begin
-      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
-        fail($sformatf("unknown control output after reset: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
-      end
-      if (m_axis_tvalid && $isunknown({m_axis_tuser, m_axis_tlast})) begin
-        fail($sformatf("unknown m_axis_tuser %b or m_axis_tlast %b with m_axis_tvalid", m_axis_tuser, m_axis_tlast));
+      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast})) begin
+        fail($sformatf("unknown control output after reset: s_axis_tready %b, m_axis_tvalid %b, m_axis_tuser %b, m_axis_tlast %b",
+                       s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast));
       end
     end
 
