@@ -292,7 +292,6 @@ module mmse_engine
   logic [1:0] wr_target;
   logic [7:0] wr_addr;
   logic [255:0] wr_data;
-  logic       issue_last;
   ctx_t       issue_ctx;
 
   mmse_opnet u_opnet (
@@ -359,7 +358,6 @@ module mmse_engine
     .fl_lane_en      (fl_lane_en),
     .fl_data         (fl_data),
     .fl_conj         (fl_conj),
-    .issue_last      (issue_last),
     .issue_ctx       (issue_ctx)
   );
 
@@ -371,7 +369,6 @@ module mmse_engine
     .res_valid     (res_valid),
     .res_re        (res_re),
     .res_im        (res_im),
-    .issue_last    (issue_last),
     .issue_ctx     (issue_ctx),
     .layer_mask    (layer_mask),
     .norm_clear    (norm_clear),

@@ -9,7 +9,6 @@ module mmse_norm
   input  logic         res_valid,
   input  logic [319:0] res_re,
   input  logic [319:0] res_im,
-  input  logic         issue_last,
   input  ctx_t         issue_ctx,
   input  logic [7:0]   layer_mask,
   input  logic         norm_clear,
@@ -229,10 +228,13 @@ module mmse_norm
       lane_index = 4'(position) - pack_fill + first_lane;
       if (position < 9 && 4'(position) < pack_fill) begin
         merged[position] = pack_buffer[position];
-      end else if (lane_index < 4'd8) begin
-        merged[position] = {rounded[2*lane_index+1][11:0], rounded[2*lane_index][11:0]};
       end else begin
         merged[position] = 24'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (lane_index == 4'(lane)) begin
+            merged[position] = {rounded[2*lane+1][11:0], rounded[2*lane][11:0]};
+          end
+        end
       end
     end
     pack_end = ctx_r2.group & (ctx_r2.row == 4'd15);

@@ -66,7 +66,6 @@ module mmse_opnet
   output logic [7:0]   fl_lane_en,
   output logic [383:0] fl_data,
   output logic         fl_conj,
-  output logic         issue_last,
   output ctx_t         issue_ctx
 );
 
@@ -196,9 +195,11 @@ module mmse_opnet
   assign element_word = (s2.src == SRC_INV) ? inv_q : wgt_q;
 
   always_comb begin
-    element = element_word[24*s2.slot +: 24];
-    if (s2.slot > 4'd9) begin
-      element = 24'd0;
+    element = 24'd0;
+    for (int slot = 0; slot < 10; slot++) begin
+      if (s2.slot == 4'(slot)) begin
+        element = element_word[24*slot +: 24];
+      end
     end
     if (s2.src == SRC_IDENT) begin
       element = s2.diag ? 24'd1024 : 24'd0;
@@ -309,19 +310,17 @@ module mmse_opnet
   logic long_mac;
 
   assign short_mac = s2.valid & (s2.op == OP_MAC) & ~s2.anorm;
-  assign long_mac = s5.valid & (s5.op == OP_MAC) & s5.anorm;
+  assign long_mac = norm_valid & (s5.op == OP_MAC);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       op_valid <= 1'b0;
       fw_en <= 1'b0;
       fl_lane_en <= 8'd0;
-      issue_last <= 1'b0;
     end else begin
       op_valid <= short_mac | long_mac;
       fw_en <= s2.valid & (s2.op == OP_FW);
       fl_lane_en <= (s2.valid & (s2.op == OP_FL)) ? (8'd1 << s2.lane) : 8'd0;
-      issue_last <= (short_mac & s2.last) | (long_mac & s5.last);
     end
   end
 

@@ -135,9 +135,9 @@ package mmse_pkg;
     return 4'(entry - 8'(tri_word(entry)) * 8'd10);
   endfunction
 
-  // Beam pairs (i, j) of the covariance entries, in entry order
-  function automatic logic [1087:0] cov_pairs();
-    logic [1087:0] table_bits;
+  // Beam pairs (i, j) of the covariance entries, in entry order, for any 8-bit entry
+  function automatic logic [2047:0] cov_pairs();
+    logic [2047:0] table_bits;
     int entry;
     table_bits = '0;
     entry = 0;
@@ -150,6 +150,6 @@ package mmse_pkg;
     return table_bits;
   endfunction
 
-  localparam logic [1087:0] COV_PAIRS = cov_pairs();
+  localparam logic [2047:0] COV_PAIRS = cov_pairs();
 
 endpackage

@@ -80,6 +80,18 @@ module mmse_seq
     logic       cov_valid;
   } pass_t;
 
+  // Per-subband lookups, limited to the twelve subbands
+  function automatic logic subband_bit(input logic [11:0] bits, input logic [3:0] subband);
+    logic result;
+    result = 1'b0;
+    for (int index = 0; index < 12; index++) begin
+      if (subband == 4'(index)) begin
+        result = bits[index];
+      end
+    end
+    return result;
+  endfunction
+
   // Controller states
   typedef enum logic [4:0] {
     C_IDLE,
@@ -534,7 +546,14 @@ module mmse_seq
   logic [6:0]        group_length;
   logic              group_preload;
 
-  assign lambda = cfg_lambda[32*update_subband +: 32];
+  always_comb begin
+    lambda = 32'd0;
+    for (int index = 0; index < 12; index++) begin
+      if (update_subband == 4'(index)) begin
+        lambda = cfg_lambda[32*index +: 32];
+      end
+    end
+  end
   assign a_shift = {3'd0, shift_a};
 
   always_comb begin
@@ -574,15 +593,14 @@ module mmse_seq
 
   always_comb begin
     logic no_weights;
-    no_weights = re_out_of_range | (re_subband >= 4'd12);
-    if (!no_weights) begin
-      no_weights = ~weights_valid[re_subband];
-    end
+    no_weights = re_out_of_range | ~subband_bit(weights_valid, re_subband);
     re_zero = no_weights | (cfg_mask == 8'd0);
     re_flag = no_weights & (cfg_mask != 8'd0);
     re_shift = 8'sd0;
-    if (re_subband < 4'd12) begin
-      re_shift = -(8'(signed'(exponent_w[re_subband])) + 8'(signed'({1'b0, cfg_gain})));
+    for (int index = 0; index < 12; index++) begin
+      if (re_subband == 4'(index)) begin
+        re_shift = -(8'(signed'(exponent_w[index])) + 8'(signed'({1'b0, cfg_gain})));
+      end
     end
   end
 
@@ -666,7 +684,7 @@ module mmse_seq
         start_pass = '0;
         start_pass.kind = PT_DIAG;
         start_pass.subband = update_subband;
-        start_pass.cov_valid = cov_previous[update_subband];
+        start_pass.cov_valid = subband_bit(cov_previous, update_subband);
         start = can_start;
       end
       C_TLOAD, C_TSTREAM, C_XULOAD, C_XUSTREAM: begin
@@ -674,7 +692,7 @@ module mmse_seq
         start_pass.subband = update_subband;
         start_pass.group = group_step;
         start_pass.xsrc = x_source;
-        start_pass.cov_valid = cov_previous[update_subband];
+        start_pass.cov_valid = subband_bit(cov_previous, update_subband);
         start_pass.test = warm_test;
         start_pass.second = second;
         case (state)
@@ -782,7 +800,7 @@ module mmse_seq
               weights_valid <= 12'd0;
             end else if (head_tags.column_last) begin
               update_subband <= head_tags.subband;
-              if (inverse_valid[head_tags.subband]) begin
+              if (subband_bit(inverse_valid, head_tags.subband)) begin
                 state <= C_WMEAS;
               end else begin
                 weights_valid[head_tags.subband] <= 1'b0;
@@ -906,12 +924,27 @@ module mmse_seq
     end
   end
 
+  // Stored exponent and class of the subband in update
+  logic signed [6:0] exponent_stored;
+  logic [1:0]        class_stored;
+
+  always_comb begin
+    exponent_stored = 7'sd0;
+    class_stored = 2'd0;
+    for (int index = 0; index < 12; index++) begin
+      if (update_subband == 4'(index)) begin
+        exponent_stored = 7'(signed'({1'b0, exponent_x[index]}));
+        class_stored = class_x[index];
+      end
+    end
+  end
+
   // Update registers
   always_ff @(posedge clk) begin
     if (state == C_IDLE) begin
       group_subband <= head_tags.subband;
       group_length <= group_len;
-      group_preload <= cov_written[head_tags.subband];
+      group_preload <= subband_bit(cov_written, head_tags.subband);
     end
 
     case (state)
@@ -922,10 +955,10 @@ module mmse_seq
       C_DECIDE: begin
         group_step <= 1'b0;
         second <= 1'b0;
-        if (inverse_valid[update_subband] & cfg_same) begin
+        if (subband_bit(inverse_valid, update_subband) & cfg_same) begin
           x_source <= XS_INV;
-          exponent_cur <= 7'(signed'({1'b0, exponent_x[update_subband]})) - 7'sd48;
-          class_cur <= class_x[update_subband];
+          exponent_cur <= exponent_stored - 7'sd48;
+          class_cur <= class_stored;
           warm_test <= 1'b1;
         end else begin
           x_source <= XS_IDENT;
@@ -971,8 +1004,7 @@ module mmse_seq
       end
       C_WWRITE_WAIT: begin
         if (~active & (quiet == 5'(DRAIN))) begin
-          exponent_w[update_subband] <= 7'(7'(signed'({1'b0, exponent_x[update_subband]})) - 7'sd48
-                                           + 7'(signed'({2'b00, weight_shift})));
+          exponent_w[update_subband] <= exponent_stored - 7'sd48 + 7'(signed'({2'b00, weight_shift}));
         end
       end
       default: begin

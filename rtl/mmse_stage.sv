@@ -47,6 +47,7 @@ module mmse_stage
   logic         accept;
   logic         pop;
   logic         marker_alone;
+  logic         marker_now;
   logic [1:0]   skid_count_next;
 
   assign s_axis_tready = ready_q & ~rst;
@@ -146,7 +147,6 @@ module mmse_stage
   end
 
   // Parser configuration, switched at each strobe
-  logic         marker_now;
   logic [10:0]  range_len;
   logic [3:0]   subband_count;
   logic [7:0]   parse_mask;
