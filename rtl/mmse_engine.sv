@@ -297,6 +297,7 @@ module mmse_engine
   mmse_opnet u_opnet (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .cmd             (cmd),
     .re_load         (re_load),
     .re_bypass       (re_bypass),

@@ -331,14 +331,15 @@ module mmse_norm
     end
   end
 
-  // Output buffer, two beats
-  logic [255:0] out_data [2];
-  logic [1:0]   out_user;
-  logic [1:0]   out_last;
-  logic [1:0]   out_count;
-  logic         out_write_ptr;
-  logic         out_read_ptr;
+  // Output buffer: the head register drives the port, a spare entry takes a beat that waits
   logic [255:0] out_word;
+  logic [257:0] head_beat;
+  logic [257:0] spare_beat;
+  logic         head_valid;
+  logic         spare_valid;
+  logic         head_take;
+  logic         head_load;
+  logic         spare_load;
   logic         out_clk;
 
   always_comb begin
@@ -350,44 +351,42 @@ module mmse_norm
     end
   end
 
+  assign out_pop = m_axis_tvalid & m_axis_tready;
+  assign head_take = ~head_valid | out_pop;
+  assign head_load = head_take & (spare_valid | is_out);
+  assign spare_load = is_out & ~(head_take & ~spare_valid);
+
   mmse_clock_gate u_out_gate (
     .clk     (clk),
-    .en      (is_out | rst),
+    .en      (head_load | spare_load | rst),
     .test_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
     if (rst) begin
-      out_user <= 2'd0;
-      out_last <= 2'd0;
-    end else begin
-      out_user[out_write_ptr] <= ctx_r2.flag;
-      out_last[out_write_ptr] <= ctx_r2.tlast;
+      head_beat[257:256] <= 2'd0;
+    end else if (head_load) begin
+      head_beat <= spare_valid ? spare_beat : {ctx_r2.tlast, ctx_r2.flag, out_word};
+    end
+    if (spare_load) begin
+      spare_beat <= {ctx_r2.tlast, ctx_r2.flag, out_word};
     end
   end
-
-  always_ff @(posedge out_clk) begin
-    out_data[out_write_ptr] <= out_word;
-  end
-
-  assign out_pop = m_axis_tvalid & m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_count <= 2'd0;
-      out_write_ptr <= 1'b0;
-      out_read_ptr <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      out_count <= out_count + 2'(is_out) - 2'(out_pop);
-      out_write_ptr <= out_write_ptr ^ is_out;
-      out_read_ptr <= out_read_ptr ^ out_pop;
+      head_valid <= head_load | (head_valid & ~out_pop);
+      spare_valid <= spare_load | (spare_valid & ~head_take);
     end
   end
 
-  assign m_axis_tvalid = (out_count != 2'd0) & ~rst;
-  assign m_axis_tdata = out_data[out_read_ptr];
-  assign m_axis_tuser = out_user[out_read_ptr];
-  assign m_axis_tlast = out_last[out_read_ptr];
+  assign m_axis_tvalid = head_valid & ~rst;
+  assign m_axis_tdata = head_beat[255:0];
+  assign m_axis_tuser = head_beat[256];
+  assign m_axis_tlast = head_beat[257];
 
 endmodule

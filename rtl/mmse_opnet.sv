@@ -5,6 +5,7 @@ module mmse_opnet
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  cmd_t         cmd,
   input  logic         re_load,
   input  logic         re_bypass,
@@ -100,6 +101,7 @@ module mmse_opnet
   cmd_t s3;
   cmd_t s4;
   cmd_t s5;
+  cmd_t s6;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,12 +110,14 @@ module mmse_opnet
       s3.valid <= 1'b0;
       s4.valid <= 1'b0;
       s5.valid <= 1'b0;
+      s6.valid <= 1'b0;
     end else begin
       s1.valid <= cmd.valid;
       s2.valid <= s1.valid;
       s3.valid <= s2.valid;
       s4.valid <= s3.valid;
       s5.valid <= s4.valid;
+      s6.valid <= s5.valid;
     end
   end
 
@@ -123,6 +127,7 @@ module mmse_opnet
     s3[$bits(cmd_t)-2:0] <= s2[$bits(cmd_t)-2:0];
     s4[$bits(cmd_t)-2:0] <= s3[$bits(cmd_t)-2:0];
     s5[$bits(cmd_t)-2:0] <= s4[$bits(cmd_t)-2:0];
+    s6[$bits(cmd_t)-2:0] <= s5[$bits(cmd_t)-2:0];
   end
 
   // SRAM output registers
@@ -150,22 +155,55 @@ module mmse_opnet
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_cov0) begin
-      cov_q <= cov0_rdata;
-    end else if (read_cov1) begin
-      cov_q <= cov1_rdata;
-    end
-    if (read_inv) begin
-      inv_q <= inv_rdata;
-    end
-    if (read_wgt) begin
-      wgt_q <= wgt_rdata;
-    end
-    if (ring_rd_valid) begin
-      stage_lo_q <= ring_rdata_lo;
-      stage_hi_q <= ring_rdata_hi;
-    end
+  // Gate each output register by its read
+  logic cov_clk;
+  logic inv_clk;
+  logic wgt_clk;
+  logic stage_clk;
+
+  mmse_clock_gate u_cov_gate (
+    .clk     (clk),
+    .en      (read_cov0 | read_cov1 | rst),
+    .test_en (scan_en),
+    .gclk    (cov_clk)
+  );
+
+  mmse_clock_gate u_inv_gate (
+    .clk     (clk),
+    .en      (read_inv | rst),
+    .test_en (scan_en),
+    .gclk    (inv_clk)
+  );
+
+  mmse_clock_gate u_wgt_gate (
+    .clk     (clk),
+    .en      (read_wgt | rst),
+    .test_en (scan_en),
+    .gclk    (wgt_clk)
+  );
+
+  mmse_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (ring_rd_valid | rst),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge cov_clk) begin
+    cov_q <= read_cov0 ? cov0_rdata : cov1_rdata;
+  end
+
+  always_ff @(posedge inv_clk) begin
+    inv_q <= inv_rdata;
+  end
+
+  always_ff @(posedge wgt_clk) begin
+    wgt_q <= wgt_rdata;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_lo_q <= ring_rdata_lo;
+    stage_hi_q <= ring_rdata_hi;
   end
 
   assign head_lo = stage_lo_q;
@@ -179,10 +217,20 @@ module mmse_opnet
 
   assign stage_beams = {stage_hi_q[191:0], stage_lo_q[191:0]};
 
+  logic re_clk;
+
+  mmse_clock_gate u_re_gate (
+    .clk     (clk),
+    .en      (re_load | rst),
+    .test_en (scan_en),
+    .gclk    (re_clk)
+  );
+
+  always_ff @(posedge re_clk) begin
+    re_q <= re_bypass ? bypass_data : stage_beams;
+  end
+
   always_ff @(posedge clk) begin
-    if (re_load) begin
-      re_q <= re_bypass ? bypass_data : stage_beams;
-    end
     beam_1 <= re_q[24*cmd.idx +: 24];
     beam_2 <= beam_1;
   end
@@ -213,13 +261,17 @@ module mmse_opnet
     end
   end
 
-  // Regularize A on the diagonal
+  // Regularize A on the diagonal, one stage after the element select
+  logic [63:0]        cov_element_q;
   logic signed [39:0] a_re;
   logic signed [39:0] a_im;
+  logic signed [33:0] diag_term;
 
   always_ff @(posedge clk) begin
-    a_re <= 40'(signed'(cov_element[31:0])) + (s2.diag ? 40'(lambda) : 40'sd0);
-    a_im <= 40'(signed'(cov_element[63:32]));
+    cov_element_q <= cov_element;
+    a_re <= 40'(signed'(cov_element_q[31:0])) + (s3.diag ? 40'(lambda) : 40'sd0);
+    a_im <= 40'(signed'(cov_element_q[63:32]));
+    diag_term <= 34'(signed'(cov_element_q[31:0])) + (s3.diag ? 34'(lambda) : 34'sd0);
   end
 
   // Normalize A to 12-bit mantissas
@@ -231,7 +283,7 @@ module mmse_opnet
   mmse_round u_round_re (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (s3.valid & s3.anorm),
+    .in_valid  (s4.valid & s4.anorm),
     .x         (a_re),
     .shift     (a_shift),
     .width_sel (2'd0),
@@ -242,7 +294,7 @@ module mmse_opnet
   mmse_round u_round_im (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (s3.valid & s3.anorm),
+    .in_valid  (s4.valid & s4.anorm),
     .x         (a_im),
     .shift     (a_shift),
     .width_sel (2'd0),
@@ -253,36 +305,36 @@ module mmse_opnet
   // Floor the diagonal at one LSB
   logic [11:0] floor_re;
 
-  assign floor_re = (s5.diag & (signed'(norm_re[11:0]) < 12'sd1)) ? 12'd1 : norm_re[11:0];
+  assign floor_re = (s6.diag & (signed'(norm_re[11:0]) < 12'sd1)) ? 12'd1 : norm_re[11:0];
 
   // Diagonal maximum and sum of A
-  logic signed [39:0] diag_max;
-  logic signed [39:0] diag_sum;
+  logic signed [33:0] diag_max;
+  logic signed [37:0] diag_sum;
 
   always_ff @(posedge clk) begin
-    if (s3.valid & (s3.op == OP_DIAG)) begin
-      if (s3.first) begin
-        diag_max <= a_re;
-        diag_sum <= a_re;
+    if (s4.valid & (s4.op == OP_DIAG)) begin
+      if (s4.first) begin
+        diag_max <= diag_term;
+        diag_sum <= 38'(diag_term);
       end else begin
-        diag_max <= (a_re > diag_max) ? a_re : diag_max;
-        diag_sum <= diag_sum + a_re;
+        diag_max <= (diag_term > diag_max) ? diag_term : diag_max;
+        diag_sum <= diag_sum + 38'(diag_term);
       end
     end
   end
 
   always_comb begin
-    logic [39:0] sum_less;
+    logic [37:0] sum_less;
     diag_shift = 5'd0;
-    for (int bit_index = 0; bit_index < 39; bit_index++) begin
-      if (!diag_max[39] && diag_max[bit_index] && bit_index >= 11) begin
+    for (int bit_index = 11; bit_index < 33; bit_index++) begin
+      if (!diag_max[33] && diag_max[bit_index]) begin
         diag_shift = 5'(bit_index - 10);
       end
     end
-    sum_less = diag_sum - 40'sd1;
+    sum_less = diag_sum - 38'sd1;
     diag_clog2 = 6'd0;
-    if (!diag_sum[39] && (diag_sum > 40'sd1)) begin
-      for (int bit_index = 0; bit_index < 39; bit_index++) begin
+    if (!diag_sum[37] && (diag_sum > 38'sd1)) begin
+      for (int bit_index = 0; bit_index < 37; bit_index++) begin
         if (sum_less[bit_index]) begin
           diag_clog2 = 6'(bit_index + 1);
         end
@@ -290,18 +342,18 @@ module mmse_opnet
     end
   end
 
-  // Beam pair of each lane's covariance entry
-  logic [3:0] pair_i [8];
+  // Beam pair of each lane's covariance entry: row l for passes 0 to 15 - l, then row 15 - l
+  logic [7:0] first_row;
   logic [3:0] pair_j [8];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic [7:0] entry;
-      logic [7:0] pair;
-      entry = {s2.pass, 3'(lane)};
-      pair = COV_PAIRS[8*entry +: 8];
-      pair_i[lane] = pair[7:4];
-      pair_j[lane] = pair[3:0];
+      first_row[lane] = s2.pass <= 5'(15 - lane);
+      if (first_row[lane]) begin
+        pair_j[lane] = 4'(lane + int'(s2.pass));
+      end else begin
+        pair_j[lane] = 4'(s2.pass - 5'd1);
+      end
     end
   end
 
@@ -310,7 +362,7 @@ module mmse_opnet
   logic long_mac;
 
   assign short_mac = s2.valid & (s2.op == OP_MAC) & ~s2.anorm;
-  assign long_mac = norm_valid & (s5.op == OP_MAC);
+  assign long_mac = norm_valid & (s6.op == OP_MAC);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,16 +378,16 @@ module mmse_opnet
 
   always_ff @(posedge clk) begin
     if (long_mac) begin
-      op_first <= s5.first;
-      op_last <= s5.last;
+      op_first <= s6.first;
+      op_last <= s6.last;
       op_a <= {norm_im[11:0], floor_re};
-      op_a_conj <= s5.conj;
+      op_a_conj <= s6.conj;
       op_b_ext <= 1'b0;
-      op_b_idx <= s5.idx;
+      op_b_idx <= s6.idx;
       op_preload_en <= 1'b0;
       op_a_lane_sel <= 8'd0;
       op_b_lane_conj <= 8'd0;
-      issue_ctx <= s5.ctx;
+      issue_ctx <= s6.ctx;
     end else begin
       op_first <= s2.first;
       op_last <= s2.last;
@@ -349,7 +401,8 @@ module mmse_opnet
       issue_ctx <= s2.ctx;
     end
     for (int lane = 0; lane < 8; lane++) begin
-      op_a_lane[24*lane +: 24] <= stage_beams[24*pair_i[lane] +: 24];
+      op_a_lane[24*lane +: 24] <= first_row[lane] ? stage_beams[24*lane +: 24]
+                                                  : stage_beams[24*(15-lane) +: 24];
       if (s2.mode == MODE_ACC) begin
         op_b_lane[24*lane +: 24] <= stage_beams[24*pair_j[lane] +: 24];
       end else begin
@@ -367,18 +420,22 @@ module mmse_opnet
   assign fl_conj = 1'b1;
 
   // Preload of the stored covariance sums
-  logic [511:0] preload_q;
+  for (genvar half = 0; half < 2; half++) begin : g_preload
+    logic         half_clk;
+    logic [255:0] sums;
 
-  always_ff @(posedge clk) begin
-    if (s2.valid & (s2.op == OP_PRE)) begin
-      if (s2.lane[0]) begin
-        preload_q[511:256] <= cov_q;
-      end else begin
-        preload_q[255:0] <= cov_q;
-      end
+    mmse_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((s2.valid & (s2.op == OP_PRE) & (s2.lane[0] == 1'(half))) | rst),
+      .test_en (scan_en),
+      .gclk    (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      sums <= cov_q;
     end
   end
 
-  assign op_preload_lane = preload_q;
+  assign op_preload_lane = {g_preload[1].sums, g_preload[0].sums};
 
 endmodule

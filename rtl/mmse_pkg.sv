@@ -100,13 +100,19 @@ package mmse_pkg;
     logic [1:0] kind;
   } tags_t;
 
-  // Covariance entry of (i, j), i <= j, stored row by row
+  // Covariance entry of (i, j), i <= j. Lane l of accumulation pass p holds entry 8p + l,
+  // which walks row l and then row 15 - l, so that every lane needs only two A beams.
   function automatic logic [7:0] cov_entry(input logic [3:0] i, input logic [3:0] j);
-    int row;
-    int column;
-    row = int'(i);
-    column = int'(j);
-    return 8'(16 * row - (row * (row - 1)) / 2 + column - row);
+    logic [3:0] lane;
+    logic [4:0] pass;
+    if (!i[3]) begin
+      lane = i;
+      pass = 5'(j - i);
+    end else begin
+      lane = 4'd15 - i;
+      pass = 5'(j) + 5'd1;
+    end
+    return {pass, lane[2:0]};
   endfunction
 
   // Inverse triangle entry of (i, j), i <= j: columns 0 to 7 first, then 8 to 15, each row by row
@@ -134,22 +140,5 @@ package mmse_pkg;
   function automatic logic [3:0] tri_slot(input logic [7:0] entry);
     return 4'(entry - 8'(tri_word(entry)) * 8'd10);
   endfunction
-
-  // Beam pairs (i, j) of the covariance entries, in entry order, for any 8-bit entry
-  function automatic logic [2047:0] cov_pairs();
-    logic [2047:0] table_bits;
-    int entry;
-    table_bits = '0;
-    entry = 0;
-    for (int i = 0; i < 16; i++) begin
-      for (int j = i; j < 16; j++) begin
-        table_bits[8*entry +: 8] = {4'(i), 4'(j)};
-        entry = entry + 1;
-      end
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [2047:0] COV_PAIRS = cov_pairs();
 
 endpackage

@@ -546,11 +546,11 @@ module mmse_seq
   logic [6:0]        group_length;
   logic              group_preload;
 
-  always_comb begin
-    lambda = 32'd0;
+  // Register the regularization of the subband in update, which holds still during its passes
+  always_ff @(posedge clk) begin
     for (int index = 0; index < 12; index++) begin
       if (update_subband == 4'(index)) begin
-        lambda = cfg_lambda[32*index +: 32];
+        lambda <= cfg_lambda[32*index +: 32];
       end
     end
   end

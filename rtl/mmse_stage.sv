@@ -35,9 +35,6 @@ module mmse_stage
 );
 
   // Input skid, two entries
-  logic [383:0] skid_data [2];
-  logic [2:0]   skid_kind [2];
-  logic [1:0]   skid_last;
   logic [1:0]   skid_strobe;
   logic [1:0]   skid_count;
   logic         skid_write_ptr;
@@ -53,11 +50,21 @@ module mmse_stage
   assign s_axis_tready = ready_q & ~rst;
   assign accept = s_axis_tvalid & s_axis_tready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_data[skid_write_ptr] <= s_axis_tdata;
-      skid_kind[skid_write_ptr] <= s_axis_tuser;
-      skid_last[skid_write_ptr] <= s_axis_tlast;
+  // Gate each skid entry's clock by its write
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic entry_clk;
+
+    mmse_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((accept & (skid_write_ptr == 1'(entry))) | rst),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [387:0] beat;
+
+    always_ff @(posedge entry_clk) begin
+      beat <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
     end
   end
 
@@ -97,9 +104,7 @@ module mmse_stage
   logic         head_strobe;
 
   assign head_valid = skid_count != 2'd0;
-  assign head_data = skid_data[skid_read_ptr];
-  assign head_kind = skid_kind[skid_read_ptr];
-  assign head_last = skid_last[skid_read_ptr];
+  assign {head_last, head_kind, head_data} = skid_read_ptr ? g_skid[1].beat : g_skid[0].beat;
   assign head_strobe = skid_strobe[skid_read_ptr];
 
   // Shadow configuration
@@ -452,13 +457,22 @@ module mmse_stage
   end
 
   always_ff @(posedge clk) begin
-    if (write_entry) begin
-      ring_addr <= tail[7:0];
-      ring_wdata_lo <= entry_lo;
-      ring_wdata_hi <= entry_hi;
-    end else begin
-      ring_addr <= ring_rd_addr;
-    end
+    ring_addr <= write_entry ? tail[7:0] : ring_rd_addr;
+  end
+
+  // Gate the write data by the write
+  logic write_clk;
+
+  mmse_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_entry | rst),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    ring_wdata_lo <= entry_lo;
+    ring_wdata_hi <= entry_hi;
   end
 
 endmodule
