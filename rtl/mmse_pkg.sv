@@ -132,13 +132,20 @@ package mmse_pkg;
     return 8'(result);
   endfunction
 
-  // Word and slot of an inverse triangle entry, ten entries a word
-  function automatic logic [3:0] tri_word(input logic [7:0] entry);
-    return 4'((16'(entry) * 16'd205) >> 11);
+  // Word and slot of each inverse triangle entry (i, j), ten entries a word, indexed by {i, j}
+  function automatic logic [2047:0] tri_places();
+    logic [2047:0] places;
+    int entry;
+    places = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = i; j < 16; j++) begin
+        entry = int'(tri_entry(4'(i), 4'(j)));
+        places[8*(16*i+j) +: 8] = {4'(entry / 10), 4'(entry % 10)};
+      end
+    end
+    return places;
   endfunction
 
-  function automatic logic [3:0] tri_slot(input logic [7:0] entry);
-    return 4'(entry - 8'(tri_word(entry)) * 8'd10);
-  endfunction
+  localparam logic [2047:0] TRI_PLACES = tri_places();
 
 endpackage

@@ -185,6 +185,7 @@ module mmse_seq
   pass_t      run;
   pass_t      start_pass;
   logic       start;
+  logic       start_apply;
   logic       active;
   logic [4:0] outer_q;
   logic [6:0] inner_q;
@@ -201,10 +202,11 @@ module mmse_seq
   logic       compatible;
   logic       can_start;
 
-  assign run = start ? start_pass : pass_q;
-  assign outer = start ? ((start_pass.kind == PT_ACC) & ~start_pass.preload ? 5'd1 : 5'd0) : outer_q;
-  assign inner = start ? 7'd0 : inner_q;
-  assign running = start | active;
+  assign run = pass_q;
+  assign outer = outer_q;
+  assign inner = inner_q;
+  assign running = active;
+  assign start_apply = start & (start_pass.kind == PT_APPLY);
 
   // Loop bounds of each pass
   always_comb begin
@@ -245,6 +247,8 @@ module mmse_seq
                       & ((start_pass.kind == PT_APPLY) | (start_pass.kind == PT_FL));
   assign can_start = ~active & ((quiet == 5'(DRAIN)) | compatible);
 
+  // A pass's first element leaves one cycle after its start, except an apply's, which leaves
+  // at once to keep the apply latency and to run applies back to back.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
@@ -252,30 +256,27 @@ module mmse_seq
       inner_q <= 7'd0;
       quiet <= 5'(DRAIN);
       last_kind <= PT_APPLY;
-    end else begin
-      if (advance) begin
-        last_kind <= run.kind;
+    end else if (start) begin
+      active <= ~(start_apply & start_pass.zero);
+      outer_q <= ((start_pass.kind == PT_ACC) & ~start_pass.preload) ? 5'd1 : 5'd0;
+      inner_q <= start_apply ? 7'd1 : 7'd0;
+      if (start_apply) begin
+        last_kind <= PT_APPLY;
         quiet <= 5'd0;
-        if (element_last) begin
-          active <= 1'b0;
-        end else begin
-          active <= 1'b1;
-          if (inner == inner_last) begin
-            inner_q <= 7'd0;
-            outer_q <= outer + 5'd1;
-          end else begin
-            inner_q <= inner + 7'd1;
-            outer_q <= outer;
-          end
-        end
-      end else begin
-        active <= running;
-        outer_q <= outer;
-        inner_q <= inner;
-        if (quiet != 5'(DRAIN)) begin
-          quiet <= quiet + 5'd1;
-        end
       end
+    end else if (advance) begin
+      last_kind <= run.kind;
+      quiet <= 5'd0;
+      if (element_last) begin
+        active <= 1'b0;
+      end else if (inner == inner_last) begin
+        inner_q <= 7'd0;
+        outer_q <= outer + 5'd1;
+      end else begin
+        inner_q <= inner + 7'd1;
+      end
+    end else if (quiet != 5'(DRAIN)) begin
+      quiet <= quiet + 5'd1;
     end
   end
 
@@ -292,13 +293,16 @@ module mmse_seq
   logic [3:0] pair_high;
   logic       pair_conj;
   logic [7:0] cov_index;
-  logic [7:0] tri_index;
   logic [3:0] tri_word_index;
   logic [3:0] tri_slot_index;
   logic [7:0] cov_base;
   logic [7:0] inv_base;
   logic [7:0] xsrc_addr;
   cmd_t       element;
+  cmd_t       pass_element;
+  cmd_t       apply_element;
+  logic       pass_rd_wgt;
+  logic [7:0] pass_rd_addr;
   logic       rd_cov0;
   logic       rd_cov1;
   logic       rd_inv;
@@ -348,143 +352,141 @@ module mmse_seq
   assign pair_low = pair_conj ? pair_v : pair_u;
   assign pair_high = pair_conj ? pair_u : pair_v;
   assign cov_index = cov_entry(pair_low, pair_high);
-  assign tri_index = tri_entry(pair_low, pair_high);
-  assign tri_word_index = tri_word(tri_index);
-  assign tri_slot_index = tri_slot(tri_index);
+  assign {tri_word_index, tri_slot_index} = TRI_PLACES[8*{pair_low, pair_high} +: 8];
   assign xsrc_addr = (run.xsrc == XS_FIRST) ? (WGT_FIRST_BASE + 8'(tri_word_index))
                                              : (inv_base + 8'(tri_word_index));
 
   always_comb begin
-    element = '0;
+    pass_element = '0;
     rd_cov0 = 1'b0;
     rd_cov1 = 1'b0;
     rd_inv = 1'b0;
-    rd_wgt = 1'b0;
-    rd_addr = 8'd0;
-    element.valid = advance;
-    element.first = inner == 7'd0;
-    element.last = inner == inner_last;
-    element.idx = inner[3:0];
-    element.conj = pair_conj;
-    element.diag = pair_u == pair_v;
-    element.pass = run.index;
-    element.preload = run.preload;
-    element.ctx.zero = run.zero;
-    element.ctx.flag = run.flag;
-    element.ctx.tlast = run.tlast;
-    element.ctx.shift = run.shift;
-    element.ctx.group = run.group;
-    element.ctx.test = run.test;
-    element.ctx.row = outer[3:0];
+    pass_rd_wgt = 1'b0;
+    pass_rd_addr = 8'd0;
+    pass_element.valid = advance;
+    pass_element.first = inner == 7'd0;
+    pass_element.last = inner == inner_last;
+    pass_element.idx = inner[3:0];
+    pass_element.conj = pair_conj;
+    pass_element.diag = pair_u == pair_v;
+    pass_element.pass = run.index;
+    pass_element.preload = run.preload;
+    pass_element.ctx.zero = run.zero;
+    pass_element.ctx.flag = run.flag;
+    pass_element.ctx.tlast = run.tlast;
+    pass_element.ctx.shift = run.shift;
+    pass_element.ctx.group = run.group;
+    pass_element.ctx.test = run.test;
+    pass_element.ctx.row = outer[3:0];
 
     // Operand source of X
     if ((run.kind == PT_TLOAD) | (run.kind == PT_XUSTREAM) | (run.kind == PT_WSTREAM)) begin
-      element.slot = tri_slot_index;
-      rd_addr = xsrc_addr;
+      pass_element.slot = tri_slot_index;
+      pass_rd_addr = xsrc_addr;
       case (run.xsrc)
         XS_INV: begin
-          element.src = SRC_INV;
+          pass_element.src = SRC_INV;
           rd_inv = 1'b1;
         end
         XS_FIRST: begin
-          element.src = SRC_WGT;
-          rd_wgt = 1'b1;
+          pass_element.src = SRC_WGT;
+          pass_rd_wgt = 1'b1;
         end
         default: begin
-          element.src = SRC_IDENT;
+          pass_element.src = SRC_IDENT;
         end
       endcase
     end
 
     // Operand source of A
     if ((run.kind == PT_DIAG) | (run.kind == PT_TSTREAM)) begin
-      element.slot = {2'b00, cov_index[1:0]};
-      rd_addr = cov_base + 8'(cov_index[7:2]);
+      pass_element.slot = {2'b00, cov_index[1:0]};
+      pass_rd_addr = cov_base + 8'(cov_index[7:2]);
       if (run.cov_valid) begin
-        element.src = SRC_COV;
+        pass_element.src = SRC_COV;
         rd_cov0 = run.subband < 4'd6;
         rd_cov1 = run.subband >= 4'd6;
       end else begin
-        element.src = SRC_ZERO;
+        pass_element.src = SRC_ZERO;
       end
     end
 
     case (run.kind)
       PT_APPLY: begin
-        element.op = OP_MAC;
-        element.mode = MODE_APPLY;
-        element.src = run.zero ? SRC_NONE : SRC_WGT;
-        rd_wgt = ~run.zero;
-        rd_addr = {run.subband, inner[3:0]};
-        element.ctx.dest = DEST_OUT;
-        element.ctx.width = 2'd1;
+        pass_element.op = OP_MAC;
+        pass_element.mode = MODE_APPLY;
+        pass_element.src = run.zero ? SRC_NONE : SRC_WGT;
+        pass_rd_wgt = ~run.zero;
+        pass_rd_addr = {run.subband, inner[3:0]};
+        pass_element.ctx.dest = DEST_OUT;
+        pass_element.ctx.width = 2'd1;
       end
       PT_FL: begin
-        element.op = OP_FL;
-        element.lane = run.lane;
+        pass_element.op = OP_FL;
+        pass_element.lane = run.lane;
       end
       PT_ACC: begin
-        element.ctx.dest = DEST_COVWB;
-        element.ctx.width = 2'd2;
-        element.ctx.shift = 8'd0;
-        element.ctx.target = (run.subband < 4'd6) ? TGT_COV0 : TGT_COV1;
-        element.ctx.addr = cov_base + {2'b00, run.index, 1'b0};
+        pass_element.ctx.dest = DEST_COVWB;
+        pass_element.ctx.width = 2'd2;
+        pass_element.ctx.shift = 8'd0;
+        pass_element.ctx.target = (run.subband < 4'd6) ? TGT_COV0 : TGT_COV1;
+        pass_element.ctx.addr = cov_base + {2'b00, run.index, 1'b0};
         if (outer == 5'd0) begin
-          element.op = OP_PRE;
-          element.src = SRC_COV;
-          element.lane = {2'b00, inner[0]};
-          element.last = 1'b0;
+          pass_element.op = OP_PRE;
+          pass_element.src = SRC_COV;
+          pass_element.lane = {2'b00, inner[0]};
+          pass_element.last = 1'b0;
           rd_cov0 = run.subband < 4'd6;
           rd_cov1 = run.subband >= 4'd6;
-          rd_addr = cov_base + {2'b00, run.index, inner[0]};
+          pass_rd_addr = cov_base + {2'b00, run.index, inner[0]};
         end else begin
-          element.op = OP_MAC;
-          element.mode = MODE_ACC;
-          element.src = SRC_STAGE;
+          pass_element.op = OP_MAC;
+          pass_element.mode = MODE_ACC;
+          pass_element.src = SRC_STAGE;
         end
       end
       PT_DIAG: begin
-        element.op = OP_DIAG;
+        pass_element.op = OP_DIAG;
       end
       PT_TLOAD: begin
-        element.op = OP_FW;
-        element.lane = outer[2:0];
-        element.diag = inner[3:0] == {run.group, outer[2:0]};
+        pass_element.op = OP_FW;
+        pass_element.lane = outer[2:0];
+        pass_element.diag = inner[3:0] == {run.group, outer[2:0]};
       end
       PT_TSTREAM: begin
-        element.op = OP_MAC;
-        element.mode = MODE_ELEM;
-        element.anorm = 1'b1;
-        element.ctx.dest = DEST_UM;
-        element.ctx.width = 2'd0;
-        element.ctx.target = TGT_WGT;
-        element.ctx.addr = WGT_UM_BASE + {3'd0, outer[3:0], run.group};
+        pass_element.op = OP_MAC;
+        pass_element.mode = MODE_ELEM;
+        pass_element.anorm = 1'b1;
+        pass_element.ctx.dest = DEST_UM;
+        pass_element.ctx.width = 2'd0;
+        pass_element.ctx.target = TGT_WGT;
+        pass_element.ctx.addr = WGT_UM_BASE + {3'd0, outer[3:0], run.group};
       end
       PT_XULOAD: begin
-        element.op = OP_FW;
-        element.src = SRC_WGT;
-        element.lane = outer[2:0];
-        element.slot = {1'b0, outer[2:0]};
-        element.conj = 1'b0;
-        rd_wgt = 1'b1;
-        rd_addr = WGT_UM_BASE + {3'd0, inner[3:0], run.group};
+        pass_element.op = OP_FW;
+        pass_element.src = SRC_WGT;
+        pass_element.lane = outer[2:0];
+        pass_element.slot = {1'b0, outer[2:0]};
+        pass_element.conj = 1'b0;
+        pass_rd_wgt = 1'b1;
+        pass_rd_addr = WGT_UM_BASE + {3'd0, inner[3:0], run.group};
       end
       PT_XUSTREAM: begin
-        element.op = OP_MAC;
-        element.mode = MODE_ELEM;
-        element.ctx.dest = DEST_XU;
-        element.ctx.width = 2'd0;
-        element.ctx.target = run.second ? TGT_INV : TGT_WGT;
-        element.ctx.addr = run.second ? inv_base : WGT_FIRST_BASE;
+        pass_element.op = OP_MAC;
+        pass_element.mode = MODE_ELEM;
+        pass_element.ctx.dest = DEST_XU;
+        pass_element.ctx.width = 2'd0;
+        pass_element.ctx.target = run.second ? TGT_INV : TGT_WGT;
+        pass_element.ctx.addr = run.second ? inv_base : WGT_FIRST_BASE;
       end
       PT_WSTREAM: begin
-        element.op = OP_MAC;
-        element.mode = MODE_ELEM;
-        element.ctx.dest = run.write ? DEST_WWRITE : DEST_WMEAS;
-        element.ctx.width = run.write ? 2'd0 : 2'd2;
-        element.ctx.shift = run.write ? run.shift : 8'd0;
-        element.ctx.target = TGT_WGT;
-        element.ctx.addr = {run.subband, outer[3:0]};
+        pass_element.op = OP_MAC;
+        pass_element.mode = MODE_ELEM;
+        pass_element.ctx.dest = run.write ? DEST_WWRITE : DEST_WMEAS;
+        pass_element.ctx.width = run.write ? 2'd0 : 2'd2;
+        pass_element.ctx.shift = run.write ? run.shift : 8'd0;
+        pass_element.ctx.target = TGT_WGT;
+        pass_element.ctx.addr = {run.subband, outer[3:0]};
       end
       default: begin
       end
@@ -494,9 +496,30 @@ module mmse_seq
       rd_cov0 = 1'b0;
       rd_cov1 = 1'b0;
       rd_inv = 1'b0;
-      rd_wgt = 1'b0;
+      pass_rd_wgt = 1'b0;
     end
   end
+
+  // First element of an apply
+  always_comb begin
+    apply_element = '0;
+    apply_element.valid = 1'b1;
+    apply_element.op = OP_MAC;
+    apply_element.mode = MODE_APPLY;
+    apply_element.src = start_pass.zero ? SRC_NONE : SRC_WGT;
+    apply_element.first = 1'b1;
+    apply_element.last = start_pass.zero;
+    apply_element.ctx.dest = DEST_OUT;
+    apply_element.ctx.width = 2'd1;
+    apply_element.ctx.zero = start_pass.zero;
+    apply_element.ctx.flag = start_pass.flag;
+    apply_element.ctx.tlast = start_pass.tlast;
+    apply_element.ctx.shift = start_pass.shift;
+  end
+
+  assign element = start_apply ? apply_element : pass_element;
+  assign rd_wgt = start_apply ? ~start_pass.zero : pass_rd_wgt;
+  assign rd_addr = start_apply ? {start_pass.subband, 4'd0} : pass_rd_addr;
 
   // Element and SRAM read registers
   always_ff @(posedge clk) begin
