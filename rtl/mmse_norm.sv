@@ -93,9 +93,9 @@ module mmse_norm
     end
   end
 
-  // U = 2I - T, and the row sums of I - T for the convergence test
+  // Form U = 2I - T and each lane's |Re| + |Im| of I - T
   logic [255:0] um_word;
-  logic [17:0]  test_part;
+  logic [13:0]  lane_distance [8];
 
   always_comb begin
     logic signed [13:0] t_re;
@@ -107,7 +107,6 @@ module mmse_norm
     logic        [13:0] d_abs_im;
     logic               on_diagonal;
     um_word = '0;
-    test_part = 18'd0;
     for (int lane = 0; lane < 8; lane++) begin
       t_re = 14'(signed'(rounded[2*lane][11:0]));
       t_im = 14'(signed'(rounded[2*lane+1][11:0]));
@@ -124,38 +123,46 @@ module mmse_norm
       d_re = (on_diagonal ? 14'sd1024 : 14'sd0) - t_re;
       d_abs_re = d_re[13] ? 14'(-d_re) : 14'(d_re);
       d_abs_im = t_im[13] ? 14'(-t_im) : 14'(t_im);
-      test_part = test_part + 18'(d_abs_re) + 18'(d_abs_im);
+      lane_distance[lane] = d_abs_re + d_abs_im;
     end
   end
 
-  // Row sums of group 0, then the test over whole rows
+  // Sum the row over the lanes, add group 0's part to group 1's and test the whole row
+  logic [13:0] lane_distance_q [8];
   logic [17:0] row_sum [16];
-  logic        test_valid;
-  logic        test_group;
-  logic [3:0]  test_row;
+  logic [1:0]  test_valid;
+  logic [1:0]  test_group;
+  logic [3:0]  test_row [2];
   logic [17:0] test_part_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      test_valid <= 1'b0;
+      test_valid <= 2'd0;
     end else begin
-      test_valid <= is_um & ctx_r2.test;
+      test_valid <= {test_valid[0], is_um & ctx_r2.test};
     end
   end
 
   always_ff @(posedge clk) begin
-    test_part_q <= test_part;
-    test_group <= ctx_r2.group;
-    test_row <= ctx_r2.row;
-    if (test_valid & ~test_group) begin
-      row_sum[test_row] <= test_part_q;
+    logic [17:0] part;
+    lane_distance_q <= lane_distance;
+    part = 18'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      part = part + 18'(lane_distance_q[lane]);
+    end
+    test_part_q <= part;
+    test_group <= {test_group[0], ctx_r2.group};
+    test_row[0] <= ctx_r2.row;
+    test_row[1] <= test_row[0];
+    if (test_valid[1] & ~test_group[1]) begin
+      row_sum[test_row[1]] <= test_part_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
       test_fail <= 1'b0;
-    end else if (test_valid & test_group & ((row_sum[test_row] + test_part_q) >= 18'd1024)) begin
+    end else if (test_valid[1] & test_group[1] & ((row_sum[test_row[1]] + test_part_q) >= 18'd1024)) begin
       test_fail <= 1'b1;
     end
   end

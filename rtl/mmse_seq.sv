@@ -78,6 +78,8 @@ module mmse_seq
     logic       test;
     logic       second;
     logic       cov_valid;
+    logic [7:0] cov_base;
+    logic [7:0] x_base;
   } pass_t;
 
   // Per-subband lookups, limited to the twelve subbands
@@ -179,6 +181,25 @@ module mmse_seq
   logic       fetch_grant;
 
   assign ring_head = head_ptr;
+
+  // Update state
+  logic [3:0]        update_subband;
+  logic [4:0]        acc_pass;
+  logic [1:0]        x_source;
+  logic signed [6:0] exponent_cur;
+  logic [1:0]        class_cur;
+  logic signed [6:0] exponent_cold;
+  logic signed [6:0] exponent_next;
+  logic [4:0]        shift_a;
+  logic              warm_test;
+  logic              second;
+  logic              group_step;
+  logic [4:0]        weight_shift;
+  logic [7:0]        shift_t;
+  logic [7:0]        shift_xu;
+  logic [3:0]        group_subband;
+  logic [6:0]        group_length;
+  logic              group_preload;
 
   // Pass engine
   pass_t      pass_q;
@@ -286,6 +307,26 @@ module mmse_seq
     end
   end
 
+  // SRAM bases of a subband
+  logic [3:0] base_subband;
+  logic [7:0] subband_cov_base;
+  logic [7:0] subband_inv_base;
+
+  assign base_subband = (state == C_GROUP) ? group_subband : update_subband;
+
+  always_comb begin
+    case (base_subband)
+      4'd0, 4'd6: subband_cov_base = 8'd0;
+      4'd1, 4'd7: subband_cov_base = 8'd34;
+      4'd2, 4'd8: subband_cov_base = 8'd68;
+      4'd3, 4'd9: subband_cov_base = 8'd102;
+      4'd4, 4'd10: subband_cov_base = 8'd136;
+      default: subband_cov_base = 8'd170;
+    endcase
+  end
+
+  assign subband_inv_base = 8'(14 * update_subband);
+
   // Build the element
   logic [3:0] pair_u;
   logic [3:0] pair_v;
@@ -309,18 +350,8 @@ module mmse_seq
   logic       rd_wgt;
   logic [7:0] rd_addr;
 
-  always_comb begin
-    case (run.subband)
-      4'd0, 4'd6: cov_base = 8'd0;
-      4'd1, 4'd7: cov_base = 8'd34;
-      4'd2, 4'd8: cov_base = 8'd68;
-      4'd3, 4'd9: cov_base = 8'd102;
-      4'd4, 4'd10: cov_base = 8'd136;
-      default: cov_base = 8'd170;
-    endcase
-  end
-
-  assign inv_base = 8'(14 * run.subband);
+  assign cov_base = run.cov_base;
+  assign inv_base = run.x_base;
 
   // Element (u, v) of the Hermitian operand
   always_comb begin
@@ -353,8 +384,7 @@ module mmse_seq
   assign pair_high = pair_conj ? pair_u : pair_v;
   assign cov_index = cov_entry(pair_low, pair_high);
   assign {tri_word_index, tri_slot_index} = TRI_PLACES[8*{pair_low, pair_high} +: 8];
-  assign xsrc_addr = (run.xsrc == XS_FIRST) ? (WGT_FIRST_BASE + 8'(tri_word_index))
-                                             : (inv_base + 8'(tri_word_index));
+  assign xsrc_addr = run.x_base + 8'(tri_word_index);
 
   always_comb begin
     pass_element = '0;
@@ -477,7 +507,7 @@ module mmse_seq
         pass_element.ctx.dest = DEST_XU;
         pass_element.ctx.width = 2'd0;
         pass_element.ctx.target = run.second ? TGT_INV : TGT_WGT;
-        pass_element.ctx.addr = run.second ? inv_base : WGT_FIRST_BASE;
+        pass_element.ctx.addr = run.second ? subband_inv_base : WGT_FIRST_BASE;
       end
       PT_WSTREAM: begin
         pass_element.op = OP_MAC;
@@ -549,25 +579,6 @@ module mmse_seq
   assign ring_rd_req = needs_stage & running | fetch_req & ~(needs_stage & running);
   assign ring_rd_addr = (needs_stage & running) ? 8'(run.base + 9'(inner)) : fetch_ptr[7:0];
   assign fetch_grant = fetch_req & ~(needs_stage & running) & ring_rd_grant;
-
-  // Update state
-  logic [3:0]        update_subband;
-  logic [4:0]        acc_pass;
-  logic [1:0]        x_source;
-  logic signed [6:0] exponent_cur;
-  logic [1:0]        class_cur;
-  logic signed [6:0] exponent_cold;
-  logic signed [6:0] exponent_next;
-  logic [4:0]        shift_a;
-  logic              warm_test;
-  logic              second;
-  logic              group_step;
-  logic [4:0]        weight_shift;
-  logic [7:0]        shift_t;
-  logic [7:0]        shift_xu;
-  logic [3:0]        group_subband;
-  logic [6:0]        group_length;
-  logic              group_preload;
 
   // Register the regularization of the subband in update, which holds still during its passes
   always_ff @(posedge clk) begin
@@ -697,6 +708,7 @@ module mmse_seq
         start_pass = '0;
         start_pass.kind = PT_ACC;
         start_pass.subband = group_subband;
+        start_pass.cov_base = subband_cov_base;
         start_pass.index = acc_pass;
         start_pass.len = group_length;
         start_pass.base = head_ptr;
@@ -707,12 +719,15 @@ module mmse_seq
         start_pass = '0;
         start_pass.kind = PT_DIAG;
         start_pass.subband = update_subband;
+        start_pass.cov_base = subband_cov_base;
         start_pass.cov_valid = subband_bit(cov_previous, update_subband);
         start = can_start;
       end
       C_TLOAD, C_TSTREAM, C_XULOAD, C_XUSTREAM: begin
         start_pass = '0;
         start_pass.subband = update_subband;
+        start_pass.cov_base = subband_cov_base;
+        start_pass.x_base = (x_source == XS_FIRST) ? WGT_FIRST_BASE : subband_inv_base;
         start_pass.group = group_step;
         start_pass.xsrc = x_source;
         start_pass.cov_valid = subband_bit(cov_previous, update_subband);
@@ -737,6 +752,7 @@ module mmse_seq
         start_pass = '0;
         start_pass.kind = PT_WSTREAM;
         start_pass.subband = update_subband;
+        start_pass.x_base = subband_inv_base;
         start_pass.xsrc = XS_INV;
         start_pass.write = state == C_WWRITE;
         start_pass.shift = {3'd0, weight_shift};
