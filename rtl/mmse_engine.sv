@@ -19,11 +19,13 @@ module mmse_engine
   input  logic         m_axis_tready,
   input  logic         slot_strobe,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
-  // Scan chains are stitched after synthesis
+  // Leave the scan ports to the chains stitched after synthesis
   assign scan_out = 16'd0;
 
   // Reset
@@ -176,7 +178,7 @@ module mmse_engine
   logic         sram_rd_wgt;
   logic [7:0]   sram_rd_addr;
   logic [255:0] head_lo;
-  logic [255:0] head_hi;
+  logic [191:0] head_hi;
   logic [31:0]  lambda;
   logic [7:0]   a_shift;
   logic [4:0]   diag_shift;

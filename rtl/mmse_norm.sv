@@ -30,7 +30,10 @@ module mmse_norm
   // Delay the context to the lanes' result
   ctx_t ctx_d [4];
   ctx_t ctx_r1;
+  // Each result kind reads its own fields of the context
+  /* verilator lint_off UNUSEDSIGNAL */
   ctx_t ctx_r2;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     ctx_d[0] <= issue_ctx;
@@ -42,7 +45,10 @@ module mmse_norm
   end
 
   // Round every part of every lane
+  // Every rounding unit runs in step, so the first one's valid serves all
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] round_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] rounded [16];
 
   for (genvar part = 0; part < 16; part++) begin : g_round

@@ -11,10 +11,13 @@ module mmse_opnet
   input  logic         re_bypass,
   input  logic [383:0] bypass_data,
   input  logic [255:0] ring_rdata_lo,
+  // The high staging word leaves its top 64 bits spare
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0] ring_rdata_hi,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         ring_rd_valid,
   output logic [255:0] head_lo,
-  output logic [255:0] head_hi,
+  output logic [191:0] head_hi,
   input  logic         sram_rd_cov0,
   input  logic         sram_rd_cov1,
   input  logic         sram_rd_inv,
@@ -101,7 +104,10 @@ module mmse_opnet
   cmd_t s3;
   cmd_t s4;
   cmd_t s5;
+  // The last stage serves the A path alone, which reads few fields
+  /* verilator lint_off UNUSEDSIGNAL */
   cmd_t s6;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,7 +145,7 @@ module mmse_opnet
   logic [255:0] inv_q;
   logic [255:0] wgt_q;
   logic [255:0] stage_lo_q;
-  logic [255:0] stage_hi_q;
+  logic [191:0] stage_hi_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,7 +209,7 @@ module mmse_opnet
 
   always_ff @(posedge stage_clk) begin
     stage_lo_q <= ring_rdata_lo;
-    stage_hi_q <= ring_rdata_hi;
+    stage_hi_q <= ring_rdata_hi[191:0];
   end
 
   assign head_lo = stage_lo_q;
@@ -276,9 +282,12 @@ module mmse_opnet
 
   // Normalize A to 12-bit mantissas
   logic        norm_valid;
+  // Only the 12-bit results are used, and both parts are valid together
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] norm_re;
   logic [31:0] norm_im;
   logic        norm_im_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   mmse_round u_round_re (
     .clk       (clk),

@@ -3,7 +3,6 @@
 package mmse_pkg;
 
   // Element operations
-  localparam logic [2:0] OP_NONE = 3'd0;
   localparam logic [2:0] OP_MAC  = 3'd1;
   localparam logic [2:0] OP_FW   = 3'd2;
   localparam logic [2:0] OP_FL   = 3'd3;
@@ -25,7 +24,6 @@ package mmse_pkg;
   localparam logic [1:0] MODE_ACC   = 2'd2;
 
   // Result destinations
-  localparam logic [2:0] DEST_NONE   = 3'd0;
   localparam logic [2:0] DEST_OUT    = 3'd1;
   localparam logic [2:0] DEST_COVWB  = 3'd2;
   localparam logic [2:0] DEST_UM     = 3'd3;
@@ -103,33 +101,26 @@ package mmse_pkg;
   // Covariance entry of (i, j), i <= j. Lane l of accumulation pass p holds entry 8p + l,
   // which walks row l and then row 15 - l, so that every lane needs only two A beams.
   function automatic logic [7:0] cov_entry(input logic [3:0] i, input logic [3:0] j);
-    logic [3:0] lane;
+    logic [2:0] lane;
     logic [4:0] pass;
     if (!i[3]) begin
-      lane = i;
+      lane = i[2:0];
       pass = 5'(j - i);
     end else begin
-      lane = 4'd15 - i;
+      lane = ~i[2:0];
       pass = 5'(j) + 5'd1;
     end
-    return {pass, lane[2:0]};
+    return {pass, lane};
   endfunction
 
   // Inverse triangle entry of (i, j), i <= j: columns 0 to 7 first, then 8 to 15, each row by row
-  function automatic logic [7:0] tri_entry(input logic [3:0] i, input logic [3:0] j);
-    int row;
-    int column;
-    int result;
-    row = int'(i);
-    column = int'(j);
+  function automatic int tri_entry(input int row, input int column);
     if (column < 8) begin
-      result = 8 * row - (row * (row - 1)) / 2 + column - row;
+      return 8 * row - (row * (row - 1)) / 2 + column - row;
     end else if (row <= 8) begin
-      result = 36 + 8 * row + column - 8;
-    end else begin
-      result = 136 - ((16 - row) * (17 - row)) / 2 + column - row;
+      return 36 + 8 * row + column - 8;
     end
-    return 8'(result);
+    return 136 - ((16 - row) * (17 - row)) / 2 + column - row;
   endfunction
 
   // Word and slot of each inverse triangle entry (i, j), ten entries a word, indexed by {i, j}
@@ -139,7 +130,7 @@ package mmse_pkg;
     places = '0;
     for (int i = 0; i < 16; i++) begin
       for (int j = i; j < 16; j++) begin
-        entry = int'(tri_entry(4'(i), 4'(j)));
+        entry = tri_entry(i, j);
         places[8*(16*i+j) +: 8] = {4'(entry / 10), 4'(entry % 10)};
       end
     end

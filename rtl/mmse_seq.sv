@@ -20,7 +20,7 @@ module mmse_seq
   input  logic         bypass_out_of_range,
   input  logic         bypass_tlast,
   input  logic [255:0] head_lo,
-  input  logic [255:0] head_hi,
+  input  logic [191:0] head_hi,
   output cmd_t         cmd,
   output logic         re_load,
   output logic         re_bypass,
@@ -126,7 +126,10 @@ module mmse_seq
   logic         cfg_same;
   logic         marker_load;
   logic         cfg_clk;
+  // The tags hold fields of other entry kinds and spare bits
+  /* verilator lint_off UNUSEDSIGNAL */
   tags_t        head_tags;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign head_tags = head_lo[255:192];
 
@@ -337,7 +340,6 @@ module mmse_seq
   logic [3:0] tri_word_index;
   logic [3:0] tri_slot_index;
   logic [7:0] cov_base;
-  logic [7:0] inv_base;
   logic [7:0] xsrc_addr;
   cmd_t       element;
   cmd_t       pass_element;
@@ -351,7 +353,6 @@ module mmse_seq
   logic [7:0] rd_addr;
 
   assign cov_base = run.cov_base;
-  assign inv_base = run.x_base;
 
   // Element (u, v) of the Hermitian operand
   always_comb begin
