@@ -71,7 +71,7 @@ module mmse_stage
   // Mark the beat that follows a strobe, and clear the mark once its slot marker is written
   always_ff @(posedge clk) begin
     if (accept) begin
-      skid_strobe[skid_write_ptr] <= slot_strobe | strobe_pending;
+      skid_strobe[skid_write_ptr] <= slot_strobe | (strobe_pending & ~marker_alone);
     end
     if (marker_now & ~marker_alone) begin
       skid_strobe[skid_read_ptr] <= 1'b0;
@@ -92,7 +92,7 @@ module mmse_stage
       skid_write_ptr <= skid_write_ptr ^ accept;
       skid_read_ptr <= skid_read_ptr ^ pop;
       ready_q <= skid_count_next <= 2'd1;
-      strobe_pending <= (strobe_pending | slot_strobe) & ~accept & ~marker_alone;
+      strobe_pending <= ((strobe_pending & ~marker_alone) | slot_strobe) & ~accept;
     end
   end
 
@@ -220,7 +220,7 @@ module mmse_stage
   tags_t       tags;
 
   assign stall = ring_full | (group_open & fifo_full);
-  assign marker_alone = ~head_valid & strobe_pending & ~accept & ~stall;
+  assign marker_alone = ~head_valid & strobe_pending & ~stall;
   assign marker_now = marker_alone | (head_valid & head_strobe & ~stall);
   assign beat_now = head_valid & ~head_strobe & ~stall;
 
