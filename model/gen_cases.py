@@ -51,6 +51,7 @@ class Scene:
         self.layers = layers
         self.channels = []
         paths = []
+        self.subbands = subbands
         for l in range(layers):
             level = 10 ** (-rng.uniform(0, spread_db) / 20)
             for p in range(rng.randint(1, 3)):
@@ -62,18 +63,32 @@ class Scene:
                     angle = rng.uniform(0, 16)
                 gain = level * 10 ** (-p * rng.uniform(3, 9) / 20)
                 paths.append((l, angle, gain * gaussian(rng), rng.uniform(0, 0.2)))
-        for s in range(subbands):
-            h = [[0j] * layers for _ in range(16)]
-            for (l, angle, gain, delay) in paths:
-                tap = gain * cmath.exp(-2j * math.pi * delay * s)
-                for b in range(16):
-                    h[b][l] += tap * beam_response(b - angle)
-            self.channels.append(h)
+        self.paths = paths
+        self.build()
         power = sum(abs(h[b][l]) ** 2 for h in self.channels for b in range(16)
                     for l in range(layers)) / (16 * subbands)
         self.scale = amplitude / math.sqrt(max(power, 1e-12))
         self.noise_power = amplitude ** 2 / 10 ** (snr_db / 10)
         self.extra = []
+
+    def build(self):
+        self.channels = []
+        for s in range(self.subbands):
+            h = [[0j] * self.layers for _ in range(16)]
+            for (l, angle, gain, delay) in self.paths:
+                tap = gain * cmath.exp(-2j * math.pi * delay * s)
+                for b in range(16):
+                    h[b][l] += tap * beam_response(b - angle)
+            self.channels.append(h)
+
+    def drift(self, amount=0.1):
+        """Fade every path a little between slots."""
+        faded = []
+        for (l, angle, gain, delay) in self.paths:
+            change = 1 + amount * gaussian(self.rng)
+            faded.append((l, angle, gain * change, delay))
+        self.paths = faded
+        self.build()
 
     def add_interferer(self, beam, amplitude):
         self.extra.append((beam, amplitude))
@@ -130,6 +145,7 @@ class Case:
         self.slot = 0
         self.subbands = 12
         self.layers = 8
+        self.scenes = []
 
     # Stimulus steps
 
@@ -154,7 +170,12 @@ class Case:
             self.total_data += 1
             self.cycles += 17
 
+    def follow(self, scene, amount=0.1):
+        self.scenes.append((scene, amount))
+
     def strobe(self, measure=False):
+        for scene, amount in self.scenes:
+            scene.drift(amount)
         self.strobe_next = True
         self.measure_next = measure
         self.slot += 1
@@ -169,14 +190,14 @@ class Case:
         for index, data in enumerate(beats):
             self.beat(CONFIG, index == len(beats) - 1, data)
 
-    def columns(self, scene, subbands, layers, drop=None, extra=False):
+    def columns(self, scene, subbands, layers, drop=None, extra=0):
         beats = []
         for s in range(subbands):
             for l in range(layers):
                 beats.append(model.pack_beat(scene.column(s, l)))
         if drop is not None:
             del beats[drop]
-        if extra:
+        for _ in range(extra):
             beats.append(beats[-1])
         for index, data in enumerate(beats):
             self.beat(COLUMN, index == len(beats) - 1, data)
@@ -287,10 +308,12 @@ def gain_for(samples):
 def case_workload():
     case = Case("workload", 101)
     scene = Scene(case.rng, 2, 8, amplitude=350.0, snr_db=22.0)
+    case.follow(scene)
     samples = 72 * len(DMRS_SYMBOLS)
     case.config(24, 0xFF, gain_for(samples), lambdas_for(scene, 2, samples))
     case.set_shape(24, 0xFF)
     for measured in (False, True):
+        scene.drift()
         case.strobe(measure=measured)
         case.columns(scene, 2, 8)
         case.slot_symbols(scene, 288, qam=16)
@@ -332,6 +355,7 @@ def case_latency():
 def case_reset():
     case = Case("reset", 103, valid_percent=100, ready_percent=40)
     scene = Scene(case.rng, 2, 4, snr_db=18.0)
+    case.follow(scene)
     samples = 72
     case.config(24, 0x0F, gain_for(samples), lambdas_for(scene, 2, samples))
     case.set_shape(24, 0x0F)
@@ -362,6 +386,7 @@ def case_reset():
 def case_range():
     case = Case("range", 104)
     scene = Scene(case.rng, 12, 2, snr_db=18.0)
+    case.follow(scene)
     samples = 72
     gain = gain_for(samples)
     full = lambdas_for(scene, 12, samples)
@@ -371,21 +396,32 @@ def case_range():
     case.columns(scene, 12, 2)
     case.symbol(scene, DMRS, 1728)
     case.symbol(scene, DATA, 300)
+
+    # A full slot that uses the covariance of every subband
+    scene.drift()
+    case.strobe()
+    case.columns(scene, 12, 2)
+    case.symbol(scene, DMRS, 1728)
+    case.symbol(scene, DATA, 1728)
     case.config(24, 0x03, gain, [v + 5000 for v in full])
+    scene.drift()
     case.strobe()
     case.set_shape(24, 0x03)
     case.columns(scene, 2, 2)
     case.symbol(scene, DMRS, 288)
     case.symbol(scene, DATA, 288)
     case.config(144, 0x03, gain, full)
+    scene.drift()
     case.strobe()
     case.set_shape(144, 0x03)
     case.columns(scene, 12, 2)
-    case.symbol(scene, DATA, 1728)
+    case.symbol(scene, DATA, 1734)
     engine = case.write()
 
     # Subbands 2 to 11 have no covariance from the 24-PRB slot
-    for update in updates_of(engine, 3):
+    for update in updates_of(engine, 2):
+        assert update["covariance"], update
+    for update in updates_of(engine, 4):
         assert not update["warm"]
         assert update["covariance"] == (update["subband"] < 2), update
     return engine
@@ -395,6 +431,7 @@ def case_interferer():
     case = Case("interferer", 105)
     quiet_beam = 6
     scene = Scene(case.rng, 2, 4, amplitude=60.0, snr_db=0.0, on_grid=True, avoid=(quiet_beam,))
+    case.follow(scene, 0.02)
     samples = 72
     lambdas = lambdas_for(scene, 2, samples, factor=10.0)
     case.config(24, 0x0F, 16, lambdas)
@@ -420,6 +457,7 @@ def case_interferer():
 def case_strong_beam():
     case = Case("strong_beam", 106)
     scene = Scene(case.rng, 2, 2, amplitude=12.0, snr_db=10.0, beams_of=[[3], [9]])
+    case.follow(scene)
     scene.add_interferer(0, 1200.0)
     samples = 72
     case.config(24, 0x03, 12, lambdas_for(scene, 2, samples))
@@ -439,6 +477,7 @@ def case_strong_beam():
 def case_columns():
     case = Case("columns", 107)
     scene = Scene(case.rng, 2, 4, snr_db=15.0)
+    case.follow(scene)
     samples = 72
     lambdas = lambdas_for(scene, 2, samples)
 
@@ -457,7 +496,7 @@ def case_columns():
     case.columns(scene, 2, 4, drop=5)
     case.symbol(scene, DATA, 288)
     case.strobe()
-    case.columns(scene, 2, 4, extra=True)
+    case.columns(scene, 2, 4, extra=1)
     case.symbol(scene, DATA, 288)
 
     # A short block, then a good one with a data RE between subbands
@@ -475,6 +514,7 @@ def case_columns():
 def case_config_switch():
     case = Case("config_switch", 108)
     scene = Scene(case.rng, 2, 8, snr_db=20.0)
+    case.follow(scene)
     samples = 72
     lambdas = lambdas_for(scene, 2, samples)
     case.config(24, 0xFF, gain_for(samples), lambdas)
@@ -514,6 +554,7 @@ def case_config_switch():
 def case_corners():
     case = Case("corners", 109)
     scene = Scene(case.rng, 2, 4, snr_db=25.0, amplitude=700.0)
+    case.follow(scene)
     samples = 72
 
     # Data before the first strobe, with the reset configuration
@@ -536,7 +577,7 @@ def case_corners():
     # Layer mask of zero, with a column block
     case.config(13, 0x00, 10, lambdas, prb_start=7)
     case.strobe()
-    case.columns(scene, 1, 1)
+    case.columns(scene, 1, 3)
     case.symbol(scene, DATA, 50)
 
     # Full-scale DMRS until the covariance sums saturate, and the largest regularization
@@ -553,11 +594,47 @@ def case_corners():
     case.strobe()
     case.columns(full, 1, 1)
     case.symbol(full, DATA, 40)
+
+    # Tiny estimates with the largest regularization: apply shifts beyond 40
+    tiny = Scene(case.rng, 1, 1, amplitude=1.5, snr_db=40.0, beams_of=[[2.5]])
+    case.config(12, 0x01, 0, [0xFFFFFFFF] + [0] * 11, prb_start=8)
+    case.strobe()
+    case.columns(tiny, 1, 1)
+    case.symbol(full, DATA, 40)
     engine = case.write()
 
     for update in updates_of(engine, 2):
         assert not update["warm"]
+    assert [w["e_w"] for w in engine.weight_log if w["slot"] == 7][0] < -40
     return engine
+
+
+def case_gaps():
+    case = Case("gaps", 110)
+    scene = Scene(case.rng, 2, 8, snr_db=20.0)
+    case.follow(scene)
+    samples = 72
+    case.config(24, 0xFF, gain_for(samples), lambdas_for(scene, 2, samples))
+    case.set_shape(24, 0xFF)
+    case.strobe()
+    case.columns(scene, 2, 8)
+    case.symbol(scene, DMRS, 288)
+    case.strobe()
+    case.columns(scene, 2, 8)
+
+    # Sweep the gap after short bursts across the apply time of an RE
+    k = 0
+    for burst in (1, 2, 3):
+        for gap in range(0, 48):
+            for _ in range(burst):
+                k += 1
+                case.beat(DATA, k == 288, model.pack_beat(scene.sample((k - 1) // 144)))
+                if k == 288:
+                    k = 0
+            if gap:
+                case.idle(gap)
+    case.symbol(scene, DATA, 288 - k)
+    return case.write()
 
 
 def random_packet(rng, scene, samples):
@@ -571,6 +648,7 @@ def case_stress(name, seed):
     case = Case(name, seed, valid_percent=70, ready_percent=60)
     rng = case.rng
     scene = Scene(rng, 3, 8, snr_db=15.0)
+    case.follow(scene)
     samples = 72
     prb, mask = 36, 0x0F
     first, second = model.config_beats(0, prb, mask, gain_for(samples), lambdas_for(scene, 3, samples))
@@ -581,7 +659,11 @@ def case_stress(name, seed):
         subbands = (prb + 11) // 12
         layers = model.popcount(mask)
         res = 12 * prb
-        case.columns(scene, subbands, layers)
+        if slot == 2:
+            case.columns(scene, subbands, layers, extra=3)
+            case.columns(scene, subbands, layers)
+        else:
+            case.columns(scene, subbands, layers)
         case.symbol(scene, DMRS, res)
 
         # Malformed beats: reserved kinds, long symbols, bad packets
@@ -598,6 +680,7 @@ def case_stress(name, seed):
         case.raw_config([bad_first, bad_second])
         case.raw_config([first])
         case.raw_config([first, second, second])
+        case.raw_config([first, second, second, second])
         new_prb, new_mask, (first, second) = random_packet(rng, scene, samples)
         case.raw_config([first, second])
         prb, mask = new_prb, new_mask
@@ -617,6 +700,7 @@ def main():
         ("columns", case_columns),
         ("config_switch", case_config_switch),
         ("corners", case_corners),
+        ("gaps", case_gaps),
         ("stress_a", lambda: case_stress("stress_a", 201)),
         ("stress_b", lambda: case_stress("stress_b", 202)),
     ]

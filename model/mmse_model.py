@@ -591,6 +591,8 @@ def main():
     args = parser.parse_args()
     failures = 0
     for folder in args.cases:
+        if not os.path.isdir(folder):
+            continue
         result = check_case(folder, args.trace)
         print("%s: %s" % (folder, "matches" if result == 0 else "MISMATCH"))
         failures += result

@@ -229,6 +229,20 @@ def test_warm_start_kept_at_realistic_snr():
     assert not all(restart for _, restart in restarts)
 
 
+def test_restart_on_saturated_diagonal():
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    for b in range(BEAMS):
+        upper[b][b] = (100000, 0)
+    start = None
+    for _ in range(8):
+        start = model.update_inverse(upper, 1000, start, {})
+    upper[6][6] = (400000, 0)
+    trace = {}
+    model.update_inverse(upper, 1000, start, trace)
+    print("R3, one beam four times stronger: rho %d, restart %d" % (trace["rho"], trace["restart"]))
+    assert trace["restart"]
+
+
 def test_diagonal_floor():
     upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
     upper[0][0] = (1 << 30, 0)

@@ -17,7 +17,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 SOURCES = $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 
 # One run per entry, as in the design's bench plusargs
-RUNS := workload latency reset range interferer strong_beam columns config_switch corners stress_a stress_b
+RUNS := workload latency reset range interferer strong_beam columns config_switch corners gaps stress_a stress_b
 workload_ARGS := +test=workload
 latency_ARGS := +test=latency
 reset_ARGS := +test=reset
@@ -27,6 +27,7 @@ strong_beam_ARGS := +test=strong_beam
 columns_ARGS := +test=columns
 config_switch_ARGS := +test=config_switch
 corners_ARGS := +test=corners
+gaps_ARGS := +test=gaps
 stress_a_ARGS := +test=stress_a +seed=1
 stress_b_ARGS := +test=stress_b +seed=2
 
