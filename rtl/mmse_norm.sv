@@ -88,7 +88,7 @@ module mmse_norm
   assign is_meas = result_valid & (ctx_r2.dest == DEST_WMEAS);
   assign is_weight = result_valid & (ctx_r2.dest == DEST_WWRITE);
 
-  // Covariance words, four sums each
+  // Pack the covariance words, four sums each
   logic [255:0] cov_word_low;
   logic [255:0] cov_word_high;
 
@@ -173,7 +173,7 @@ module mmse_norm
     end
   end
 
-  // Weight words: inactive layers are zero
+  // Pack the weight words with inactive layers zero
   logic [255:0] weight_word;
 
   always_comb begin
@@ -185,7 +185,7 @@ module mmse_norm
     end
   end
 
-  // Largest weight before scaling, as the OR of magnitudes over active layers
+  // Measure the largest weight as the OR of magnitudes over active layers
   logic [31:0] measure_now;
   logic [31:0] measure_or;
 
@@ -215,7 +215,7 @@ module mmse_norm
     end
   end
 
-  // Triangle packer, ten mantissas a word
+  // Pack the triangle, ten mantissas a word
   logic [23:0] pack_buffer [9];
   logic [3:0]  pack_fill;
   logic [3:0]  pack_word;
@@ -299,7 +299,7 @@ module mmse_norm
 
   assign x_class = (class_or[11:10] != 2'd0) ? 2'd2 : ((class_or[9:8] != 2'd0) ? 2'd1 : 2'd0);
 
-  // Write port
+  // Write back, the second covariance word one cycle later
   logic         second_pending;
   logic [7:0]   second_addr;
   logic [1:0]   second_target;

@@ -73,7 +73,7 @@ module mmse_opnet
   output ctx_t         issue_ctx
 );
 
-  // SRAM ports: reads from the sequencer, write-backs from the normalize unit
+  // Merge the sequencer's reads and the normalize unit's write-backs at the SRAM ports
   logic write_cov0;
   logic write_cov1;
   logic write_inv;
@@ -98,7 +98,7 @@ module mmse_opnet
   assign wgt_addr = write_wgt ? wr_addr : sram_rd_addr;
   assign sram_wdata = wr_data;
 
-  // Element pipeline
+  // Carry the element along the SRAM read
   cmd_t s1;
   cmd_t s2;
   cmd_t s3;
@@ -136,7 +136,7 @@ module mmse_opnet
     s6[$bits(cmd_t)-2:0] <= s5[$bits(cmd_t)-2:0];
   end
 
-  // SRAM output registers
+  // Register the SRAM outputs
   logic         read_cov0;
   logic         read_cov1;
   logic         read_inv;
@@ -215,7 +215,7 @@ module mmse_opnet
   assign head_lo = stage_lo_q;
   assign head_hi = stage_hi_q;
 
-  // RE register and its beam stream
+  // Stream the beams of the RE register
   logic [383:0] re_q;
   logic [383:0] stage_beams;
   logic [23:0]  beam_1;
@@ -241,7 +241,7 @@ module mmse_opnet
     beam_2 <= beam_1;
   end
 
-  // Element of the word read
+  // Select the element of the word read
   logic [255:0] element_word;
   logic [23:0]  element;
   logic [63:0]  cov_element;
@@ -316,7 +316,7 @@ module mmse_opnet
 
   assign floor_re = (s6.diag & (signed'(norm_re[11:0]) < 12'sd1)) ? 12'd1 : norm_re[11:0];
 
-  // Diagonal maximum and sum of A
+  // Find the diagonal maximum and sum of A
   logic signed [33:0] diag_max;
   logic signed [37:0] diag_sum;
 
@@ -366,7 +366,7 @@ module mmse_opnet
     end
   end
 
-  // Issue registers
+  // Issue to the lanes
   logic short_mac;
   logic long_mac;
 
@@ -428,7 +428,7 @@ module mmse_opnet
   assign fl_data = stage_beams;
   assign fl_conj = 1'b1;
 
-  // Preload of the stored covariance sums
+  // Preload the stored covariance sums
   for (genvar half = 0; half < 2; half++) begin : g_preload
     logic         half_clk;
     logic [255:0] sums;

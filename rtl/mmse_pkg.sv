@@ -47,7 +47,7 @@ package mmse_pkg;
   localparam logic [7:0] WGT_UM_BASE    = 8'd192;
   localparam logic [7:0] WGT_FIRST_BASE = 8'd224;
 
-  // What happens to the sum of a pass element marked last
+  // Context of a sum, read when it leaves the lanes
   typedef struct packed {
     logic [2:0] dest;
     logic [7:0] shift;

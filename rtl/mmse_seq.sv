@@ -117,7 +117,7 @@ module mmse_seq
 
   state_t state;
 
-  // Active configuration, from the slot marker
+  // Take the active configuration from the slot marker
   logic [7:0]   cfg_start;
   logic [7:0]   cfg_count;
   logic [7:0]   cfg_mask;
@@ -174,7 +174,7 @@ module mmse_seq
   logic [1:0]  class_x [12];
   logic [6:0]  exponent_w [12];
 
-  // Ring head
+  // Follow the ring head
   logic [8:0] head_ptr;
   logic [8:0] fetch_ptr;
   logic       head_valid;
@@ -232,7 +232,7 @@ module mmse_seq
   assign running = active;
   assign start_apply = start & (start_pass.kind == PT_APPLY);
 
-  // Loop bounds of each pass
+  // Bound the loops of each pass
   always_comb begin
     outer_last = 5'd0;
     inner_last = 7'd15;
@@ -310,7 +310,7 @@ module mmse_seq
     end
   end
 
-  // SRAM bases of a subband
+  // Find the SRAM bases of a subband
   logic [3:0] base_subband;
   logic [7:0] subband_cov_base;
   logic [7:0] subband_inv_base;
@@ -354,7 +354,7 @@ module mmse_seq
 
   assign cov_base = run.cov_base;
 
-  // Element (u, v) of the Hermitian operand
+  // Pick element (u, v) of the Hermitian operand
   always_comb begin
     pair_u = inner[3:0];
     pair_v = inner[3:0];
@@ -410,7 +410,7 @@ module mmse_seq
     pass_element.ctx.test = run.test;
     pass_element.ctx.row = outer[3:0];
 
-    // Operand source of X
+    // Read X
     if ((run.kind == PT_TLOAD) | (run.kind == PT_XUSTREAM) | (run.kind == PT_WSTREAM)) begin
       pass_element.slot = tri_slot_index;
       pass_rd_addr = xsrc_addr;
@@ -429,7 +429,7 @@ module mmse_seq
       endcase
     end
 
-    // Operand source of A
+    // Read A
     if ((run.kind == PT_DIAG) | (run.kind == PT_TSTREAM)) begin
       pass_element.slot = {2'b00, cov_index[1:0]};
       pass_rd_addr = cov_base + 8'(cov_index[7:2]);
@@ -531,7 +531,7 @@ module mmse_seq
     end
   end
 
-  // First element of an apply
+  // Issue the first element of an apply
   always_comb begin
     apply_element = '0;
     apply_element.valid = 1'b1;
@@ -552,7 +552,7 @@ module mmse_seq
   assign rd_wgt = start_apply ? ~start_pass.zero : pass_rd_wgt;
   assign rd_addr = start_apply ? {start_pass.subband, 4'd0} : pass_rd_addr;
 
-  // Element and SRAM read registers
+  // Register the element and the SRAM reads
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd.valid <= 1'b0;
@@ -574,7 +574,7 @@ module mmse_seq
     sram_rd_addr <= rd_addr;
   end
 
-  // Ring reads: the accumulation stream, else the head fetch
+  // Read the ring for the accumulation stream, else for the head fetch
   assign fetch_req = ~head_valid & (fetch_flight == 2'd0) & (fetch_block == 2'd0)
                      & (fetch_ptr != ring_tail) & (state != C_GROUP) & (state != C_GROUP_WAIT);
   assign ring_rd_req = needs_stage & running | fetch_req & ~(needs_stage & running);
@@ -611,7 +611,7 @@ module mmse_seq
   assign shift_t = 8'(-(8'(signed'({1'b0, shift_a})) + 8'(exponent_cur) + 8'sd10));
   assign shift_xu = 8'(8'sd10 + 8'(exponent_next) - 8'(exponent_cur));
 
-  // Data RE of the head or the bypass
+  // Prepare the apply of a data RE from the head or the bypass
   logic [3:0]        re_subband;
   logic              re_out_of_range;
   logic              re_tlast;
@@ -639,7 +639,7 @@ module mmse_seq
     end
   end
 
-  // Controller
+  // Dispatch tasks and start passes
   logic    dispatch_apply;
   logic    dispatch_column;
   logic    dispatch_group;
@@ -765,7 +765,7 @@ module mmse_seq
     endcase
   end
 
-  // Output credits: the output buffer holds two beats
+  // Count output credits for the two-beat output buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 2'd2;
@@ -774,7 +774,7 @@ module mmse_seq
     end
   end
 
-  // Head fetch and release
+  // Fetch and release the head entry
   always_ff @(posedge clk) begin
     if (rst) begin
       head_ptr <= 9'd0;
@@ -812,7 +812,7 @@ module mmse_seq
 
   assign group_pop = (state == C_GROUP_WAIT) & (acc_pass == 5'd16) & ~active & (quiet == 5'(DRAIN));
 
-  // Task sequence
+  // Step through the tasks
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= C_IDLE;
@@ -964,7 +964,7 @@ module mmse_seq
     end
   end
 
-  // Stored exponent and class of the subband in update
+  // Look up the stored exponent and class
   logic signed [6:0] exponent_stored;
   logic [1:0]        class_stored;
 
@@ -979,7 +979,7 @@ module mmse_seq
     end
   end
 
-  // Update registers
+  // Keep the exponents and sources of the update
   always_ff @(posedge clk) begin
     if (state == C_IDLE) begin
       group_subband <= head_tags.subband;

@@ -34,7 +34,7 @@ module mmse_stage
   output logic [383:0] bypass_data
 );
 
-  // Input skid, two entries
+  // Hold input beats in a two-entry skid behind a registered ready
   logic [1:0]   skid_strobe;
   logic [1:0]   skid_count;
   logic         skid_write_ptr;
@@ -52,7 +52,8 @@ module mmse_stage
 
   // Gate each skid entry's clock by its write
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
-    logic entry_clk;
+    logic         entry_clk;
+    logic [387:0] beat;
 
     mmse_clock_gate u_gate (
       .clk     (clk),
@@ -60,8 +61,6 @@ module mmse_stage
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
-
-    logic [387:0] beat;
 
     always_ff @(posedge entry_clk) begin
       beat <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
@@ -91,12 +90,12 @@ module mmse_stage
       skid_count <= skid_count_next;
       skid_write_ptr <= skid_write_ptr ^ accept;
       skid_read_ptr <= skid_read_ptr ^ pop;
-      ready_q <= skid_count_next <= 2'd1;
+      ready_q <= skid_count_next < 2'd2;
       strobe_pending <= ((strobe_pending & ~marker_alone) | slot_strobe) & ~accept;
     end
   end
 
-  // Head of the skid
+  // Read the head of the skid
   logic         head_valid;
   logic [383:0] head_data;
   logic [2:0]   head_kind;
@@ -107,7 +106,7 @@ module mmse_stage
   assign {head_last, head_kind, head_data} = skid_read_ptr ? g_skid[1].beat : g_skid[0].beat;
   assign head_strobe = skid_strobe[skid_read_ptr];
 
-  // Shadow configuration
+  // Take complete configuration packets into the shadow registers
   logic         shadow_load;
   logic [7:0]   shadow_start;
   logic [7:0]   shadow_count;
@@ -151,7 +150,7 @@ module mmse_stage
     end
   end
 
-  // Parser configuration, switched at each strobe
+  // Switch the parser's configuration at each strobe
   logic [10:0]  range_len;
   logic [3:0]   subband_count;
   logic [7:0]   parse_mask;
@@ -179,7 +178,7 @@ module mmse_stage
     end
   end
 
-  // Ring and group FIFO occupancy
+  // Track the ring and group FIFO occupancy
   logic [8:0] tail;
   logic [8:0] ring_used;
   logic       ring_full;
@@ -233,7 +232,7 @@ module mmse_stage
   assign accumulate = is_acc_kind & in_range & ~re_count[0];
   assign group_ends = head_last | (re_in_subband == 8'd142) | (re_count == range_len - 11'd2);
 
-  // Column block position
+  // Place the column in its block
   logic [3:0] column_subband;
   logic [2:0] column_index;
   logic       block_ignore;
@@ -247,7 +246,7 @@ module mmse_stage
   assign column_last = 4'(column_index) == layer_count - 4'd1;
   assign block_complete = column_last & (column_subband == subband_count - 4'd1);
 
-  // Layer of the n-th active bit
+  // Find the layer of the n-th active bit
   always_comb begin
     int seen;
     seen = 0;
@@ -284,7 +283,7 @@ module mmse_stage
     push_group = close_group & (group_open | (beat_now & accumulate));
   end
 
-  // Ring entry
+  // Build the ring entry
   always_comb begin
     tags = '0;
     tags.tlast = head_last;
@@ -335,7 +334,7 @@ module mmse_stage
   assign shadow_load = beat_now & is_config & head_last & (packet_beats == 2'd1)
                        & (packet_first[15:8] != 8'd0) & (packet_first[15:8] <= 8'd144);
 
-  // Configuration packet beats
+  // Count the configuration packet beats
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_beats <= 2'd0;
@@ -354,7 +353,7 @@ module mmse_stage
     end
   end
 
-  // RE counter
+  // Count REs
   always_ff @(posedge clk) begin
     if (rst) begin
       re_count <= 11'd0;
@@ -375,7 +374,7 @@ module mmse_stage
     end
   end
 
-  // Column block counters
+  // Count the columns of a block
   always_ff @(posedge clk) begin
     if (rst | marker_now) begin
       column_subband <= 4'd0;
@@ -399,7 +398,7 @@ module mmse_stage
     end
   end
 
-  // Open DMRS or SRS group
+  // Grow the open DMRS or SRS group
   always_ff @(posedge clk) begin
     if (rst) begin
       group_open <= 1'b0;
@@ -413,7 +412,7 @@ module mmse_stage
     end
   end
 
-  // Group length FIFO
+  // Queue the group lengths
   always_ff @(posedge clk) begin
     if (push_group) begin
       fifo_len[fifo_write_ptr] <= push_len;
