@@ -84,13 +84,12 @@ configuration.
 
    a. ``Tm(r, c) = rs(sum_m Am(r, m) Xm(m, c), -(eA + eX + 10), 12)`` for all ``r, c``.
       ``Tm`` is ``T`` with 10 fractional bits.
-   b. Test: ``rho = max_r sum_c (|Re d(r, c)| + |Im d(r, c)|)`` with
-      ``d(r, c) = 1024 delta(r, c) - Tm(r, c)``. If ``rho >= 1024``, the warm start is
-      dropped: the start becomes the scaled identity of step 3 and step a is repeated, with
-      no second test.
+   b. Test: the warm start is dropped if any ``Re Tm(r, r)`` is at least 1536 or below 0.
+      The start then becomes the scaled identity of step 3 and step a is repeated, with no
+      second test.
    c. ``Um(r, c) = sat_12(2048 delta(r, c) - Tm(r, c))``.
-   d. Exponent: with class 2 (largest ``|Xm|max`` at least 1024) ``e' = eX + 1``; with
-      class 0 (largest below 256) ``e' = eX - 1``; otherwise ``e' = eX``. ``e'`` is then
+   d. Exponent: with class 2 (largest ``|Xm|max`` at least 512) ``e' = eX + 1``; with
+      class 0 (largest below 128) ``e' = eX - 1``; otherwise ``e' = eX``. ``e'`` is then
       clamped to -48 to 15.
    e. ``Xm'(r, c) = rs(sum_m Xm(r, m) Um(m, c), 10 + e' - eX, 12)`` for ``r <= c``.
       ``X'`` has exponent ``e'``, and its class is that of the largest ``|Xm'(r, c)|max``
@@ -99,11 +98,27 @@ configuration.
 5. The result of the second iteration is stored as the subband's inverse estimate, with its
    exponent and class, and the subband has a valid inverse estimate from then on.
 
-The exponent ``eX`` is stored as ``eX + 48`` in 6 bits. The test of step b follows the
-plan's convergence rule: from the scaled identity the iteration converges for any positive
-definite ``A``, and a warm start that would diverge (``||I - A X|| >= 1``) is replaced before
-it does harm. The class rule of step d keeps the mantissas between 256 and 2047 for a
-converging iteration, because one iteration can at most double ``X``.
+The exponent ``eX`` is stored as ``eX + 48`` in 6 bits.
+
+The iteration maps each eigenvalue ``mu`` of ``T`` to ``mu (2 - mu)``, so it converges when
+every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. The test of
+step b looks for that on the diagonal of ``T``: a beam whose power has grown by half or more
+since the estimate was made, or a direction that already diverged (a negative diagonal),
+restarts the subband. The plan's test, a row sum of ``|I - T|`` below 1, is a sufficient
+condition only, and it rejected every warm start at realistic SNR (row sums of 1.8 to 2.4
+for a converging estimate), so the estimate never got past two iterations. A growth that is
+spread over many beams without raising any diagonal of ``T`` to 1.5 is not detected in that
+slot; it is caught once a diverging direction drives a diagonal negative.
+
+The class rule of step d keeps the largest mantissa of ``X`` between 128 and about 1,024
+after an exponent change, because an iteration at most doubles ``X`` along an eigenvector
+and a little more entry by entry.
+
+Twelve-bit mantissas of ``A`` resolve about 33 dB of power between its largest diagonal and
+one LSB. Where the strongest beam is more than roughly 25 dB above ``lambda``, rounding makes the weak
+directions of ``Am`` indefinite, the iteration diverges there and the test restarts the
+subband in some slots. The weights of such a slot are those of two iterations from the
+scaled identity.
 
 Weights
 ~~~~~~~
