@@ -88,3 +88,14 @@ the plan once (row C1), and that change was worked through the same way.
      - none
      - None needed; the specification's cycle table carries the new figures.
      - bench run ``workload``; ``scripts/slot_cycles.py``
+   * - C2
+     - The model's self-test at about 30 dB SNR: the plan's row-sum test on ``I - T`` read
+       1,889 to 2,501 for a converging warm start, so every slot restarted and the estimate
+       never got past two iterations. A beam four times stronger than before saturated its
+       ``Tm`` diagonal at 2047 and read 1,023, so that test also kept a diverging start.
+       Class thresholds of 1,024 and 256 let an iteration saturate ``Xm`` entry by entry.
+     - high
+     - The test restarts on a diagonal of ``Tm`` at or above 1,536 or below 0; the class
+       thresholds are 512 and 128 (spec, The update).
+     - ``model/test_model.py`` (warm start kept at realistic SNR, restart on a saturated
+       diagonal); bench run ``interferer``
