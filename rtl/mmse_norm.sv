@@ -215,84 +215,90 @@ module mmse_norm
     end
   end
 
-  // Pack the triangle, ten mantissas a word
-  logic [23:0] pack_buffer [9];
-  logic [3:0]  pack_fill;
-  logic [3:0]  pack_word;
-  logic [23:0] merged [17];
-  logic [4:0]  merged_count;
-  logic [3:0]  first_lane;
-  logic        pack_emit;
-  logic        pack_end;
-  logic [11:0] magnitude_or;
-  logic [11:0] class_or;
+  // Pack the triangle ten mantissas a word, taking the row's valid lanes one a cycle
+  logic [23:0]  pack_hold [8];
+  logic [2:0]   first_lane;
+  logic [2:0]   pack_lane;
+  logic         pack_busy;
+  logic         pack_end;
+  logic [1:0]   pack_target;
+  logic [7:0]   pack_base;
+  logic [23:0]  pack_buffer [10];
+  logic [3:0]   pack_fill;
+  logic [3:0]   pack_word;
+  logic [23:0]  pack_value;
+  logic         pack_emit;
+  logic [255:0] pack_data;
+  logic [11:0]  pack_magnitude;
+  logic [11:0]  class_or;
 
   always_comb begin
-    logic [3:0] lane_index;
     if (!ctx_r2.group) begin
-      first_lane = ctx_r2.row;
+      first_lane = ctx_r2.row[2:0];
     end else if (ctx_r2.row > 4'd8) begin
-      first_lane = ctx_r2.row - 4'd8;
+      first_lane = 3'(ctx_r2.row - 4'd8);
     end else begin
-      first_lane = 4'd0;
-    end
-    merged_count = 5'(pack_fill) + 5'd8 - 5'(first_lane);
-    for (int position = 0; position < 17; position++) begin
-      lane_index = 4'(position) - pack_fill + first_lane;
-      if (position < 9 && 4'(position) < pack_fill) begin
-        merged[position] = pack_buffer[position];
-      end else begin
-        merged[position] = 24'd0;
-        for (int lane = 0; lane < 8; lane++) begin
-          if (lane_index == 4'(lane)) begin
-            merged[position] = {rounded[2*lane+1][11:0], rounded[2*lane][11:0]};
-          end
-        end
-      end
-    end
-    pack_end = ctx_r2.group & (ctx_r2.row == 4'd15);
-    pack_emit = is_xu & ((merged_count >= 5'd10) | pack_end);
-    magnitude_or = 12'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      logic signed [11:0] part_re;
-      logic signed [11:0] part_im;
-      part_re = rounded[2*lane][11:0];
-      part_im = rounded[2*lane+1][11:0];
-      if (4'(lane) >= first_lane) begin
-        magnitude_or = magnitude_or | (part_re[11] ? 12'(-part_re) : 12'(part_re))
-                                    | (part_im[11] ? 12'(-part_im) : 12'(part_im));
-      end
+      first_lane = 3'd0;
     end
   end
 
+  always_comb begin
+    logic signed [11:0] part_re;
+    logic signed [11:0] part_im;
+    pack_value = 24'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (pack_lane == 3'(lane)) begin
+        pack_value = pack_hold[lane];
+      end
+    end
+    part_re = pack_value[11:0];
+    part_im = pack_value[23:12];
+    pack_magnitude = (part_re[11] ? 12'(-part_re) : 12'(part_re))
+                     | (part_im[11] ? 12'(-part_im) : 12'(part_im));
+    pack_data = '0;
+    for (int slot = 0; slot < 10; slot++) begin
+      pack_data[24*slot +: 24] = (pack_fill == 4'(slot)) ? pack_value : pack_buffer[slot];
+    end
+  end
+
+  assign pack_emit = pack_busy & ((pack_fill == 4'd9) | (pack_end & (pack_lane == 3'd7)));
+
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
+      pack_busy <= 1'b0;
       pack_fill <= 4'd0;
       pack_word <= 4'd0;
       class_or <= 12'd0;
-    end else if (is_xu) begin
-      class_or <= class_or | magnitude_or;
-      if (pack_end) begin
-        pack_fill <= 4'd0;
-      end else if (merged_count >= 5'd10) begin
-        pack_fill <= 4'(merged_count - 5'd10);
-      end else begin
-        pack_fill <= 4'(merged_count);
+    end else begin
+      if (is_xu) begin
+        pack_busy <= 1'b1;
+        pack_lane <= first_lane;
+      end else if (pack_busy) begin
+        pack_busy <= pack_lane != 3'd7;
+        pack_lane <= pack_lane + 3'd1;
       end
-      if (pack_emit) begin
-        pack_word <= pack_word + 4'd1;
+      if (pack_busy) begin
+        class_or <= class_or | pack_magnitude;
+        pack_fill <= pack_emit ? 4'd0 : pack_fill + 4'd1;
+        if (pack_emit) begin
+          pack_word <= pack_word + 4'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (is_xu) begin
-      for (int position = 0; position < 9; position++) begin
-        if (merged_count >= 5'd10) begin
-          pack_buffer[position] <= merged[position+10 > 16 ? 16 : position+10];
-        end else begin
-          pack_buffer[position] <= merged[position];
-        end
+      for (int lane = 0; lane < 8; lane++) begin
+        pack_hold[lane] <= {rounded[2*lane+1][11:0], rounded[2*lane][11:0]};
+      end
+      pack_end <= ctx_r2.group & (ctx_r2.row == 4'd15);
+      pack_target <= ctx_r2.target;
+      pack_base <= ctx_r2.addr;
+    end
+    for (int slot = 0; slot < 10; slot++) begin
+      if (pack_busy & (pack_fill == 4'(slot))) begin
+        pack_buffer[slot] <= pack_value;
       end
     end
   end
@@ -325,6 +331,10 @@ module mmse_norm
       wr_data <= second_word;
       wr_addr <= second_addr;
       wr_target <= second_target;
+    end else if (pack_emit) begin
+      wr_data <= pack_data;
+      wr_addr <= pack_base + 8'(pack_word);
+      wr_target <= pack_target;
     end else begin
       wr_target <= ctx_r2.target;
       wr_addr <= ctx_r2.addr;
@@ -332,12 +342,6 @@ module mmse_norm
         wr_data <= cov_word_low;
       end else if (is_um) begin
         wr_data <= um_word;
-      end else if (is_xu) begin
-        wr_addr <= ctx_r2.addr + 8'(pack_word);
-        wr_data <= '0;
-        for (int position = 0; position < 10; position++) begin
-          wr_data[24*position +: 24] <= merged[position];
-        end
       end else begin
         wr_data <= weight_word;
       end
