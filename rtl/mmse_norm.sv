@@ -99,20 +99,18 @@ module mmse_norm
     end
   end
 
-  // Form U = 2I - T and each lane's |Re| + |Im| of I - T
+  // Form U = 2I - T, and test the diagonal of T for a warm start that diverges
   logic [255:0] um_word;
-  logic [13:0]  lane_distance [8];
+  logic         diagonal_bad;
 
   always_comb begin
     logic signed [13:0] t_re;
     logic signed [13:0] t_im;
     logic signed [13:0] u_re;
     logic signed [13:0] u_im;
-    logic signed [13:0] d_re;
-    logic        [13:0] d_abs_re;
-    logic        [13:0] d_abs_im;
     logic               on_diagonal;
     um_word = '0;
+    diagonal_bad = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
       t_re = 14'(signed'(rounded[2*lane][11:0]));
       t_im = 14'(signed'(rounded[2*lane+1][11:0]));
@@ -126,49 +124,16 @@ module mmse_norm
         u_im = 14'sd2047;
       end
       um_word[24*lane +: 24] = {u_im[11:0], u_re[11:0]};
-      d_re = (on_diagonal ? 14'sd1024 : 14'sd0) - t_re;
-      d_abs_re = d_re[13] ? 14'(-d_re) : 14'(d_re);
-      d_abs_im = t_im[13] ? 14'(-t_im) : 14'(t_im);
-      lane_distance[lane] = d_abs_re + d_abs_im;
-    end
-  end
-
-  // Sum the row over the lanes, add group 0's part to group 1's and test the whole row
-  logic [13:0] lane_distance_q [8];
-  logic [17:0] row_sum [16];
-  logic [1:0]  test_valid;
-  logic [1:0]  test_group;
-  logic [3:0]  test_row [2];
-  logic [17:0] test_part_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      test_valid <= 2'd0;
-    end else begin
-      test_valid <= {test_valid[0], is_um & ctx_r2.test};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [17:0] part;
-    lane_distance_q <= lane_distance;
-    part = 18'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      part = part + 18'(lane_distance_q[lane]);
-    end
-    test_part_q <= part;
-    test_group <= {test_group[0], ctx_r2.group};
-    test_row[0] <= ctx_r2.row;
-    test_row[1] <= test_row[0];
-    if (test_valid[1] & ~test_group[1]) begin
-      row_sum[test_row[1]] <= test_part_q;
+      if (on_diagonal & ((t_re < 14'sd0) | (t_re >= 14'sd1536))) begin
+        diagonal_bad = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
       test_fail <= 1'b0;
-    end else if (test_valid[1] & test_group[1] & ((row_sum[test_row[1]] + test_part_q) >= 18'd1024)) begin
+    end else if (is_um & ctx_r2.test & diagonal_bad) begin
       test_fail <= 1'b1;
     end
   end
@@ -303,7 +268,7 @@ module mmse_norm
     end
   end
 
-  assign x_class = (class_or[11:10] != 2'd0) ? 2'd2 : ((class_or[9:8] != 2'd0) ? 2'd1 : 2'd0);
+  assign x_class = (class_or[11:9] != 3'd0) ? 2'd2 : ((class_or[8:7] != 2'd0) ? 2'd1 : 2'd0);
 
   // Write back, the second covariance word one cycle later
   logic         second_pending;
