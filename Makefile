@@ -1,0 +1,140 @@
+# mmse_engine build
+
+ROOT      := $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+BUILD     := $(ROOT)/build/flow
+STAMPS    := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+WORK      := $(BUILD)/orfs
+RESULTS   := $(WORK)/results/asap7/mmse_engine/base
+LOGS      := $(WORK)/logs/asap7/mmse_engine/base
+REPORTS   := $(WORK)/reports/asap7/mmse_engine/base
+VIEWS     := $(BUILD)/views
+EQUIV_DIR := $(BUILD)/equiv
+SIGNOFF   := signoff/mmse_engine.toml
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+VT_TAGS   := L R SL
+SLOW_LIBS  = $(sort $(wildcard $(foreach vt,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)))
+NETLIST   := $(SYNTH_DIR)/mmse_engine.v
+FUNC_SDC  := constraints/mmse_engine_func.sdc
+SHIFT_SDC := constraints/mmse_engine_shift.sdc
+
+# Cells that the flow must not pick: the platform's list, flops without a scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*
+
+# The stock flow, kept from remaking the synthesis netlist that it is handed
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan place cts route final eco views eqcheck ci-flow early picture vt-share clean FORCE
+all: views
+
+# Content stamps: a stage is redone only when the content of its inputs changes
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@(sha256sum $(2) $(3); echo "$(4)") | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),,$(VT_TAGS) $(DONT_USE)))
+$(eval $(call stamp,floorplan,$(NETLIST),flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DONT_USE)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl,))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC),))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb,flow/config.mk flow/pre_route.tcl,))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb,flow/config.mk flow/pre_final.tcl,))
+$(eval $(call stamp,eco,$(RESULTS)/6_final.odb,flow/eco.tcl,))
+$(eval $(call stamp,views,$(BUILD)/eco/mmse_engine.odb,flow/views.tcl $(FUNC_SDC),))
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(words $(RTL_FILES)) RTL files, Vt $(VT_TAGS)"
+	$(call synth_run,$(SYNTH_DIR),$(VT_TAGS),$(addprefix $(ROOT)/,$(RTL_FILES))) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -A12 "^cells" $(SYNTH_DIR)/synth.log | head -12
+
+# Floorplan: outline, pins, scan flops, macros, taps and grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Placement through global placement, scan stitching, repair and legalisation
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	DESIGN_ODB=$(RESULTS)/3_place.odb DEF_OUT=$(RESULTS)/3_place.def $(call pnr_script,$(ROOT)/flow/write_def.tcl) > $(LOGS)/3_write_def.log 2>&1
+
+# Clock tree and repair
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# Global and detailed routing
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-route
+
+# Final report and GDS
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+
+# ECO on the routed database
+eco: $(BUILD)/eco/mmse_engine.odb
+$(BUILD)/eco/mmse_engine.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(BUILD)/eco
+	cd $(BUILD)/eco && FINAL_ODB=$(RESULTS)/6_final.odb ECO_DIR=$(BUILD)/eco MMSE_SDC=$(ROOT)/$(FUNC_SDC) \
+		FLOW_HOME=$(FLOW_HOME) $(call pnr_script,$(ROOT)/flow/eco.tcl) > eco.log 2>&1 || (tail -30 eco.log; exit 1)
+
+# Hand-off views
+views: $(VIEWS)/mmse_engine.lef
+$(VIEWS)/mmse_engine.lef: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/mmse_engine_views.sdc
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	for corner in slow fast layout; do \
+		VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) DESIGN_ODB=$(BUILD)/eco/mmse_engine.odb \
+		VIEWS_SDC=$(VIEWS)/mmse_engine_views.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(call pnr_script,$(ROOT)/flow/views.tcl) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mmse_engine.gds
+
+# Equivalence of the placed netlist with the RTL, in the real folder behind the build link
+EQUIV_LIBS = $(SLOW_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+eqcheck: $(EQUIV_DIR)/pass
+$(EQUIV_DIR)/pass: $(RESULTS)/3_place.odb tools/equiv_job.py
+	@rm -f $@
+	@mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_LIBS),$(addprefix $(ROOT)/,$(RTL_FILES))) > $(EQUIV_DIR)/reference.log 2>&1
+	DESIGN_ODB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v $(call pnr_script,$(ROOT)/flow/write_netlist.tcl) > $(EQUIV_DIR)/netlist.log 2>&1
+	$(call equiv_prepare,$(realpath $(EQUIV_DIR)),$(SYNTH_DIR)/stages,$(EQUIV_LIBS))
+	$(call equiv_run,$(realpath $(EQUIV_DIR)),job.yaml) > $(EQUIV_DIR)/equiv.log 2>&1 || (tail -20 $(EQUIV_DIR)/equiv.log; exit 1)
+	@tail -3 $(EQUIV_DIR)/equiv.log
+	@touch $@
+
+# Constraint and tap checks of the placed design
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def
+
+# Continuous integration: synthesis through placement, floorplan checks, early sign-off and equivalence
+ci-flow: place
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
+	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory eqcheck
+
+# Share of SLVT cells
+vt-share:
+	python3 scripts/vt_share.py $(firstword $(wildcard $(BUILD)/eco/mmse_engine.def $(RESULTS)/6_final.def $(RESULTS)/3_place.def))
+
+clean:
+	rm -rf $(BUILD)

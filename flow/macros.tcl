@@ -1,0 +1,67 @@
+# Macro placement
+
+# Find the SRAMs by master and give each its role
+set block [ord::get_db_block]
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  if {![regexp {u_(stage_lo|stage_hi|cov_0|cov_1|inv|wgt)\M} [$inst getName] -> role]} {
+    error "macros: no role for [$inst getName]"
+  }
+  if {[dict exists $rams $role]} {
+    error "macros: two SRAMs for $role"
+  }
+  dict set rams $role $inst
+}
+if {[dict size $rams] != 6} {
+  error "macros: found [dict size $rams] of the 6 SRAMs"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set master [[dict get $rams stage_lo] getMaster]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+set channel $::env(MACRO_CHANNEL)
+
+# Staging pair: a column on the west edge, mirrored so that the pins face east.
+# It is centred where that leaves 14 um to the north and south edges, else flush with the south edge,
+# because rows shorter than that beside a macro get no taps.
+set edge_gap [expr {($core_uy - $core_ly - 2 * $height) / 2}]
+set stage_y [expr {$core_ly + $edge_gap}]
+if {$edge_gap < 14.0} {
+  set stage_y $core_ly
+  if {$core_uy - $core_ly - 2 * $height < 14.0} {
+    error "macros: the staging column leaves under 14 um to the north edge"
+  }
+}
+place_macro -macro_name [[dict get $rams stage_lo] getName] \
+  -location [list $core_lx $stage_y] -orientation MY
+place_macro -macro_name [[dict get $rams stage_hi] getName] \
+  -location [list $core_lx [expr {$stage_y + $height}]] -orientation MY
+
+# Covariance pair on the north edge and inverse and weight pair on the south edge,
+# centred on the core with the pins facing each other across the channel
+set centre [expr {($core_lx + $core_ux) / 2}]
+set left_x [expr {$centre - $channel / 2 - $width}]
+set right_x [expr {$centre + $channel / 2}]
+set north_y [expr {$core_uy - $height}]
+if {$left_x - $core_lx - $width < 14.0} {
+  error "macros: the north and south pairs leave under 14 um beside the staging column"
+}
+place_macro -macro_name [[dict get $rams cov_0] getName] -location [list $left_x $north_y] -orientation MY
+place_macro -macro_name [[dict get $rams cov_1] getName] -location [list $right_x $north_y] -orientation R0
+place_macro -macro_name [[dict get $rams inv] getName] -location [list $left_x $core_ly] -orientation MY
+place_macro -macro_name [[dict get $rams wgt] getName] -location [list $right_x $core_ly] -orientation R0
+
+# Report and lock the placement
+dict for {role inst} $rams {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macros: %-8s %-28s at (%.3f, %.3f) %s" $role [$inst getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+}

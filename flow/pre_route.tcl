@@ -1,0 +1,3 @@
+# Global routing settings
+
+set_wire_rc -clock -layer M5
