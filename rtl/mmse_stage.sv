@@ -35,12 +35,13 @@ module mmse_stage
 );
 
   // Hold input beats in a two-entry skid behind a registered ready
-  logic [1:0]   skid_strobe;
+  logic [1:0]   skid_strobes [2];
   logic [1:0]   skid_count;
   logic         skid_write_ptr;
   logic         skid_read_ptr;
   logic         ready_q;
-  logic         strobe_pending;
+  logic [1:0]   strobes_pending;
+  logic [1:0]   strobes_left;
   logic         accept;
   logic         pop;
   logic         marker_alone;
@@ -67,13 +68,17 @@ module mmse_stage
     end
   end
 
-  // Mark the beat that follows a strobe, and clear the mark once its slot marker is written
+  // Count the strobes ahead of each beat, and count one down as each slot marker is written.
+  // Strobes that meet no accepted beat wait in a count, so that none is lost while the input
+  // is held off.
+  assign strobes_left = strobes_pending - 2'(marker_alone);
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      skid_strobe[skid_write_ptr] <= slot_strobe | (strobe_pending & ~marker_alone);
+      skid_strobes[skid_write_ptr] <= ((strobes_left == 2'd3) & slot_strobe) ? 2'd3 : strobes_left + 2'(slot_strobe);
     end
     if (marker_now & ~marker_alone) begin
-      skid_strobe[skid_read_ptr] <= 1'b0;
+      skid_strobes[skid_read_ptr] <= skid_strobes[skid_read_ptr] - 2'd1;
     end
   end
 
@@ -85,13 +90,19 @@ module mmse_stage
       skid_write_ptr <= 1'b0;
       skid_read_ptr <= 1'b0;
       ready_q <= 1'b1;
-      strobe_pending <= 1'b0;
+      strobes_pending <= 2'd0;
     end else begin
       skid_count <= skid_count_next;
       skid_write_ptr <= skid_write_ptr ^ accept;
       skid_read_ptr <= skid_read_ptr ^ pop;
       ready_q <= skid_count_next < 2'd2;
-      strobe_pending <= ((strobe_pending & ~marker_alone) | slot_strobe) & ~accept;
+      if (accept) begin
+        strobes_pending <= 2'd0;
+      end else if ((strobes_left != 2'd3) | ~slot_strobe) begin
+        strobes_pending <= strobes_left + 2'(slot_strobe);
+      end else begin
+        strobes_pending <= 2'd3;
+      end
     end
   end
 
@@ -104,7 +115,7 @@ module mmse_stage
 
   assign head_valid = skid_count != 2'd0;
   assign {head_last, head_kind, head_data} = skid_read_ptr ? g_skid[1].beat : g_skid[0].beat;
-  assign head_strobe = skid_strobe[skid_read_ptr];
+  assign head_strobe = skid_strobes[skid_read_ptr] != 2'd0;
 
   // Take complete configuration packets into the shadow registers
   logic         shadow_load;
@@ -219,7 +230,7 @@ module mmse_stage
   tags_t       tags;
 
   assign stall = ring_full | (group_open & fifo_full);
-  assign marker_alone = ~head_valid & strobe_pending & ~stall;
+  assign marker_alone = ~head_valid & (strobes_pending != 2'd0) & ~stall;
   assign marker_now = marker_alone | (head_valid & head_strobe & ~stall);
   assign beat_now = head_valid & ~head_strobe & ~stall;
 
