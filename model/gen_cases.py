@@ -433,7 +433,7 @@ def case_interferer():
     scene = Scene(case.rng, 2, 4, amplitude=60.0, snr_db=0.0, on_grid=True, avoid=(quiet_beam,))
     case.follow(scene, 0.02)
     samples = 72
-    lambdas = lambdas_for(scene, 2, samples, factor=10.0)
+    lambdas = lambdas_for(scene, 2, samples)
     case.config(24, 0x0F, 16, lambdas)
     case.set_shape(24, 0x0F)
     for slot in range(1, 6):
@@ -634,12 +634,31 @@ def case_gaps():
             if gap:
                 case.idle(gap)
     case.symbol(scene, DATA, 288 - k)
+
+    # Beats that follow a queued entry closely, with a quiet array before
+    case.config(12, 0xFF, gain_for(samples), lambdas_for(scene, 1, samples))
+    case.set_shape(12, 0xFF)
+    for gap in range(6):
+        case.drain(100)
+        case.strobe()
+        case.symbol(scene, DATA, 1)
+        case.drain(100)
+        case.columns(scene, 1, 8)
+        case.symbol(scene, DATA, 1)
+        case.drain(100)
+        scene.drift(0.3)
+        beats = [model.pack_beat(scene.column(0, l)) for l in range(8)]
+        for l, data in enumerate(beats):
+            case.beat(COLUMN, l == 7, data)
+        if gap:
+            case.idle(gap)
+        case.symbol(scene, DATA, 2)
     return case.write()
 
 
 def random_packet(rng, scene, samples):
     prb = rng.choice((12, 24, 30, 36))
-    mask = rng.choice((0x0F, 0x33, 0xFF, 0x81))
+    mask = rng.choice((0xFF, 0xF0, 0x7E, 0x33, 0x81))
     return prb, mask, model.config_beats(0, prb, mask, gain_for(samples),
                                          lambdas_for(scene, 3, samples, rng.uniform(0.5, 3)))
 
@@ -650,7 +669,7 @@ def case_stress(name, seed):
     scene = Scene(rng, 3, 8, snr_db=15.0)
     case.follow(scene)
     samples = 72
-    prb, mask = 36, 0x0F
+    prb, mask = 36, 0xFF
     first, second = model.config_beats(0, prb, mask, gain_for(samples), lambdas_for(scene, 3, samples))
     case.raw_config([first, second])
     for slot in range(4):

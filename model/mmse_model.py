@@ -78,9 +78,9 @@ def cmax(a):
 
 
 def magnitude_class(largest):
-    if largest >= 1024:
+    if largest >= 512:
         return 2
-    if largest < 256:
+    if largest < 128:
         return 0
     return 1
 
@@ -205,16 +205,14 @@ def product_t(am, xm, e_a, e_x):
     return tm
 
 
-def test_norm(tm):
-    rho = 0
-    for r in range(BEAMS):
-        total = 0
-        for c in range(BEAMS):
-            d_re = (1024 if r == c else 0) - tm[r][c][0]
-            d_im = -tm[r][c][1]
-            total += abs(d_re) + abs(d_im)
-        rho = max(rho, total)
-    return rho
+def diagonal_range(tm):
+    diagonal = [tm[r][r][0] for r in range(BEAMS)]
+    return min(diagonal), max(diagonal)
+
+
+def warm_start_fails(tm):
+    low, high = diagonal_range(tm)
+    return high >= 1536 or low < 0
 
 
 def update_inverse(r_upper, lam, start, trace=None):
@@ -246,14 +244,14 @@ def update_inverse(r_upper, lam, start, trace=None):
     else:
         xm, e_x, klass = cold_start(s_sum)
     restart = False
-    rho = None
+    diagonal = None
     e_x_start = e_x
 
     for k in range(2):
         tm = product_t(am, xm, e_a, e_x)
         if k == 0 and warm:
-            rho = test_norm(tm)
-            if rho >= 1024:
+            diagonal = diagonal_range(tm)
+            if warm_start_fails(tm):
                 restart = True
                 xm, e_x, klass = cold_start(s_sum)
                 tm = product_t(am, xm, e_a, e_x)
@@ -288,8 +286,8 @@ def update_inverse(r_upper, lam, start, trace=None):
         klass = magnitude_class(largest)
 
     if trace is not None:
-        trace.update(e_a=e_a, floored=floored, warm=warm, restart=restart, rho=rho, e_x_start=e_x_start,
-                     e_x=e_x, klass=klass, am=am)
+        trace.update(e_a=e_a, floored=floored, warm=warm, restart=restart, diagonal=diagonal,
+                     e_x_start=e_x_start, e_x=e_x, klass=klass, am=am)
     return xm, e_x, klass
 
 

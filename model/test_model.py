@@ -210,7 +210,7 @@ def test_restart_on_new_interferer():
             loud[i][j] = (loud[i][j][0] + 72 * 2 * 1800 * 1800, 0)
     trace = {}
     model.update_inverse(loud, lam, start, trace)
-    print("R3: rho %d, restart %d" % (trace["rho"], trace["restart"]))
+    print("R3: T diagonal %s, restart %d" % (trace["diagonal"], trace["restart"]))
     assert trace["warm"] and trace["restart"]
 
 
@@ -224,8 +224,8 @@ def test_warm_start_kept_at_realistic_snr():
         trace = {}
         start = model.update_inverse(upper, lam, start, trace)
         if trace["warm"]:
-            restarts.append((trace["rho"], trace["restart"]))
-    print("warm starts at about 30 dB SNR, (rho, restart) per slot: %s" % restarts)
+            restarts.append((trace["diagonal"], trace["restart"]))
+    print("warm starts at about 30 dB SNR, (T diagonal range, restart) per slot: %s" % restarts)
     assert not all(restart for _, restart in restarts)
 
 
@@ -239,7 +239,8 @@ def test_restart_on_saturated_diagonal():
     upper[6][6] = (400000, 0)
     trace = {}
     model.update_inverse(upper, 1000, start, trace)
-    print("R3, one beam four times stronger: rho %d, restart %d" % (trace["rho"], trace["restart"]))
+    print("R3, one beam four times stronger: T diagonal %s, restart %d"
+          % (trace["diagonal"], trace["restart"]))
     assert trace["restart"]
 
 

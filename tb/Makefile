@@ -46,7 +46,7 @@ bench: $(addprefix run-,$(RUNS))
 
 build: $(BINARY)
 
-$(BINARY): $(SOURCES) FORCE
+$(BINARY): $(SOURCES) $(ROOT)/design.json $(ROOT)/tb/Makefile
 	@mkdir -p $(BUILD)
 	@echo "bench: building for two states"
 	@verilator $(VERILATOR_FLAGS) --top-module mmse_engine_tb -Mdir $(BUILD)/bench $(SOURCES) -v $(CELL_MODELS) \
