@@ -81,9 +81,10 @@ the plan once (row C1), and that change was worked through the same way.
        the full slot
    * - C1
      - Worked case: the passes of one subband run back to back. Each dependent pass waits
-       about 8 cycles for its predecessor's write-back; a full slot has 12 x 8 such waits,
-       about 800 cycles of 614,400. Column loads from the stored triangle take 136 cycles a
-       group, so the update costs 2,432 cycles a subband instead of the plan's 1,792. No
+       20 cycles for its predecessor's write-back; a full slot has about 100 such waits,
+       about 2,000 cycles of 614,400. Column loads through the lanes' shared write port take 128
+       cycles a group, so the update costs 2,848 cycles a subband instead of the plan's
+       1,792. No
        failing case was found; the full slot stays near 400,000 cycles.
      - none
      - None needed; the specification's cycle table carries the new figures.

@@ -72,6 +72,10 @@ stops at its largest value, so a very long symbol stays out of range.
 Only the even REs (``k`` even) of DMRS and SRS symbols are accumulated. Odd and out-of-range
 DMRS and SRS REs are dropped.
 
+The DMRS or SRS REs of one subband in one symbol should arrive without data REs or estimate
+columns between them. Where such beats interrupt them, each uninterrupted run is added to the
+stored sum and saturated on its own.
+
 Configuration packet
 --------------------
 
@@ -105,7 +109,8 @@ Slot structure
 --------------
 
 ``slot_strobe`` is a one-cycle pulse. The input beat accepted in the strobe's cycle and every
-later beat belong to the new slot. A slot normally carries, in this order: an optional
+later beat belong to the new slot. At most three slot strobes may arrive while no input beat is
+accepted; each of them starts a slot of its own. A slot normally carries, in this order: an optional
 configuration packet (for the next slot), one block of estimate columns, and 14 symbols of
 which some are DMRS or SRS symbols and the rest data symbols. The engine does not require
 this order; the rules below say what any order does.

@@ -192,10 +192,10 @@ pass                  lane operand file             stream, per cycle           
 accumulate (s, p)     not used                      one staged RE; lane ``l``     <= 72
                                                     takes ``y(i) conj(y(j))`` of
                                                     its entry ``8p + l``
-T, group g            column ``8g + l`` of ``X``,   row ``r`` of ``Am``,          136 + 256
-                      from the triangle stream      ``r = 0..15``
-XU, group g           column ``8g + l`` of ``U``,   row ``r`` of ``Xm``,          16 + 128 or
-                      one SRAM word per row         ``r = 0..7`` (g = 0) or       16 + 256
+T, group g            column ``8g + l`` of ``X``,   row ``r`` of ``Am``,          128 + 256
+                      one entry a cycle             ``r = 0..15``
+XU, group g           column ``8g + l`` of ``U``,   row ``r`` of ``Xm``,          128 + 128 or
+                      one entry a cycle             ``r = 0..7`` (g = 0) or       128 + 256
                                                     ``0..15`` (g = 1)
 weights (s)           ``conj(H(:, l))``, one        column ``b`` of ``Xm``,       2 x 256
                       column beat per lane          ``b = 0..15``, twice
@@ -204,15 +204,17 @@ apply                 not used                      ``y(b)`` broadcast, lane    
                                                     ``l`` takes ``Wm(l, b)``
 ====================  ============================  ============================  ==========
 
-Loading a column of a Hermitian matrix from its stored triangle takes one triangle element
-per cycle (136 cycles): every lane watches the stream and keeps the elements of its column,
-conjugating those that come from the mirrored half. The product ``T = A X`` therefore costs
-2 x (136 + 256) = 784 cycles, and the upper triangle of ``X U`` costs 16 + 128 + 16 + 256 =
-416 cycles, because the group of lanes holding columns 8 to 15 needs all 16 rows.
+The lanes' operand files share one 24-bit write port, so loading a column into each of the
+eight lanes takes 128 cycles, one entry a cycle. An entry of a Hermitian column that comes
+from the mirrored half of the stored triangle is loaded with its conjugate flag set. The
+product ``T = A X`` therefore costs 2 x (128 + 256) = 768 cycles, and the upper triangle of
+``X U`` costs 128 + 128 + 128 + 256 = 640 cycles, because the group of lanes holding columns
+8 to 15 needs all 16 rows. Passes that depend on each other are separated by 20 cycles.
 
 The plan interleaved two subbands so that one subband's pass runs while the other's result
-drains. In this implementation a result drains in 8 cycles after a pass of at least 144
-cycles, which costs about 1,000 cycles in a full slot (0.2%). The passes of one subband
+drains. In this implementation a dependent pass waits 20 cycles for its predecessor's last
+write-back, after a pass of at least 256 cycles, which costs about 2,000 cycles in a full
+slot (0.3%). The passes of one subband
 therefore run back to back, with no partner subband, and a lone subband (24 PRBs and fewer)
 costs the same per subband as a full slot.
 
@@ -241,8 +243,11 @@ instance                   contents                                             
                            (words 192 to 223) and the first iterate (224 to 237)
 =========================  =======================================================  ======
 
-A covariance triangle is stored row by row (entry ``e(i, j) = 16 i - i (i - 1) / 2 + j - i``),
-so that accumulation pass ``p`` reads and writes exactly words ``2p`` and ``2p + 1``. An
+A covariance triangle is stored in the order in which the accumulation passes make it:
+lane ``l`` of pass ``p`` holds entry ``8p + l``. Lane ``l`` takes row ``l`` (``j = l`` to 15)
+in passes 0 to ``15 - l``, then row ``15 - l`` in passes ``16 - l`` to 16, so that each lane
+selects its first beam from two rows only, and pass ``p`` reads and writes exactly words
+``2p`` and ``2p + 1``. An
 inverse triangle is stored by column group: first the 36 entries with ``c <= 7``, row by row,
 then the 100 entries with ``c >= 8``, row by row. That is the order in which the two XU
 passes produce them, so the packer fills words in sequence. The per-subband exponents
@@ -283,23 +288,23 @@ Apply pipeline and latency
 
 Counted in clock edges from the input handshake (edge 0) for an isolated data RE:
 
-====  ===========================================================
-edge  stage
-====  ===========================================================
-0     input register
-1     RE register (bypass); weight read address for beam 0
-2     weight SRAM samples the address
-3     SRAM output register, broadcast register for ``y(0)``
-4     lane operand register
-5, 6  two multiply stages
-7     first accumulation (beam 0); beam 15 at edge 22
-23    ``rs``, first stage
-24    ``rs``, second stage and output register: ``m_axis_tvalid``
-25    output handshake
-====  ===========================================================
+======  ===========================================================
+edge    stage
+======  ===========================================================
+0       input register
+1       RE register (bypass); weight read address for beam 0
+2       weight SRAM samples the address
+3       SRAM output register, broadcast register for ``y(0)``
+4       lane issue register
+5       lane operand register
+6, 7    two multiply stages
+8       first accumulation (beam 0); beam 15 at edge 23
+24, 25  ``rs``, two stages
+26      output register: ``m_axis_tvalid``
+27      output handshake
+======  ===========================================================
 
-The latency is 25 cycles against the limit of 29, which leaves 4 cycles for repeater stages
-in the operand network if layout needs them.
+The latency is 27 cycles against the limit of 29.
 
 Throughput
 ----------
@@ -312,13 +317,13 @@ task                                             cycles
 ===============================================  ========
 apply, 20,736 REs x 16                           331,776
 accumulation, 2 x 12 subbands x 17 x 72          29,376
-update, 12 x (2 x (784 + 416) + 32)              29,184
+update, 12 x (2 x (768 + 640) + 32)              34,176
 weights, 12 x 512                                6,144
-total before pass overhead and port stalls       396,480
+total before pass overhead and port stalls       401,472
 ===============================================  ========
 
-A warm start that fails the test costs another 784 cycles. The 24-PRB workload (2 subbands,
-otherwise the same) needs 55,296 + 4,896 + 4,864 + 1,024 = 66,080 cycles before overhead,
+A warm start that fails the test costs another 768 cycles. The 24-PRB workload (2 subbands,
+otherwise the same) needs 55,296 + 4,896 + 5,696 + 1,024 = 66,912 cycles before overhead,
 against its bound of 102,400. The testbench measures ``slot24_cycles`` from the strobe of the
 measured slot to its last output beat, after a first slot that fills the covariance, with the
 input offered in every cycle and the output always ready.
