@@ -108,56 +108,79 @@ module mmse_lane (
     preload_1 <= op_preload;
   end
 
-  // Split operands into 12-bit parts and B into 6-bit halves
-  logic signed [11:0] a_re;
-  logic signed [11:0] a_im;
-  logic signed [5:0]  b_re_high;
-  logic signed [5:0]  b_im_high;
-  logic signed [6:0]  b_re_low;
-  logic signed [6:0]  b_im_low;
+  // Offset the operands to unsigned, so every product is a sum of nonnegative rows
+  // With a = ua - 2048 and b = ub - 2048, a * b = ua * ub + 2048 * (~ua + ~ub) + PRODUCT_OFFSET,
+  // taking the complements on 12 bits. The rows are reduced to two vectors without carry
+  // propagation, which leaves the carry network to the addend stage.
+  localparam int ROW_WIDTH = 25;
+  localparam logic signed [32:0] PRODUCT_OFFSET = 33'sd4194304 - 33'sd16773120;
 
-  assign a_re = a_1[11:0];
-  assign a_im = a_1[23:12];
-  assign b_re_high = b_1[11:6];
-  assign b_im_high = b_1[23:18];
-  assign b_re_low = {1'b0, b_1[5:0]};
-  assign b_im_low = {1'b0, b_1[17:12]};
+  typedef logic [ROW_WIDTH-1:0] row_t;
 
-  // Form half products
-  logic signed [17:0] rr_high;
-  logic signed [17:0] rr_low;
-  logic signed [17:0] ii_high;
-  logic signed [17:0] ii_low;
-  logic signed [17:0] ri_high;
-  logic signed [17:0] ri_low;
-  logic signed [17:0] ir_high;
-  logic signed [17:0] ir_low;
+  function automatic row_t [1:0] product_rows(input logic [11:0] a, input logic [11:0] b);
+    logic [11:0] a_offset;
+    logic [11:0] b_offset;
+    logic [11:0] a_complement;
+    logic [11:0] b_complement;
+    row_t        rows [14];
+    row_t        sum;
+    row_t        carry;
+    int          count;
+    int          next;
+    a_offset = {~a[11], a[10:0]};
+    b_offset = {~b[11], b[10:0]};
+    a_complement = ~a_offset;
+    b_complement = ~b_offset;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      rows[bit_index] = ROW_WIDTH'(a_offset & {12{b_offset[bit_index]}}) << bit_index;
+    end
+    rows[12] = ROW_WIDTH'(a_complement) << 11;
+    rows[13] = ROW_WIDTH'(b_complement) << 11;
 
-  assign rr_high = a_re * b_re_high;
-  assign rr_low = a_re * b_re_low;
-  assign ii_high = a_im * b_im_high;
-  assign ii_low = a_im * b_im_low;
-  assign ri_high = a_re * b_im_high;
-  assign ri_low = a_re * b_im_low;
-  assign ir_high = a_im * b_re_high;
-  assign ir_low = a_im * b_re_low;
+    // Compress three rows into two until two are left
+    count = 14;
+    while (count > 2) begin
+      next = 0;
+      for (int group = 0; group + 3 <= count; group += 3) begin
+        sum = rows[group] ^ rows[group+1] ^ rows[group+2];
+        carry = ((rows[group] & rows[group+1]) | (rows[group] & rows[group+2])
+                 | (rows[group+1] & rows[group+2])) << 1;
+        rows[next] = sum;
+        rows[next+1] = carry;
+        next += 2;
+      end
+      for (int rest = count - count % 3; rest < count; rest++) begin
+        rows[next] = rows[rest];
+        next += 1;
+      end
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
 
-  // Register the half products
-  logic               first_2;
-  logic               last_2;
-  logic               preload_en_2;
-  logic               negate_ii_2;
-  logic               negate_ri_2;
-  logic               negate_ir_2;
-  logic signed [17:0] rr_high_2;
-  logic signed [17:0] rr_low_2;
-  logic signed [17:0] ii_high_2;
-  logic signed [17:0] ii_low_2;
-  logic signed [17:0] ri_high_2;
-  logic signed [17:0] ri_low_2;
-  logic signed [17:0] ir_high_2;
-  logic signed [17:0] ir_low_2;
-  logic        [63:0] preload_2;
+  // Form the products as pairs of rows
+  row_t [1:0] rr_rows;
+  row_t [1:0] ii_rows;
+  row_t [1:0] ri_rows;
+  row_t [1:0] ir_rows;
+
+  assign rr_rows = product_rows(a_1[11:0], b_1[11:0]);
+  assign ii_rows = product_rows(a_1[23:12], b_1[23:12]);
+  assign ri_rows = product_rows(a_1[11:0], b_1[23:12]);
+  assign ir_rows = product_rows(a_1[23:12], b_1[11:0]);
+
+  // Register the product rows
+  logic        first_2;
+  logic        last_2;
+  logic        preload_en_2;
+  logic        negate_ii_2;
+  logic        negate_ri_2;
+  logic        negate_ir_2;
+  row_t [1:0]  rr_rows_2;
+  row_t [1:0]  ii_rows_2;
+  row_t [1:0]  ri_rows_2;
+  row_t [1:0]  ir_rows_2;
+  logic [63:0] preload_2;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -178,50 +201,47 @@ module mmse_lane (
     negate_ii_2 <= ~(a_conj_1 ^ b_conj_1);
     negate_ri_2 <= b_conj_1;
     negate_ir_2 <= a_conj_1;
-    rr_high_2 <= rr_high;
-    rr_low_2 <= rr_low;
-    ii_high_2 <= ii_high;
-    ii_low_2 <= ii_low;
-    ri_high_2 <= ri_high;
-    ri_low_2 <= ri_low;
-    ir_high_2 <= ir_high;
-    ir_low_2 <= ir_low;
+    rr_rows_2 <= rr_rows;
+    ii_rows_2 <= ii_rows;
+    ri_rows_2 <= ri_rows;
+    ir_rows_2 <= ir_rows;
     preload_2 <= preload_1;
   end
 
-  // Negate partial products by inversion, adding 65 for the two missing carries
-  logic signed [32:0] rr_high_term;
-  logic signed [32:0] rr_low_term;
-  logic signed [32:0] ii_high_term;
-  logic signed [32:0] ii_low_term;
-  logic signed [32:0] ri_high_term;
-  logic signed [32:0] ri_low_term;
-  logic signed [32:0] ir_high_term;
-  logic signed [32:0] ir_low_term;
-  logic signed [32:0] re_carry;
-  logic signed [32:0] im_carry;
+  // Negate a product by inverting both rows and adding 2 less the offset
+  logic signed [32:0] rr_sum_term;
+  logic signed [32:0] rr_carry_term;
+  logic signed [32:0] ii_sum_term;
+  logic signed [32:0] ii_carry_term;
+  logic signed [32:0] ri_sum_term;
+  logic signed [32:0] ri_carry_term;
+  logic signed [32:0] ir_sum_term;
+  logic signed [32:0] ir_carry_term;
+  logic signed [32:0] re_constant;
+  logic signed [32:0] im_constant;
   logic signed [32:0] preload_re;
   logic signed [32:0] preload_im;
   logic signed [32:0] addend_re;
   logic signed [32:0] addend_im;
 
-  assign rr_high_term = 33'(rr_high_2) <<< 6;
-  assign rr_low_term = 33'(rr_low_2);
-  assign ii_high_term = (33'(ii_high_2) ^ {33{negate_ii_2}}) <<< 6;
-  assign ii_low_term = 33'(ii_low_2) ^ {33{negate_ii_2}};
-  assign ri_high_term = (33'(ri_high_2) ^ {33{negate_ri_2}}) <<< 6;
-  assign ri_low_term = 33'(ri_low_2) ^ {33{negate_ri_2}};
-  assign ir_high_term = (33'(ir_high_2) ^ {33{negate_ir_2}}) <<< 6;
-  assign ir_low_term = 33'(ir_low_2) ^ {33{negate_ir_2}};
-  assign re_carry = negate_ii_2 ? 33'sd65 : 33'sd0;
-  assign im_carry = (negate_ri_2 ? 33'sd65 : 33'sd0) + (negate_ir_2 ? 33'sd65 : 33'sd0);
+  assign rr_sum_term = 33'(rr_rows_2[0]);
+  assign rr_carry_term = 33'(rr_rows_2[1]);
+  assign ii_sum_term = 33'(ii_rows_2[0]) ^ {33{negate_ii_2}};
+  assign ii_carry_term = 33'(ii_rows_2[1]) ^ {33{negate_ii_2}};
+  assign ri_sum_term = 33'(ri_rows_2[0]) ^ {33{negate_ri_2}};
+  assign ri_carry_term = 33'(ri_rows_2[1]) ^ {33{negate_ri_2}};
+  assign ir_sum_term = 33'(ir_rows_2[0]) ^ {33{negate_ir_2}};
+  assign ir_carry_term = 33'(ir_rows_2[1]) ^ {33{negate_ir_2}};
+  assign re_constant = negate_ii_2 ? 33'sd2 : 33'(2 * PRODUCT_OFFSET);
+  assign im_constant = (negate_ri_2 ? 33'sd2 - PRODUCT_OFFSET : PRODUCT_OFFSET)
+                       + (negate_ir_2 ? 33'sd2 - PRODUCT_OFFSET : PRODUCT_OFFSET);
 
   // Add the preload to the first product of a sum
   assign preload_re = preload_en_2 ? 33'(signed'(preload_2[31:0])) : 33'sd0;
   assign preload_im = preload_en_2 ? 33'(signed'(preload_2[63:32])) : 33'sd0;
 
-  assign addend_re = rr_high_term + rr_low_term + ii_high_term + ii_low_term + re_carry + preload_re;
-  assign addend_im = ri_high_term + ri_low_term + ir_high_term + ir_low_term + im_carry + preload_im;
+  assign addend_re = rr_sum_term + rr_carry_term + ii_sum_term + ii_carry_term + re_constant + preload_re;
+  assign addend_im = ri_sum_term + ri_carry_term + ir_sum_term + ir_carry_term + im_constant + preload_im;
 
   // Register the addends
   logic               first_3;
