@@ -151,14 +151,27 @@ module mmse_norm
   end
 
   // Measure the largest weight as the OR of magnitudes over active layers
+  // Only the bit length of the OR is read, so a negative part enters as its complement,
+  // widened by one bit where the magnitude is a power of two. That keeps the carry chain
+  // of the negation out of the path and gives the same bit length.
   logic [31:0] measure_now;
   logic [31:0] measure_or;
 
   always_comb begin
+    logic [31:0] complement;
+    logic        low_ones;
     measure_now = 32'd0;
     for (int part = 0; part < 16; part++) begin
+      complement = ~rounded[part];
+      low_ones = ~|(complement[31:1] & ~complement[30:0]);
       if (layer_mask[part/2]) begin
-        measure_now = measure_now | (rounded[part][31] ? 32'(-rounded[part]) : rounded[part]);
+        if (!rounded[part][31]) begin
+          measure_now = measure_now | rounded[part];
+        end else if (low_ones) begin
+          measure_now = measure_now | {complement[30:0], 1'b1};
+        end else begin
+          measure_now = measure_now | complement;
+        end
       end
     end
   end
