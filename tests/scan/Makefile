@@ -19,6 +19,15 @@ CELL_MODELS := $(addprefix $(CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p
 MACRO_MODELS := $(ROOT)/tb/models/fakeram7_256x256.sv
 BENCH := $(ROOT)/tests/scan/scan_tb.sv
 
+# Faults of the negative tests, with the line that each failure must print
+FAULTS := broken swapped unclocked
+broken_FAULT := cut-si
+broken_REASON := scan_chains: ERROR chain [0-9]* is broken
+swapped_FAULT := swap-si
+swapped_REASON := scan flops are on no chain
+unclocked_FAULT := stop-clock
+unclocked_REASON := scan_tb: FAIL
+
 # $(call shift_check,FOLDER,NETLIST): trace the chains, then shift a pattern through them
 define shift_check
 	@mkdir -p $(1)
@@ -36,7 +45,7 @@ define shift_check
 	@echo "scan: PASS, every chain of $(2) shifts"
 endef
 
-.PHONY: scan scan-placed clean
+.PHONY: scan scan-placed scan-negative clean $(addprefix scan-,$(FAULTS)) $(addprefix negative-,$(FAULTS))
 
 scan:
 	$(call shift_check,$(BUILD)/layout,$(NETLIST))
@@ -49,6 +58,31 @@ $(BUILD)/placed.v: $(PLACED_ODB)
 
 scan-placed: $(BUILD)/placed.v
 	$(call shift_check,$(BUILD)/placed,$(BUILD)/placed.v)
+
+# One fault in a copy of the netlist; these targets must fail
+define fault_target
+scan-$(1):
+	@mkdir -p $(BUILD)/$(1)
+	@python3 $(ROOT)/scripts/scan_fault.py $(NETLIST) $(BUILD)/$(1)/netlist.v $($(1)_FAULT)
+	$$(call shift_check,$(BUILD)/$(1),$(BUILD)/$(1)/netlist.v)
+endef
+$(foreach fault,$(FAULTS),$(eval $(call fault_target,$(fault))))
+
+# Pass only when every fault fails the check for its own reason
+define negative_target
+negative-$(1):
+	@mkdir -p $(BUILD)
+	@echo "scan-negative: scan-$(1) must fail"
+	@if $$(MAKE) --no-print-directory scan-$(1) > $(BUILD)/negative_$(1).log 2>&1; then \
+		echo "scan-negative: FAIL, scan-$(1) passed"; exit 1; fi
+	@grep -q "$($(1)_REASON)" $(BUILD)/negative_$(1).log || { \
+		echo "scan-negative: FAIL, scan-$(1) failed without '$($(1)_REASON)'"; tail -n 5 $(BUILD)/negative_$(1).log; exit 1; }
+	@grep -m 2 "ERROR\|FAIL" $(BUILD)/negative_$(1).log
+endef
+$(foreach fault,$(FAULTS),$(eval $(call negative_target,$(fault))))
+
+scan-negative: $(addprefix negative-,$(FAULTS))
+	@echo "scan-negative: PASS, all $(words $(FAULTS)) faulty netlists fail the scan check"
 
 clean:
 	rm -rf $(BUILD)
