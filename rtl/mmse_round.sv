@@ -15,36 +15,55 @@ module mmse_round (
   // takes every nonzero x to a limit at all widths, and a right shift of 40 or more
   // rounds every x to zero.
   logic signed [7:0] shift_signed;
-  logic signed [7:0] shift_clamped;
+  logic signed [6:0] shift_clamped;
   logic        [6:0] amount;
 
   assign shift_signed = shift;
-  assign shift_clamped = (shift_signed < -8'sd31) ? -8'sd31 : ((shift_signed > 8'sd40) ? 8'sd40 : shift_signed);
-  assign amount = 7'(shift_clamped + 8'sd31);
+  assign shift_clamped = (shift_signed < -8'sd31) ? -7'sd31 : ((shift_signed > 8'sd40) ? 7'sd40 : 7'(shift_signed));
 
-  // Place x 31 bits up, so one right shift covers both directions
-  logic signed [70:0] scaled;
-  logic signed [70:0] quotient;
-  logic        [70:0] below_mask;
-  logic        [70:0] half_mask;
-  logic        [70:0] sticky_mask;
-  logic               round_bit;
-  logic               sticky_bit;
+  // Place x 32 bits up, so one right shift covers both directions. Adding 32 to the
+  // clamped shift only carries into its top two bits.
+  logic signed [71:0] scaled;
+  logic signed [71:0] quotient;
 
-  assign scaled = {x, 31'd0};
+  assign amount = {shift_clamped[6:5] + 2'd1, shift_clamped[4:0]};
+  assign scaled = {x, 32'd0};
   assign quotient = scaled >>> amount;
-  assign below_mask = ~({71{1'b1}} << amount);
-  assign sticky_mask = below_mask >> 1;
-  assign half_mask = below_mask ^ sticky_mask;
-  assign round_bit = |(scaled & half_mask);
-  assign sticky_bit = |(scaled & sticky_mask);
+
+  // Take the round and sticky bits from x, because only right shifts leave bits below
+  logic [39:0] below_or;
+  logic [5:0]  round_index;
+  logic [5:0]  sticky_index;
+  logic        round_bit;
+  logic        sticky_bit;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      below_or[bit_index] = |(x & ~({40{1'b1}} << (bit_index + 1)));
+    end
+  end
+
+  assign round_index = 6'(shift_clamped - 7'sd1);
+  assign sticky_index = 6'(shift_clamped - 7'sd2);
+  assign round_bit = (shift_clamped > 7'sd0) & x[round_index];
+  assign sticky_bit = (shift_clamped > 7'sd1) & below_or[sticky_index];
+
+  // Keep the low 33 bits of the shifted value and whether the bits above are all ones or zeros
+  logic high_ones;
+  logic high_zeros;
+
+  assign high_ones = &quotient[70:33];
+  assign high_zeros = ~|quotient[70:33];
 
   // Register the shifted value
-  logic               valid_1;
-  logic signed [70:0] quotient_1;
-  logic               round_1;
-  logic               sticky_1;
-  logic        [1:0]  width_1;
+  logic        valid_1;
+  logic [32:0] quotient_1;
+  logic        sign_1;
+  logic        high_ones_1;
+  logic        high_zeros_1;
+  logic        round_1;
+  logic        sticky_1;
+  logic [1:0]  width_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,18 +74,28 @@ module mmse_round (
   end
 
   always_ff @(posedge clk) begin
-    quotient_1 <= quotient;
+    quotient_1 <= quotient[32:0];
+    sign_1 <= quotient[71];
+    high_ones_1 <= high_ones;
+    high_zeros_1 <= high_zeros;
     round_1 <= round_bit;
     sticky_1 <= sticky_bit;
     width_1 <= width_sel;
   end
 
-  // Round to nearest, ties to even
-  logic               increment;
-  logic signed [71:0] rounded;
+  // Round to nearest, ties to even. A carry out of the low bits turns all-ones high bits
+  // into zeros and all-zeros high bits into a one, which no width can hold.
+  logic        increment;
+  logic [33:0] rounded_low;
+  logic        carry;
+  logic        rounded_high_ones;
+  logic        rounded_high_zeros;
 
   assign increment = round_1 & (sticky_1 | quotient_1[0]);
-  assign rounded = 72'(quotient_1) + 72'(increment);
+  assign rounded_low = 34'(quotient_1) + 34'(increment);
+  assign carry = rounded_low[33];
+  assign rounded_high_ones = high_ones_1 & ~carry;
+  assign rounded_high_zeros = (high_zeros_1 & ~carry) | (high_ones_1 & carry);
 
   // Saturate to the selected width
   logic high_ones_12;
@@ -77,19 +106,19 @@ module mmse_round (
   logic high_zeros_32;
   logic signed [31:0] saturated;
 
-  assign high_ones_12 = &rounded[71:11];
-  assign high_zeros_12 = ~|rounded[71:11];
-  assign high_ones_16 = &rounded[71:15];
-  assign high_zeros_16 = ~|rounded[71:15];
-  assign high_ones_32 = &rounded[71:31];
-  assign high_zeros_32 = ~|rounded[71:31];
+  assign high_ones_12 = rounded_high_ones & (&rounded_low[32:11]);
+  assign high_zeros_12 = rounded_high_zeros & ~|rounded_low[32:11];
+  assign high_ones_16 = rounded_high_ones & (&rounded_low[32:15]);
+  assign high_zeros_16 = rounded_high_zeros & ~|rounded_low[32:15];
+  assign high_ones_32 = rounded_high_ones & (&rounded_low[32:31]);
+  assign high_zeros_32 = rounded_high_zeros & ~|rounded_low[32:31];
 
   always_comb begin
     case (width_1)
       2'd0: begin
         if (high_ones_12 || high_zeros_12) begin
-          saturated = {{20{rounded[11]}}, rounded[11:0]};
-        end else if (rounded[71]) begin
+          saturated = {{20{rounded_low[11]}}, rounded_low[11:0]};
+        end else if (sign_1) begin
           saturated = -32'sd2048;
         end else begin
           saturated = 32'sd2047;
@@ -97,8 +126,8 @@ module mmse_round (
       end
       2'd1: begin
         if (high_ones_16 || high_zeros_16) begin
-          saturated = {{16{rounded[15]}}, rounded[15:0]};
-        end else if (rounded[71]) begin
+          saturated = {{16{rounded_low[15]}}, rounded_low[15:0]};
+        end else if (sign_1) begin
           saturated = -32'sd32768;
         end else begin
           saturated = 32'sd32767;
@@ -106,8 +135,8 @@ module mmse_round (
       end
       default: begin
         if (high_ones_32 || high_zeros_32) begin
-          saturated = rounded[31:0];
-        end else if (rounded[71]) begin
+          saturated = rounded_low[31:0];
+        end else if (sign_1) begin
           saturated = 32'sh8000_0000;
         end else begin
           saturated = 32'sh7fff_ffff;
