@@ -139,4 +139,32 @@ package mmse_pkg;
 
   localparam logic [2047:0] TRI_PLACES = tri_places();
 
+  // Word of the inverse triangle and of the covariance for every ordered pair {u, v}
+  function automatic logic [1023:0] pair_tri_words();
+    logic [1023:0] words;
+    int low;
+    int high;
+    for (int u = 0; u < 16; u++) begin
+      for (int v = 0; v < 16; v++) begin
+        low = (u < v) ? u : v;
+        high = (u < v) ? v : u;
+        words[4*(16*u+v) +: 4] = 4'(tri_entry(low, high) / 10);
+      end
+    end
+    return words;
+  endfunction
+
+  function automatic logic [1535:0] pair_cov_words();
+    logic [1535:0] words;
+    for (int u = 0; u < 16; u++) begin
+      for (int v = 0; v < 16; v++) begin
+        words[6*(16*u+v) +: 6] = 6'(((u < v) ? cov_entry(4'(u), 4'(v)) : cov_entry(4'(v), 4'(u))) >> 2);
+      end
+    end
+    return words;
+  endfunction
+
+  localparam logic [1023:0] PAIR_TRI_WORDS = pair_tri_words();
+  localparam logic [1535:0] PAIR_COV_WORDS = pair_cov_words();
+
 endpackage

@@ -336,8 +336,10 @@ module mmse_seq
   logic [3:0] pair_low;
   logic [3:0] pair_high;
   logic       pair_conj;
+  // Only the slot of the ordered pair is read here
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] cov_index;
-  logic [3:0] tri_word_index;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] tri_slot_index;
   logic [7:0] cov_base;
   logic [7:0] xsrc_addr;
@@ -384,8 +386,15 @@ module mmse_seq
   assign pair_low = pair_conj ? pair_v : pair_u;
   assign pair_high = pair_conj ? pair_u : pair_v;
   assign cov_index = cov_entry(pair_low, pair_high);
-  assign {tri_word_index, tri_slot_index} = TRI_PLACES[8*{pair_low, pair_high} +: 8];
-  assign xsrc_addr = run.x_base + 8'(tri_word_index);
+  assign tri_slot_index = TRI_PLACES[8*{pair_low, pair_high} +: 4];
+
+  // Look up the word offsets by the unordered pair, so the compare and swap stay off the address path
+  logic [3:0] pair_tri_word;
+  logic [5:0] pair_cov_word;
+
+  assign pair_tri_word = PAIR_TRI_WORDS[4*{pair_u, pair_v} +: 4];
+  assign pair_cov_word = PAIR_COV_WORDS[6*{pair_u, pair_v} +: 6];
+  assign xsrc_addr = run.x_base + 8'(pair_tri_word);
 
   always_comb begin
     pass_element = '0;
@@ -432,7 +441,7 @@ module mmse_seq
     // Read A
     if ((run.kind == PT_DIAG) | (run.kind == PT_TSTREAM)) begin
       pass_element.slot = {2'b00, cov_index[1:0]};
-      pass_rd_addr = cov_base + 8'(cov_index[7:2]);
+      pass_rd_addr = cov_base + 8'(pair_cov_word);
       if (run.cov_valid) begin
         pass_element.src = SRC_COV;
         rd_cov0 = run.subband < 4'd6;
@@ -611,6 +620,17 @@ module mmse_seq
   assign shift_t = 8'(-(8'(signed'({1'b0, shift_a})) + 8'(exponent_cur) + 8'sd10));
   assign shift_xu = 8'(8'sd10 + 8'(exponent_next) - 8'(exponent_cur));
 
+  // Register the stream shifts. Their inputs change only outside the load and stream
+  // states, and a stream state always follows its load state, so the registered value
+  // is current whenever a stream pass starts.
+  logic [7:0] shift_t_q;
+  logic [7:0] shift_xu_q;
+
+  always_ff @(posedge clk) begin
+    shift_t_q <= shift_t;
+    shift_xu_q <= shift_xu;
+  end
+
   // Prepare the apply of a data RE from the head or the bypass
   logic [3:0]        re_subband;
   logic              re_out_of_range;
@@ -738,12 +758,12 @@ module mmse_seq
           C_TLOAD: start_pass.kind = PT_TLOAD;
           C_TSTREAM: begin
             start_pass.kind = PT_TSTREAM;
-            start_pass.shift = shift_t;
+            start_pass.shift = shift_t_q;
           end
           C_XULOAD: start_pass.kind = PT_XULOAD;
           default: begin
             start_pass.kind = PT_XUSTREAM;
-            start_pass.shift = shift_xu;
+            start_pass.shift = shift_xu_q;
           end
         endcase
         start = can_start;
