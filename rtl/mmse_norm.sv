@@ -53,6 +53,12 @@ module mmse_norm
 
   for (genvar part = 0; part < 16; part++) begin : g_round
     logic [39:0] part_value;
+    logic [7:0]  part_shift;
+
+    // Give each rounding unit its own copy of the shift, which feeds a wide shifter
+    always_ff @(posedge clk) begin
+      part_shift <= ctx_d[2].shift;
+    end
 
     if (part % 2 == 0) begin : g_re
       assign part_value = res_re[40*(part/2) +: 40];
@@ -65,7 +71,7 @@ module mmse_norm
       .rst       (rst),
       .in_valid  (res_valid),
       .x         (part_value),
-      .shift     (ctx_d[3].shift),
+      .shift     (part_shift),
       .width_sel (ctx_d[3].width),
       .out_valid (round_valid[part]),
       .y         (rounded[part])
