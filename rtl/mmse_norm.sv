@@ -182,11 +182,26 @@ module mmse_norm
     end
   end
 
+  // Register each row's measure before it joins the OR. The measure then lands one cycle
+  // after the row's write-back would, well inside the drain of the pass.
+  logic [31:0] measure_row;
+  logic        measure_pending;
+
+  always_ff @(posedge clk) begin
+    if (is_meas) begin
+      measure_row <= measure_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
+      measure_pending <= 1'b0;
       measure_or <= 32'd0;
-    end else if (is_meas) begin
-      measure_or <= measure_or | measure_now;
+    end else begin
+      measure_pending <= is_meas;
+      if (measure_pending) begin
+        measure_or <= measure_or | measure_row;
+      end
     end
   end
 
