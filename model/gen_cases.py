@@ -601,12 +601,65 @@ def case_corners():
     case.strobe()
     case.columns(tiny, 1, 1)
     case.symbol(full, DATA, 40)
+
+    # Weights whose largest part rounds up to 2048 and saturates
+    case.config(12, 0xFF, 12, [scene.regularization(samples)] + [0] * 11)
+    case.strobe()
+    case.set_shape(12, 0xFF)
+    case.beat(5, False, 0)
+    case.symbol(scene, DMRS, 144)
+    case.strobe()
+    case.beat(5, False, 0)
+    columns = saturating_columns(case.engine, scene, 0xFF)
+    for l, column in enumerate(columns):
+        case.beat(COLUMN, l == 7, model.pack_beat(column))
+    case.symbol(scene, DATA, 60)
     engine = case.write()
 
     for update in updates_of(engine, 2):
         assert not update["warm"]
     assert [w["e_w"] for w in engine.weight_log if w["slot"] == 7][0] < -40
+    assert any(abs(v) == 2047 for row in engine.weight_log[-1]["wm"] for w in row for v in w)
     return engine
+
+
+def weight_parts(columns, xm, active):
+    parts = []
+    for l in active:
+        for b in range(16):
+            re = sum(columns[l][i][0] * xm[i][b][0] + columns[l][i][1] * xm[i][b][1] for i in range(16))
+            im = sum(columns[l][i][0] * xm[i][b][1] - columns[l][i][1] * xm[i][b][0] for i in range(16))
+            parts.extend((re, im))
+    return parts
+
+
+def saturating_columns(engine, scene, layer_mask):
+    """Columns of subband 0 whose largest weight part rounds up to 2048."""
+    xm, _, _ = engine.inverse[0]
+    active = [l for l in range(8) if (layer_mask >> l) & 1]
+    columns = [[(v[0] // 8, v[1] // 8) for v in scene.column(0, l % scene.layers)] for l in range(8)]
+
+    # Layer 0 looks along one beam, with a second entry for fine control
+    beam = max(range(16), key=lambda b: xm[b][b][0])
+    other = min((b for b in range(16) if b != beam and xm[b][beam][0] != 0),
+                key=lambda b: abs(xm[b][beam][0]))
+    diagonal = xm[beam][beam][0]
+    fine = xm[other][beam][0]
+    for coarse in range(2047, 300, -1):
+        value = coarse * diagonal
+        power = 1 << value.bit_length()
+        target = power - (power >> 13)
+        step = round((target - value) / fine)
+        if abs(step) > 2047:
+            continue
+        columns[0] = [(0, 0)] * 16
+        columns[0][beam] = (coarse, 0)
+        columns[0][other] = (step, 0)
+        parts = weight_parts(columns, xm, active)
+        shift = max(0, model.bitlen(max(abs(x) for x in parts)) - 11)
+        if any(model.rne_shift(x, shift) == 2048 for x in parts):
+            return columns
+    raise AssertionError("no saturating column found")
 
 
 def case_gaps():

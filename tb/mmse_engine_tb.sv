@@ -105,11 +105,17 @@ module mmse_engine_tb;
   // Random source
   logic [31:0] random_state = 32'h1;
 
-  task automatic roll(input int percent, output logic hit);
+  task automatic draw(input int range, output int value);
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
-    hit = (random_state % 100) < percent;
+    value = int'(random_state % 32'(range));
+  endtask
+
+  task automatic roll(input int percent, output logic hit);
+    int value;
+    draw(100, value);
+    hit = value < percent;
   endtask
 
   // Reset pin, changed on the falling edge
@@ -154,6 +160,8 @@ module mmse_engine_tb;
   logic        held = 1'b0;
   logic [257:0] held_beat = '0;
   logic        pending_at_reset = 1'b0;
+  logic        ready_level = 1'b1;
+  int          ready_left = 0;
 
   function automatic string layer_text(input logic [255:0] data);
     string text = "";
@@ -291,8 +299,14 @@ module mmse_engine_tb;
     end else if (phase == PHASE_END && expected_index >= expected_count) begin
       m_axis_tready <= 1'b1;
     end else begin
-      roll(ready_percent, hit);
-      m_axis_tready <= hit;
+      // Hold each ready or stall decision for 1 to 32 cycles, so that the output buffer fills
+      if (ready_left <= 0) begin
+        roll(ready_percent, ready_level);
+        draw(32, ready_left);
+        ready_left = ready_left + 1;
+      end
+      ready_left = ready_left - 1;
+      m_axis_tready <= ready_level;
     end
 
     // Stimulus sequencing
