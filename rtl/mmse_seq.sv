@@ -203,6 +203,8 @@ module mmse_seq
   logic [3:0]        group_subband;
   logic [6:0]        group_length;
   logic              group_preload;
+  logic signed [6:0] exponent_stored;
+  logic [1:0]        class_stored;
 
   // Pass engine
   pass_t      pass_q;
@@ -631,6 +633,25 @@ module mmse_seq
     shift_xu_q <= shift_xu;
   end
 
+  // Keep the apply shift of every subband ready. Each entry loads from the values that its
+  // weight exponent and the gain take at the same edge, so it never lags them.
+  logic signed [7:0] apply_shift [12];
+  logic [4:0]        gain_next;
+  logic              exponent_w_write;
+  logic signed [6:0] exponent_w_value;
+
+  assign gain_next = rst ? 5'd0 : (marker_load ? head_tags.gain : cfg_gain);
+  assign exponent_w_write = (state == C_WWRITE_WAIT) & ~active & (quiet == 5'(DRAIN));
+  assign exponent_w_value = exponent_stored - 7'sd48 + 7'(signed'({2'b00, weight_shift}));
+
+  always_ff @(posedge clk) begin
+    logic signed [6:0] exponent;
+    for (int index = 0; index < 12; index++) begin
+      exponent = (exponent_w_write & (update_subband == 4'(index))) ? exponent_w_value : exponent_w[index];
+      apply_shift[index] <= -(8'(exponent) + 8'(signed'({1'b0, gain_next})));
+    end
+  end
+
   // Prepare the apply of a data RE from the head or the bypass
   logic [3:0]        re_subband;
   logic              re_out_of_range;
@@ -654,7 +675,7 @@ module mmse_seq
     re_shift = 8'sd0;
     for (int index = 0; index < 12; index++) begin
       if (re_subband == 4'(index)) begin
-        re_shift = -(8'(signed'(exponent_w[index])) + 8'(signed'({1'b0, cfg_gain})));
+        re_shift = apply_shift[index];
       end
     end
   end
@@ -985,9 +1006,6 @@ module mmse_seq
   end
 
   // Look up the stored exponent and class
-  logic signed [6:0] exponent_stored;
-  logic [1:0]        class_stored;
-
   always_comb begin
     exponent_stored = 7'sd0;
     class_stored = 2'd0;
@@ -1064,7 +1082,7 @@ module mmse_seq
       end
       C_WWRITE_WAIT: begin
         if (~active & (quiet == 5'(DRAIN))) begin
-          exponent_w[update_subband] <= exponent_stored - 7'sd48 + 7'(signed'({2'b00, weight_shift}));
+          exponent_w[update_subband] <= exponent_w_value;
         end
       end
       default: begin
