@@ -273,11 +273,20 @@ module mmse_opnet
   logic signed [39:0] a_im;
   logic signed [33:0] diag_term;
 
+  // Copy the diagonal flag for each sum, so that neither waits on a wide fan-out
+  logic a_diag;
+  logic term_diag;
+
+  always_ff @(posedge clk) begin
+    a_diag <= s2.diag;
+    term_diag <= s2.diag;
+  end
+
   always_ff @(posedge clk) begin
     cov_element_q <= cov_element;
-    a_re <= 40'(signed'(cov_element_q[31:0])) + (s3.diag ? 40'(lambda) : 40'sd0);
+    a_re <= 40'(signed'(cov_element_q[31:0])) + (a_diag ? 40'(lambda) : 40'sd0);
     a_im <= 40'(signed'(cov_element_q[63:32]));
-    diag_term <= 34'(signed'(cov_element_q[31:0])) + (s3.diag ? 34'(lambda) : 34'sd0);
+    diag_term <= 34'(signed'(cov_element_q[31:0])) + (term_diag ? 34'(lambda) : 34'sd0);
   end
 
   // Normalize A to 12-bit mantissas
