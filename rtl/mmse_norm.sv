@@ -5,6 +5,7 @@ module mmse_norm
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         res_valid,
   input  logic [319:0] res_re,
@@ -400,7 +401,7 @@ module mmse_norm
     end
   end
 
-  assign m_axis_tvalid = head_valid & ~rst;
+  assign m_axis_tvalid = head_valid & ~port_rst;
   assign m_axis_tdata = head_beat[255:0];
   assign m_axis_tuser = head_beat[256];
   assign m_axis_tlast = head_beat[257];

@@ -5,6 +5,7 @@ module mmse_stage
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic [383:0] s_axis_tdata,
   input  logic [2:0]   s_axis_tuser,
@@ -48,7 +49,7 @@ module mmse_stage
   logic         marker_now;
   logic [1:0]   skid_count_next;
 
-  assign s_axis_tready = ready_q & ~rst;
+  assign s_axis_tready = ready_q & ~port_rst;
   assign accept = s_axis_tvalid & s_axis_tready;
 
   // Gate each skid entry's clock by its write
