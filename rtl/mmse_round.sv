@@ -38,8 +38,9 @@ module mmse_round (
   logic        sticky_bit;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      below_or[bit_index] = |(x & ~({40{1'b1}} << (bit_index + 1)));
+    below_or[0] = x[0];
+    for (int bit_index = 1; bit_index < 40; bit_index++) begin
+      below_or[bit_index] = below_or[bit_index-1] | x[bit_index];
     end
   end
 
