@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts route final eco views eqcheck ci-flow early picture vt-share clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco views eqcheck ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -44,10 +44,11 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),,$(VT_TAGS) $(DONT_USE)))
-$(eval $(call stamp,floorplan,$(NETLIST),flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DONT_USE)))
+$(eval $(call stamp,floorplan,$(NETLIST),tools/tools.mk flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DONT_USE)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl,))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC),))
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb,flow/config.mk flow/pre_route.tcl,))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/config.mk flow/pre_route.tcl,))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/config.mk,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,flow/config.mk flow/pre_final.tcl,))
 $(eval $(call stamp,eco,$(RESULTS)/6_final.odb,flow/eco.tcl,))
 $(eval $(call stamp,views,$(BUILD)/eco/mmse_engine.odb,flow/views.tcl $(FUNC_SDC),))
@@ -79,10 +80,15 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
-# Global and detailed routing
+# Global routing, judged before the detailed router starts
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and fill
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report and GDS
 final: $(RESULTS)/6_final.gds

@@ -30,6 +30,7 @@ export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_CHANNEL         = 25
+export MACRO_CHANNEL_DENSITY = 40
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS    = 0
 
@@ -44,7 +45,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_MAX_SKEW           = 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 

@@ -18,6 +18,24 @@ if {[dict size $rams] != 6} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+
+# Place a macro, then step it back inside the core if snapping to the pin tracks pushed it out
+proc place_inside {inst x y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  for {set step 0} {$step < 20} {incr step} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set box [$inst getBBox]
+    set dx [expr {[$box xMax] > [$core xMax] ? -0.048 : ([$box xMin] < [$core xMin] ? 0.048 : 0)}]
+    set dy [expr {[$box yMax] > [$core yMax] ? -0.048 : ([$box yMin] < [$core yMin] ? 0.048 : 0)}]
+    if {$dx == 0 && $dy == 0} { return }
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+  }
+  error "macros: [$inst getName] stays outside the core"
+}
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
 set core_ly [expr {double([$core yMin]) / $dbu}]
@@ -39,10 +57,8 @@ if {$edge_gap < 14.0} {
     error "macros: the staging column leaves under 14 um to the north edge"
   }
 }
-place_macro -macro_name [[dict get $rams stage_lo] getName] \
-  -location [list $core_lx $stage_y] -orientation MY
-place_macro -macro_name [[dict get $rams stage_hi] getName] \
-  -location [list $core_lx [expr {$stage_y + $height}]] -orientation MY
+place_inside [dict get $rams stage_lo] $core_lx $stage_y MY
+place_inside [dict get $rams stage_hi] $core_lx [expr {$stage_y + $height}] MY
 
 # Covariance pair on the north edge and inverse and weight pair on the south edge,
 # centred on the core with the pins facing each other across the channel
@@ -53,10 +69,10 @@ set north_y [expr {$core_uy - $height}]
 if {$left_x - $core_lx - $width < 14.0} {
   error "macros: the north and south pairs leave under 14 um beside the staging column"
 }
-place_macro -macro_name [[dict get $rams cov_0] getName] -location [list $left_x $north_y] -orientation MY
-place_macro -macro_name [[dict get $rams cov_1] getName] -location [list $right_x $north_y] -orientation R0
-place_macro -macro_name [[dict get $rams inv] getName] -location [list $left_x $core_ly] -orientation MY
-place_macro -macro_name [[dict get $rams wgt] getName] -location [list $right_x $core_ly] -orientation R0
+place_inside [dict get $rams cov_0] $left_x $north_y MY
+place_inside [dict get $rams cov_1] $right_x $north_y R0
+place_inside [dict get $rams inv] $left_x $core_ly MY
+place_inside [dict get $rams wgt] $right_x $core_ly R0
 
 # Report and lock the placement
 dict for {role inst} $rams {
@@ -64,4 +80,14 @@ dict for {role inst} $rams {
   set box [$inst getBBox]
   puts [format "macros: %-8s %-28s at (%.3f, %.3f) %s" $role [$inst getName] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+}
+
+# Hold the cells in the pairs' channels to a partial density, so that the routes
+# into the facing pin edges find tracks at the channel mouths.
+foreach {left right} {cov_0 cov_1 inv wgt} {
+  set left_box [[dict get $rams $left] getBBox]
+  set right_box [[dict get $rams $right] getBBox]
+  set channel_box [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+  $channel_box setMaxDensity $::env(MACRO_CHANNEL_DENSITY)
+  puts "macros: $left to $right channel held to $::env(MACRO_CHANNEL_DENSITY)% density"
 }

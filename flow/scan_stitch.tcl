@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
-set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
+set ::buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 
 # Return the net on a port, making one if the port has none
 proc port_net {name} {

@@ -178,27 +178,31 @@ def main():
             net_of[(inst, pin)] = net
     pin_net = {name: pin["net"] for name, pin in design.pins.items()}
 
-    def follow(net):
-        # Pass through buffers and inverters to the next scan input or port
+    def follow(net, start=False):
+        # Search through buffers and inverters for the next scan input, else a port
+        frontier = [net]
+        reached_port = None
         for step in range(8):
-            loads = loads_of.get(net, [])
-            scan = [inst for inst, pin in loads if pin == "SI"]
-            if scan:
-                return ("flop", scan)
-            ports = [inst for inst, pin in design.nets.get(net, []) if inst == "PIN"]
-            buffers = [inst for inst, pin in loads if pin == "A" and design.components[inst][0].startswith(("BUF", "INV", "HB"))]
-            if len(buffers) == 1 and not ports:
-                net = net_of[(buffers[0], "Y")]
-                continue
-            return ("end", net)
-        return ("end", net)
+            following = []
+            for current in frontier:
+                loads = loads_of.get(current, [])
+                scan = [inst for inst, pin in loads if pin == "SI"]
+                if scan:
+                    return ("flop", scan)
+                if not (start and current == net) and any(inst == "PIN" for inst, pin in design.nets.get(current, [])):
+                    reached_port = current
+                for inst, pin in loads:
+                    if pin == "A" and design.components[inst][0].startswith(("BUF", "INV", "HB")):
+                        following.append(net_of[(inst, "Y")])
+            frontier = following
+        return ("end", reached_port)
 
     lengths = []
     seen = set()
     ends_ok = True
     for chain in range(chains):
         start = pin_net.get(f"scan_in[{chain}]")
-        kind, value = follow(start) if start else ("end", None)
+        kind, value = follow(start, True) if start else ("end", None)
         count = 0
         while kind == "flop" and len(value) == 1 and value[0] not in seen:
             flop = value[0]

@@ -6,6 +6,10 @@ synth = "build/flow/synth/mmse_engine.v"
 def = "build/flow/eco/mmse_engine.def"
 gds = "build/flow/views/mmse_engine.gds"
 
+# The kit's SRAM, by name
+[[macro]]
+name = "fakeram7_256x256"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mmse_engine_func.sdc"]

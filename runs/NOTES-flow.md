@@ -1,0 +1,28 @@
+# Flow run notes
+
+Short log of the layout runs that decided something, for the run records.
+
+## 1. First floorplan, grid with M8 straps over the rows (failed)
+
+- Stage reached: floorplan, grid step. RTL of the first landing (6,829 cells, 1,823 flops).
+- The grid had M1/M2 rails, M8 and M9 straps at 10.8 um, and rails joined to M9 by via stacks.
+- `PDN-0179 Unable to repair all channels`, with `PDN-0178` channels in bands about 1.1 um tall around every M8 strap, over the whole core.
+- Diagnosis: the grid builder puts no stack through an M8 strap, of either net. M8 straps run along the rows, so every rail under one is cut off from M9. Narrow M8 straps (0.1 um, centred on a rail of their own net) still left channels of 1.1 um. A second grid holding only the M8 straps shorted to the stacks (`PDN-0252`, 2,808 shapes).
+- Fix: M8 straps only over the SRAMs, in the macro grid, where there are no rows. The macros' M4 supply pins join those M8 straps, which join the M9 straps. The rows are fed by stacks from M2 to M9.
+- Also: the flow runs pdngen after the grid script; a second call in the script took 20 minutes and failed the same way.
+
+## 2. First placement of the grown RTL
+
+- RTL with 76,779 cells and 16,628 flops at synthesis (area 27,727 um2 with the SRAMs), SLVT 8.5% of cells.
+- Outline: 248.4 um square core at 48.5% (cells with scan twins, taps and SRAMs). Macros: staging column centred on the west edge (40.2 um to the south and north edges), pairs on the north and south edges, channel 24.0 um after track snapping.
+- Scan: 16,629 flops swapped and stitched into 16 chains of 1,039 or 1,040.
+- Floorplan check: all items pass. Early sign-off on the placed DEF: lock, placement (taps), sdc, constrained, exceptions pass (11 minutes).
+- The floorplan check was run on a copy of the DEF with u_cov_1 moved 8 um down: it failed with the keep-out, north-edge and halo items (1,021 cells inside the halo).
+
+## 3. First clock tree (RTL of run 2)
+
+- Tree: latency 237.8 to 252.0 ps, skew 14.2 ps, 29,719 um of clock wire. No skew bound was passed (the setting did not reach the tree builder; fixed for later runs).
+- SRAM clock pins hung on leaves 5 to 91 um from their drivers; the north pair and the upper staging SRAM found no ungated leaf nearer than 86 um.
+- Setup after the tree, before repair: WNS -463.8 ps; after repair -81.1 ps with 11,500 ends failing. Hold +1.6 ps (10 ps margin in the repair).
+- Worst path: u_lanes.u_lane[5].u_lane.a_1[13] to ii_high_2[17], a multiplier stage inside a lane, which needs 894.9 ps.
+- Paths into the lane clock gates' enables lose 150 ps of skew (gate clocked at 109 ps, its driver at 261 ps).
