@@ -15,21 +15,61 @@
     "rtl/mmse_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "mmse_engine_tb",
-    "files": ["tb/mmse_engine_tb.sv"],
+    "files": [
+      "tb/mmse_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=range",
+      "+test=interferer",
+      "+test=strong_beam",
+      "+test=columns",
+      "+test=config_switch",
+      "+test=corners",
+      "+test=gaps",
+      "+test=stress_a +seed=1",
+      "+test=stress_b +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mmse_model.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mmse_engine_func.sdc"]},
-  "goal": {"figure": "bench_slot24_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mmse_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slot24_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
