@@ -49,7 +49,7 @@ complement. ``s_axis_tuser`` gives the kind of the beat.
 2          SRS RE              as DMRS
 3          estimate column     the 16 beam coefficients of one layer in one subband
 4          configuration       one beat of a configuration packet
-5 to 7     reserved            accepted and dropped, with no other effect
+5 to 7     reserved            accepted and dropped; its ``tlast`` ends nothing
 =========  ==================  ==================================================
 
 Each output beat is one combined data RE. Layer ``l`` occupies bits ``32l+31:32l``, with I in
@@ -61,7 +61,8 @@ Symbols and subbands
 --------------------
 
 Data, DMRS and SRS beats are resource elements (REs). The engine counts them: the RE index
-``k`` is 0 for the first RE after a ``tlast`` on any beat, after a slot strobe, or after reset,
+``k`` is 0 for the first RE after a ``tlast`` on any beat of kind 0 to 4, after a slot strobe,
+or after reset,
 and increments by one for every RE beat of kind 0, 1 or 2. An RE that carries ``tlast`` ends
 the symbol. Within a symbol the REs arrive in subcarrier order from the first subcarrier of
 the configured PRB range, so RE ``k`` lies in subband ``s = floor(k / 144)`` (12 PRBs of 12
@@ -94,7 +95,8 @@ beat  bits       field        meaning
 Other bits of beat 0 are ignored. A packet is taken into the shadow registers only when its
 second beat with ``tlast`` is accepted. A packet with a ``tlast`` on its first beat, more than
 two beats before its ``tlast``, or a ``prb_count`` of 0 or above 144, is discarded whole, and
-the shadow registers keep their values.
+the shadow registers keep their values. Beats of other kinds between the two beats of a
+packet do not break it.
 
 A packet takes effect at the next slot strobe after it is complete, and not before. A packet
 whose beats straddle a strobe therefore takes effect one slot later than its first beat
@@ -137,9 +139,10 @@ block must hold exactly ``n_sb * L`` columns, with ``n_sb`` the number of active
 
 When the last column of subband ``s`` arrives, the weights ``W(s)`` are computed and written,
 if the subband has a valid inverse estimate. If a block turns out longer or shorter than
-``n_sb * L``, or ``L`` is 0, every subband's weights are forgotten for the rest of the slot and
-the remaining columns of the block are ignored. A later block in the same slot starts from
-column 0 again and computes weights afresh. A data RE placed between the columns of a block is
+``n_sb * L``, or ``L`` is 0, every subband's weights are forgotten until a later block of the
+same slot writes them again, and the remaining columns of the block are ignored. A later block
+in the same slot starts from column 0 again and computes weights afresh. Only the ``tlast`` of
+a column beat closes a block, and a slot strobe ends any open block. A data RE placed between the columns of a block is
 combined with the weights written so far.
 
 Zero weights
