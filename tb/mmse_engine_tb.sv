@@ -5,8 +5,8 @@ module mmse_engine_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int STIMULUS_DEPTH = 16384;
-  localparam int EXPECTED_DEPTH = 8192;
+  localparam int STIMULUS_DEPTH = 65536;
+  localparam int EXPECTED_DEPTH = 65536;
   localparam int LATENCY_LIMIT = 29;
   localparam int STALL_LIMIT = 100000;
   localparam int QUIET_CYCLES = 400;
