@@ -44,7 +44,7 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),,$(VT_TAGS) $(DONT_USE)))
-$(eval $(call stamp,floorplan,$(NETLIST),tools/tools.mk flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DONT_USE)))
+$(eval $(call stamp,floorplan,$(NETLIST),tools/tools.mk tools/pnr_settings.tcl flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl,$(DONT_USE)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl,))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC),))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/config.mk flow/pre_route.tcl,))
@@ -137,6 +137,12 @@ ci-flow: place
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory eqcheck
+
+# Layout picture, drawn by the open tool from the DEF
+picture:
+	DESIGN_DEF=$(firstword $(wildcard $(BUILD)/eco/mmse_engine.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/mmse_engine.png \
+		FLOW_HOME=$(FLOW_HOME) $(call open_pnr_script,$(ROOT)/flow/picture.tcl) > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
+	@echo "picture: $(BUILD)/mmse_engine.png"
 
 # Share of SLVT cells
 vt-share:

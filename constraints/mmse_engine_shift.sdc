@@ -39,8 +39,7 @@ set_output_delay {*}$outside -min 0 $data_outputs
 
 # Reset, south edge
 # rst_n asserts asynchronously into the reset synchronizer only, so it is bounded to one
-# period from the pin and has no hold check.
-set_input_delay {*}$outside -max 2000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# period from the pin and has no hold check. It takes no input delay, which would count
+# from the clock tree's latency.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -82,12 +82,3 @@ dict for {role inst} $rams {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
 
-# Hold the cells in the pairs' channels to a partial density, so that the routes
-# into the facing pin edges find tracks at the channel mouths.
-foreach {left right} {cov_0 cov_1 inv wgt} {
-  set left_box [[dict get $rams $left] getBBox]
-  set right_box [[dict get $rams $right] getBBox]
-  set channel_box [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
-  $channel_box setMaxDensity $::env(MACRO_CHANNEL_DENSITY)
-  puts "macros: $left to $right channel held to $::env(MACRO_CHANNEL_DENSITY)% density"
-}

@@ -6,7 +6,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set tag [dict get {slow SS fast FF layout SS} $corner]
 foreach vt {L R SL} {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*.lib*]] {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]] 0]
     read_liberty $lib
   }
 }

@@ -26,3 +26,10 @@ Short log of the layout runs that decided something, for the run records.
 - Setup after the tree, before repair: WNS -463.8 ps; after repair -81.1 ps with 11,500 ends failing. Hold +1.6 ps (10 ps margin in the repair).
 - Worst path: u_lanes.u_lane[5].u_lane.a_1[13] to ii_high_2[17], a multiplier stage inside a lane, which needs 894.9 ps.
 - Paths into the lane clock gates' enables lose 150 ps of skew (gate clocked at 109 ps, its driver at 261 ps).
+
+## 4. Global route of the next RTL (16,690 flops)
+
+- After the tree: WNS -393.0 ps before repair, -86.4 ps after; hold +0.9 ps.
+- Global route: first routes 58,618 tracks over on 8,342 edges, 57 over on 53 edges after five rounds (max 1 over an edge). Usage 16.7% over M2 to M7. The edges that stay over lie at the mouth of the north channel, beside the lower pins of u_cov_1 (x 136 to 141 um, y 161 to 178 um).
+- Repair on global routes: WNS -79.3 to -45.3 ps, 5,196 ends failing; 2,811 hold buffers, hold +2.7 ps (RSZ-0064: the 10 ps margin not reached everywhere). Worst path: u_lanes.u_lane[5] negate_ri_2 to addend_im_3[23] (lane accumulator).
+- Tried: a 40% partial placement blockage over both channels. The legaliser then failed (DPL-0033): 1,248 end caps of the channel rows lie under it. Dropped; the channel overflow is left to the detailed router and watched.
