@@ -31,7 +31,7 @@ verilog_design1_top: 'mmse_engine'
 verilog_design2_top: 'mmse_engine'
 liberty_files: [{', '.join(repr(lib) for lib in libraries)}]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {{scan_en: 0}}

@@ -13,9 +13,9 @@ synth_run = SDC_FILE=$(ROOT)/constraints/mmse_engine_func.sdc FLOW_HOME=$(FLOW_H
 equiv_reference = $(SYNTH_TOOL) ref --top mmse_engine --remove-port scan_out \
 	$(foreach lib,$(2),--lib $(lib)) -o $(1) $(3)
 
-# Place and route: the stock flow runs on this tool. The core has room, so repairs may
-# trade more area for period and close every end within reach.
-PNR_MAKE_VARS = OPENROAD_EXE=$(PNR_TOOL) PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1
+# Place and route: the stock flow runs on this tool, with its own repair settings
+# stored in the database after the grid is built
+PNR_MAKE_VARS = OPENROAD_EXE=$(PNR_TOOL) POST_PDN_TCL=$(ROOT)/tools/pnr_settings.tcl
 
 # A script on a saved database, in batch
 pnr_script = $(PNR_TOOL) -threads $(THREADS) -exit $(1)
