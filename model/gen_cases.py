@@ -146,12 +146,14 @@ class Case:
         self.subbands = 12
         self.layers = 8
         self.scenes = []
+        self.strobes_waiting = 0
 
     # Stimulus steps
 
     def beat(self, kind, tlast, data, isolated=False):
         word = data | (kind << 384) | ((1 if tlast else 0) << 387)
         if self.strobe_next:
+            assert self.strobes_waiting < 3, "%s: four strobes without a beat" % self.name
             word |= 1 << 388
             self.events.append(("strobe",))
             self.engine.strobe()
@@ -164,6 +166,7 @@ class Case:
         self.engine.beat(kind, 1 if tlast else 0, data)
         self.strobe_next = False
         self.measure_next = False
+        self.strobes_waiting = 0
         self.cycles += 1
         if kind == DATA:
             self.segment_data += 1
@@ -181,6 +184,21 @@ class Case:
         self.slot += 1
         self.cycles += 3000 * self.subbands
 
+    def lone_strobe(self, gap=1, held=False):
+        """A slot strobe with no beat, then gap cycles without input.
+
+        With held the bench waits until the input is held off before the strobe."""
+        assert not self.strobe_next and gap >= 1
+        assert self.strobes_waiting < 3, "%s: four strobes without a beat" % self.name
+        for scene, amount in self.scenes:
+            scene.drift(amount)
+        self.words.append((gap & 0xFFFFFFFF) | ((1 if held else 0) << 32) | (model.OP_STROBE << 392))
+        self.events.append(("strobe",))
+        self.engine.strobe()
+        self.strobes_waiting += 1
+        self.slot += 1
+        self.cycles += 3000 * self.subbands + gap + (2000 if held else 0)
+
     def config(self, prb_count, layer_mask, out_gain, lambdas, prb_start=0):
         first, second = model.config_beats(prb_start, prb_count, layer_mask, out_gain, lambdas)
         self.beat(CONFIG, False, first)
@@ -190,7 +208,7 @@ class Case:
         for index, data in enumerate(beats):
             self.beat(CONFIG, index == len(beats) - 1, data)
 
-    def columns(self, scene, subbands, layers, drop=None, extra=0):
+    def columns(self, scene, subbands, layers, drop=None, extra=0, inserts=None):
         beats = []
         for s in range(subbands):
             for l in range(layers):
@@ -200,11 +218,15 @@ class Case:
         for _ in range(extra):
             beats.append(beats[-1])
         for index, data in enumerate(beats):
+            for step in (inserts or {}).get(index, ()):
+                step()
             self.beat(COLUMN, index == len(beats) - 1, data)
         self.cycles += 600 * subbands
 
-    def symbol(self, scene, kind, count, qam=4, last=True):
+    def symbol(self, scene, kind, count, qam=4, last=True, inserts=None):
         for k in range(count):
+            for step in (inserts or {}).get(k, ()):
+                step()
             data = model.pack_beat(scene.sample(k // 144, qam))
             self.beat(kind, last and k == count - 1, data)
         if kind != DATA:
@@ -587,7 +609,16 @@ def case_corners():
     case.set_shape(12, 0x01)
     for _ in range(5):
         case.symbol(full, DMRS, 144)
-    case.config(12, 0x01, 5, [0] * 12, prb_start=7)
+
+    # Runs split by a data RE: the first saturates, the second turns the odd beams round
+    saturated = case.engine.cov_current[0]
+    for _ in range(4):
+        for k in range(144):
+            sign = -1 if k > 72 else 1
+            values = [(2047, 2047) if b % 2 == 0 or sign > 0 else (-2047, -2047) for b in range(16)]
+            case.beat(DATA if k == 72 else DMRS, k == 143, model.pack_beat(values))
+    lowered = case.engine.cov_current[0]
+    case.config(12, 0x01, 18, [0] * 12, prb_start=7)
     case.strobe()
     case.columns(full, 1, 1)
     case.symbol(full, DATA, 40)
@@ -618,6 +649,11 @@ def case_corners():
 
     for update in updates_of(engine, 2):
         assert not update["warm"]
+
+    # Sums saturated by the first run must come down by the second run alone
+    top = (1 << 31) - 1
+    assert any(saturated[i][j][0] == top and lowered[i][j][0] < top - (1 << 27)
+               for (i, j) in model.TRIANGLE if (i + j) % 2)
     assert [w["e_w"] for w in engine.weight_log if w["slot"] == 7][0] < -40
     assert any(abs(v) == 2047 for row in engine.weight_log[-1]["wm"] for w in row for v in w)
     return engine
@@ -716,6 +752,22 @@ def random_packet(rng, scene, samples):
                                          lambdas_for(scene, 3, samples, rng.uniform(0.5, 3)))
 
 
+def reserved_beat(case, rng, tlast):
+    return lambda: case.beat(5 + rng.randint(0, 2), tlast, rng.getrandbits(384))
+
+
+def lone_beat(case, scene, kind, tlast, subband=0):
+    return lambda: case.beat(kind, tlast, model.pack_beat(scene.sample(subband)))
+
+
+def spread(rng, low, high, steps):
+    """Place each step before a random beat index from low to high."""
+    inserts = {}
+    for step in steps:
+        inserts.setdefault(rng.randint(low, high), []).append(step)
+    return inserts
+
+
 def case_stress(name, seed):
     case = Case(name, seed, valid_percent=70, ready_percent=60)
     rng = case.rng
@@ -726,17 +778,39 @@ def case_stress(name, seed):
     first, second = model.config_beats(0, prb, mask, gain_for(samples), lambdas_for(scene, 3, samples))
     case.raw_config([first, second])
     for slot in range(4):
-        case.strobe()
-        case.set_shape(prb, mask)
         subbands = (prb + 11) // 12
         layers = model.popcount(mask)
         res = 12 * prb
+
+        # Strobes without beats before the beat's own strobe
+        for _ in range(rng.randint(1, 2) if slot == 1 else 0):
+            case.lone_strobe(gap=rng.randint(1, 3))
+        case.strobe()
+        case.set_shape(prb, mask)
+
+        # Fill the ring behind the update, then three strobes while the input is held off
+        if slot == 3:
+            case.columns(scene, subbands, layers)
+            case.symbol(scene, DATA, max(res, 300))
+            for _ in range(3):
+                case.lone_strobe(gap=rng.randint(1, 3), held=True)
+
+        # Reserved beats, data REs and a one-beat packet with tlast inside the block
+        steps = [reserved_beat(case, rng, True), lone_beat(case, scene, DATA, True),
+                 lambda: case.raw_config([first])]
+        if slot == 0:
+            steps.append(lone_beat(case, scene, DMRS, True))
+        inserts = spread(rng, 1, subbands * layers - 1, steps)
         if slot == 2:
             case.columns(scene, subbands, layers, extra=3)
-            case.columns(scene, subbands, layers)
+            case.columns(scene, subbands, layers, inserts=inserts)
         else:
-            case.columns(scene, subbands, layers)
-        case.symbol(scene, DMRS, res)
+            case.columns(scene, subbands, layers, inserts=inserts)
+
+        # A DMRS symbol interrupted by a data RE and by reserved beats
+        steps = [lone_beat(case, scene, DATA, rng.random() < 0.5, 0),
+                 reserved_beat(case, rng, True), reserved_beat(case, rng, False)]
+        case.symbol(scene, DMRS, res, inserts=spread(rng, 1, res - 1, steps))
 
         # Malformed beats: reserved kinds, long symbols, bad packets
         case.beat(5 + rng.randint(0, 2), True, rng.getrandbits(384))
@@ -744,19 +818,34 @@ def case_stress(name, seed):
             count = rng.randint(20, 90)
             for k in range(count):
                 if rng.random() < 0.05:
-                    case.beat(5 + rng.randint(0, 2), False, rng.getrandbits(384))
+                    case.beat(5 + rng.randint(0, 2), rng.random() < 0.5, rng.getrandbits(384))
                 case.beat(DATA, k == count - 1, model.pack_beat(scene.sample(min(k // 144, 2))))
         case.symbol(scene, DATA, res + rng.randint(1, 30))
-        case.symbol(scene, DMRS, res + rng.randint(1, 30))
+        case.symbol(scene, DMRS, res + rng.randint(1, 30),
+                    inserts=spread(rng, 1, res - 1, [reserved_beat(case, rng, True)]))
         bad_first, bad_second = model.config_beats(0, rng.choice((0, 145, 200)), 0xFF, 3, [1] * 12)
         case.raw_config([bad_first, bad_second])
         case.raw_config([first])
         case.raw_config([first, second, second])
-        case.raw_config([first, second, second, second])
+        case.beat(CONFIG, False, first)
+        lone_beat(case, scene, DATA, False)()
+        case.raw_config([second, second, second])
+
+        # A good packet with other beats between its two beats
         new_prb, new_mask, (first, second) = random_packet(rng, scene, samples)
-        case.raw_config([first, second])
-        prb, mask = new_prb, new_mask
+        case.beat(CONFIG, False, first)
+        for step in (lone_beat(case, scene, DATA, True), reserved_beat(case, rng, True),
+                     lone_beat(case, scene, DMRS, False), lone_beat(case, scene, SRS, True),
+                     lone_beat(case, scene, DATA, False)):
+            step()
+        case.beat(CONFIG, True, second)
         case.symbol(scene, DATA, rng.randint(30, 120))
+
+        # Leave a block open at the strobe
+        if slot < 3:
+            for j in range(rng.randint(1, subbands * layers - 1)):
+                case.beat(COLUMN, False, model.pack_beat(scene.column(j // layers, j % layers)))
+        prb, mask = new_prb, new_mask
     return case.write()
 
 

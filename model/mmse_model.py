@@ -345,8 +345,8 @@ class Engine:
         self.block_columns = {}
         self.log("reset")
 
-    # Symbol end: saturate each subband's sum once
-    def end_symbol(self):
+    # Close the open DMRS or SRS runs: saturate each subband's sum once
+    def close_runs(self):
         for s, sums in sorted(self.pending.items()):
             old = self.cov_current[s]
             new = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
@@ -356,6 +356,9 @@ class Engine:
                 new[i][j] = (saturate(base[0] + add[0], 32), saturate(base[1] + add[1], 32))
             self.cov_current[s] = new
         self.pending = {}
+
+    def end_symbol(self):
+        self.close_runs()
         self.counter = 0
 
     def forget_weights(self):
@@ -390,6 +393,8 @@ class Engine:
                         record["klass"]))
 
     def beat(self, kind, tlast, data):
+        if kind in (KIND_DATA, KIND_COLUMN):
+            self.close_runs()
         if kind in (KIND_DATA, KIND_DMRS, KIND_SRS):
             self.resource_element(kind, tlast, data)
         elif kind == KIND_COLUMN:
@@ -538,6 +543,7 @@ OP_IDLE = 1
 OP_DRAIN = 2
 OP_RESET = 3
 OP_END = 4
+OP_STROBE = 5
 
 
 def read_hex(path):
@@ -558,6 +564,8 @@ def events_from_stimulus(words):
             if (word >> 388) & 1:
                 events.append(("strobe",))
             events.append(("beat", (word >> 384) & 7, (word >> 387) & 1, word & ((1 << 384) - 1)))
+        elif op == OP_STROBE:
+            events.append(("strobe",))
         elif op == OP_RESET:
             events.append(("reset",))
     return events

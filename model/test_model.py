@@ -268,6 +268,35 @@ def test_configuration_packet_rules():
     assert engine.slot_config.prb_count == 24 and engine.slot_config.out_gain == 3
 
 
+def test_stream_order_rules():
+    first, second = model.config_beats(0, 24, 0x01, 3, [7] * 12)
+    column = model.pack_beat([(100, 0)] * BEAMS)
+    events = [("beat", 4, 0, first), ("beat", 0, 1, 0), ("beat", 5, 1, 0), ("beat", 1, 0, 0),
+              ("beat", 4, 1, second), ("strobe",), ("strobe",),
+              ("beat", 3, 0, column), ("strobe",), ("beat", 3, 0, column), ("beat", 6, 1, 0),
+              ("beat", 0, 1, 0), ("beat", 3, 1, column)]
+    engine = model.run(events)
+    assert engine.slot_config.prb_count == 24 and engine.slot == 3
+    assert engine.block_index == 0 and engine.weight_log[-1]["subband"] == 1
+
+    # A reserved tlast keeps the RE count, and a data RE splits the DMRS run
+    engine = model.Engine()
+    full = model.pack_beat([(2047, 2047)] * BEAMS)
+    turned = model.pack_beat([(2047, 2047) if b % 2 == 0 else (-2047, -2047) for b in range(BEAMS)])
+    for _ in range(5):
+        for k in range(144):
+            engine.beat(1, 1 if k == 143 else 0, full)
+    for k in range(144):
+        engine.beat(0 if k == 72 else 1, 1 if k == 143 else 0, full if k < 72 else turned)
+        if k == 100:
+            engine.beat(7, 1, full)
+    assert engine.counter == 0 and engine.outputs[-1][1] == 1
+    top = (1 << 31) - 1
+    sums = engine.cov_current[0]
+    assert sums[0][0][0] == top and sums[0][2][0] == top
+    assert sums[0][1][0] == top - 35 * 2 * 2047 * 2047, sums[0][1]
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failures = 0

@@ -11,12 +11,14 @@ module mmse_engine_tb;
   localparam int STALL_LIMIT = 100000;
   localparam int QUIET_CYCLES = 400;
   localparam int PROGRESS_STEP = 1000;
+  localparam int HOLD_WAIT_LIMIT = 2000;
 
   localparam logic [3:0] OP_BEAT = 4'd0;
   localparam logic [3:0] OP_IDLE = 4'd1;
   localparam logic [3:0] OP_DRAIN = 4'd2;
   localparam logic [3:0] OP_RESET = 4'd3;
   localparam logic [3:0] OP_END = 4'd4;
+  localparam logic [3:0] OP_STROBE = 4'd5;
 
   // Ports
   logic         clk = 1'b0;
@@ -162,6 +164,8 @@ module mmse_engine_tb;
   logic        pending_at_reset = 1'b0;
   logic        ready_level = 1'b1;
   int          ready_left = 0;
+  int          held_wait = 0;
+  int          held_strobes = 0;
 
   function automatic string layer_text(input logic [255:0] data);
     string text = "";
@@ -184,6 +188,7 @@ module mmse_engine_tb;
     logic         hit;
     logic         accepted;
     logic         delivered;
+    logic         strobe_now;
     logic [271:0] want;
 
     cycle = cycle + 1;
@@ -272,9 +277,12 @@ module mmse_engine_tb;
         fail("first input beat after reset not accepted in the first cycle");
       end
     end
+    strobe_now = slot_strobe;
     if (slot_strobe) begin
       slot = slot + 1;
-      $display("[%0d] slot strobe %0d, %0d of %0d output beats checked", cycle, slot, expected_index, expected_count);
+      if (s_axis_tready !== 1'b1) held_strobes = held_strobes + 1;
+      $display("[%0d] slot strobe %0d, %0d of %0d output beats checked, s_axis_tready %b", cycle, slot, expected_index,
+               expected_count, s_axis_tready);
       if (strobe_pending) begin
         measure_strobe_cycle = cycle;
       end
@@ -367,8 +375,8 @@ module mmse_engine_tb;
             if (slot24_cycles >= 0) begin
               $display("FIGURE slot24_cycles %0d", slot24_cycles);
             end
-            $display("[%0d] case %s: %0d output beats checked, %0d slots, %0d isolated REs measured",
-                     cycle, test_name, expected_count, slot, latency_count);
+            $display("[%0d] case %s: %0d output beats checked, %0d slots, %0d strobes while the input was held off, %0d isolated REs measured",
+                     cycle, test_name, expected_count, slot, held_strobes, latency_count);
             $display("BENCH PASS");
             $finish;
           end
@@ -388,6 +396,9 @@ module mmse_engine_tb;
           end else begin
             roll(valid_percent, hit);
           end
+          if (word[388] && strobe_now) begin
+            hit = 1'b0;
+          end
           if (hit) begin
             s_axis_tdata <= word[383:0];
             s_axis_tuser <= word[386:384];
@@ -398,6 +409,18 @@ module mmse_engine_tb;
               slot_strobe <= 1'b1;
               strobe_pending = word[389];
             end
+          end
+        end
+        OP_STROBE: begin
+          // Keep the strobe line low for a cycle between two strobes, and wait for the input
+          // to be held off when the word asks for it
+          held_wait = held_wait + 1;
+          if (!strobe_now && (!word[32] || s_axis_tready === 1'b0 || held_wait > HOLD_WAIT_LIMIT)) begin
+            held_wait = 0;
+            slot_strobe <= 1'b1;
+            phase = PHASE_IDLE;
+            phase_count = int'(word[31:0]);
+            stimulus_index = stimulus_index + 1;
           end
         end
         OP_IDLE: begin
