@@ -50,7 +50,7 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/config.mk flow/pre_cts.tcl f
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/config.mk flow/pre_route.tcl,))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/config.mk,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,flow/config.mk flow/pre_final.tcl,))
-$(eval $(call stamp,eco,$(RESULTS)/6_final.odb,flow/eco.tcl,))
+$(eval $(call stamp,eco,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb flow/eco.tcl flow/libs.tcl,))
 $(eval $(call stamp,views,$(BUILD)/eco/mmse_engine.odb,flow/views.tcl $(FUNC_SDC),))
 
 # Synthesis
@@ -101,6 +101,11 @@ $(BUILD)/eco/mmse_engine.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(BUILD)/eco
 	cd $(BUILD)/eco && FINAL_ODB=$(RESULTS)/6_final.odb ECO_DIR=$(BUILD)/eco MMSE_SDC=$(ROOT)/$(FUNC_SDC) \
 		FLOW_HOME=$(FLOW_HOME) $(call pnr_script,$(ROOT)/flow/eco.tcl) > eco.log 2>&1 || (tail -30 eco.log; exit 1)
+	cp $(BUILD)/eco/mmse_engine.def $(RESULTS)/6_eco.def
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mmse_engine -rd in_def=$(RESULTS)/6_eco.def \
+		-rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)" -rd seal_file="" \
+		-rd out_file=$(BUILD)/eco/mmse_engine.gds -rd tech_file=$(WORK)/objects/asap7/mmse_engine/base/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/eco/gds.log 2>&1 || (tail -20 $(BUILD)/eco/gds.log; exit 1)
 
 # Hand-off views
 views: $(VIEWS)/mmse_engine.lef
@@ -113,7 +118,7 @@ $(VIEWS)/mmse_engine.lef: $(STAMPS)/views.sum
 		VIEWS_SDC=$(VIEWS)/mmse_engine_views.sdc FLOW_HOME=$(FLOW_HOME) \
 		$(call pnr_script,$(ROOT)/flow/views.tcl) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/mmse_engine.gds
+	cp $(BUILD)/eco/mmse_engine.gds $(VIEWS)/mmse_engine.gds
 
 # Equivalence of the placed netlist with the RTL, in the real folder behind the build link
 EQUIV_LIBS = $(SLOW_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib

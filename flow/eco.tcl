@@ -25,7 +25,13 @@ if {$setup_before < 0 || $hold_before < 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt
-  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+  set fillers {}
+  foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
   global_connect
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   puts [format "eco: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

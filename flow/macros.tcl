@@ -47,18 +47,20 @@ set height [expr {double([$master getHeight]) / $dbu}]
 set channel $::env(MACRO_CHANNEL)
 
 # Staging pair: a column on the west edge, mirrored so that the pins face east.
+# A small gap between the two keeps the wires to their end pins apart.
 # It is centred where that leaves 14 um to the north and south edges, else flush with the south edge,
 # because rows shorter than that beside a macro get no taps.
-set edge_gap [expr {($core_uy - $core_ly - 2 * $height) / 2}]
+set stack_gap $::env(MACRO_STACK_GAP)
+set edge_gap [expr {($core_uy - $core_ly - 2 * $height - $stack_gap) / 2}]
 set stage_y [expr {$core_ly + $edge_gap}]
 if {$edge_gap < 14.0} {
   set stage_y $core_ly
-  if {$core_uy - $core_ly - 2 * $height < 14.0} {
+  if {$core_uy - $core_ly - 2 * $height - $stack_gap < 14.0} {
     error "macros: the staging column leaves under 14 um to the north edge"
   }
 }
 place_inside [dict get $rams stage_lo] $core_lx $stage_y MY
-place_inside [dict get $rams stage_hi] $core_lx [expr {$stage_y + $height}] MY
+place_inside [dict get $rams stage_hi] $core_lx [expr {$stage_y + $height + $stack_gap}] MY
 
 # Covariance pair on the north edge and inverse and weight pair on the south edge,
 # centred on the core with the pins facing each other across the channel

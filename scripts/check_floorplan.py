@@ -106,7 +106,7 @@ def main():
     x0, y0, x1, y1, orient = box("stage_lo")
     hx0, hy0, hx1, hy1, horient = box("stage_hi")
     check(x0 - lx < 0.6 and hx0 - lx < 0.6, "staging SRAMs on the west edge")
-    check(abs(x0 - hx0) < 0.01 and (abs(y1 - hy0) < 1.0 or abs(hy1 - y0) < 1.0), "staging SRAMs in one column")
+    check(abs(x0 - hx0) < 0.01 and (abs(y1 - hy0) < 2.0 or abs(hy1 - y0) < 2.0), "staging SRAMs in one column")
     check(orient == "FN" and horient == "FN", f"staging SRAM pins face east ({orient}, {horient})")
     for left, right, edge in (("cov_0", "cov_1", "north"), ("inv", "wgt", "south")):
         lx0, ly0, lx1, ly1, lorient = box(left)

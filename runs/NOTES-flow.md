@@ -33,3 +33,17 @@ Short log of the layout runs that decided something, for the run records.
 - Global route: first routes 58,618 tracks over on 8,342 edges, 57 over on 53 edges after five rounds (max 1 over an edge). Usage 16.7% over M2 to M7. The edges that stay over lie at the mouth of the north channel, beside the lower pins of u_cov_1 (x 136 to 141 um, y 161 to 178 um).
 - Repair on global routes: WNS -79.3 to -45.3 ps, 5,196 ends failing; 2,811 hold buffers, hold +2.7 ps (RSZ-0064: the 10 ps margin not reached everywhere). Worst path: u_lanes.u_lane[5] negate_ri_2 to addend_im_3[23] (lane accumulator).
 - Tried: a 40% partial placement blockage over both channels. The legaliser then failed (DPL-0033): 1,248 end caps of the channel rows lie under it. Dropped; the channel overflow is left to the detailed router and watched.
+
+## 5. Worst path on the scan enable, and the reset bound
+
+- With scan_en free in the functional SDC, the worst path after global-route repair was scan_en to the lane clock gates' SE pins (-49.9 ps): 445 ps outside, the scan_en buffer tree, and a gate clocked 125 ps before the registers. The repair goes by the worst end, so this path held back the rest.
+- Fix: `set_case_analysis 0` on scan_en in the functional SDC. A trial on the tree's database showed the SI hold checks stay timed (23 ps on a sampled SI pin), so the flow still repairs the shift paths' hold. Shift mode times the scan paths at 5 ns.
+- The next worst was rst_n to u_reset_sync.port_stage SETN (-100 to -150 ps): the input delay on rst_n counts from the mean clock arrival (280 ps), so the one-period bound left 88 ps. Fix: rst_n takes no input delay; the bound counts from the pin.
+
+## 6. First routed layout to GDS
+
+- RTL with the reset-stage copy and the pipelining of the week: after the tree WNS -152.4 ps before repair, +23.5 ps after; hold +10.0 ps. Global route: setup +18.6 ps, hold +10.3 ps, no overflow left after repair.
+- Detailed route: 1 violation left (M4 metal spacing at (35.386, 129.072), the pin edge where u_stage_lo and u_stage_hi abut). Final report: worst setup slack +26.7 ps, TNS 0.
+- Extraction on the routed database (the ECO step): setup +67.5 ps, hold -29.8 ps. An earlier extraction showed the hold misses: u_opnet.op_a_lane[28] to u_lanes.u_lane[1].a_1[4] (-27.1 ps, the lane's gated branch clocked 114 ps after the operand register) and u_inv wd_in pins (-21.9 ps, 50 ps SRAM hold).
+- ECO: 932 hold buffers, then the filler step stopped (DPL-0050, fillers of one Vt only). Fixed to fill with every Vt's fillers.
+- Fix for the violation: 1.08 um between the two staging SRAMs.
