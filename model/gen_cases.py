@@ -645,17 +645,33 @@ def case_corners():
     for l, column in enumerate(columns):
         case.beat(COLUMN, l == 7, model.pack_beat(column))
     case.symbol(scene, DATA, 60)
+    saturating_slot = case.slot
+
+    # Sums so small that A is taken without a shift
+    quiet = Scene(case.rng, 1, 4, amplitude=1.8, snr_db=12.0)
+    case.follow(quiet, 0.02)
+    quiet_lambdas = lambdas_for(quiet, 1, samples)
+    case.config(12, 0x0F, 16, quiet_lambdas)
+    for _ in range(3):
+        case.strobe()
+        case.set_shape(12, 0x0F)
+        case.columns(quiet, 1, 4)
+        case.symbol(quiet, DMRS, 144)
+        case.symbol(quiet, DATA, 40)
     engine = case.write()
 
     for update in updates_of(engine, 2):
         assert not update["warm"]
+    for slot in (case.slot - 1, case.slot):
+        assert [u["e_a"] for u in updates_of(engine, slot)] == [0]
 
     # Sums saturated by the first run must come down by the second run alone
     top = (1 << 31) - 1
     assert any(saturated[i][j][0] == top and lowered[i][j][0] < top - (1 << 27)
                for (i, j) in model.TRIANGLE if (i + j) % 2)
     assert [w["e_w"] for w in engine.weight_log if w["slot"] == 7][0] < -40
-    assert any(abs(v) == 2047 for row in engine.weight_log[-1]["wm"] for w in row for v in w)
+    last = [w for w in engine.weight_log if w["slot"] == saturating_slot][-1]
+    assert any(abs(v) == 2047 for row in last["wm"] for w in row for v in w)
     return engine
 
 
@@ -827,6 +843,7 @@ def case_stress(name, seed):
         case.raw_config([bad_first, bad_second])
         case.raw_config([first])
         case.raw_config([first, second, second])
+        case.raw_config([first, second, second, second, second])
         case.beat(CONFIG, False, first)
         lone_beat(case, scene, DATA, False)()
         case.raw_config([second, second, second])
