@@ -12,6 +12,7 @@ module mmse_engine_tb;
   localparam int QUIET_CYCLES = 400;
   localparam int PROGRESS_STEP = 1000;
   localparam int HOLD_WAIT_LIMIT = 2000;
+  localparam int SLOT24_LIMIT = 102400;
 
   localparam logic [3:0] OP_BEAT = 4'd0;
   localparam logic [3:0] OP_IDLE = 4'd1;
@@ -64,6 +65,7 @@ module mmse_engine_tb;
   real   period_ns = 0.8138;
   int    valid_percent = 100;
   int    ready_percent = 100;
+  int    slot24_limit = SLOT24_LIMIT;
 
   // Case files
   logic [399:0] stimulus [STIMULUS_DEPTH];
@@ -80,6 +82,7 @@ module mmse_engine_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("slot_limit=%d", slot24_limit));
     path = {case_dir, "/", test_name};
     $readmemh({path, "/meta.hex"}, meta);
     $readmemh({path, "/stimulus.hex"}, stimulus);
@@ -375,10 +378,14 @@ module mmse_engine_tb;
             if (slot24_cycles >= 0) begin
               $display("FIGURE slot24_cycles %0d", slot24_cycles);
             end
-            $display("[%0d] case %s: %0d output beats checked, %0d slots, %0d strobes while the input was held off, %0d isolated REs measured",
-                     cycle, test_name, expected_count, slot, held_strobes, latency_count);
-            $display("BENCH PASS");
-            $finish;
+            if (slot24_cycles > slot24_limit) begin
+              fail($sformatf("measured slot took %0d cycles, limit %0d", slot24_cycles, slot24_limit));
+            end else begin
+              $display("[%0d] case %s: %0d output beats checked, %0d slots, %0d strobes while the input was held off, %0d isolated REs measured",
+                       cycle, test_name, expected_count, slot, held_strobes, latency_count);
+              $display("BENCH PASS");
+              $finish;
+            end
           end
         end
       end
