@@ -128,8 +128,8 @@ $(EQUIV_DIR)/pass: $(RESULTS)/3_place.odb tools/equiv_job.py
 	@mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_LIBS),$(addprefix $(ROOT)/,$(RTL_FILES))) > $(EQUIV_DIR)/reference.log 2>&1
 	DESIGN_ODB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v $(call pnr_script,$(ROOT)/flow/write_netlist.tcl) > $(EQUIV_DIR)/netlist.log 2>&1
-	$(call equiv_prepare,$(realpath $(EQUIV_DIR)),$(SYNTH_DIR)/stages,$(EQUIV_LIBS))
-	$(call equiv_run,$(realpath $(EQUIV_DIR)),job.yaml) > $(EQUIV_DIR)/equiv.log 2>&1 || (tail -20 $(EQUIV_DIR)/equiv.log; exit 1)
+	$(call equiv_prepare,$$(realpath $(EQUIV_DIR)),$(SYNTH_DIR)/stages,$(EQUIV_LIBS))
+	$(call equiv_run,$$(realpath $(EQUIV_DIR)),job.yaml) > $(EQUIV_DIR)/equiv.log 2>&1 || (tail -20 $(EQUIV_DIR)/equiv.log; exit 1)
 	@tail -3 $(EQUIV_DIR)/equiv.log
 	@touch $@
 

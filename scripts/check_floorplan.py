@@ -221,19 +221,22 @@ def main():
     if lengths:
         check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
 
-    # Scan enable: every scan flop's SE behind the scan_en port through buffers only
-    enable_nets = set()
-    frontier = [pin_net["scan_en"]]
+    # Scan enable: every scan flop's SE behind the scan_en port through buffers and inverter pairs
+    polarity = {}
+    frontier = [(pin_net["scan_en"], False)]
     while frontier:
-        net = frontier.pop()
-        if net in enable_nets:
+        net, inverted = frontier.pop()
+        if net in polarity:
             continue
-        enable_nets.add(net)
+        polarity[net] = inverted
         for inst, pin in loads_of.get(net, []):
-            if pin == "A" and design.components[inst][0].startswith(("BUF", "HB")):
-                frontier.append(net_of[(inst, "Y")])
-    off_tree = [flop for flop in flops if net_of.get((flop, "SE")) not in enable_nets]
-    check(not off_tree, f"every SE pin on the scan_en buffer tree ({len(off_tree)} off it, {len(enable_nets)} nets)")
+            master = design.components[inst][0]
+            if pin == "A" and master.startswith(("BUF", "HB")):
+                frontier.append((net_of[(inst, "Y")], inverted))
+            elif pin == "A" and master.startswith("INV"):
+                frontier.append((net_of[(inst, "Y")], not inverted))
+    off_tree = [flop for flop in flops if polarity.get(net_of.get((flop, "SE")), True)]
+    check(not off_tree, f"every SE pin on the scan_en buffer tree ({len(off_tree)} off it, {len(polarity)} nets)")
 
     print(f"check_floorplan: {len(failures)} failed")
     sys.exit(1 if failures else 0)
