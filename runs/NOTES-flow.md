@@ -47,3 +47,12 @@ Short log of the layout runs that decided something, for the run records.
 - Extraction on the routed database (the ECO step): setup +67.5 ps, hold -29.8 ps. An earlier extraction showed the hold misses: u_opnet.op_a_lane[28] to u_lanes.u_lane[1].a_1[4] (-27.1 ps, the lane's gated branch clocked 114 ps after the operand register) and u_inv wd_in pins (-21.9 ps, 50 ps SRAM hold).
 - ECO: 932 hold buffers, then the filler step stopped (DPL-0050, fillers of one Vt only). Fixed to fill with every Vt's fillers.
 - Fix for the violation: 1.08 um between the two staging SRAMs.
+
+## 7. First layout through ECO, views and equivalence
+
+- Same RTL as run 6, staging SRAMs 1.08 um apart. After the tree: WNS -137.9 ps before repair, +15.8 ps after; hold +9.7 ps.
+- Detailed route: no violation left. ECO on the extracted routed database: setup +84.2 ps, hold -28.9 ps before; setup +51.5 ps, hold +10.0 ps after (hold buffers, incremental route, no violation).
+- SLVT: 20,605 of 96,678 cells (21.3%) in the ECO layout; 8.5% at synthesis, the rest from repair.
+- Floorplan check on the ECO layout: all items pass after the scan-enable trace learned inverter pairs (the repair had rebuilt the tree from INVx4 pairs; the check had counted 16,714 SE pins off the tree).
+- Equivalence of the placed netlist (scan stitched, scan_en held at 0, scan_out removed on both sides) with the RTL: EQUIVALENT, exit 0, in seconds. The reference holds x from two reads past the end of a 40-bit word in mmse_round.sv (lines 49 and 50), so x of the reference counts as don't-care.
+- Views written: SS and FF Liberty, each in its own session, from the SDC without set_driving_cell; LEF, netlist and SPEF in a third; GDS streamed from the ECO DEF.
