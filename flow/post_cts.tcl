@@ -62,6 +62,13 @@ set ::clock_tree_built 1
 source $::env(MMSE_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Repair slew on the scan enable tree, which the functional case analysis hides from
+# the other repairs, then hold scan_en low again
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

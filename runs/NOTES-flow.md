@@ -56,3 +56,13 @@ Short log of the layout runs that decided something, for the run records.
 - Floorplan check on the ECO layout: all items pass after the scan-enable trace learned inverter pairs (the repair had rebuilt the tree from INVx4 pairs; the check had counted 16,714 SE pins off the tree).
 - Equivalence of the placed netlist (scan stitched, scan_en held at 0, scan_out removed on both sides) with the RTL: EQUIVALENT, exit 0, in seconds. The reference holds x from two reads past the end of a 40-bit word in mmse_round.sv (lines 49 and 50), so x of the reference counts as don't-care.
 - Views written: SS and FF Liberty, each in its own session, from the SDC without set_driving_cell; LEF, netlist and SPEF in a third; GDS streamed from the ECO DEF.
+
+## 8. Sign-off timing and electrical on the ECO layout of run 7
+
+`signoff run signoff/mmse_engine.toml --only slack,electrical --out build/signoff_timing`
+
+- slack: PASS, 42 of 42 items, both modes at SS, TT and FF. Setup +59.5 ps, hold +10.4 ps (figures setup_slack_ns 0.059506, hold_slack_ns 0.010356). Paths through the SRAMs are estimates (typical view only).
+- electrical: FAIL, 10 of 13 items.
+  - `slew/func/SS` and `slew/shift/SS`: 18 pins over, worst u_stage.u_write_gate.u_icg/SE 0.376 ns against 0.32 ns. The clock gates' SE pins hang on the scan_en tree, which the functional case analysis hides from every repair.
+  - `port_buffers`: m_axis_tready meets logic with no buffer; a setup repair had removed the port buffer.
+- Fixes for the next run: after the tree, lift the case analysis on scan_en for one repair_design pass (20% slew and capacitance margin), then set it again; keep port buffers through all repairs.
