@@ -44,8 +44,9 @@ module mmse_round (
     end
   end
 
-  assign round_index = 6'(shift_clamped - 7'sd1);
-  assign sticky_index = 6'(shift_clamped - 7'sd2);
+  // Keep both indices inside x, also for the shifts whose bits are masked below
+  assign round_index = (shift_clamped > 7'sd0) ? 6'(shift_clamped - 7'sd1) : 6'd0;
+  assign sticky_index = (shift_clamped > 7'sd1) ? 6'(shift_clamped - 7'sd2) : 6'd0;
   assign round_bit = (shift_clamped > 7'sd0) & x[round_index];
   assign sticky_bit = (shift_clamped > 7'sd1) & below_or[sticky_index];
 
