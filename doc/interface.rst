@@ -5,7 +5,7 @@ The engine has one clock, one reset, one input stream, one output stream, the sl
 the scan ports. Both streams are AXI4-Stream and are synchronous to ``clk``. This page gives
 everything that is visible at the ports, and is meant to be complete enough to verify the
 block from. The arithmetic that produces the output values is in the specification
-(:doc:`spec`), section Arithmetic.
+(the Specification, section Arithmetic).
 
 Ports
 -----
@@ -82,15 +82,16 @@ Configuration packet
 
 A configuration packet has exactly two beats of kind 4, the second with ``tlast``.
 
-====  =========  ===========  ======================================================
-beat  bits       field        meaning
-====  =========  ===========  ======================================================
-0     7:0        prb_start    first PRB of the range, recorded and compared only
-0     15:8       prb_count    PRBs in the range, 1 to 144
-0     23:16      layer_mask   active layers, bit ``l`` for layer ``l``
-0     28:24      out_gain     output gain exponent ``g``, 0 to 31
-1     32s+31:32s lambda(s)    noise regularization of subband ``s``, unsigned, s = 0 to 11
-====  =========  ===========  ======================================================
+====  ============  ===========  ======================================================
+beat  bits          field        meaning
+====  ============  ===========  ======================================================
+0     7:0           prb_start    first PRB of the range, recorded and compared only
+0     15:8          prb_count    PRBs in the range, 1 to 144
+0     23:16         layer_mask   active layers, bit ``l`` for layer ``l``
+0     28:24         out_gain     output gain exponent ``g``, 0 to 31
+1     32s+31:32s    lambda(s)    noise regularization of subband ``s``, unsigned,
+                                 s = 0 to 11
+====  ============  ===========  ======================================================
 
 Other bits of beat 0 are ignored. A packet is taken into the shadow registers only when its
 second beat with ``tlast`` is accepted. A packet with a ``tlast`` on its first beat, more than

@@ -8,7 +8,7 @@ beams of each resource element (RE) after the fixed spatial DFT and combines the
 spacing. A slot of 0.5 ms is 614,400 cycles.
 
 The ports, beat formats, configuration packet, ordering rules and reset behaviour are in
-:doc:`interface`. This page gives the arithmetic, which every output follows bit for bit, and
+the Interface page. This page gives the arithmetic, which every output follows bit for bit, and
 the implementation: units, memories, passes, budgets, clocking and floorplan.
 
 In each slot the engine does three things with its eight-lane complex multiply-accumulate
@@ -140,7 +140,7 @@ A data RE ``y`` of subband ``s`` with weights becomes, for every active layer ``
     ``z(l) = rs(sum_b Wm(l, b) y(b), -(eW + g), 16)``
 
 where ``g`` is ``out_gain``. Inactive layers are 0. An RE without weights gives zeros and the
-flag (:doc:`interface`, section Zero weights).
+flag (the Interface page, section Zero weights).
 
 Size of the numbers
 ~~~~~~~~~~~~~~~~~~~

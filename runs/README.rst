@@ -1,0 +1,30 @@
+Layout runs
+===========
+
+Each run that decided something has a record beside this table. Slack figures are the
+flow's own at the stage reached, except where a record names sign-off. Hold is the worst at
+any corner the flow repaired.
+
+===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
+run  record                              stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow    DRC        area
+===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
+1    `01-grid-m8-over-rows.rst`_         floorplan        n/a         n/a         n/a        n/a         n/a        failed in the grid
+2    `02-first-placement.rst`_           placement        n/a         n/a         n/a        n/a         n/a        248.4 um core, 48.5%
+3    `03-first-clock-tree.rst`_          clock tree       -81.1       n/r         +1.6       n/a         n/a        as run 2
+4    `04-global-route.rst`_              global route     -45.3       n/r         +2.7       57 tracks   n/a        as run 2
+5    `05-scan-enable-and-reset.rst`_     global route     -49.9       n/r         n/r        n/r         n/a        as run 2
+6    `06-first-route.rst`_               detailed route   +26.7       0           -29.8      0           1          as run 2
+7    `07-eco-and-views.rst`_             ECO, views       +51.5       0           +10.0      0           0          96,678 cells
+8    `08-signoff-timing.rst`_            sign-off timing  +59.5       0           +10.4      0           0          layout of run 7
+===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
+
+n/a: the stage does not give the figure. n/r: not recorded in that run.
+
+.. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
+.. _02-first-placement.rst: 02-first-placement.rst
+.. _03-first-clock-tree.rst: 03-first-clock-tree.rst
+.. _04-global-route.rst: 04-global-route.rst
+.. _05-scan-enable-and-reset.rst: 05-scan-enable-and-reset.rst
+.. _06-first-route.rst: 06-first-route.rst
+.. _07-eco-and-views.rst: 07-eco-and-views.rst
+.. _08-signoff-timing.rst: 08-signoff-timing.rst
