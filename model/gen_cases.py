@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import cmath
+import copy
 import math
 import os
 import random
@@ -90,8 +91,8 @@ class Scene:
         self.paths = faded
         self.build()
 
-    def add_interferer(self, beam, amplitude):
-        self.extra.append((beam, amplitude))
+    def add_interferer(self, beam, amplitude, subbands=None):
+        self.extra.append((beam, amplitude, subbands))
 
     def symbols(self, qam):
         values = []
@@ -111,8 +112,8 @@ class Scene:
         for b in range(16):
             v = sum(h[b][l] * x[l] for l in range(self.layers)) * self.scale
             v += sigma * gaussian(self.rng)
-            for (beam, amplitude) in self.extra:
-                if beam == b:
+            for (beam, amplitude, subbands) in self.extra:
+                if beam == b and (subbands is None or subband in subbands):
                     v += amplitude * gaussian(self.rng)
             values.append(quantize(v))
         return values
@@ -419,10 +420,11 @@ def case_range():
     case.symbol(scene, DMRS, 1728)
     case.symbol(scene, DATA, 300)
 
-    # A full slot that uses the covariance of every subband
+    # A full slot that uses the covariance of every subband, with a data RE of subband 0
+    # while only subband 0 has weights
     scene.drift()
     case.strobe()
-    case.columns(scene, 12, 2)
+    case.columns(scene, 12, 2, inserts={2: [lone_beat(case, scene, DATA, True)]})
     case.symbol(scene, DMRS, 1728)
     case.symbol(scene, DATA, 1728)
     case.config(24, 0x03, gain, [v + 5000 for v in full])
@@ -458,21 +460,27 @@ def case_interferer():
     lambdas = lambdas_for(scene, 2, samples)
     case.config(24, 0x0F, 16, lambdas)
     case.set_shape(24, 0x0F)
-    for slot in range(1, 6):
-        if slot == 4:
-            scene.add_interferer(quiet_beam, 1200.0)
+
+    # Then one more interferer in each subband every other slot, so that every diagonal
+    # position of T (beam modulo 8) fails the test on its own once
+    arrivals = {4: (quiet_beam, quiet_beam), 6: (0, 9), 8: (2, 11), 10: (4, 13), 12: (7, 8)}
+    for slot in range(1, 14):
+        if slot in arrivals:
+            for subband, beam in enumerate(arrivals[slot]):
+                scene.add_interferer(beam, 1200.0, (subband,))
         case.strobe()
         case.columns(scene, 2, 4)
         case.symbol(scene, DMRS, 288)
         case.symbol(scene, DATA, 60)
     engine = case.write()
 
-    # Warm starts kept while the beam is quiet, dropped after the interferer appears
+    # Warm starts kept while the beam is quiet, dropped by the new beam alone
     for slot in (3, 4):
         for update in updates_of(engine, slot):
             assert update["warm"] and not update["restart"], update
-    for update in updates_of(engine, 5):
-        assert update["warm"] and update["restart"], update
+    for slot, beams in arrivals.items():
+        for update in updates_of(engine, slot + 1):
+            assert update["restart"] and update["failing"] == [beams[update["subband"]]], update
     return engine
 
 
@@ -641,10 +649,17 @@ def case_corners():
     case.symbol(scene, DMRS, 144)
     case.strobe()
     case.beat(5, False, 0)
-    columns = saturating_columns(case.engine, scene, 0xFF)
-    for l, column in enumerate(columns):
-        case.beat(COLUMN, l == 7, model.pack_beat(column))
-    case.symbol(scene, DATA, 60)
+    # Every layer takes the same column, then a second block turns it by -j, so that each
+    # layer saturates once in its real and once in its imaginary part
+    column = saturating_columns(case.engine, scene, 0xFF)[0]
+    saturated_parts = []
+    for turned in (column, [(im, -re) for re, im in column]):
+        for l in range(8):
+            case.beat(COLUMN, l == 7, model.pack_beat(turned))
+        wm = case.engine.weights[0][0]
+        saturated_parts.append([[p for p in range(2) if any(w[p] == 2047 for w in wm[l])]
+                                for l in range(8)])
+        case.symbol(scene, DATA, 30)
     saturating_slot = case.slot
 
     # Sums so small that A is taken without a shift
@@ -658,11 +673,36 @@ def case_corners():
         case.columns(quiet, 1, 4)
         case.symbol(quiet, DMRS, 144)
         case.symbol(quiet, DATA, 40)
+    quiet_slot = case.slot
+
+    # Output sums that lie exactly half way, at a shift of 15
+    probe = copy.deepcopy(case.engine)
+    tie_lambdas = [1 << 20] + [0] * 11
+    first, second = model.config_beats(0, 12, 0xFF, 0, tie_lambdas)
+    for data in (first, second):
+        probe.beat(CONFIG, data == second, data)
+    probe.strobe()
+    for l in range(8):
+        probe.beat(COLUMN, l == 7, model.pack_beat(scene.column(0, l)))
+    gain = -15 - probe.weights[0][1]
+    assert 0 <= gain <= 31
+    case.config(12, 0xFF, gain, tie_lambdas)
+    case.strobe()
+    case.set_shape(12, 0xFF)
+    case.columns(scene, 1, 8)
+    wm, e_w = case.engine.weights[0]
+    assert -(e_w + gain) == 15
+    for layer in range(8):
+        for part in range(2):
+            for odd in (False, True, False, True):
+                values = tie_sample(case.rng, scene, wm[layer], part, 15, odd)
+                case.beat(DATA, False, model.pack_beat(values))
+    case.symbol(scene, DATA, 2)
     engine = case.write()
 
     for update in updates_of(engine, 2):
         assert not update["warm"]
-    for slot in (case.slot - 1, case.slot):
+    for slot in (quiet_slot - 1, quiet_slot):
         assert [u["e_a"] for u in updates_of(engine, slot)] == [0]
 
     # Sums saturated by the first run must come down by the second run alone
@@ -670,9 +710,31 @@ def case_corners():
     assert any(saturated[i][j][0] == top and lowered[i][j][0] < top - (1 << 27)
                for (i, j) in model.TRIANGLE if (i + j) % 2)
     assert [w["e_w"] for w in engine.weight_log if w["slot"] == 7][0] < -40
-    last = [w for w in engine.weight_log if w["slot"] == saturating_slot][-1]
-    assert any(abs(v) == 2047 for row in last["wm"] for w in row for v in w)
+    for l in range(8):
+        assert sorted(saturated_parts[0][l] + saturated_parts[1][l]) == [0, 1], saturated_parts
     return engine
+
+
+def tie_sample(rng, scene, weights, part, shift, odd):
+    """An RE whose sum for one layer and part is an exact tie at the shift."""
+    modulus = 1 << (shift + 1)
+    target = (3 if odd else 1) << (shift - 1)
+    beams = [b for b in range(16) if weights[b][0] & 1]
+    for _ in range(10000):
+        values = list(scene.sample(0))
+        beam = rng.choice(beams)
+        real = sum(w[0] * v[0] - w[1] * v[1] for w, v in zip(weights, values))
+        imag = sum(w[0] * v[1] + w[1] * v[0] for w, v in zip(weights, values))
+        step = ((target - (imag if part else real)) * pow(weights[beam][0], -1, modulus)) % modulus
+        old = values[beam][part]
+        for new in (old + step, old + step - modulus):
+            if -2048 <= new <= 2047:
+                values[beam] = (values[beam][0], new) if part else (new, values[beam][1])
+                real = sum(w[0] * v[0] - w[1] * v[1] for w, v in zip(weights, values))
+                imag = sum(w[0] * v[1] + w[1] * v[0] for w, v in zip(weights, values))
+                assert (imag if part else real) % modulus == target
+                return values
+    raise AssertionError("no tie found")
 
 
 def weight_parts(columns, xm, active):
@@ -758,6 +820,17 @@ def case_gaps():
         if gap:
             case.idle(gap)
         case.symbol(scene, DATA, 2)
+
+    # Data REs straight behind the last column, while the column scale moves the weight exponent
+    exponents = []
+    for divisor in (8, 1, 32, 2):
+        case.drain(100)
+        for l in range(8):
+            column = [(re // divisor, im // divisor) for re, im in scene.column(0, l)]
+            case.beat(COLUMN, l == 7, model.pack_beat(column))
+        exponents.append(case.engine.weights[0][1])
+        case.symbol(scene, DATA, 3)
+    assert all(a != b for a, b in zip(exponents, exponents[1:])), exponents
     return case.write()
 
 

@@ -245,12 +245,14 @@ def update_inverse(r_upper, lam, start, trace=None):
         xm, e_x, klass = cold_start(s_sum)
     restart = False
     diagonal = None
+    failing = []
     e_x_start = e_x
 
     for k in range(2):
         tm = product_t(am, xm, e_a, e_x)
         if k == 0 and warm:
             diagonal = diagonal_range(tm)
+            failing = [r for r in range(BEAMS) if not 0 <= tm[r][r][0] < 1536]
             if warm_start_fails(tm):
                 restart = True
                 xm, e_x, klass = cold_start(s_sum)
@@ -287,7 +289,7 @@ def update_inverse(r_upper, lam, start, trace=None):
 
     if trace is not None:
         trace.update(e_a=e_a, floored=floored, warm=warm, restart=restart, diagonal=diagonal,
-                     e_x_start=e_x_start, e_x=e_x, klass=klass, am=am)
+                     failing=failing, e_x_start=e_x_start, e_x=e_x, klass=klass, am=am)
     return xm, e_x, klass
 
 
