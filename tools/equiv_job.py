@@ -24,7 +24,8 @@ target = os.path.join(folder, "in", "stages")
 shutil.rmtree(target, ignore_errors=True)
 shutil.copytree(stages, target)
 
-job = f"""input_paths:
+job = f"""# Written by tools/equiv_job.py
+input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/candidate.v', 'in/reference.v.boxes']
 verilog_design1_top: 'mmse_engine'
