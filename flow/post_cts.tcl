@@ -66,7 +66,7 @@ estimate_parasitics -placement
 # Repair slew on the scan enable tree, which the functional case analysis hides from
 # the other repairs, then hold scan_en low again
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew

@@ -16,7 +16,7 @@ read_db $::env(DESIGN_ODB)
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Write the Liberty view of this corner, or the layout views
 switch $corner {
