@@ -66,3 +66,16 @@ Short log of the layout runs that decided something, for the run records.
   - `slew/func/SS` and `slew/shift/SS`: 18 pins over, worst u_stage.u_write_gate.u_icg/SE 0.376 ns against 0.32 ns. The clock gates' SE pins hang on the scan_en tree, which the functional case analysis hides from every repair.
   - `port_buffers`: m_axis_tready meets logic with no buffer; a setup repair had removed the port buffer.
 - Fixes for the next run: after the tree, lift the case analysis on scan_en for one repair_design pass (20% slew and capacitance margin), then set it again; keep port buffers through all repairs.
+
+## 9. Sign-off timing and electrical after the port-buffer and scan-enable fixes
+
+- Layout: after the tree +13.2 ps setup, +10.0 ps hold; ECO +56.2 ps setup, +11.4 ps hold by its own count; no router violation; SLVT 20.7% of 96,494 cells.
+- slack: PASS, 42 of 42 items; setup +61.2 ps, hold +9.0 ps.
+- electrical: FAIL, 11 of 13. port_buffers now passes. `slew/func/SS` and `slew/shift/SS`: 13 pins over, worst u_lanes.u_lane[2].u_lane.u_pipe_gate.u_icg/SE 0.3485 ns against 0.32 ns. The repair after the tree found 8 slew misses on placement estimates and resized 5 cells; the routed wires are slower.
+- Also found: the ECO timed on no wires at all, because `extract_parasitics` without `-for_timing` keeps the extraction away from timing until a SPEF is read. Its "before" and "after" figures in runs 6 to 9 are therefore cell delays only; the sign-off figures above are the real ones.
+- Fixes for the next run: ECO and views extract with `-for_timing`; the ECO repairs the scan enable slew on the extracted wires (case analysis lifted for that pass); the repair after the tree takes a 40% slew margin.
+
+## 10. Sign-off timing and electrical pass
+
+- Layout: ECO on extracted wires: setup +36.7 ps and hold +7.5 ps before, 1 slew miss resized and 2,001 hold buffers (5 ps margin), setup +36.7 ps and hold +10.2 ps after; no slew violator left; router 66, 10, then 0 violations.
+- `signoff run signoff/mmse_engine.toml --only slack,electrical --out build/signoff_timing`: SIGNOFF PARTIAL, slack PASS (42 of 42), electrical PASS (13 of 13). Setup +33.9 ps, hold +9.9 ps (setup_slack_ns 0.033902, hold_slack_ns 0.009932). Paths through the SRAMs rest on their typical view and are estimates.
