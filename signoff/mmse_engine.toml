@@ -38,21 +38,22 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizer is left out of the chains, so shift keeps the functional reset path"
 
-# Feed points: a bump array of 43.2 um on the M9 straps, VDD and VSS offset by half a pitch
+# Feed points: a bump array at a 43.2 um pitch on the M9 strap centres, each VSS point
+# 18.4 um east and 11.6 um north of a VDD point
 [power]
 sources.VDD = [
-  ["M9", 4.96, 20.00], ["M9", 48.16, 20.00], ["M9", 91.36, 20.00], ["M9", 134.56, 20.00], ["M9", 177.76, 20.00], ["M9", 220.96, 20.00],
-  ["M9", 4.96, 63.20], ["M9", 48.16, 63.20], ["M9", 91.36, 63.20], ["M9", 134.56, 63.20], ["M9", 177.76, 63.20], ["M9", 220.96, 63.20],
-  ["M9", 4.96, 106.40], ["M9", 48.16, 106.40], ["M9", 91.36, 106.40], ["M9", 134.56, 106.40], ["M9", 177.76, 106.40], ["M9", 220.96, 106.40],
-  ["M9", 4.96, 149.60], ["M9", 48.16, 149.60], ["M9", 91.36, 149.60], ["M9", 134.56, 149.60], ["M9", 177.76, 149.60], ["M9", 220.96, 149.60],
-  ["M9", 4.96, 192.80], ["M9", 48.16, 192.80], ["M9", 91.36, 192.80], ["M9", 134.56, 192.80], ["M9", 177.76, 192.80], ["M9", 220.96, 192.80],
-  ["M9", 4.96, 236.00], ["M9", 48.16, 236.00], ["M9", 91.36, 236.00], ["M9", 134.56, 236.00], ["M9", 177.76, 236.00], ["M9", 220.96, 236.00],
+  ["M9", 7.36, 20.00], ["M9", 50.56, 20.00], ["M9", 93.76, 20.00], ["M9", 136.96, 20.00], ["M9", 180.16, 20.00], ["M9", 223.36, 20.00],
+  ["M9", 7.36, 63.20], ["M9", 50.56, 63.20], ["M9", 93.76, 63.20], ["M9", 136.96, 63.20], ["M9", 180.16, 63.20], ["M9", 223.36, 63.20],
+  ["M9", 7.36, 106.40], ["M9", 50.56, 106.40], ["M9", 93.76, 106.40], ["M9", 136.96, 106.40], ["M9", 180.16, 106.40], ["M9", 223.36, 106.40],
+  ["M9", 7.36, 149.60], ["M9", 50.56, 149.60], ["M9", 93.76, 149.60], ["M9", 136.96, 149.60], ["M9", 180.16, 149.60], ["M9", 223.36, 149.60],
+  ["M9", 7.36, 192.80], ["M9", 50.56, 192.80], ["M9", 93.76, 192.80], ["M9", 136.96, 192.80], ["M9", 180.16, 192.80], ["M9", 223.36, 192.80],
+  ["M9", 7.36, 236.00], ["M9", 50.56, 236.00], ["M9", 93.76, 236.00], ["M9", 136.96, 236.00], ["M9", 180.16, 236.00], ["M9", 223.36, 236.00],
 ]
 sources.VSS = [
-  ["M9", 29.76, 41.60], ["M9", 72.96, 41.60], ["M9", 116.16, 41.60], ["M9", 159.36, 41.60], ["M9", 202.56, 41.60], ["M9", 245.76, 41.60],
-  ["M9", 29.76, 84.80], ["M9", 72.96, 84.80], ["M9", 116.16, 84.80], ["M9", 159.36, 84.80], ["M9", 202.56, 84.80], ["M9", 245.76, 84.80],
-  ["M9", 29.76, 128.00], ["M9", 72.96, 128.00], ["M9", 116.16, 128.00], ["M9", 159.36, 128.00], ["M9", 202.56, 128.00], ["M9", 245.76, 128.00],
-  ["M9", 29.76, 171.20], ["M9", 72.96, 171.20], ["M9", 116.16, 171.20], ["M9", 159.36, 171.20], ["M9", 202.56, 171.20], ["M9", 245.76, 171.20],
-  ["M9", 29.76, 214.40], ["M9", 72.96, 214.40], ["M9", 116.16, 214.40], ["M9", 159.36, 214.40], ["M9", 202.56, 214.40], ["M9", 245.76, 214.40],
-  ["M9", 29.76, 257.60], ["M9", 72.96, 257.60], ["M9", 116.16, 257.60], ["M9", 159.36, 257.60], ["M9", 202.56, 257.60], ["M9", 245.76, 257.60],
+  ["M9", 25.76, 31.60], ["M9", 68.96, 31.60], ["M9", 112.16, 31.60], ["M9", 155.36, 31.60], ["M9", 198.56, 31.60], ["M9", 241.76, 31.60],
+  ["M9", 25.76, 74.80], ["M9", 68.96, 74.80], ["M9", 112.16, 74.80], ["M9", 155.36, 74.80], ["M9", 198.56, 74.80], ["M9", 241.76, 74.80],
+  ["M9", 25.76, 118.00], ["M9", 68.96, 118.00], ["M9", 112.16, 118.00], ["M9", 155.36, 118.00], ["M9", 198.56, 118.00], ["M9", 241.76, 118.00],
+  ["M9", 25.76, 161.20], ["M9", 68.96, 161.20], ["M9", 112.16, 161.20], ["M9", 155.36, 161.20], ["M9", 198.56, 161.20], ["M9", 241.76, 161.20],
+  ["M9", 25.76, 204.40], ["M9", 68.96, 204.40], ["M9", 112.16, 204.40], ["M9", 155.36, 204.40], ["M9", 198.56, 204.40], ["M9", 241.76, 204.40],
+  ["M9", 25.76, 247.60], ["M9", 68.96, 247.60], ["M9", 112.16, 247.60], ["M9", 155.36, 247.60], ["M9", 198.56, 247.60], ["M9", 241.76, 247.60],
 ]

@@ -79,3 +79,7 @@ Short log of the layout runs that decided something, for the run records.
 
 - Layout: ECO on extracted wires: setup +36.7 ps and hold +7.5 ps before, 1 slew miss resized and 2,001 hold buffers (5 ps margin), setup +36.7 ps and hold +10.2 ps after; no slew violator left; router 66, 10, then 0 violations.
 - `signoff run signoff/mmse_engine.toml --only slack,electrical --out build/signoff_timing`: SIGNOFF PARTIAL, slack PASS (42 of 42), electrical PASS (13 of 13). Setup +33.9 ps, hold +9.9 ps (setup_slack_ns 0.033902, hold_slack_ns 0.009932). Paths through the SRAMs rest on their typical view and are estimates.
+
+## 11. CI flow
+
+`make ci-flow` on the placed design of run 10: floorplan check 0 failed (16 chains of 1,044 or 1,045 flops, 466 nets in the scan enable tree, utilization 47.4% after placement repair); early sign-off SIGNOFF PARTIAL with lock, placement (taps, 89,357 cells), sdc, constrained and exceptions passing (10 minutes); equivalence EQUIVALENT (exit 0). About 12 minutes with synthesis and placement up to date.
