@@ -32,6 +32,7 @@ export MACRO_PLACE_HALO      = 2 2
 export MACRO_CHANNEL         = 25
 export MACRO_STACK_GAP       = 1.08
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/pdn_mesh.tcl
 export REMOVE_ABC_BUFFERS    = 0
 
 # Placement

@@ -83,3 +83,27 @@ Short log of the layout runs that decided something, for the run records.
 ## 11. CI flow
 
 `make ci-flow` on the placed design of run 10: floorplan check 0 failed (16 chains of 1,044 or 1,045 flops, 466 nets in the scan enable tree, utilization 47.4% after placement repair); early sign-off SIGNOFF PARTIAL with lock, placement (taps, 89,357 cells), sdc, constrained and exceptions passing (10 minutes); equivalence EQUIVALENT (exit 0). About 12 minutes with synthesis and placement up to date.
+
+## 12. Sign-off layout checks on the layout of run 10
+
+`signoff run signoff/mmse_engine.toml --only placement,macros,grid,routing,antenna,clocks,power,ir --out build/signoff_layout`
+
+| check | result |
+|---|---|
+| placement | PASS, 4 of 4 (101,839 placed cells, utilisation 49.3%) |
+| macros | PASS, 7 of 7 |
+| grid | PASS, 7 of 7 |
+| routing | PASS, 6 of 6, 0 router violations, 780,631 um of signal wire |
+| clocks | PASS, 10 of 10; latency 378 ps at SS, skew 55 ps, clock slew 58.8 ps at TT (limit 60), port skew 37 ps |
+| power | PASS, 85.7 mW at TT (SRAMs 44.7 mW, clock 7.5 mW, leakage 0.9 mW); an estimate, since the SRAM view is typical only |
+| ir | ERROR: the feed points lay on no strap (`['M9', 4.96, 20.0] lies on no wire of VDD`); the first list was computed from an assumed strap offset. Fixed to the strap centres as built (VDD at x = 7.36 + 10.8k um, VSS at 4.16 + 10.8k um) and run again. |
+| antenna | N/A, the kit has no antenna rules |
+
+## 13. Static IR drop, first reading
+
+`signoff run signoff/mmse_engine.toml --only power,ir --out build/signoff_ir`, feed points on the strap centres (36 a net, 43.2 um apart):
+
+- `drop/VDD`: 27.0% (189 mV) at u_wgt.u_ram; `drop/VSS`: 6.9% (48.4 mV) at clkbuf_leaf_2__018275_ (129.3, 23.2). Limit 3%.
+- By instance: four SRAMs at 21 to 25 mV, u_cov_1 at 106 mV and u_wgt at 189 mV (the two SRAMs that no fed VDD strap crosses). Standard cells on VDD: worst 71.5 mV, 99th percentile 49.9 mV, median 5.8 mV; on VSS worst 48.4 mV, median 5.9 mV.
+- Diagnosis: without M8 over the rows, the M9 straps are joined to each other only through the 18 nm rails, so three straps in four carry the current of their column to the nearest fed strap through the rails. The M8 straps over the SRAMs join only the straps that cross them.
+- Fix: narrow M8 straps (0.3 um) laid after the grid over every fourth rail of each net, VDD and VSS 0.81 um apart. Each lands on the M8 pads of its own net's rail stacks under the M9 straps, so it needs no via of its own and cuts no rail off; the other net's pads stay 0.08 um away. On the grid database both nets stay connected (PSM-0040), 278 straps each.
