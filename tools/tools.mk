@@ -14,8 +14,8 @@ equiv_reference = $(SYNTH_TOOL) ref --top mmse_engine --remove-port scan_out \
 	$(foreach lib,$(2),--lib $(lib)) -o $(1) $(3)
 
 # Place and route: the stock flow runs on this tool, with its own repair settings
-# stored in the database after the grid is built
-PNR_MAKE_VARS = OPENROAD_EXE=$(PNR_TOOL) POST_PDN_TCL=$(ROOT)/tools/pnr_settings.tcl
+# stored in the database before the grid is built
+PNR_MAKE_VARS = OPENROAD_EXE=$(PNR_TOOL) PRE_PDN_TCL=$(ROOT)/tools/pnr_settings.tcl
 
 # A script on a saved database, in batch
 pnr_script = $(PNR_TOOL) -threads $(THREADS) -exit $(1)
