@@ -8,10 +8,5 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(DESIGN_DEF)
 
-# Draw cells, macros and signal wires, without the rails and straps
-foreach layer {M1 M2 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Save the whole layout
 save_image -resolution 0.25 $::env(PICTURE)
