@@ -182,7 +182,7 @@ def main():
         # Search through buffers and inverters for the next scan input, else a port
         frontier = [net]
         reached_port = None
-        for step in range(8):
+        for step in range(64):
             following = []
             for current in frontier:
                 loads = loads_of.get(current, [])
