@@ -107,3 +107,19 @@ Short log of the layout runs that decided something, for the run records.
 - By instance: four SRAMs at 21 to 25 mV, u_cov_1 at 106 mV and u_wgt at 189 mV (the two SRAMs that no fed VDD strap crosses). Standard cells on VDD: worst 71.5 mV, 99th percentile 49.9 mV, median 5.8 mV; on VSS worst 48.4 mV, median 5.9 mV.
 - Diagnosis: without M8 over the rows, the M9 straps are joined to each other only through the 18 nm rails, so three straps in four carry the current of their column to the nearest fed strap through the rails. The M8 straps over the SRAMs join only the straps that cross them.
 - Fix: narrow M8 straps (0.3 um) laid after the grid over every fourth rail of each net, VDD and VSS 0.81 um apart. Each lands on the M8 pads of its own net's rail stacks under the M9 straps, so it needs no via of its own and cuts no rail off; the other net's pads stay 0.08 um away. On the grid database both nets stay connected (PSM-0040), 278 straps each.
+
+## 14. Layout with the M8 mesh
+
+- Same RTL (80,653 cells, 16,716 flops at synthesis). After the tree +13.8 ps setup, +10.0 ps hold. Router: 0 violations. ECO: setup +36.1 ps and hold +8.6 ps before, +36.1 ps and +10.2 ps after.
+- SLVT 14,701 of 101,911 cells (14.4%).
+- `--only slack,electrical,routing --out build/signoff_timing`: slack PASS 42 of 42 (setup +34.7 ps, hold +9.9 ps), electrical PASS 13 of 13, routing PASS 6 of 6 (780,710 um of wire). The M8 straps cost no signal track, since signals stop at M7.
+- Floorplan check on the ECO layout first failed on chain 0 (0 flops traced): shift hold repair had put seven hold buffers between scan_in[0]'s buffer and the first flop, past the check's search depth of eight nets. Depth raised to 64; all items pass. Equivalence of this placement: EQUIVALENT.
+
+## 15. Static IR drop with the M8 mesh
+
+`--only power,ir --out build/signoff_ir`, same 36-point bump array a net:
+
+- `drop/VDD`: 21.9% (153 mV) at u_wgt.u_ram; `drop/VSS`: 4.7% (32.7 mV) at clkbuf_leaf_2__018275_ (129.3, 23.2). Power 85.8 mW at TT.
+- Standard cells on VDD: worst 35.3 mV (was 71.5), 99th percentile 19.9 mV (was 49.9), median 3.4 mV. On VSS: worst 32.7 mV, 99th percentile 30.1 mV.
+- SRAMs on VDD: u_wgt 153 mV, u_cov_1 70 mV, the other four 20 to 25 mV. No VDD feed column of the 43.2 um array crosses the eastern pair, whose M9 straps join the mesh only beyond the SRAMs' own edge; the worst VSS cell sits in the south channel, whose short M8 straps end at the SRAMs on both sides.
+- Change of the feed model: a block inside the chip is fed where the parent's supply straps cross its M9 pins, not at bumps of its own. The sources now stand at every crossing of the M9 straps with parent straps 21.6 um apart for each net (288 points a net, written by scripts/feed_points.py). This assumption has to hold at integration, and the parent's own drop adds to the block's.
