@@ -343,6 +343,39 @@ lane's operand file, the output buffer and the configuration registers. Their te
 ``scan_en``. Scan uses 16 chains stitched by placement. Shift runs at 200 MHz in mode
 ``shift``, where ``scan_en`` is 1 by case analysis.
 
+Floorplan
+---------
+
+The outline is a square sized from the synthesized netlist: standard cells (every
+flip-flop counted as its scan twin), taps and the six SRAMs fill 48% of the core, which is
+snapped to whole rows (``flow/outline.tcl``). For the frozen RTL that gives a 253.8 um core
+inside a 258.12 um die, with a 2.16 um margin. That outline is the one the design is handed
+over with. The flow still computes it from the netlist rather than reading it from a
+setting, so a later change of the RTL must check that the outline stays.
+
+===============  ===================  ===========  =====================================
+instance         lower left (um)      orientation  place
+===============  ===================  ===========  =====================================
+``u_stage_lo``   (2.16, 44.54)        FN           west edge, pins facing east
+``u_stage_hi``   (2.16, 129.60)       FN           west edge, 1.08 um above ``u_stage_lo``
+``u_cov_0``      (83.81, 171.94)      FN           north edge, pins facing east
+``u_cov_1``      (141.06, 171.94)     N            north edge, pins facing west
+``u_inv``        (83.81, 2.16)        FN           south edge, pins facing east
+``u_wgt``        (141.06, 2.16)       N            south edge, pins facing west
+===============  ===================  ===========  =====================================
+
+Each pair faces the other across a 24.0 um channel, through which the operand network
+reaches the lanes in the centre. The staging column stands 40 um from the north and south
+edges, and every other macro is flush with the core edge, so that no short row loses its
+taps. The input stream enters on the west edge on M6, over the staging SRAMs, which block
+M1 to M4. The output stream leaves on the east edge on M4. Clock, reset, scan enable and the
+slot strobe enter on the south edge on M5, with the 16 scan chain ends spread along it.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M9 straps 1.6 um wide at a 10.8 um
+pitch joined to the rails by via stacks, narrow M8 straps over every fourth rail of each net
+that join the M9 straps into a mesh, and M8 straps over each SRAM that join its M4 supply
+pins to M9. M3 to M7 carry no straps, so that they stay free for the operand buses.
+
 Timing budgets
 --------------
 
