@@ -16,6 +16,13 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 6    `06-first-route.rst`_               detailed route   +26.7       0           -29.8      0           1          as run 2
 7    `07-eco-and-views.rst`_             ECO, views       +51.5       0           +10.0      0           0          96,678 cells
 8    `08-signoff-timing.rst`_            sign-off timing  +59.5       0           +10.4      0           0          layout of run 7
+9    `09-scan-enable-slew.rst`_          sign-off timing  +61.2       0           +9.0       0           0          96,494 cells
+10   `10-timing-pass.rst`_               sign-off timing  +33.9       0           +9.9       0           0          101,839 cells
+11   `11-ci-flow.rst`_                   CI flow          n/a         n/a         n/a        n/a         n/a        47.4% placed
+12   `12-layout-checks.rst`_             sign-off layout  n/a         n/a         n/a        0           0          49.3%
+13   `13-ir-first-reading.rst`_          sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of run 10
+14   `14-m8-mesh-layout.rst`_            sign-off timing  +34.7       0           +9.9       0           0          101,911 cells
+15   `15-ir-with-mesh.rst`_              sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of run 14
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run.
@@ -28,3 +35,11 @@ n/a: the stage does not give the figure. n/r: not recorded in that run.
 .. _06-first-route.rst: 06-first-route.rst
 .. _07-eco-and-views.rst: 07-eco-and-views.rst
 .. _08-signoff-timing.rst: 08-signoff-timing.rst
+
+.. _09-scan-enable-slew.rst: 09-scan-enable-slew.rst
+.. _10-timing-pass.rst: 10-timing-pass.rst
+.. _11-ci-flow.rst: 11-ci-flow.rst
+.. _12-layout-checks.rst: 12-layout-checks.rst
+.. _13-ir-first-reading.rst: 13-ir-first-reading.rst
+.. _14-m8-mesh-layout.rst: 14-m8-mesh-layout.rst
+.. _15-ir-with-mesh.rst: 15-ir-with-mesh.rst
