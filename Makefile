@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts grt route final eco views eqcheck ci-flow early picture vt-share clean FORCE
+.PHONY: signoff all synth floorplan place cts grt route final eco views eqcheck ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -152,6 +152,14 @@ picture:
 # Share of SLVT cells
 vt-share:
 	python3 scripts/vt_share.py $(firstword $(wildcard $(BUILD)/eco/mmse_engine.def $(RESULTS)/6_final.def $(RESULTS)/3_place.def))
+
+# Everything from a clean checkout to the hand-off views, then the sign-off and the project's own checks
+signoff: views picture
+	signoff run $(SIGNOFF) --out build/signoff_release
+	python3 scripts/slot_cycles.py
+	$(MAKE) -C tb xprop
+	$(MAKE) -C tests/scan scan
+	$(MAKE) --no-print-directory vt-share
 
 clean:
 	rm -rf $(BUILD)
