@@ -123,3 +123,17 @@ Short log of the layout runs that decided something, for the run records.
 - Standard cells on VDD: worst 35.3 mV (was 71.5), 99th percentile 19.9 mV (was 49.9), median 3.4 mV. On VSS: worst 32.7 mV, 99th percentile 30.1 mV.
 - SRAMs on VDD: u_wgt 153 mV, u_cov_1 70 mV, the other four 20 to 25 mV. No VDD feed column of the 43.2 um array crosses the eastern pair, whose M9 straps join the mesh only beyond the SRAMs' own edge; the worst VSS cell sits in the south channel, whose short M8 straps end at the SRAMs on both sides.
 - Change of the feed model: a block inside the chip is fed where the parent's supply straps cross its M9 pins, not at bumps of its own. The sources now stand at every crossing of the M9 straps with parent straps 21.6 um apart for each net (288 points a net, written by scripts/feed_points.py). This assumption has to hold at integration, and the parent's own drop adds to the block's.
+
+## 16. Static IR drop with the parent-strap feed
+
+`--only power,ir --out build/signoff_ir` on the layout of run 14, 288 feed points a net:
+
+- ir: PASS, 2 of 2. Worst drop 2.07% (14.5 mV), on VSS at u_stage_hi.u_ram; VDD worst 11.2 mV (1.6%) at u_inv.u_ram. Every SRAM between 10.5 and 14.5 mV. Power 85.8 mW at TT; the SRAM share rests on the typical view and the 4 mW a macro of the specification, so the drop is an estimate.
+- Not checked: the parent's own drop, which adds to this figure and shares the 3%.
+
+## Open items after run 16
+
+- The outline follows the netlist on every run (core 253.8 um square now, for 16,716 flops against the 10,000 of the plan); it is to be fixed in `flow/config.mk` at RTL freeze.
+- Not run on this layout: crossings, structure, drc, lvs, gatesim and the whole sign-off run.
+- The RTL reference still reads past the end of a 40-bit word in mmse_round.sv (lines 50 and 51), so the equivalence job takes x of the reference as don't-care.
+- The ECO adds about 2,000 hold buffers each run (shift paths behind scan_in and SRAM write-data pins); the tree hangs the SRAM clock pins on leaves up to 98 um from their drivers.
