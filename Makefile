@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: signoff all synth floorplan place cts grt route final eco views eqcheck ci-flow early picture vt-share clean FORCE
+.PHONY: signoff opnet-timing all synth floorplan place cts grt route final eco views eqcheck ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -153,8 +153,16 @@ picture:
 vt-share:
 	python3 scripts/vt_share.py $(firstword $(wildcard $(BUILD)/eco/mmse_engine.def $(RESULTS)/6_final.def $(RESULTS)/3_place.def))
 
+# Routed timing of the operand network by path group: SRAM read, lane operand, write-back
+opnet-timing: $(VIEWS)/mmse_engine.lef
+	@mkdir -p $(BUILD)/opnet
+	DESIGN_DEF=$(BUILD)/eco/mmse_engine.def DESIGN_SPEF=$(VIEWS)/mmse_engine.spef REPORT_DIR=$(BUILD)/opnet \
+		FLOW_HOME=$(FLOW_HOME) $(call open_pnr_script,$(ROOT)/scripts/opnet_timing.tcl) > $(BUILD)/opnet/run.log 2>&1 \
+		|| (tail -20 $(BUILD)/opnet/run.log; exit 1)
+	@grep "^opnet_timing" $(BUILD)/opnet/run.log
+
 # Everything from a clean checkout to the hand-off views, then the sign-off and the project's own checks
-signoff: views picture
+signoff: views picture opnet-timing
 	signoff run $(SIGNOFF) --out build/signoff_release
 	python3 scripts/slot_cycles.py
 	$(MAKE) -C tb xprop
