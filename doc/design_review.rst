@@ -60,7 +60,7 @@ the plan once (row C1), and that change was worked through the same way.
      - medium
      - A packet counts only when complete; the parser switches at the strobe, the
        sequencer at the slot marker, from a copy in the marker.
-     - bench run ``config``
+     - bench run ``config_switch``
    * - R7
      - A 215 um core at 48% left 0.109 um2 a cell, less than the scan flip-flops alone
        need.

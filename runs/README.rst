@@ -23,6 +23,7 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 13   `13-ir-first-reading.rst`_          sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of run 10
 14   `14-m8-mesh-layout.rst`_            sign-off timing  +34.7       0           +9.9       0           0          101,911 cells
 15   `15-ir-with-mesh.rst`_              sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of run 14
+16   `16-release-signoff.rst`_           whole sign-off   +34.7       0           +9.9       0           28 (M7)    101,911 cells, 49.3%
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run.
@@ -43,3 +44,4 @@ n/a: the stage does not give the figure. n/r: not recorded in that run.
 .. _13-ir-first-reading.rst: 13-ir-first-reading.rst
 .. _14-m8-mesh-layout.rst: 14-m8-mesh-layout.rst
 .. _15-ir-with-mesh.rst: 15-ir-with-mesh.rst
+.. _16-release-signoff.rst: 16-release-signoff.rst

@@ -1,0 +1,90 @@
+Integration notes
+=================
+
+``mmse_engine`` is handed over as a hard macro. This page gives what you need to place it,
+power it, clock it and time it at the chip level. The ports and their behaviour are on the
+Interface page, and the budgets behind the timing views in the Specification, section Timing
+budgets.
+
+Views
+-----
+
+``make views`` writes every view from the final layout into ``build/flow/views/``.
+
+==============================  ===============================================================
+file                            contents
+==============================  ===============================================================
+``mmse_engine.gds``             layout, the SRAMs' abstracts merged by name (``fakeram7_256x256``)
+``mmse_engine.lef``             abstract: outline, pins, obstructions on M1 to M7, supply pins
+``mmse_engine_ss.lib``          timing model at SS (0.63 V, 100 C), functional mode
+``mmse_engine_ff.lib``          timing model at FF, functional mode
+``mmse_engine.v``               final netlist with the scan chains stitched
+``mmse_engine.spef``            parasitics of the final layout
+``mmse_engine_func.sdc``        functional-mode constraints (1,228.8 MHz)
+``mmse_engine_shift.sdc``       scan-shift constraints (200 MHz, ``scan_en`` = 1)
+==============================  ===============================================================
+
+Each Liberty view was written in a session with one corner loaded, from the functional
+constraints without ``set_driving_cell``, so that the arcs do not include the port driver
+and the fast view does not take the slow clock-to-output. Paths through the SRAMs rest on
+the macro's typical-only view, derated by 10%, and are estimates.
+
+Placement and pins
+------------------
+
+The macro is square, ``SIZE 258.12 BY 258.12`` um in its LEF. The input stream
+(``s_axis_*``) is on the west edge on M6, with beams 0 to 7 facing the lower staging SRAM and
+beams 8 to 15 the upper one, so the beam DFT block should abut the west edge. The output
+stream (``m_axis_*``) is on the east edge on M4, for the layer demapper. ``clk``, ``rst_n``,
+``scan_en``, ``slot_strobe`` and the 16 scan chain ends are on the south edge on M5.
+
+Signals use M1 to M7 inside the macro. M8 and M9 carry power only: you may route over the
+macro on M8 and above only where the grid leaves room, and the LEF gives the obstructions.
+
+Clock and reset
+---------------
+
+``clk`` drives one tree that reaches every register and the clock pins of the six SRAMs, so
+their insertion delay matches the registers around them. The timing views include the
+insertion delay in their arcs. The port budgets count from the registers' mean clock
+arrival, so balance the chip tree to the clock pin as to any register.
+
+``rst_n`` is asynchronous and goes only to the reset synchronizer inside the macro; it needs
+no timing relation to ``clk``. Hold it low for at least two clock edges after power is good.
+
+Scan
+----
+
+Scan uses 16 chains of 1,039 or 1,040 flip-flops, from ``scan_in[c]`` to ``scan_out[c]``,
+shifted at 200 MHz with ``scan_en`` = 1. Every scan flip-flop's output is QN, so a chain
+inverts the data once per flip-flop: chains of odd length deliver the shifted pattern
+inverted. The two reset synchronizer flip-flops are on no chain. The clock gates take
+``scan_en`` as their test enable, so every register shifts. The chains are traced and shifted
+by ``make -C tests/scan scan``.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The grid has M1 and M2 rails joined by via stacks
+to M9 straps 1.6 um wide at a 10.8 um pitch, and M8 straps over each SRAM that join the
+SRAMs' M4 supply pins to M9. M3 to M7 carry no straps. Connect the chip's M9 or bumps to the
+macro's M9 straps. The sign-off drop was computed with feed points on the M9 straps on a
+43.2 um bump grid, VDD and VSS offset by half a pitch (``signoff/mmse_engine.toml``,
+``[power]``); a coarser feed raises the drop.
+
+Vt mix and IR drop
+------------------
+
+Of the 101,911 placed cells of the handed-over layout, 14,701 (14.4%) are SLVT, 14,501
+(14.2%) LVT and the rest RVT, against the specification's cap of 35% SLVT (``make
+vt-share``). Synthesis maps to all three flavours and the repairs pick SLVT only where a
+path needs it.
+
+The static drop at the workload's power (85.8 mW at TT, of which the six SRAMs are counted
+at 4 mW each at full access) is 1.61% on VDD (11.2 mV, at ``u_inv``) and 2.07% on VSS
+(14.5 mV, at ``u_stage_hi``), against 3% per rail (sign-off run 16). It assumes that the
+chip's supply straps cross the macro's M9 straps every 21.6 um for each net and feed them
+there. A coarser feed raises it: with a 43.2 um bump array of the macro's own, VDD read
+21.9% on an earlier layout. The chip's own drop adds to the macro's, so the chip must keep
+its share to 0.9% on VSS and 1.4% on VDD for the sum to stay within 3%. The SRAM power is
+the specification's assumption, not a characterized figure, so the drop is an estimate.
