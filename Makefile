@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: signoff opnet-timing all synth floorplan place cts grt route final eco views eqcheck ci-flow early picture vt-share clean FORCE
+.PHONY: signoff opnet-timing all synth floorplan place cts grt route final eco views equiv ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -122,7 +122,7 @@ $(VIEWS)/mmse_engine.lef: $(STAMPS)/views.sum
 
 # Equivalence of the placed netlist with the RTL, in the real folder behind the build link
 EQUIV_LIBS = $(SLOW_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
-eqcheck: $(EQUIV_DIR)/pass
+equiv: $(EQUIV_DIR)/pass
 $(EQUIV_DIR)/pass: $(RESULTS)/3_place.odb tools/equiv_job.py
 	@rm -f $@
 	@mkdir -p $(EQUIV_DIR)/in
@@ -141,7 +141,7 @@ early: $(RESULTS)/3_place.odb
 ci-flow: place
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equiv
 
 # Layout picture, drawn by the open tool from the DEF
 picture:

@@ -35,7 +35,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fata
 BINARY := $(BUILD)/bench/Vmmse_engine_tb
 
 # Fail unless the log ends in the pass line
-check_pass = { tail -n 40 $(1) | grep -v "^- \|^poppy:" | tail -n 1 | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(1); } \
+check_pass = { tail -n 40 $(1) | grep -v "^- \|$(four_state_trailer)" | tail -n 1 | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(1); } \
 	|| { echo "FAILED: $(1)"; grep -v "beats checked" $(1) | tail -n 12; exit 1; }
 
 .PHONY: bench build cases model-test xprop clean FORCE $(addprefix run-,$(RUNS))
