@@ -100,3 +100,61 @@ the plan once (row C1), and that change was worked through the same way.
        thresholds are 512 and 128 (spec, The update).
      - ``model/test_model.py`` (warm start kept at realistic SNR, restart on a saturated
        diagonal); bench run ``interferer``
+
+A second review of the plan, by reading alone, gave the cases below. Each was checked
+against the specification as built; only N1 was fixed, and the others stand open in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A constant covariance ``A = J + I``: the row-sum test of ``I - T`` reads 1.61 for a
+       converging estimate and restarts every slot, so the weak directions stay at 0.12 of
+       their true inverse.
+     - high
+     - The diagonal test of row C2 replaced the row-sum test.
+     - ``model/test_model.py`` (warm start kept at realistic SNR); a test of ``J + I``
+       converging to its inverse is not written yet
+   * - N2
+     - Output backpressure holds ``s_axis_tready`` low across a strobe; the REs waiting at
+       the input are accepted after it, count as the new slot and leave flagged with zero
+       weights.
+     - high
+     - Open. The slot boundary needs an in-band mark on the input stream; the interface
+       page states the current rule.
+     - none yet
+   * - N3
+     - ``rst_n`` falls just before an edge: the synchronizer's asynchronous output drops
+       ``s_axis_tready`` and ``m_axis_tvalid`` inside the neighbours' setup window, and
+       enters every clock-gate enable at once.
+     - medium
+     - Open. Two more stages without asynchronous clear would make assertion synchronous.
+     - none yet
+   * - N4
+     - Two fully correlated beams of normalized power 2000 and 1.4 with lambda 0.05 LSB:
+       ``Am`` rounds to ``[2000, 53; 53, 1]``, which is indefinite although both diagonals
+       meet the one-LSB floor.
+     - high
+     - Open. The specification states the limit (section The update); a diagonal load that
+       covers the rounding of a row is the proposed fix.
+     - bench run ``strong_beam`` shows the floor only
+   * - N5
+     - The range moves from PRBs 0 to 23 to PRBs 120 to 143: subband 0 still takes the
+       covariance of PRBs 0 to 11, which is another band.
+     - medium
+     - Open. A change of ``prb_start`` should clear the covariance of the previous slot.
+     - none yet
+   * - N6
+     - ``R`` is a raw sum, so a short last subband or an extra SRS symbol changes the output
+       amplitude by up to 3.5 dB within a slot.
+     - medium
+     - Open. A per-subband sample count that scales ``R`` or ``lambda`` is the proposed
+       fix.
+     - none yet

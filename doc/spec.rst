@@ -350,7 +350,7 @@ The outline is a square sized from the synthesized netlist: standard cells (ever
 flip-flop counted as its scan twin), taps and the six SRAMs fill 48% of the core, which is
 snapped to whole rows (``flow/outline.tcl``). For the frozen RTL that gives a 253.8 um core
 inside a 258.12 um die, with a 2.16 um margin. That outline is the one the design is handed
-over with. The flow still computes it from the netlist rather than reading it from a
+over with, from the RTL frozen at commit 0a8e968. The flow still computes it from the netlist rather than reading it from a
 setting, so a later change of the RTL must check that the outline stays.
 
 ===============  ===================  ===========  =====================================

@@ -18,3 +18,8 @@ halo items, 1,021 cells inside the halo).
 The figures set the outline: the design is 1.8 times the plan's cell count, mostly in the
 lanes (4,600 cells each) and the 18 rounding units, so the core is 248 um rather than the
 plan's 222 um.
+
+LANES stays at 8. The lanes hold about 37,000 of the design's 80,000 cells at synthesis, so
+7 lanes, the only smaller size that the 29-cycle latency allows, would remove about 4,600
+cells, which would not bring the block near the plan's 50,000 placed cells, and would need
+the split eighth layer and its own latency proof.

@@ -31,7 +31,19 @@ Also open, and written down where they belong:
   drop) are estimates;
 - the control-logic mutant bar is met at exactly its minimum, 14 of 20: six survivors change only timing or nothing that a run can see, by a reading of the RTL that no proof backs (run 16).
 
-The hand-off views (`make views`) come from this layout, not from a signed-off run.
+- five cases of a second review of the plan stand open (N2 to N6 in doc/design_review.rst):
+  REs held at the input by backpressure across a strobe join the new slot, reset assertion
+  reaches the handshakes asynchronously, 12-bit rounding can make `A` indefinite, a moved
+  PRB start reuses another band's covariance, and the output amplitude follows the sample
+  count;
+- `make signoff` has not yet been run whole from a clean checkout; its stages were run one
+  by one in the work tree (runs 14 and 16).
+
+The RTL is frozen at commit 0a8e968. LANES is 8: the lanes are 37,000 of the 80,647 cells at
+synthesis, so 7 lanes, the only smaller choice that the latency allows, would save about
+5% and could not bring the block near the plan's 50,000 placed cells. The block is flat, so
+flat timing across levels does not apply. The hand-off views (`make views`) come from this
+layout, not from a signed-off run.
 
 ## Targets and results
 
