@@ -5,18 +5,13 @@ set layout $::env(DESIGN_DEF)
 set parasitics $::env(DESIGN_SPEF)
 set out $::env(REPORT_DIR)
 
-# Read the kit, the SRAM and the final layout
+# Read the kit, the SRAM, the flow's slow and fast libraries and the final layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x256.lef
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*] {
-  if {[regexp {_(RVT|LVT|SLVT)_SS} $lib]} {
-    read_liberty $lib
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+source flow/libs.tcl
 read_def $layout
 read_spef $parasitics
 
@@ -49,8 +44,8 @@ group_path -name write_back -to $rams
 # Write the worst setup and hold path of each group
 foreach group {sram_read lane_operand write_back} {
   set file $out/opnet_$group.rpt
-  report_checks -path_delay max -path_group $group -fields {fanout cap slew} -digits 1 > $file
-  report_checks -path_delay min -path_group $group -fields {fanout cap slew} -digits 1 >> $file
-  report_checks -path_delay max -path_group $group -group_path_count 10 -format end >> $file
+  report_checks -corner slow -path_delay max -path_group $group -fields {fanout cap slew} -digits 1 > $file
+  report_checks -corner slow -path_delay min -path_group $group -fields {fanout cap slew} -digits 1 >> $file
+  report_checks -corner slow -path_delay max -path_group $group -group_path_count 10 -format end >> $file
   puts "opnet_timing: wrote $file"
 }
