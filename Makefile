@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: signoff opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
+.PHONY: signoff drc-seeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -200,12 +200,18 @@ doc-picture: picture
 vt-share:
 	python3 scripts/vt_share.py $(firstword $(wildcard $(BUILD)/eco/mmse_engine.def $(RESULTS)/6_final.def $(RESULTS)/3_place.def))
 
-# Routed timing of the operand network by path group: SRAM read, lane operand, write-back
+# Routed timing of the operand network by path group: SRAM read, lane operand, write-back.
+# OPNET_PARASITICS=FOLDER reads FOLDER/SS.spef and FOLDER/FF.spef (sign-off's parasitics),
+# else the views' SPEF serves both corners.
+OPNET_PARASITICS ?=
 opnet-timing: $(VIEWS)/mmse_engine.lef
 	@mkdir -p $(BUILD)/opnet
 	@rm -f $(BUILD)/opnet/*.rpt
 	for corner in SS FF; do \
-		CORNER=$$corner DESIGN_DEF=$(BUILD)/eco/mmse_engine.def DESIGN_SPEF=$(VIEWS)/mmse_engine.spef \
+		spef=$(VIEWS)/mmse_engine.spef; [ -z "$(OPNET_PARASITICS)" ] || spef=$(OPNET_PARASITICS)/$$corner.spef; \
+		[ -f $$spef ] || { echo "opnet_timing: FAIL, no parasitics $$spef"; exit 1; }; \
+		echo "opnet_timing: $$corner parasitics $$spef"; \
+		CORNER=$$corner DESIGN_DEF=$(BUILD)/eco/mmse_engine.def DESIGN_SPEF=$$spef \
 		REPORT_DIR=$(BUILD)/opnet FLOW_HOME=$(FLOW_HOME) $(call open_pnr_script,$(ROOT)/scripts/opnet_timing.tcl) \
 		> $(BUILD)/opnet/run_$$corner.log 2>&1 || (tail -20 $(BUILD)/opnet/run_$$corner.log; exit 1) || exit 1; \
 	done
@@ -219,11 +225,15 @@ clock-report: $(VIEWS)/mmse_engine.lef
 		|| (tail -20 $(BUILD)/clock/run.log; exit 1)
 	@grep "^clock_report" $(BUILD)/clock/run.log
 
-# Everything from a clean checkout to the hand-off views, then the sign-off and the project's own checks
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
-signoff: views picture congestion-map opnet-timing clock-report
+# Everything from a clean checkout to the hand-off views, then the sign-off with the release bars,
+# the operand-network report on sign-off's parasitics, DRC on two more draws of windows and the
+# project's own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_OUT := build/signoff_release
+signoff: views picture congestion-map clock-report
 	@status=0; \
-	signoff run $(SIGNOFF) --out build/signoff_release $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF) --release --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory opnet-timing OPNET_PARASITICS=$(ROOT)/$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory drc-seeds || status=1; \
 	python3 scripts/slot_cycles.py || status=1; \
 	$(MAKE) -C tb xprop || status=1; \
 	$(MAKE) -C tests/scan scan || status=1; \
@@ -233,6 +243,24 @@ signoff: views picture congestion-map opnet-timing clock-report
 	$(MAKE) --no-print-directory views-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status
+
+# Sign-off's DRC on more draws of windows than the default one, each in its own folder
+DRC_SEEDS ?= 2 3
+drc-seeds:
+	@status=0; jobs=; \
+	for seed in $(DRC_SEEDS); do \
+		signoff run $(SIGNOFF) --only drc --seed $$seed --out build/signoff_drc_seed$$seed \
+			> build/signoff_drc_seed$$seed.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for seed in $(DRC_SEEDS); do echo "drc seed $$seed:"; tail -n 4 build/signoff_drc_seed$$seed.log; done; \
+	exit $$status
+
+# The committed views: the LEF and both Liberty views of the last 'make views', which sign-off's
+# rebuilt check holds to the build
+views-update: $(VIEWS)/mmse_engine.lef
+	@mkdir -p views
+	cp $(VIEWS)/mmse_engine.lef $(VIEWS)/mmse_engine_ss.lib $(VIEWS)/mmse_engine_ff.lib views/
 
 clean:
 	rm -rf $(BUILD)
