@@ -30,6 +30,19 @@ figure = "die_area_um2"
 min = 66347
 max = 66348
 
+# The committed hand-off views (views/), written by 'make views' and copied by 'make views-update'
+[[rebuilt]]
+committed = "views/mmse_engine.lef"
+built = "build/flow/views/mmse_engine.lef"
+
+[[rebuilt]]
+committed = "views/mmse_engine_ss.lib"
+built = "build/flow/views/mmse_engine_ss.lib"
+
+[[rebuilt]]
+committed = "views/mmse_engine_ff.lib"
+built = "build/flow/views/mmse_engine_ff.lib"
+
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
