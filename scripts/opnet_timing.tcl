@@ -68,7 +68,8 @@ dict for {group range} $groups {
 # Report each group's worst path, its ten worst endpoints and its endpoint count
 set file $out/opnet_timing_$corner.rpt
 set report [open $file w]
-puts $report "Operand network, $kind at $corner, routed layout with the views' parasitics\n"
+set spef $::env(DESIGN_SPEF)
+puts $report "Operand network, $kind at $corner, routed layout with parasitics [file tail [file dirname $spef]]/[file tail $spef]\n"
 set empty {}
 foreach group [dict keys $groups] {
   set ends [find_timing_paths -path_group $group -path_delay $check -group_path_count 1000000 \
