@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: signoff drc-seeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
+.PHONY: signoff signoff-record drc-seeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -227,7 +227,8 @@ clock-report: $(VIEWS)/mmse_engine.lef
 
 # Everything from a clean checkout to the hand-off views, then the sign-off with the release bars,
 # the operand-network report on sign-off's parasitics, DRC on two more draws of windows and the
-# project's own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# project's own checks. The release bars compare the figures with runs/signoff.csv, which
+# signoff-record renews.
 SIGNOFF_OUT := build/signoff_release
 signoff: views picture congestion-map clock-report
 	@status=0; \
@@ -243,6 +244,12 @@ signoff: views picture congestion-map clock-report
 	$(MAKE) --no-print-directory views-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status
+
+# Renew runs/signoff.csv from the built design, in a sign-off run of its own (RECORD_ONLY=CHECKS
+# limits it to the checks that give figures)
+RECORD_ONLY ?=
+signoff-record:
+	signoff run $(SIGNOFF) --record $(if $(RECORD_ONLY),--only $(RECORD_ONLY)) --out build/signoff_record
 
 # Sign-off's DRC on more draws of windows than the default one, each in its own folder
 DRC_SEEDS ?= 2 3
