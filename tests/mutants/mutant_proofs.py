@@ -65,6 +65,12 @@ def edit(text, anchor, new, mode):
     return text.replace(anchor, anchor + new)
 
 
+def reach(check, event):
+    """Add an assertion that fails where the event happens, which shows that the check's
+    assumptions leave the event reachable."""
+    return edit(check, "    if (proof_cycles >= 3'd2) begin\n", "      assert (!(%s));\n" % event, "after")
+
+
 # Rounder against its mutated copy, both fed the same free inputs
 ROUND_PROOF = """module round_proof (
   input logic        clk,
@@ -129,15 +135,14 @@ CHECK_103 = """
 """
 
 CHECK_104 = """
-  // Mutant 104: the weight exponent written in every cycle of C_WWRITE_WAIT
+  // Mutant 104: the write enable of the weight exponents stuck at 1, so that the entry of the
+  // subband in update takes exponent_w_value in every cycle of every state, reset included
   logic [6:0]        shadow_exponent_w [12];
   logic signed [7:0] shadow_apply_shift [12];
   logic signed [7:0] shadow_shift;
 
   always_ff @(posedge clk) begin
-    if (state == C_WWRITE_WAIT) begin
-      shadow_exponent_w[update_subband] <= exponent_w_value;
-    end
+    shadow_exponent_w[update_subband] <= exponent_w_value;
   end
 
   always_ff @(posedge clk) begin
@@ -155,6 +160,26 @@ CHECK_104 = """
     end
   end
 
+  // Keep the inputs of the last exponent written
+  logic signed [6:0] written_stored;
+  logic [4:0]        written_weight_shift;
+
+  always_ff @(posedge clk) begin
+    if (exponent_w_write) begin
+      written_stored <= exponent_stored;
+      written_weight_shift <= weight_shift;
+    end
+  end
+
+  // Name the weight states and the update loop
+  logic in_weights;
+  logic in_loop;
+  logic at_rest;
+
+  assign in_weights = (state == C_WMEAS) | (state == C_WMEAS_WAIT) | (state == C_WWRITE) | (state == C_WWRITE_WAIT);
+  assign at_rest = (state == C_IDLE) | (state == C_GROUP) | (state == C_GROUP_WAIT) | (state == C_MARKER);
+  assign in_loop = ~in_weights & ~at_rest;
+
   always_comb begin
     if (proof_cycles == 3'd0) begin
       for (int index = 0; index < 12; index++) begin
@@ -163,7 +188,28 @@ CHECK_104 = """
       end
     end
     if (proof_cycles <= 3'd1) assume (rst);
-    if (proof_cycles >= 3'd2 && start_apply && !start_pass.zero) assert (shadow_shift == start_pass.shift);
+    if (proof_cycles >= 3'd2) begin
+      // The reader: an apply with weights takes the shift of its subband
+      if (start_apply && !start_pass.zero) assert (shadow_shift == start_pass.shift);
+
+      // Strengthen the induction
+      assert (state <= C_WWRITE_WAIT);
+      if (in_loop) assert (weights_valid == 12'd0);
+      for (int index = 0; index < 12; index++) begin
+        if (weights_valid[index] && !(in_weights && update_subband == 4'(index))) begin
+          assert (shadow_exponent_w[index] == exponent_w[index]);
+          assert (shadow_apply_shift[index] == apply_shift[index]);
+        end
+      end
+      if (at_rest && subband_bit(weights_valid, update_subband)) begin
+        assert (exponent_stored == written_stored);
+        assert (weight_shift == written_weight_shift);
+        for (int index = 0; index < 12; index++) begin
+          if (update_subband == 4'(index))
+            assert (exponent_w[index] == written_stored - 7'sd48 + 7'(signed'({2'b00, written_weight_shift})));
+        end
+      end
+    end
   end
 """
 
@@ -182,8 +228,8 @@ CHECK_107 = """
   // Differ only in the second iteration, and only at the subband in update
   logic in_iteration;
 
-  assign in_iteration = (state == C_TLOAD) | (state == C_TSTREAM) | (state == C_TCHECK)
-                        | (state == C_XULOAD) | (state == C_XUSTREAM) | (state == C_XDONE);
+  assign in_iteration = (state == C_TLOAD) | (state == C_TSTREAM) | (state == C_TCHECK) | (state == C_XULOAD)
+                        | (state == C_XUSTREAM) | (state == C_XSCALE) | (state == C_XDONE);
 
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
@@ -315,6 +361,11 @@ CHECK_29_POP = """
   end
 """
 
+# Mutant 96 is proved in four parts. The normalize unit proof assumes that the context of an
+# XU row keeps its address from the row's last element to seven cycles after it, as long as
+# no reset comes. The lane proof gives the four cycles from an element to its result, the
+# operand network proof gives the address at the network's output, assuming that the
+# sequencer's elements keep it, and the sequencer proof shows that they do.
 CHECK_96 = """
   // Mutant 96: the packer's base address taken in every cycle
   logic [7:0] shadow_pack_base;
@@ -323,37 +374,289 @@ CHECK_96 = """
     shadow_pack_base <= ctx_r2.addr;
   end
 
+  // Hold the address of an XU row's context for three cycles after its result
+  logic       row_xu;
+  logic [1:0] address_hold;
+  logic [7:0] address_held;
+
+  assign row_xu = res_valid & (ctx_d[3].dest == DEST_XU);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_hold <= 2'd0;
+    end else if (row_xu) begin
+      address_hold <= 2'd3;
+      address_held <= ctx_d[3].addr;
+    end else if (address_hold != 2'd0) begin
+      address_hold <= address_hold - 2'd1;
+    end
+  end
+
   always_comb begin
-    assume (!scan_en);
     if (proof_cycles <= 3'd1) assume (rst);
-    if (proof_cycles >= 3'd2 && pack_emit && !second_pending) assert (shadow_pack_base == pack_base);
+    if (proof_cycles >= 3'd2) begin
+      // Proved by m96_lane and m96_opnet
+      if (row_xu) begin
+        assume ((ctx_d[2].addr == ctx_d[3].addr) && (ctx_d[1].addr == ctx_d[3].addr));
+        assume ((ctx_d[0].addr == ctx_d[3].addr) && (issue_ctx.addr == ctx_d[3].addr));
+      end
+      if (address_hold != 2'd0) assume (issue_ctx.addr == address_held);
+
+      if (pack_emit && !second_pending) assert (shadow_pack_base == pack_base);
+    end
   end
 """
 
-CHECK_94 = """
-  // Mutant 94: lane 0 writes a conjugate flag from fw_conj at every file clock, also in reset
-  if (PROOF) begin : g_proof
-%s
-    logic [15:0] shadow_file_conj;
+CHECK_96_LANE = """
+  // Mutant 96: a result leaves four cycles after the last element of its sum, with no reset between
+  logic [3:0] last_issued;
 
-    always_ff @(posedge clk) begin
-      if (file_clk) begin
-        if (fl_en) begin
-          shadow_file_conj <= {16{fl_conj}};
-        end else begin
-          shadow_file_conj[fw_idx] <= fw_conj;
-        end
-      end
-    end
-
-    always_comb begin
-      assume (!scan_en);
-      if (proof_cycles == 3'd0) assume (shadow_file_conj == file_conj);
-      if (proof_cycles <= 3'd1) assume (rst);
-      if (proof_cycles >= 3'd2 && op_valid && !op_b_ext) assert (shadow_file_conj[op_b_idx] == file_conj[op_b_idx]);
+  always_ff @(posedge clk) begin
+    last_issued[0] <= op_valid & op_last & ~rst;
+    for (int step = 1; step < 4; step++) begin
+      last_issued[step] <= last_issued[step-1] & ~rst;
     end
   end
-""" % START.replace("\n  ", "\n    ")
+
+  always_comb begin
+    if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2 && res_valid) assert (last_issued[3]);
+  end
+"""
+
+# Hold the address of the sequencer's XU elements, and mark the cycles after an A element
+ELEMENT_HOLD = """
+  logic       element_xu;
+  logic       element_anorm;
+  logic [3:0] element_xu_hold;
+  logic [7:0] element_xu_address;
+  logic [3:0] element_anorm_hold;
+
+  assign element_xu = cmd.valid & (cmd.ctx.dest == DEST_XU);
+  assign element_anorm = cmd.valid & cmd.anorm;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      element_xu_hold <= 4'd0;
+      element_anorm_hold <= 4'd0;
+    end else begin
+      if (element_xu) begin
+        element_xu_hold <= 4'd8;
+        element_xu_address <= cmd.ctx.addr;
+      end else if (element_xu_hold != 4'd0) begin
+        element_xu_hold <= element_xu_hold - 4'd1;
+      end
+      if (element_anorm) begin
+        element_anorm_hold <= 4'd8;
+      end else if (element_anorm_hold != 4'd0) begin
+        element_anorm_hold <= element_anorm_hold - 4'd1;
+      end
+    end
+  end
+"""
+
+# Keep the address for eight cycles after an XU element, and no A element within eight cycles
+# of one on either side
+ELEMENT_RULES = """
+      {0} (!(element_anorm && (cmd.ctx.dest == DEST_XU)));
+      if (element_xu_hold != 4'd0) {0} ((cmd.ctx.addr == element_xu_address) && !element_anorm);
+      if (element_anorm_hold != 4'd0) {0} (!element_xu);
+"""
+
+CHECK_96_OPNET = ELEMENT_HOLD + """
+  // Mutant 96: an XU row's context keeps its address for seven cycles after its last element
+  logic       row_xu;
+  logic [2:0] context_hold;
+  logic [7:0] context_held;
+
+  assign row_xu = op_valid & op_last & (issue_ctx.dest == DEST_XU);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_hold <= 3'd0;
+    end else if (row_xu) begin
+      context_hold <= 3'd7;
+      context_held <= issue_ctx.addr;
+    end else if (context_hold != 3'd0) begin
+      context_hold <= context_hold - 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2) begin
+      // Proved of the sequencer by m96_seq%s
+      if (context_hold != 3'd0) assert (issue_ctx.addr == context_held);
+    end
+  end
+""" % ELEMENT_RULES.format("assume")
+
+CHECK_96_SEQ = "\n  // Mutant 96: the sequencer's XU elements keep their address" + ELEMENT_HOLD + """
+  always_comb begin
+    if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2) begin%s    end
+  end
+""" % ELEMENT_RULES.format("assert")
+
+# Mutant 94 is proved in three parts, each on one unit. The lane proof assumes that the lane
+# reads its file only once every entry has been written since the reset. The operand network
+# proof shows this at the lane's ports, assuming it of the elements that the sequencer issues,
+# and the sequencer proof shows it of the elements.
+FILE_READ = "cmd.valid & (cmd.op == OP_MAC) & ((cmd.mode == MODE_ELEM) | cmd.anorm)"
+
+CHECK_94 = """
+  // Mutant 94: lane 0 also takes fw_conj at a file clock without a write, which a reset gives
+  logic [15:0]        shadow_file_conj;
+  logic [15:0]        file_written;
+  logic               shadow_b_conj_1;
+  logic               shadow_negate_ii_2;
+  logic               shadow_negate_ri_2;
+  logic signed [32:0] shadow_addend_re;
+  logic signed [32:0] shadow_addend_im;
+  logic signed [32:0] shadow_addend_re_3;
+  logic signed [32:0] shadow_addend_im_3;
+  logic signed [39:0] shadow_acc_re;
+  logic signed [39:0] shadow_acc_im;
+
+  always_ff @(posedge clk) begin
+    if (file_clk) begin
+      if (fl_en) begin
+        shadow_file_conj <= {16{fl_conj}};
+      end else begin
+        shadow_file_conj[fw_idx] <= fw_conj;
+      end
+    end
+  end
+
+  // Mark the entries written since the reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      file_written <= 16'd0;
+    end else if (fl_en) begin
+      file_written <= 16'hffff;
+    end else if (fw_en) begin
+      file_written[fw_idx] <= 1'b1;
+    end
+  end
+
+  // Follow the mutant's flag to the accumulator
+  assign shadow_addend_re = rr_sum_term + rr_carry_term
+                            + (33'(ii_rows_2[0]) ^ {33{shadow_negate_ii_2}}) + (33'(ii_rows_2[1]) ^ {33{shadow_negate_ii_2}})
+                            + (shadow_negate_ii_2 ? 33'sd2 : 33'(2 * PRODUCT_OFFSET)) + preload_re;
+  assign shadow_addend_im = (33'(ri_rows_2[0]) ^ {33{shadow_negate_ri_2}}) + (33'(ri_rows_2[1]) ^ {33{shadow_negate_ri_2}})
+                            + ir_sum_term + ir_carry_term
+                            + (shadow_negate_ri_2 ? 33'sd2 - PRODUCT_OFFSET : PRODUCT_OFFSET)
+                            + (negate_ir_2 ? 33'sd2 - PRODUCT_OFFSET : PRODUCT_OFFSET) + preload_im;
+
+  always_ff @(posedge clk) begin
+    if (pipe_clk) begin
+      shadow_b_conj_1 <= op_b_ext ? op_b_conj : shadow_file_conj[op_b_idx];
+      shadow_negate_ii_2 <= ~(a_conj_1 ^ shadow_b_conj_1);
+      shadow_negate_ri_2 <= shadow_b_conj_1;
+      shadow_addend_re_3 <= shadow_addend_re;
+      shadow_addend_im_3 <= shadow_addend_im;
+      if (valid_3) begin
+        shadow_acc_re <= (first_3 ? 40'sd0 : shadow_acc_re) + 40'(shadow_addend_re_3);
+        shadow_acc_im <= (first_3 ? 40'sd0 : shadow_acc_im) + 40'(shadow_addend_im_3);
+      end
+    end
+  end
+
+  always_comb begin
+    assume (!scan_en);
+    if (proof_cycles == 3'd0) begin
+      assume (shadow_file_conj == file_conj);
+      assume (shadow_b_conj_1 == b_conj_1);
+      assume ((shadow_negate_ii_2 == negate_ii_2) && (shadow_negate_ri_2 == negate_ri_2));
+      assume ((shadow_addend_re_3 == addend_re_3) && (shadow_addend_im_3 == addend_im_3));
+      assume ((shadow_acc_re == acc_re) && (shadow_acc_im == acc_im));
+    end
+    if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2) begin
+      // Proved at the lane's ports by m94_opnet
+      if (op_valid && !op_b_ext) assume (file_written == 16'hffff);
+
+      for (int entry = 0; entry < 16; entry++) begin
+        if (file_written[entry]) assert (shadow_file_conj[entry] == file_conj[entry]);
+      end
+      if (valid_1) assert (shadow_b_conj_1 == b_conj_1);
+      if (valid_2) assert ((shadow_negate_ii_2 == negate_ii_2) && (shadow_negate_ri_2 == negate_ri_2));
+      if (valid_3) assert ((shadow_addend_re_3 == addend_re_3) && (shadow_addend_im_3 == addend_im_3));
+      assert ((shadow_acc_re == res_re) && (shadow_acc_im == res_im));
+    end
+  end
+"""
+
+# Mark lane 0's entries written by the elements since the reset
+COMMAND_WRITTEN = """
+  logic [15:0] command_written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_written <= 16'd0;
+    end else if (cmd.valid & (cmd.op == OP_FL) & (cmd.lane == 3'd0)) begin
+      command_written <= 16'hffff;
+    end else if (cmd.valid & (cmd.op == OP_FW) & (cmd.lane == 3'd0)) begin
+      command_written[cmd.idx] <= 1'b1;
+    end
+  end
+"""
+
+CHECK_94_OPNET = COMMAND_WRITTEN + """
+  // Mutant 94: lane 0 reads its file only once all of it has been written since the reset
+  logic [15:0] file_written;
+
+  function automatic logic [15:0] lane_writes(input logic write, input logic load, input logic [3:0] index);
+    return load ? 16'hffff : (write ? 16'd1 << index : 16'd0);
+  endfunction
+
+  function automatic logic [15:0] stage_writes(input cmd_t stage);
+    return lane_writes(stage.valid & (stage.op == OP_FW) & (stage.lane == 3'd0),
+                       stage.valid & (stage.op == OP_FL) & (stage.lane == 3'd0), stage.idx);
+  endfunction
+
+  function automatic logic stage_reads(input cmd_t stage);
+    return stage.valid & (stage.op == OP_MAC) & ((stage.mode == MODE_ELEM) | stage.anorm);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      file_written <= 16'd0;
+    end else if (fl_lane_en[0]) begin
+      file_written <= 16'hffff;
+    end else if (fw_en & fw_lane_en[0]) begin
+      file_written[fw_idx] <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2) begin
+      // Proved of the sequencer by m94_seq
+      if (%s) assume (command_written == 16'hffff);
+      if (op_valid && !op_b_ext) assert (file_written == 16'hffff);
+%s    end
+  end
+""" % (FILE_READ, "%s")
+
+# Strengthen the induction of m94_opnet
+OPNET_94_INDUCTION = """
+      // The elements in flight hold the entries not yet written
+      assert (command_written == (file_written | lane_writes(fw_en & fw_lane_en[0], fl_lane_en[0], fw_idx)
+                                  | stage_writes(s2) | stage_writes(s1)));
+      if (stage_reads(s1)) assert (command_written == 16'hffff);
+      if (stage_reads(s2)) assert ((file_written | lane_writes(fw_en & fw_lane_en[0], fl_lane_en[0], fw_idx)) == 16'hffff);
+      if (stage_reads(s3) | stage_reads(s4) | stage_reads(s5) | stage_reads(s6) | stage_reads(s7))
+        assert (file_written == 16'hffff);
+"""
+
+CHECK_94_SEQ = COMMAND_WRITTEN + """
+  // Mutant 94: no element reads lane 0's file before all of it has been written since the reset
+  always_comb begin
+    if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2 && (%s)) assert (command_written == 16'hffff);
+  end
+""" % FILE_READ
 
 PROOFS = [
     dict(name="m20", mutant=20, top="mmse_norm", expect="pass", depth=3, engine="smtbmc yices",
@@ -384,18 +687,60 @@ PROOFS = [
          edits=[("mmse_opnet.sv", "endmodule", START + CHECK_103, "before")]),
     dict(name="m103_control", mutant=103, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
          edits=[("mmse_opnet.sv", "endmodule", START + CHECK_103.replace("if (proof_cycles == 3'd0) assume (rst);", "").replace("if (proof_cycles != 3'd0) assert", "assert"), "before")]),
-    dict(name="m104", mutant=104, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+    dict(name="m104", mutant=104, top="mmse_seq", expect="pass", depth=2, engine="smtbmc yices",
          edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_104, "before")]),
+    dict(name="m104_control", mutant=104, top="mmse_seq", expect="fail", depth=8, engine="smtbmc yices",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_104.replace("if (start_apply && !start_pass.zero)", "if (start_apply)"), "before")]),
     dict(name="m107", mutant=107, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
          edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_107, "before")]),
     dict(name="m107_control", mutant=107, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
          edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_107.replace("state == C_XDONE && ~active && quiet == 5'(DRAIN)", "state == C_DIAG"), "before")]),
-    dict(name="m96", mutant=96, top="mmse_engine", expect="pass", depth=3, engine="abc pdr",
+    dict(name="m96", mutant=96, top="mmse_norm", expect="pass", depth=3, engine="abc pdr",
+         files=["mmse_norm.sv", "mmse_round.sv"],
          edits=[("mmse_norm.sv", "\nendmodule", START + CHECK_96, "before")]),
-    dict(name="m94", mutant=94, top="mmse_engine", expect="pass", depth=3, engine="abc pdr",
-         edits=[("mmse_lane.sv", "module mmse_lane (", "module mmse_lane #(parameter bit PROOF = 1'b0) (", "replace"),
-                ("mmse_lane.sv", "\nendmodule", CHECK_94, "before"),
-                ("mmse_lanes.sv", "    mmse_lane u_lane (", "    mmse_lane #(.PROOF(lane == 0)) u_lane (", "replace")]),
+    dict(name="m96_control", mutant=96, top="mmse_norm", expect="fail", depth=3, engine="abc pdr",
+         files=["mmse_norm.sv", "mmse_round.sv"],
+         edits=[("mmse_norm.sv", "\nendmodule", START + CHECK_96.replace("if (address_hold != 2'd0) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m96_reach", mutant=96, top="mmse_norm", expect="fail", depth=3, engine="abc pdr",
+         files=["mmse_norm.sv", "mmse_round.sv"],
+         edits=[("mmse_norm.sv", "\nendmodule", START + reach(CHECK_96, "pack_emit && !second_pending"), "before")]),
+    dict(name="m96_lane", mutant=96, top="mmse_lane", expect="pass", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_96_LANE, "before")]),
+    dict(name="m96_lane_control", mutant=96, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_96_LANE.replace("assert (last_issued[3])", "assert (last_issued[2])"), "before")]),
+    dict(name="m96_opnet", mutant=96, top="mmse_opnet", expect="pass", depth=3, engine="abc pdr",
+         files=["mmse_opnet.sv", "mmse_round.sv"],
+         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_96_OPNET, "before")]),
+    dict(name="m96_opnet_control", mutant=96, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
+         files=["mmse_opnet.sv", "mmse_round.sv"],
+         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_96_OPNET.replace("if (element_anorm_hold != 4'd0) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m96_opnet_reach", mutant=96, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
+         files=["mmse_opnet.sv", "mmse_round.sv"],
+         edits=[("mmse_opnet.sv", "endmodule", START + reach(CHECK_96_OPNET, "context_hold != 3'd0"), "before")]),
+    dict(name="m96_seq", mutant=96, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_96_SEQ, "before")]),
+    dict(name="m96_seq_control", mutant=96, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_96_SEQ.replace("(cmd.ctx.dest == DEST_XU);", "(cmd.ctx.dest == DEST_OUT);")
+                 .replace("((cmd.ctx.addr == element_xu_address) && !element_anorm)", "(!element_xu)"), "before")]),
+    dict(name="m94", mutant=94, top="mmse_lane", expect="pass", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_94, "before")]),
+    dict(name="m94_control", mutant=94, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_94.replace("if (op_valid && !op_b_ext) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m94_reach", mutant=94, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + reach(CHECK_94, "op_valid && !op_b_ext"), "before")]),
+    dict(name="m94_opnet", mutant=94, top="mmse_opnet", expect="pass", depth=3, engine="smtbmc yices",
+         files=["mmse_opnet.sv", "mmse_round.sv"],
+         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_94_OPNET % OPNET_94_INDUCTION, "before")]),
+    dict(name="m94_opnet_control", mutant=94, top="mmse_opnet", expect="fail", depth=8, engine="smtbmc yices",
+         files=["mmse_opnet.sv", "mmse_round.sv"],
+         edits=[("mmse_opnet.sv", "endmodule", START + (CHECK_94_OPNET % "").replace("if (%s) assume" % FILE_READ, "if (1'b0) assume"), "before")]),
+    dict(name="m94_opnet_reach", mutant=94, top="mmse_opnet", expect="fail", depth=10, engine="smtbmc yices",
+         files=["mmse_opnet.sv", "mmse_round.sv"],
+         edits=[("mmse_opnet.sv", "endmodule", START + reach(CHECK_94_OPNET % OPNET_94_INDUCTION, "op_valid && !op_b_ext"), "before")]),
+    dict(name="m94_seq", mutant=94, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_94_SEQ, "before")]),
+    dict(name="m94_seq_control", mutant=94, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_94_SEQ.replace(FILE_READ, "cmd.valid & (cmd.op == OP_MAC)"), "before")]),
 ]
 
 
