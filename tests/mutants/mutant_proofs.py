@@ -329,37 +329,79 @@ CHECK_29 = """
   end
 """
 
-CHECK_29_GROUP_LENGTH = """
-  // Mutant 29: every queued group holds at least one sample
-  always_comb begin
-    if (proof_cycles <= 3'd1) assume (rst);
-    assume (!group_pop || group_valid);
-    if (proof_cycles >= 3'd2) begin
-      assert (!group_valid || (group_len != 7'd0));
+# Mutant 29 rests on the group lengths at the stage's output. The stage proof assumes that a
+# group is popped only after the queue has shown a group since the last pop, and the sequencer
+# proof shows this rule at the sequencer's ports.
+GROUP_SEEN = """
+  logic group_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst | group_pop) begin
+      group_seen <= 1'b0;
+    end else if (group_valid) begin
+      group_seen <= 1'b1;
     end
   end
 """
 
-CHECK_29_POP = """
-  // Mutant 29: a group is popped only after its dispatch, which waits for a queued group
-  logic group_dispatched;
+POP_RULE = """
+      if (group_pop) {0} (group_seen);
+"""
+
+CHECK_29_GROUP_LENGTH = GROUP_SEEN + """
+  // Mutant 29: every queued group holds at least one sample
+  logic [3:0] fifo_written;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_dispatched <= 1'b0;
-    end else if (state == C_IDLE && dispatch_group) begin
-      group_dispatched <= 1'b1;
-    end else if (group_pop) begin
-      group_dispatched <= 1'b0;
+      fifo_written <= 4'd0;
+    end else if (push_group) begin
+      fifo_written[fifo_write_ptr] <= 1'b1;
     end
   end
 
   always_comb begin
+    assume (!scan_en);
     if (proof_cycles <= 3'd1) assume (rst);
-    if (proof_cycles >= 3'd2 && group_pop) assert (group_dispatched);
-    if (proof_cycles >= 3'd2 && state == C_IDLE && dispatch_group) assert (group_valid);
+    if (proof_cycles >= 3'd2) begin
+      // Proved of the sequencer by m29_group_pop%s
+      assert (!group_valid || (group_len != 7'd0));
+%s    end
   end
+""" % (POP_RULE.format("assume"), "%s")
+
+# Strengthen the induction of m29_group_length. An open group lies in one subband and holds
+# the even REs counted so far, so it cannot reach 128 samples. Every push writes a nonzero
+# length, and until all four entries have been written the queue has not wrapped.
+STAGE_29_INDUCTION = """
+      // Bound the open group by its position in the subband
+      assert (re_in_subband <= 8'd143);
+      assert ((re_count == 11'h7ff) || (re_count[0] == re_in_subband[0]));
+      assert (group_open == (open_len != 7'd0));
+      if (group_open && in_range) begin
+        assert ({1'b0, open_len, 1'b0} <= {1'b0, re_in_subband} + 9'd1);
+        assert (re_in_subband != 8'd143);
+      end
+
+      // Check the written lengths, and the queue before it wraps
+      for (int slot = 0; slot < 4; slot++) begin
+        if (fifo_written[slot]) assert (fifo_len[slot] != 7'd0);
+      end
+      if (fifo_written != 4'hf) begin
+        assert (fifo_written == ((4'd1 << fifo_write_ptr) - 4'd1));
+        assert (fifo_read_ptr <= fifo_write_ptr);
+        assert (fifo_count == {1'b0, fifo_write_ptr - fifo_read_ptr});
+        if (group_seen) assert (fifo_count != 3'd0);
+      end
 """
+
+CHECK_29_POP = GROUP_SEEN + """
+  // Mutant 29: a group is popped only after the queue has shown one since the last pop
+  always_comb begin
+    if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2) begin%s    end
+  end
+""" % POP_RULE.format("assert")
 
 # Mutant 96 is proved in four parts. The normalize unit proof assumes that the context of an
 # XU row keeps its address from the row's last element to seven cycles after it, as long as
@@ -677,12 +719,18 @@ PROOFS = [
          files=["mmse_round.sv"], edits=[]),
     dict(name="m29", mutant=29, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
          edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_29, "before")]),
-    dict(name="m29_group_length", mutant=29, top="mmse_stage", expect="pass", depth=3, engine="abc pdr",
-         edits=[("mmse_stage.sv", "\nendmodule", START + CHECK_29_GROUP_LENGTH, "before")]),
-    dict(name="m29_group_length_control", mutant=29, top="mmse_stage", expect="fail", depth=3, engine="abc pdr",
-         edits=[("mmse_stage.sv", "\nendmodule", START + CHECK_29_GROUP_LENGTH.replace("assume (!group_pop || group_valid);", ""), "before")]),
+    dict(name="m29_reach", mutant=29, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + reach(CHECK_29, "state == C_IDLE && dispatch_group"), "before")]),
+    dict(name="m29_group_length", mutant=29, top="mmse_stage", expect="pass", depth=2, engine="smtbmc yices",
+         edits=[("mmse_stage.sv", "\nendmodule", START + CHECK_29_GROUP_LENGTH % STAGE_29_INDUCTION, "before")]),
+    dict(name="m29_group_length_control", mutant=29, top="mmse_stage", expect="fail", depth=8, engine="smtbmc yices",
+         edits=[("mmse_stage.sv", "\nendmodule", START + (CHECK_29_GROUP_LENGTH % "").replace("if (group_pop) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m29_group_length_reach", mutant=29, top="mmse_stage", expect="fail", depth=8, engine="smtbmc yices",
+         edits=[("mmse_stage.sv", "\nendmodule", START + reach(CHECK_29_GROUP_LENGTH % STAGE_29_INDUCTION, "group_pop"), "before")]),
     dict(name="m29_group_pop", mutant=29, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
          edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_29_POP, "before")]),
+    dict(name="m29_group_pop_control", mutant=29, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_29_POP.replace("if (rst | group_pop)", "if (rst | group_pop | dispatch_group)"), "before")]),
     dict(name="m103", mutant=103, top="mmse_opnet", expect="pass", depth=3, engine="abc pdr",
          edits=[("mmse_opnet.sv", "endmodule", START + CHECK_103, "before")]),
     dict(name="m103_control", mutant=103, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
