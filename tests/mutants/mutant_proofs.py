@@ -396,10 +396,12 @@ STAGE_29_INDUCTION = """
 """
 
 CHECK_29_POP = GROUP_SEEN + """
-  // Mutant 29: a group is popped only after the queue has shown one since the last pop
+  // Mutant 29: a group is popped only after the queue has shown one since the last pop, and
+  // dispatched only while the queue shows one
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
-    if (proof_cycles >= 3'd2) begin%s    end
+    if (proof_cycles >= 3'd2) begin%s      if (state == C_IDLE && dispatch_group) assert (group_valid);
+    end
   end
 """ % POP_RULE.format("assert")
 
