@@ -318,8 +318,10 @@ CHECK_29 = """
   // all ones, so the test passes on cov_previous alone
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
-    if (state == C_IDLE && dispatch_group) assume (group_len != 7'd0);
     if (proof_cycles >= 3'd2) begin
+      // Proved of the stage by m29_group_length
+      if (state == C_IDLE && dispatch_group) assume (group_len != 7'd0);
+
       for (int index = 0; index < 12; index++) begin
         assert (!cov_written[index] || (samples_current[index] != 11'd0));
         assert (!cov_previous[index] || (samples_previous[index] != 11'd0));
