@@ -226,7 +226,7 @@ pass (run 19) gave findings I1 to I6 below.
      - Derived again from the netlist of the review fixes in 0.54 um steps (a pair of rows is
        ten sites): 253.26 um core, 257.58 um die, start 48.00% (spec, Floorplan). The
        smaller core put an M9 strap over two SRAM edges (26 M8.L.1 markers in run 27), so
-       the SRAM pairs now step east until clear of the straps (run 28).
+       the SRAM pairs now step east until clear of the straps (runs 28 and 30).
      - the floorplan log's ``start_utilization`` line; the core and die area goals of the
        sign-off configuration; the locked die-area ceiling
    * - I2
@@ -238,9 +238,9 @@ pass (run 19) gave findings I1 to I6 below.
        mean (spec, Clocks, reset and test), the tree is built of LVT buffers and routed at
        double width above the registers' nets; the clock report gives registers and SRAM
        pins apart.
-     - ``make clock-report``; sign-off's clocks and electrical checks; runs 21 to 25 and 27
-       (register skew 31.3 ps at SS, clock slew at most 49.3 ps at SS with none over 54 ps,
-       31.0 ps at TT by sign-off)
+     - ``make clock-report``; sign-off's clocks and electrical checks; runs 21 to 25 and 30
+       (register skew 23.6 ps at SS, clock slew at most 48.5 ps at SS with none over 54 ps,
+       29.6 ps at TT by sign-off)
    * - I3
      - Power feed the chip cannot build: the drop assumed chip straps crossing the M9 straps
        every 21.6 um, but this kit has no metal above M9 except Pad. With a 43.2 um bump
@@ -250,7 +250,7 @@ pass (run 19) gave findings I1 to I6 below.
        pitch, VDD and VSS alternating (Integration, Power). The macro's grid stacks every
        SRAM pin to each M9 strap of its net, lays M8 on every rail, and widens M9 to 2.0 um.
      - sign-off's ir check with the bumps as its sources (``scripts/feed_points.py``);
-       run 27: 1.34% on VDD and 1.30% on VSS, which leaves at least 1.6% to the chip
+       run 30: 1.47% on VDD and 1.36% on VSS, which leaves at least 1.5% to the chip
    * - I4
      - Clock note reversed: the port budgets count from the registers' mean arrival, 363 ps
        after ``clk`` at SS, but the integration note asked the chip to balance its tree to
@@ -276,8 +276,8 @@ pass (run 19) gave findings I1 to I6 below.
      - low
      - A sharper latency check (a column load right behind an apply) catches one. On the RTL
        with the review fixes, 15 of 20 control and 26 of 30 of the whole draw are caught
-       (run 26). Of the nine survivors, 20 and 103 are proved to change no output, 24 and 26
-       under a bound on the lanes' sums that is argued by hand, and 29 up to one constraint
-       whose proof did not finish; the proofs of 94, 96, 104 and 107 did not finish on this
-       RTL and stay open (tb/README.rst, section Surviving mutants).
+       (run 26). All nine survivors are proved to change no output: 20, 103 and 107
+       outright, 24 and 26 under a bound on the lanes' sums that is argued by hand, and 29,
+       94, 96 and 104 with one step each read from the RTL, 29 and 94 with ``scan_en`` held
+       at 0 (tb/README.rst, section Surviving mutants).
      - sign-off's mutants check; ``make -C tests/mutants proofs``

@@ -36,6 +36,8 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 26   `26-merged-signoff.rst`_           whole sign-off   +18.5       0           +9.8       0           not run    87,397 synth cells, 48.0% start
 27   `27-review-fixes-signoff.rst`_     whole sign-off   +38.1       0           +10.2      20 (c)      26 (e)     103,707 cells, 50.3%
 28   `28-sram-pairs-on-strap-grid.rst`_ ECO, DRC         +20.6       0           +11.6      n/r         0 (f)      run 27's, pairs moved
+29   `29-record-moved-pairs.rst`_       sign-off record  +24.8       0           +11.0      n/r         not run    layout of run 28
+30   `30-release-signoff.rst`_          whole sign-off   +24.8       0           +11.0      0 (g)       0 (h)      layout of run 28
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -52,7 +54,8 @@ without its clock limit: worst clock slew at SS 62.7 to 48.4 ps, pins of clock n
 register skew at SS 28.3 to 20.0 ps, hold buffers 6,820 to 7,406, setup at SS +10.3 to
 +3.6 ps and hold at FF +9.4 to +9.5 ps (both by the clock report), cells 103,080 to 103,761.
 (e) M8.L.1 markers on one line at x = 83.58 um (run 27's record); the router had reported
-436 M8 markers there. (f) the router's count is 0, and sign-off's DRC (136 windows) passes.
+436 M8 markers there. (f) the router's count is 0, and sign-off's DRC (136 windows) passes. (g) global routing's tightest gcell at 104% of what detailed routing can fill, none of the
+die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on seeds 2 and 3.
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -81,3 +84,5 @@ register skew at SS 28.3 to 20.0 ps, hold buffers 6,820 to 7,406, setup at SS +1
 .. _26-merged-signoff.rst: 26-merged-signoff.rst
 .. _27-review-fixes-signoff.rst: 27-review-fixes-signoff.rst
 .. _28-sram-pairs-on-strap-grid.rst: 28-sram-pairs-on-strap-grid.rst
+.. _29-record-moved-pairs.rst: 29-record-moved-pairs.rst
+.. _30-release-signoff.rst: 30-release-signoff.rst

@@ -10,100 +10,102 @@ to 8 layers, bit-true to the reference model in `model/`.
 
 ![Layout of mmse_engine: cells coloured by unit, staging SRAMs on the west edge, covariance pair north, inverse and weight pair south, lanes in the centre, normalize unit east](doc/layout.png)
 
-The picture shows the final layout of run 27 (`make doc-picture`, halved), 257.58 um square,
+The picture shows the final layout of run 30 (`make doc-picture`, halved), 257.58 um square,
 with the power grid hidden and the cells coloured by unit. Its global-route congestion map
-is in `runs/27/congestion.png`.
+is in `runs/30/congestion.png`.
 
-## Status
+## Release
 
-**Not signed off.** Run 27 (`runs/27-review-fixes-signoff.rst`) ran `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit 79c73c3: it rebuilt the design from RTL to
-GDS, ran the whole sign-off in modes func and shift at every corner and renewed
-`runs/signoff.csv`. The verdict was **SIGNOFF FAIL** on one check: 27 checks passed, and DRC
-found 26 markers of M8.L.1 (minimum feature length of M8) on one line, where an M9 strap
-overlapped the west edge of two SRAMs after the outline moved them. Every own check of the
-project passed in the same run. Commit 6a1c3ee moves the SRAM pairs clear of the straps: on
-that layout the router reports no marker and sign-off's DRC passes on the same windows (run
-28), but no whole sign-off run has been made on it yet, so the item stands in
-`signoff/pending`. The figures below come from run 27 unless the
-table names another run. Continuous integration (`bash .ci/run`) passed at commit 79c73c3.
+**Release candidate: commit 37ad012.** Run 30 (`runs/30-release-signoff.rst`) ran `make
+signoff` in a fresh clone of that commit with an empty `build/`: it rebuilt the design from
+RTL to GDS, wrote every hand-off view, ran the whole sign-off with the release bars in modes
+func and shift at every corner, and ran the project's own checks. The verdict is
+**SIGNOFF PASS**, with nothing on either pending list. Of the project's own checks, all
+passed but one: the timing-views check fails on one port (below), so the make target exited
+with an error. The figures were compared with `runs/signoff.csv` as run 29 recorded it on
+the same layout. Continuous integration (`bash .ci/run`) passed at commit 37ad012 (9 of 9
+steps, 26 minutes, from a clean clone with an empty HOME).
 
-This round changed the block after its first sign-off (run 19):
-- six review cases changed the RTL (the Specification, section Changes after the RTL
-  freeze): slot marks in the input stream (N2), a four-stage reset synchronizer (N3), a
-  diagonal load of `A` (N4), a moved PRB start that drops the old covariance (N5), the
-  covariance divided by its sample count (N6) and a measured exponent of each iterate (N7);
-- the outline was derived again from that netlist in 0.54 um steps: a 253.26 um core in a
-  257.58 um die, starting at 48.00%;
-- the clock tree is designed: each SRAM clock pin has its own buffer chain to a stated
-  arrival, the tree is built of LVT buffers with a 53 ps slew limit, and the clock report
-  gives registers and SRAM pins apart;
-- the grid is fed from a bump array that the chip can build on the pad layer (28 um pads at
-  a 43.2 um pitch, doc/integration.rst), with every SRAM pin stacked to M9 and M8 on every
-  rail;
-- `make views` writes self-contained hand-off SDCs for func and shift at SS and FF, and
-  `make sdc-check` and `make views-check` time them and the Liberty views against the
-  netlist and SPEF.
+Signed off by that run:
+- RTL and bench: 12 bench runs bit-true to the model, coverage, mutants, gate-level
+  simulation of both netlists, equivalence of the layout netlist with synthesis and RTL.
+- Layout: placement, grid, routing on M1 to M7, DRC on the default draw of windows, LVS,
+  static IR drop under the chip's bump array, and timing in both modes at SS, TT and FF.
+- The committed LEF and Liberty views under `views/` equal the rebuilt ones.
 
-What the sign-off run covers and what it leaves:
-- DRC ran on the 136 windows of the die's 676 that the command draws by default; the
-  others were not run in this round.
-- Figures that rest on the SRAM's typical-only view (paths through the SRAMs, power, IR
-  drop) are estimates. The IR drop assumes the bump array above, which is a requirement on
-  the chip.
+Hand-off views, built by `make views` from the final database: GDS, LEF (every signal pin on
+its edge, M9 supply pins, M9 open between the straps), Liberty at SS and FF written one
+corner a session, the scan netlist with its SPEF, and self-contained SDCs for func and shift
+at SS and FF. The chip team's notes are in [doc/integration.rst](doc/integration.rst).
+
+Estimated or not checked:
+- Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
+  specification's 4 mW per SRAM, and are estimates.
+- DRC ran on three draws of 136 windows of the die's 676 (the default one and seeds 2 and 3); the draws may overlap and their union was not counted, so at least 268 windows were not drawn; the other windows of the die were not drawn.
+- The IR drop assumes the bump array of the integration notes, which is a requirement on the
+  chip. C4 bumps over the macro were not analysed.
 
 Open:
-- DRC: the M8.L.1 markers of run 27 (above). The fix of commit 6a1c3ee changes the layout, so
-  the next `make signoff` must pass every check again, DRC included.
-- Run 28 changed only the SRAM positions, so the RTL checks of run 27 (bench, coverage,
-  mutants, model) still hold, but its layout checks, timing and IR drop must be run again on
-  the moved layout.
+- The timing-views check (`make views-check`) fails at SS on `slot_strobe`: the Liberty view
+  gives 7.85 ps less setup slack than the netlist and SPEF, over the 5 ps that the check
+  allows. The view is pessimistic there, so a chip timed with it is not put at risk, but the
+  cause was not found. Every other port agrees within 0.90 ps (setup at SS) and 2.86 ps (hold
+  at FF).
+- A known fault: a DMRS or SRS run of one RE (an RE with `tlast`, RE 142 of a subband after
+  a data RE, or the last even RE of the range) that arrives while four runs wait overflows the
+  stage's queue of group lengths, and eight one-RE symbols in a row stop the engine (review
+  row I7). The Interface page allows such input; full-band DMRS and SRS symbols do not produce
+  it, and none of the bench runs of this release does. It was found by the proof of mutant 29
+  just before the release run. The fix, commit 9ac1ff8, holds every DMRS or SRS RE while the
+  queue is full; it is not part of this release, since a new layout needs a whole sign-off
+  run of its own.
 - N7 in part: for `A = c (J + I)` the strong direction settles within 8 LSB, 0.92 to 1.08 of
   its inverse; at `c = 1000` it reads 0.94, short of the 5% asked, because a correction below
   half an LSB of the 12-bit `Xm` is lost. Its test stays a listed miss.
-- Mutants: the check passes at exactly its bar for the whole draw (26 of 30) and at 15 of
-  20 in control logic. Of the nine survivors, 20 and 103 are proved to change no output, 24
-  and 26 under a bound argued by hand, 29 up to one constraint whose proof did not finish;
-  the proofs of 94, 96, 104 and 107 did not finish (tb/README.rst).
-- The bench's twelve runs take about 37 of the 40 s that the sign-off allows them.
+- Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. All
+  nine survivors are proved to change no output (`make -C tests/mutants proofs`, 37 of 37
+  as expected): 24 and 26 under a bound on the lanes' sums argued by hand, and 29, 94, 96
+  and 104 with one step each read from the RTL and, for 29 and 94, `scan_en` held at 0
+  (tb/README.rst, section Surviving mutants).
+- The bench's twelve runs take about 37 of the 40 s that sign-off allows them.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
 ## Targets and results
 
-Run 27 is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 79c73c3. Other
-runs are in `runs/`.
+Every figure is from run 30 (`make signoff` at commit 37ad012) unless another run is named.
+Other runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +38.1 ps | run 27 |
-| hold at SS, TT and FF | >= 0 | +10.2 ps (FF) | run 27 |
-| scan shift clock | 200 MHz | +2.555 ns setup | run 27 |
-| uncertainty and derates | 24 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | applied, `sdc` passes | run 27 |
-| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports) | `sdc` and `clocks` pass; port skew 9.2 ps at SS (limit 40.7 ps) | run 27 |
-| slew, capacitance, fanout | Liberty and SDC limits | `electrical` passes, 13 of 13 | run 27 |
-| clock slew | 60 ps at sign-off; the project holds 54 ps | 31.0 ps at TT (sign-off); 49.3 ps worst at SS, none over 54 ps | run 27, `make clock-report` |
-| outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | run 27 |
-| starting utilization | 48% | 48.00% at the floorplan, 50.3% routed | run 27: floorplan log, `make clock-report` |
-| routing layers | signals M1 to M7, power M8 and M9 | `routing` passes, no net above M7 | run 27 |
-| DRC | no class of error beyond a stock block's | **fails**: 26 markers of M8.L.1 in the 136 drawn windows of 676, all on one line at x = 83.58 um where an M9 strap overlaps two SRAM edges; on the fixed layout of commit 6a1c3ee DRC alone passes on the same windows | run 27; run 28 |
-| LVS | clean | passes | run 27 |
-| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.34%, VSS 1.30% (estimate, under the bump array of doc/integration.rst) | run 27 |
-| SLVT share | at most 35% of cells | 22.3% (23,146 of 103,707) | run 27, `make vt-share` |
-| 24-PRB slot workload | at most 102,400 cycles, bit-true | 78,537 cycles | run 27 (`bench_slot24_cycles`) |
-| apply latency | at most 29 cycles | 27 cycles | run 27 (`bench_max_latency_cycles`) |
-| full 144-PRB slot | about 420,000 of 614,400 cycles | 450,122 cycles (73.3%), bit-true | run 27, `scripts/slot_cycles.py` |
-| size | 100,000 cells planned at most; about 50,000 placed in the plan | 87,397 at synthesis, 103,707 placed | run 27 |
-| bench on RTL | every run passes, bit-true | 12 of 12 | run 27 |
-| coverage | 90% of lines and branches | 99.2% lines, 97.8% branches | run 27 |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | run 27 |
-| gate-level simulation | every run on both netlists, 4 starts | 24 of 24 | run 27 |
-| equivalence | layout netlist equal to synthesis and RTL | `equiv` and `rtl` pass | run 27 |
-| scan | 16 chains, full scan | 16 chains of 1,090 or 1,091, shift test passes | run 27, `make -C tests/scan scan` |
-| no unknown control output after reset | four-state simulation | passes | run 27, `make -C tb xprop` |
-| reset assertion reaches no port, clock-gate enable or data input unsynchronized | the project's own query of the placed netlist | passes (1,855 endpoints found on the netlist of the old synchronizer) | run 27, `make reset-paths` |
-| clock insertion delay and skew | measured by the project | registers 281.7 to 313.0 ps at SS (skew 31.3 ps), 161.7 to 178.3 ps at FF; SRAM pins at their stated offsets (-51.1 to +8.5 ps at SS) | run 27, `make clock-report` |
-| operand-network timing report | routed, per path group | SRAM read +396.9 ps, lane operand +82.6 ps, write-back +146.8 ps setup at SS; +139.1, +17.6 and +19.4 ps hold at FF | run 27, `make opnet-timing` |
-| hand-off SDC and timing views | self-contained, equal to the project's constraints | every port slack equal within 0.0005 ps in both modes at SS and FF; views within 1.10 ps (setup, SS) and 2.32 ps (hold, FF) of the netlist and SPEF | run 27, `make sdc-check`, `make views-check` |
+| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +24.8 ps | sign-off `slack` |
+| hold at SS, TT and FF | >= 0 | +11.0 ps (FF) | sign-off `slack` |
+| scan shift clock | 200 MHz | +2.554 ns setup | sign-off `slack` |
+| uncertainty and derates | 24 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | applied, `sdc` passes | sign-off `sdc` |
+| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports) | `sdc` and `clocks` pass; port skew 9.9 ps at SS (limit 40.7 ps) | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | `electrical` passes | sign-off `electrical` |
+| clock slew | 60 ps at sign-off; the project holds 54 ps | 29.6 ps at TT (sign-off); 48.5 ps worst at SS, none over 54 ps | sign-off `clocks`, `make clock-report` |
+| outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | sign-off `placement` |
+| starting utilization | 48% | 48.00% at the floorplan, 50.3% routed | floorplan log, `make clock-report` |
+| routing layers | signals M1 to M7, power M8 and M9 | `routing` passes, no net above M7 | sign-off `routing` |
+| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 and 3 (136 each) | sign-off `drc`, `make drc-seeds` |
+| LVS | clean | passes | sign-off `lvs` |
+| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.47%, VSS 1.36% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
+| SLVT share | at most 35% of cells | 15.5% (16,143 of 104,461) | `make vt-share` |
+| 24-PRB slot workload | at most 102,400 cycles, bit-true | 78,537 cycles | sign-off `bench` (`bench_slot24_cycles`) |
+| apply latency | at most 29 cycles | 27 cycles | sign-off `bench` (`bench_max_latency_cycles`) |
+| full 144-PRB slot | about 420,000 of 614,400 cycles | 450,122 cycles (73.3%), bit-true | `scripts/slot_cycles.py` |
+| size | 100,000 cells planned at most; about 50,000 placed in the plan | 87,397 at synthesis, 104,461 placed | sign-off `size`, `placement` |
+| bench on RTL | every run passes, bit-true | 12 of 12 | sign-off `bench` |
+| coverage | 90% of lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20; all nine survivors proved (see Open) | sign-off `mutants` |
+| gate-level simulation | every run on both netlists, 4 starts | 24 of 24 | sign-off `gatesim` |
+| equivalence | layout netlist equal to synthesis and RTL | `equiv` and `rtl` pass | sign-off |
+| scan | 16 chains, full scan | 16 chains of 1,090 or 1,091, shift test passes | `make -C tests/scan scan` |
+| no unknown control output after reset | four-state simulation | passes | `make -C tb xprop` |
+| reset assertion reaches no port, clock-gate enable or data input unsynchronized | the project's own query of the placed netlist | passes | `make reset-paths` |
+| clock insertion delay and skew | measured by the project | registers 283.3 to 306.9 ps at SS (skew 23.6 ps), 160.9 to 178.1 ps at FF; SRAM pins at their stated offsets (-56.1 to -1.0 ps at SS) | `make clock-report` |
+| operand-network timing | routed, per path group, sign-off's parasitics | setup at SS: SRAM read +367.8 ps, lane operand +87.4 ps, write-back +184.3 ps; hold at FF: +127.8, +16.2 and +21.5 ps | `make opnet-timing`, excerpt in `runs/30-release-signoff.rst` |
+| hand-off SDC and timing views | self-contained, equal to the project's constraints | hand-off SDCs: every port slack equal within 0.0005 ps in both modes at SS and FF. Views: **fails** at SS on `slot_strobe`, where the Liberty view is 7.85 ps pessimistic (limit 5 ps); the other 683 ports within 0.90 ps for setup at SS, hold at FF within 2.86 ps | `make sdc-check`, `make views-check` |
 
 ## Documents
 
@@ -111,9 +113,9 @@ runs are in `runs/`.
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: arithmetic, units, memories, passes, cycle budget, clocking, timing budgets |
 | [doc/interface.rst](doc/interface.rst) | ports, beat formats, configuration, ordering and reset, as seen from outside |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, pins, clock, reset, scan, power, Vt mix and IR drop |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, pins, clock, reset, scan, power feed, Vt mix and IR drop |
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan and the test or run that covers each finding |
-| [tb/README.rst](tb/README.rst) | the testbench runs and what each covers |
+| [tb/README.rst](tb/README.rst) | the testbench runs and what each covers, and the proofs of surviving mutants |
 | [tests/scan/README.rst](tests/scan/README.rst) | the scan shift test through every chain |
 | [runs/README.rst](runs/README.rst) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
@@ -127,14 +129,16 @@ project's sign-off. `build/` may be a link to a folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, regenerated cases, unit tests, lock, four-state reset check, sign-off of the design, bench, coverage and mutants, the flow through global placement with the floorplan check, early sign-off and equivalence proof, the reset path check and the scan shift test on the placed netlist (passed at commit 79c73c3 in 25 minutes, from a clean clone with an empty HOME) |
+| `bash .ci/run` | the test command: model self-tests, regenerated cases, unit tests, lock, four-state reset check, sign-off of the design, bench, coverage and mutants, the flow through global placement with the floorplan check, early sign-off and equivalence proof, the reset path check and the scan shift test on the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout flow stage by stage, each from the saved database of the stage before it |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and self-contained SDCs for func and shift at SS and FF |
+| `make views-update` | copies the LEF and both Liberty views of the last `make views` into `views/` |
 | `make sdc-check`, `make views-check` | the hand-off SDCs against the project's constraints, and the Liberty views against the netlist and SPEF in a wrapper that registers every port |
 | `make clock-report`, `make opnet-timing`, `make congestion-map`, `make picture` | the clock report by sink kind, the operand-network report by path group, the global-route congestion map and the layout picture by unit |
 | `make reset-paths` | the structural check that reset assertion passes two synchronizer stages before it reaches anything |
-| `make -C tests/mutants proofs` | the equivalence proofs of the surviving mutants (four of them do not finish and fail it) |
-| `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the project's own checks (full slot, four-state reset check, scan shift, SLVT share, reset paths, hand-off SDC and views checks, clock and operand-network reports, picture and congestion map); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make -C tests/mutants proofs` | the equivalence proofs of the surviving mutants |
+| `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off with the release bars, the operand-network report on sign-off's parasitics, DRC on seeds 2 and 3 (`make drc-seeds`) and the project's own checks (full slot, four-state reset check, scan shift, SLVT share, reset paths, hand-off SDC and views checks, clock report, picture and congestion map) |
+| `make signoff-record` | renews `runs/signoff.csv` from the built design in a sign-off run of its own (`RECORD_ONLY=` limits it to the checks that give figures) |
 | `make -C tb bench` | the twelve testbench runs (`SIM=four_state` for the four-state simulator) |
 | `python3 scripts/slot_cycles.py` | the full 144-PRB slot on the RTL, bit-true, with its cycle count |
 | `make -C tests/scan scan` | the scan shift test through all 16 chains of the final netlist |
