@@ -14,9 +14,9 @@ The picture shows the final layout of run 30 (`make doc-picture`, halved), 257.5
 with the power grid hidden and the cells coloured by unit. Its global-route congestion map
 is in `runs/30/congestion.png`.
 
-## Release
+## Release 1.0
 
-**Release candidate: commit 37ad012.** Run 30 (`runs/30-release-signoff.rst`) ran `make
+**Release 1.0 is commit 37ad012.** Run 30 (`runs/30-release-signoff.rst`) ran `make
 signoff` in a fresh clone of that commit with an empty `build/`: it rebuilt the design from
 RTL to GDS, wrote every hand-off view, ran the whole sign-off with the release bars in modes
 func and shift at every corner, and ran the project's own checks. The verdict is
