@@ -77,7 +77,9 @@ DMRS and SRS REs are dropped.
 
 The DMRS or SRS REs of one subband in one symbol should arrive without data REs or estimate
 columns between them. Where such beats interrupt them, each uninterrupted run is added to the
-stored sum and saturated on its own.
+stored sum and saturated on its own. A run can be a single RE, such as an even RE that carries
+``tlast``, and it is accumulated on its own like any other run. At most four runs wait for
+accumulation at a time (section Flow control and ordering).
 
 Configuration packet
 --------------------
@@ -190,9 +192,13 @@ Flow control and ordering
 
 Output beats leave in the order of the data REs at the input. The engine never reorders and
 never drops a data RE. ``s_axis_tready`` is the engine's own flow control and may fall in any
-cycle: when the staging ring is full, around a slot start, while complete DMRS or SRS
-subbands wait in the ring, and in reset. ``m_axis_tvalid`` stays high until the beat is taken,
-and ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` do not change while it waits.
+cycle: when the staging ring is full, around a slot start, while DMRS or SRS runs wait in the
+ring, and in reset. The engine keeps the lengths of at most four runs. While four wait, the
+input stops at the next DMRS or SRS RE until the oldest run has been accumulated, and
+``s_axis_tready`` falls after at most one further beat. A series of DMRS or SRS symbols of
+one or a few REs therefore holds ``s_axis_tready`` low for most of its length.
+``m_axis_tvalid`` stays high until the beat is taken, and ``m_axis_tdata``, ``m_axis_tuser``
+and ``m_axis_tlast`` do not change while it waits.
 The engine holds no beat back for any reason other than its own work: with the output always
 ready, a data RE that meets an empty queue and an idle array leaves at most 29 cycles after
 its input handshake (counted from the clock edge of the input handshake to the edge of the

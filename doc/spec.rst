@@ -13,8 +13,8 @@ the implementation: units, memories, passes, budgets, clocking and floorplan.
 
 **RTL freeze.** The RTL was frozen at commit 0a8e968 (``LANES = 8``). From then on an RTL
 change needs a reason from a report, a review or a failing test, and its before-and-after
-figures in the layout runs. Six review cases changed it since (section Changes after the RTL
-freeze), and the outline was derived again from their netlist and fixed (section Floorplan).
+figures in the layout runs. Six review cases and one proof changed it since (section Changes
+after the RTL freeze), and the outline was derived again from their netlist and fixed (section Floorplan).
 
 In each slot the engine does three things with its eight-lane complex multiply-accumulate
 array:
@@ -330,6 +330,11 @@ in a small FIFO of their lengths, so that the sequencer knows when a subband's R
 the ring before it starts its 17 accumulation passes over them. Configuration beats and
 dropped REs do not enter the ring.
 
+The FIFO holds four lengths. While it is full, the parser holds any DMRS or SRS RE at the
+head, because a run of one RE opens and closes on the same beat and would push its length
+into the full FIFO. No run is open at that point, since only a push fills the FIFO and every
+push closes the open run.
+
 The parser sees the stream at the head of a two-entry skid behind the input register, and
 the slot mode and PRB range in force there change only when it writes a slot marker. Each
 skid entry keeps the number of strobes that arrived up to its beat's handshake, and a flag
@@ -564,3 +569,35 @@ Cases N4, N6 and N7 changed the arithmetic of the update:
   ``lambda`` is now the regularization of one sample in ``2^-8`` of the square of a sample
   LSB, where it was one of the whole sum (Interface, section Configuration packet). The
   reciprocal takes 15 cycles a subband.
+
+A proof on the stage found that the FIFO of group lengths could overflow, which changed the
+stall rule of ``mmse_stage``:
+
+==========================================================  ====================================
+failing case                                                change
+==========================================================  ====================================
+A DMRS or SRS run of one RE (an even RE with ``tlast``,     The stage also holds every DMRS or
+RE 142 of a subband after a data RE, or the last even RE    SRS RE at the head while the FIFO is
+of the range) arrives while four lengths wait. The stage    full, so no run opens then and no
+stalled only an open run, so it pushed the length into the  push meets a full FIFO (section The
+full FIFO over the oldest one, and the engine stopped.      staging ring and the work queue).
+==========================================================  ====================================
+
+The failing input is legal (Interface, section Symbols and subbands). With 24 PRBs and, in the
+second slot, the columns, a DMRS symbol of 4 REs and four DMRS symbols of one RE, the
+testbench stopped on its watchdog with 288 of 864 output beats on the RTL of commit 10534a4.
+Seven SRS symbols of one RE, and runs that end at RE 142 or at the last even RE of the range
+behind four one-RE symbols, stopped it as well. All of them pass with the change. These stimuli were run from
+the build folder and are not bench cases.
+
+A stall changes only timing, so the model and the expected outputs are unchanged. The twelve
+bench runs pass with the same latency (27 cycles) and 24-PRB slot (78,537 cycles), and three
+of them end a few hundred cycles earlier or later. ``tests/formal/group_queue.py`` proves on
+``mmse_stage`` by k-induction that no push meets a full FIFO and that the FIFO never counts
+more than four lengths, assuming the pop rule that m29_group_pop proves of the sequencer. Its
+control, with the earlier stall rule, fails at the fifth one-RE run, and its reach control
+shows that a DMRS or SRS RE does meet a full FIFO.
+
+Synthesis gives 87,296 cells against 87,403 before, with 17,445 registers in both. With ideal
+clocks and no wires, the slack at SS into the input's ready register is 121.4 ps against
+182.4 ps before. No layout run has been made with the change.

@@ -242,9 +242,12 @@ module mmse_stage
   logic [255:0] entry_hi;
   tags_t       tags;
 
+  // Stall every DMRS or SRS beat while the group FIFO is full, so that no group opens then. A
+  // group of one sample opens and closes on the same beat and would push into the full FIFO.
+  assign stall = ring_full | (fifo_full & head_valid & is_acc_kind);
+
   // Start a slot at a strobe in strobe mode, or in place of a slot mark in mark mode.
   // Strobes at the head are skipped in mark mode, and a mark is dropped in strobe mode.
-  assign stall = ring_full | (group_open & fifo_full);
   assign marker_alone = ~head_valid & (strobes_pending != 2'd0) & ~mark_mode & ~stall;
   assign strobe_marker = head_valid & head_strobe & ~mark_mode & ~stall;
   assign mark_marker = head_valid & head_mark & mark_mode & ~stall;
