@@ -137,4 +137,5 @@ project's sign-off. `build/` may be a link to a folder outside the checkout.
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the project's own checks (full slot, four-state reset check, scan shift, SLVT share, reset paths, hand-off SDC and views checks, clock and operand-network reports, picture and congestion map); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make -C tb bench` | the twelve testbench runs (`SIM=four_state` for the four-state simulator) |
 | `python3 scripts/slot_cycles.py` | the full 144-PRB slot on the RTL, bit-true, with its cycle count |
+| `make -C tests/formal proofs` | the proof that the stage never pushes a group length into its full FIFO, with its control on the earlier stall rule |
 | `make -C tests/scan scan` | the scan shift test through all 16 chains of the final netlist |
