@@ -14,7 +14,8 @@ the implementation: units, memories, passes, budgets, clocking and floorplan.
 **RTL freeze.** The RTL was frozen at commit 0a8e968 (``LANES = 8``). From then on an RTL
 change needs a reason from a report, a review or a failing test, and its before-and-after
 figures in the layout runs. Six review cases and one proof changed it since (section Changes
-after the RTL freeze), and the outline was derived again from their netlist and fixed (section Floorplan).
+after the RTL freeze), and the outline was derived again from their netlist and fixed
+(section Floorplan).
 
 In each slot the engine does three things with its eight-lane complex multiply-accumulate
 array:
@@ -587,8 +588,8 @@ The failing input is legal (Interface, section Symbols and subbands). With 24 PR
 second slot, the columns, a DMRS symbol of 4 REs and four DMRS symbols of one RE, the
 testbench stopped on its watchdog with 288 of 864 output beats on the RTL of commit 10534a4.
 Seven SRS symbols of one RE, and runs that end at RE 142 or at the last even RE of the range
-behind four one-RE symbols, stopped it as well. All of them pass with the change. These stimuli were run from
-the build folder and are not bench cases.
+behind four one-RE symbols, stopped it as well. All of them pass with the change. These
+stimuli were run from the build folder and are not bench cases.
 
 A stall changes only timing, so the model and the expected outputs are unchanged. The twelve
 bench runs pass with the same latency (27 cycles) and 24-PRB slot (78,537 cycles), and three
