@@ -612,6 +612,78 @@ def add_strong_beam(case):
     return first
 
 
+def add_single_samples(case):
+    """DMRS and SRS runs that accumulate one sample each, in bursts and at the edges of a
+    subband and of the range, then a slot whose weights are made from their covariance."""
+    scene = Scene(case.rng, 2, 4, snr_db=20.0)
+    case.follow(scene)
+    case.drain(1)
+    case.config(23, 0x0F, GAIN, lambdas_for(scene, 2))
+    case.set_shape(23, 0x0F)
+    start = copy.deepcopy(case.engine)
+    first_event = len(case.events)
+    probes = {}
+
+    def sample(kind, k, tlast=False, probe=None):
+        case.beat(kind, tlast, model.pack_beat(scene.sample(k // 144)))
+        if probe:
+            probes[probe] = len(case.events) - 1
+
+    # Nine one-RE DMRS symbols behind the strobe. A run of two samples goes first, because a
+    # length that overwrites an equal one in the engine's queue would go unseen.
+    case.strobe()
+    case.symbol(scene, DMRS, 4)
+    for index in range(9):
+        sample(DMRS, 0, True, "DMRS burst" if index == 8 else None)
+
+    # Nine one-RE SRS symbols behind the column block, also after a run of two samples
+    case.columns(scene, 2, 4)
+    case.symbol(scene, SRS, 3)
+    for index in range(9):
+        sample(SRS, 0, True, "SRS burst" if index == 8 else None)
+
+    # Comb over subband 0: DMRS at every even RE, a data RE at every odd one
+    for k in range(144):
+        sample(DATA if k % 2 else DMRS, k, k == 143, "comb" if k == 100 else None)
+
+    # RE 142 of subband 0 and RE 274, the last even RE of the range, each after a data RE
+    # and behind short runs
+    for k in range(278):
+        if k in (0, 2, 4, 142, 143, 264, 266, 268) or k >= 274:
+            probe = {142: "RE 142", 274: "RE 274"}.get(k)
+            sample(DMRS, k, k == 277, probe)
+        else:
+            sample(DATA, k)
+
+    # Even REs each followed at once by a column of a second block
+    for j in range(8):
+        sample(DMRS, 2 * j, False, "before a column" if j == 5 else None)
+        case.beat(COLUMN, j == 7, model.pack_beat(scene.column(j // 4, j % 4)))
+        if j < 7:
+            sample(DMRS, 2 * j + 1)
+    case.symbol(scene, DATA, 8)
+    assert case.engine.samples_current[:2] == [11 + 11 + 72 + 4 + 8, 4], \
+        case.engine.samples_current[:2]
+
+    # Weights from that covariance, applied in both subbands
+    case.strobe()
+    case.columns(scene, 2, 4)
+    checked = len(case.engine.outputs)
+    case.symbol(scene, DATA, 276)
+
+    # Check that zeroing any probed sample changes the outputs of the last slot
+    expected = case.engine.outputs[checked:]
+    for name, index in probes.items():
+        engine = copy.deepcopy(start)
+        for position in range(first_event, len(case.events)):
+            event = case.events[position]
+            if event[0] == "strobe":
+                engine.strobe()
+            else:
+                engine.beat(event[1], event[2], 0 if position == index else event[3])
+        assert engine.outputs[checked:] != expected, name
+
+
 def case_columns():
     case = Case("columns", 107)
     scene = Scene(case.rng, 2, 4, snr_db=15.0)
@@ -819,6 +891,7 @@ def case_corners():
                 case.beat(DATA, False, model.pack_beat(values))
     case.symbol(scene, DATA, 2)
     strong_slot = add_strong_beam(case)
+    add_single_samples(case)
     engine = case.write()
 
     for update in updates_of(engine, 2):
