@@ -618,8 +618,8 @@ def add_single_samples(case):
     scene = Scene(case.rng, 2, 4, snr_db=20.0)
     case.follow(scene)
     case.drain(1)
-    case.config(23, 0x0F, GAIN, lambdas_for(scene, 2))
-    case.set_shape(23, 0x0F)
+    case.config(13, 0x0F, GAIN, lambdas_for(scene, 2))
+    case.set_shape(13, 0x0F)
     start = copy.deepcopy(case.engine)
     first_event = len(case.events)
     probes = {}
@@ -629,47 +629,38 @@ def add_single_samples(case):
         if probe:
             probes[probe] = len(case.events) - 1
 
-    # Nine one-RE DMRS symbols behind the strobe. A run of two samples goes first, because a
+    # Eight one-RE DMRS symbols behind the strobe. A run of two samples goes first, because a
     # length that overwrites an equal one in the engine's queue would go unseen.
     case.strobe()
     case.symbol(scene, DMRS, 4)
-    for index in range(9):
-        sample(DMRS, 0, True, "DMRS burst" if index == 8 else None)
+    for index in range(8):
+        sample(DMRS, 0, True, "DMRS burst" if index == 7 else None)
 
-    # Nine one-RE SRS symbols behind the column block, also after a run of two samples
-    case.columns(scene, 2, 4)
-    case.symbol(scene, SRS, 3)
-    for index in range(9):
-        sample(SRS, 0, True, "SRS burst" if index == 8 else None)
-
-    # Comb over subband 0: DMRS at every even RE, a data RE at every odd one
-    for k in range(144):
-        sample(DATA if k % 2 else DMRS, k, k == 143, "comb" if k == 100 else None)
-
-    # RE 142 of subband 0 and RE 274, the last even RE of the range, each after a data RE
-    # and behind short runs
-    for k in range(278):
-        if k in (0, 2, 4, 142, 143, 264, 266, 268) or k >= 274:
-            probe = {142: "RE 142", 274: "RE 274"}.get(k)
-            sample(DMRS, k, k == 277, probe)
-        else:
-            sample(DATA, k)
-
-    # Even REs each followed at once by a column of a second block
+    # Even REs each followed at once by a column of the block
     for j in range(8):
         sample(DMRS, 2 * j, False, "before a column" if j == 5 else None)
         case.beat(COLUMN, j == 7, model.pack_beat(scene.column(j // 4, j % 4)))
         if j < 7:
             sample(DMRS, 2 * j + 1)
-    case.symbol(scene, DATA, 8)
-    assert case.engine.samples_current[:2] == [11 + 11 + 72 + 4 + 8, 4], \
+
+    # Eight one-RE SRS symbols behind the column block, also after a run of two samples
+    case.symbol(scene, SRS, 3)
+    for index in range(8):
+        sample(SRS, 0, True, "SRS burst" if index == 7 else None)
+
+    # Comb over the range: DMRS at every even RE and a data RE at every odd one, so that RE 142
+    # of subband 0 and RE 154, the last even RE of the range, each follow a data RE
+    for k in range(156):
+        probe = {100: "comb", 142: "RE 142", 154: "RE 154"}.get(k)
+        sample(DATA if k % 2 else DMRS, k, k == 155, probe)
+    assert case.engine.samples_current[:2] == [2 + 8 + 2 + 8 + 72 + 8, 6], \
         case.engine.samples_current[:2]
 
     # Weights from that covariance, applied in both subbands
     case.strobe()
     case.columns(scene, 2, 4)
     checked = len(case.engine.outputs)
-    case.symbol(scene, DATA, 276)
+    case.symbol(scene, DATA, 156)
 
     # Check that zeroing any probed sample changes the outputs of the last slot
     expected = case.engine.outputs[checked:]
