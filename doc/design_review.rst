@@ -207,7 +207,8 @@ gave case N7.
        control on the class rule (308 to 1,022); every bench run, bit-true
 
 A reading of the implementation against the requirements after its first whole sign-off
-pass (run 19) gave findings I1 to I6 below.
+pass (run 19) gave findings I1 to I6 below. The proof of a surviving mutant gave I7 after
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,14 @@ pass (run 19) gave findings I1 to I6 below.
        whose proof did not finish; the proofs of 94, 96, 104 and 107 did not finish on this
        RTL and stay open (tb/README.rst, section Surviving mutants).
      - sign-off's mutants check; ``make -C tests/mutants proofs``
+   * - I7
+     - A DMRS or SRS run of one sample (an RE with ``tlast``, RE 142 after a data RE, the
+       last even RE of the range) opens and closes its group on one beat, and the stage
+       pushed its length even when the queue of four lengths was full. Eight one-RE DMRS
+       symbols in a row stop the engine. Found by the proof of mutant 29.
+     - high
+     - Every DMRS or SRS RE waits at the stage's head while the queue is full (spec, Changes
+       after the RTL freeze), commit 9ac1ff8. Release 1.0 has the fault; the fix is not yet
+       laid out and signed off.
+     - bench run ``corners`` (one-sample bursts, a comb DMRS symbol), which stops at its cycle
+       limit on the release RTL and passes on the fix; ``make -C tests/formal proofs``
