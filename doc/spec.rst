@@ -589,7 +589,8 @@ second slot, the columns, a DMRS symbol of 4 REs and four DMRS symbols of one RE
 testbench stopped on its watchdog with 288 of 864 output beats on the RTL of commit 10534a4.
 Seven SRS symbols of one RE, and runs that end at RE 142 or at the last even RE of the range
 behind four one-RE symbols, stopped it as well. All of them pass with the change. These
-stimuli were run from the build folder and are not bench cases.
+stimuli were run from the build folder; the bench run ``corners`` now ends with such bursts
+and a comb DMRS symbol, and stops at its cycle limit on the earlier RTL.
 
 A stall changes only timing, so the model and the expected outputs are unchanged. The twelve
 bench runs pass with the same latency (27 cycles) and 24-PRB slot (78,537 cycles), and three
@@ -601,4 +602,6 @@ shows that a DMRS or SRS RE does meet a full FIFO.
 
 Synthesis gives 87,296 cells against 87,403 before, with 17,445 registers in both. With ideal
 clocks and no wires, the slack at SS into the input's ready register is 121.4 ps against
-182.4 ps before. No layout run has been made with the change.
+182.4 ps before. The layout flow through the ECO (run 31, four threads, not signed off)
+routes the change with no marker of the router, and gives the ECO's own setup slack of +14.6
+ps and hold slack of +10.2 ps, against +20.6 and +11.6 ps for release 1.0.
