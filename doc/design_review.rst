@@ -207,8 +207,8 @@ gave case N7.
        control on the class rule (308 to 1,022); every bench run, bit-true
 
 A reading of the implementation against the requirements after its first whole sign-off
-pass (run 19) gave findings I1 to I6 below. The proof of a surviving mutant gave I7 after
-release 1.0.
+pass (run 19) gave findings I1 to I6 below. The proof of a surviving mutant gave I7 while
+release 1.0 was being signed off.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ release 1.0.
        symbols in a row stop the engine. Found by the proof of mutant 29.
      - high
      - Every DMRS or SRS RE waits at the stage's head while the queue is full (spec, Changes
-       after the RTL freeze), commit 9ac1ff8. Release 1.0 has the fault; the fix is not yet
-       laid out and signed off.
+       after the RTL freeze), commit 9ac1ff8. Release 1.0 has the fault; the fix is laid out by
+       the flow (run 31) but not signed off.
      - bench run ``corners`` (one-sample bursts, a comb DMRS symbol), which stops at its cycle
        limit on the release RTL and passes on the fix; ``make -C tests/formal proofs``

@@ -56,9 +56,8 @@ Open:
   stage's queue of group lengths, and eight one-RE symbols in a row stop the engine (review
   row I7). The Interface page allows such input; full-band DMRS and SRS symbols do not produce
   it, and none of the bench runs of this release does. It was found by the proof of mutant 29
-  just before the release run. The fix, commit 9ac1ff8, holds every DMRS or SRS RE while the
-  queue is full; it is not part of this release, since a new layout needs a whole sign-off
-  run of its own.
+  just before the release run. The fix, commit 9ac1ff8, is not part of this release, since a
+  new layout needs a whole sign-off run of its own (section After release 1.0).
 - N7 in part: for `A = c (J + I)` the strong direction settles within 8 LSB, 0.92 to 1.08 of
   its inverse; at `c = 1000` it reads 0.94, short of the 5% asked, because a correction below
   half an LSB of the 12-bit `Xm` is lost. Its test stays a listed miss.
@@ -69,6 +68,19 @@ Open:
   (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take about 37 of the 40 s that sign-off allows them.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
+
+## After release 1.0
+
+The head of `main` is not signed off. It adds the fix of the known fault above (commit
+9ac1ff8, review row I7): the stage holds every DMRS or SRS RE while its queue of group
+lengths is full. The bench run `corners` now ends with bursts of one-RE DMRS and SRS runs and
+a comb DMRS symbol; it stops at its cycle limit on the release RTL and passes with the fix.
+`make -C tests/formal proofs` proves on the stage that no push meets a full queue, with a
+control on the earlier rule that fails. The layout flow routes the fixed RTL with no marker
+of the router, at the ECO's own setup slack of +14.6 ps and hold slack of +10.2 ps (run 31,
+four threads), but no sign-off run has been made on it. Continuous integration passed on the
+fix at commit c4142f2 (9 of 9 steps, from a clean clone with an empty HOME), whose build
+inputs equal those of the head.
 
 ## Targets and results
 
