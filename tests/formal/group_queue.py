@@ -2,8 +2,6 @@
 # Group FIFO overflow proof
 
 import os
-import re
-import subprocess
 import sys
 import time
 
@@ -53,13 +51,7 @@ def run(proof):
     method = "k-induction" if proof["expect"] == "pass" else "BMC"
     print("proof %s: %s of depth %d on mmse_stage, expected %s" % (proof["name"], method, proof["depth"],
                                                                  proof["expect"]), flush=True)
-    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True)
-    open(os.path.join(folder, "sby.log"), "w").write(result.stdout + result.stderr)
-    status = "error"
-    for line in result.stdout.splitlines():
-        found = re.search(r"DONE \((\w+), rc=", line)
-        if found:
-            status = found.group(1).lower()
+    status = harness.solve(folder)
     good = status == proof["expect"]
     print("proof %s: %s in %.0f s, %s" % (proof["name"], status.upper(), time.time() - started,
                                          "as expected" if good else "NOT AS EXPECTED"), flush=True)

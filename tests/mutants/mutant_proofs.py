@@ -844,11 +844,8 @@ def prepare(proof):
     return folder
 
 
-def run(proof):
-    folder = prepare(proof)
-    started = time.time()
-    print("proof %s (mutant %d): %s on %s, expected %s" % (proof["name"], proof["mutant"], proof["engine"],
-                                                          proof["top"], proof["expect"]), flush=True)
+# Run the prepared proof of a folder, keep its log and return its verdict
+def solve(folder):
     result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True)
     open(os.path.join(folder, "sby.log"), "w").write(result.stdout + result.stderr)
     status = "error"
@@ -856,6 +853,15 @@ def run(proof):
         found = re.search(r"DONE \((\w+), rc=", line)
         if found:
             status = found.group(1).lower()
+    return status
+
+
+def run(proof):
+    folder = prepare(proof)
+    started = time.time()
+    print("proof %s (mutant %d): %s on %s, expected %s" % (proof["name"], proof["mutant"], proof["engine"],
+                                                          proof["top"], proof["expect"]), flush=True)
+    status = solve(folder)
     seconds = time.time() - started
     good = status == proof["expect"]
     print("proof %s: %s in %.0f s, %s" % (proof["name"], status.upper(), seconds, "as expected" if good else "NOT AS EXPECTED"),
