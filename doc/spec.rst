@@ -603,5 +603,6 @@ shows that a DMRS or SRS RE does meet a full FIFO.
 Synthesis gives 87,296 cells against 87,403 before, with 17,445 registers in both. With ideal
 clocks and no wires, the slack at SS into the input's ready register is 121.4 ps against
 182.4 ps before. The layout flow through the ECO (run 31, four threads, not signed off)
-routes the change with no marker of the router, and gives the ECO's own setup slack of +14.6
-ps and hold slack of +10.2 ps, against +20.6 and +11.6 ps for release 1.0.
+routes the change with no marker of the router. Sign-off's slack check alone gives +21.5 ps
+of setup slack at SS and +10.0 ps of hold slack at FF on it, against +24.8 and +11.0 ps for
+release 1.0.

@@ -13,9 +13,13 @@ start utilization                  48%                  48%
 router markers after routing       0                    0
 setup, SS (the ECO's own)          +20.6 ps             +14.6 ps
 hold, FF (the ECO's own)           +11.6 ps             +10.2 ps
+setup, func, SS (sign-off)         +24.8 ps             +21.5 ps
+hold, FF (sign-off)                +11.0 ps             +10.0 ps
 =================================  ===================  ===================
 
 Global routing ended with the tightest gcell at 101% of what detailed routing can fill and
 none of the die above 100%. The thread count differs from the release flow, so placement and
 routing differ as well, and the slack figures compare two layouts, not only the RTL change.
-Sign-off was not run on this layout.
+Of the sign-off, only the slack check ran on this layout (``signoff run --only slack -j 8``,
+from 19:59 to 20:19): 42 of 42 items passed, in both modes at SS, TT and FF. Nothing else of
+the sign-off was run on it, so it is not signed off.

@@ -38,7 +38,7 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 28   `28-sram-pairs-on-strap-grid.rst`_ ECO, DRC         +20.6       0           +11.6      n/r         0 (f)      run 27's, pairs moved
 29   `29-record-moved-pairs.rst`_       sign-off record  +24.8       0           +11.0      n/r         not run    layout of run 28
 30   `30-release-signoff.rst`_          whole sign-off   +24.8       0           +11.0      0 (g)       0 (h)      layout of run 28
-31   `31-queue-fix-layout.rst`_         ECO              +14.6       0           +10.2      n/r         0 (b)      87,296 synth cells
+31   `31-queue-fix-layout.rst`_         sign-off slack   +21.5       0           +10.0      n/r         0 (b)      87,296 synth cells
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the

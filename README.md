@@ -77,8 +77,8 @@ lengths is full. The bench run `corners` now ends with bursts of one-RE DMRS and
 a comb DMRS symbol; it stops at its cycle limit on the release RTL and passes with the fix.
 `make -C tests/formal proofs` proves on the stage that no push meets a full queue, with a
 control on the earlier rule that fails. The layout flow routes the fixed RTL with no marker
-of the router, at the ECO's own setup slack of +14.6 ps and hold slack of +10.2 ps (run 31,
-four threads), but no sign-off run has been made on it. Continuous integration passed on the
+of the router, and sign-off's slack check alone passes on it (setup +21.5 ps at SS, hold
++10.0 ps at FF, run 31, four threads), but no whole sign-off run has been made on it. Continuous integration passed on the
 fix at commit c4142f2 (9 of 9 steps, from a clean clone with an empty HOME), whose build
 inputs equal those of the head.
 
