@@ -665,13 +665,10 @@ def add_single_samples(case):
     # Check that zeroing any probed sample changes the outputs of the last slot
     expected = case.engine.outputs[checked:]
     for name, index in probes.items():
-        engine = copy.deepcopy(start)
-        for position in range(first_event, len(case.events)):
-            event = case.events[position]
-            if event[0] == "strobe":
-                engine.strobe()
-            else:
-                engine.beat(event[1], event[2], 0 if position == index else event[3])
+        events = case.events[first_event:]
+        kind, tlast = events[index - first_event][1:3]
+        events[index - first_event] = ("beat", kind, tlast, 0)
+        engine = model.run(events, engine=copy.deepcopy(start))
         assert engine.outputs[checked:] != expected, name
 
 

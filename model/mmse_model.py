@@ -575,13 +575,15 @@ class Engine:
         self.packet_beats = 0
 
 
-def run(events, trace=False):
+def run(events, trace=False, engine=None):
     """Events: ("beat", kind, tlast, data), ("strobe",), ("reset",). A beat of kind 5 in mark
-    mode starts a slot, and a strobe then does nothing.
+    mode starts a slot, and a strobe then does nothing. The events go to a fresh engine, or
+    to the one given.
 
     Returns the engine, whose outputs list holds (tdata, tuser, tlast) in order; a reset
     appends the marker ("reset",) to it."""
-    engine = Engine(trace)
+    if engine is None:
+        engine = Engine(trace)
     for event in events:
         if event[0] == "beat":
             engine.beat(event[1], event[2], event[3])
