@@ -199,9 +199,16 @@ gave case N7.
        ``X U``, which then lies between 1,024 and 2,047 (spec, The update). The strong
        direction now settles within 8 LSB of its row sum of 64 to 128 LSB, 0.92 to 1.08
        over 40 sizes. A correction below half an LSB of an entry is lost in the rounding,
-       so 5% cannot be held for every size with 12-bit ``Xm``.
+       so 5% cannot be held for every size with 12-bit ``Xm``. The exact inverse, rounded
+       to nearest in 12 bits at the same exponent, reads the same 0.938 for ``c = 1000``
+       (1.000 with 16-bit parts); an estimate within 5% exists only off the nearest rounding
+       (diagonal one LSB up: 0.953), which an update that aims at the inverse and rounds to
+       nearest reaches only by chance; one that aims off it on purpose was not tried.
      - ``model/test_model.py``: ``test_j_plus_i_strong_direction_converges`` stays a listed
        miss (0.94 for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
+       ``test_j_plus_i_strong_direction_beyond_format`` (the rounded exact inverse misses 5%
+       at ``c = 1000``) with its control ``test_format_check_rejects_wider_mantissa`` (16-bit
+       parts: no miss), ``test_j_plus_i_estimate_off_nearest``;
        ``test_j_plus_i_strong_direction_within_rounding`` (12 sizes, at most 6.8 of 9 LSB),
        ``test_iteration_fills_twelve_bits`` (54 iterations, 1,180 to 2,043) with a negative
        control on the class rule (308 to 1,022); every bench run, bit-true

@@ -163,6 +163,18 @@ direction 17 times the others) the strong direction of ``Xm``, its row sum, is 6
 LSB and settles within 8 LSB, so ``T`` in that direction lies between about 0.92 and 1.08
 while the weak directions reach 1.00 (``model/test_model.py``, design review N7).
 
+That spread is the format's as much as the iteration's. Every entry of a row of ``J + I``
+rounds alike, so even the exact inverse of ``Am``, scaled to the same exponent and rounded to
+nearest in 12 bits, errs by up to 8 LSB of the row sum: for ``c = 1000`` it reads 0.938 on the
+strong direction, the same as the iteration, 0.969 for ``c = 50000`` and 1.047 for
+``c = 2^20`` (again the same). With 16-bit parts it reads 1.000 at all three. A 12-bit estimate
+within 5% exists for ``c = 1000``, but off the nearest rounding: the iterated estimate with its
+diagonal one LSB higher reads 0.953, and seven LSB higher 1.003 (weak directions 1.003).
+The update aims at the inverse and rounds to nearest (requirements, Formats), so it reaches
+such an estimate only by chance, and the 5% that design review N7 asks is not held at every
+size. An update that aims off the inverse on purpose, such as one that moves the diagonal by
+the rounding error of its row, was not tried.
+
 Weights
 ~~~~~~~
 

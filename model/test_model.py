@@ -280,6 +280,108 @@ def test_j_plus_i_strong_direction_converges():
         assert abs(strong - 1.0) < 0.05, "T on the strong direction %.3f" % strong
 
 
+# The 5% that review case N7 asks of the strong direction of J + I lies beyond the format of
+# the estimate at some sizes. The exact inverse of Am, scaled to the exponent that puts its
+# largest part between half and full scale and rounded to nearest (requirements, Formats), is
+# itself a 12-bit estimate, and at c = 1000 its strong direction reads what the iteration
+# reaches. Every entry of a row of J + I rounds alike, so the row sum errs by up to 8 LSB.
+
+def rounded_inverse_strong(c, bits):
+    """T on the strong direction of J + I for the exact inverse of Am rounded to bits-bit parts."""
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    for (i, j) in model.TRIANGLE:
+        upper[i][j] = (2 * c if i == j else c, 0)
+    trace = {}
+    model.update_inverse(upper, 256 * (c // 100), None, trace)
+    am, e_a = trace["am"], trace["e_a"]
+    assert all(v[1] == 0 for row in am for v in row)
+    work = [[Fraction(am[r][k][0]) for k in range(BEAMS)] + [Fraction(int(r == k)) for k in range(BEAMS)]
+            for r in range(BEAMS)]
+    for col in range(BEAMS):
+        pivot = next(r for r in range(col, BEAMS) if work[r][col] != 0)
+        work[col], work[pivot] = work[pivot], work[col]
+        scale = work[col][col]
+        work[col] = [v / scale for v in work[col]]
+        for r in range(BEAMS):
+            if r != col and work[r][col] != 0:
+                factor = work[r][col]
+                work[r] = [v - factor * w for v, w in zip(work[r], work[col])]
+    inverse = [row[BEAMS:] for row in work]
+    top = max(abs(v) for row in inverse for v in row)
+    shift = 0
+    while top * Fraction(2) ** shift >= 1 << (bits - 1):
+        shift -= 1
+    while top * Fraction(2) ** (shift + 1) < 1 << (bits - 1):
+        shift += 1
+    # round() of a Fraction rounds half to even
+    xm = [[(round(v * Fraction(2) ** shift), 0) for v in row] for row in inverse]
+    tm = model.product_t(am, xm, e_a, -shift - e_a)
+    return sum(tm[r][k][0] for r in range(BEAMS) for k in range(BEAMS)) / 1024.0 / BEAMS
+
+
+def format_misses(bits):
+    misses = []
+    for c in J_PLUS_I_CASES:
+        strong = rounded_inverse_strong(c, bits)
+        weak, iterated, restarts = j_plus_i_directions(c, c // 100)
+        print("N7, A = %d (J + I): T on the strong direction, exact inverse rounded to %d bits %.3f, "
+              "iterated %.3f" % (c, bits, strong, iterated))
+        if abs(strong - 1.0) >= 0.05:
+            misses.append(c)
+    return misses
+
+
+def test_j_plus_i_strong_direction_beyond_format():
+    misses = format_misses(12)
+    print("N7: the exact inverse rounded to 12 bits misses 5%% on the strong direction at c = %s"
+          % ", ".join(str(c) for c in misses))
+    assert 1000 in misses
+
+
+# A 12-bit estimate within 5% exists at c = 1000, but off the nearest rounding of the inverse:
+# moves of the iterated estimate's diagonal and off-diagonals that bring the strong direction
+# within 5% while the weak directions stay within 1%, the smallest and the closest (and no
+# move at all finds none).
+
+def off_nearest_moves(c, moves):
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    for (i, j) in model.TRIANGLE:
+        upper[i][j] = (2 * c if i == j else c, 0)
+    start = None
+    for _ in range(10):
+        trace = {}
+        start = model.update_inverse(upper, 256 * (c // 100), start, trace)
+    xm, e_x = start
+    diagonal, off = xm[0][0][0], xm[0][1][0]
+    found = []
+    for move_d in moves:
+        for move_o in (-1, 0, 1):
+            x = [[(diagonal + move_d if r == k else off + move_o, 0) for k in range(BEAMS)]
+                 for r in range(BEAMS)]
+            tm = model.product_t(trace["am"], x, trace["e_a"], e_x)
+            strong = sum(tm[r][k][0] for r in range(BEAMS) for k in range(BEAMS)) / 1024.0 / BEAMS
+            weak = (tm[0][0][0] - tm[0][1][0]) / 1024.0
+            if abs(strong - 1.0) < 0.05 and abs(weak - 1.0) < 0.01:
+                found.append((abs(move_d), move_d, move_o, strong, weak))
+    return sorted(found)
+
+
+def test_j_plus_i_estimate_off_nearest():
+    found = off_nearest_moves(1000, range(-16, 17))
+    closest = min(found, key=lambda item: abs(item[3] - 1.0))
+    for size, move_d, move_o, strong, weak in (found[0], closest):
+        print("N7, A = 1000 (J + I): diagonal moved %+d LSB and off-diagonals %+d: strong %.3f, "
+              "weak %.3f" % (move_d, move_o, strong, weak))
+    assert not off_nearest_moves(1000, (0,))
+
+
+def test_format_check_rejects_wider_mantissa():
+    misses = format_misses(16)
+    print("N7 control: rounded to 16 bits, the exact inverse misses 5%% at %d of %d sizes"
+          % (len(misses), len(J_PLUS_I_CASES)))
+    assert not misses
+
+
 # Near convergence a correction below half an LSB of an entry is lost in the rounding, so the
 # strong direction of J + I, which spans all 16 entries of a row of Xm, settles within about
 # 8 LSB of its value (row sum). Rounding T to 10 fractional bits adds up to 0.5 LSB per entry
@@ -808,7 +910,8 @@ def test_stream_order_rules():
 LISTED_MISSES = {
     "test_j_plus_i_strong_direction_converges":
         "N7: a correction below half an LSB of Xm is lost, so the strong direction of J + I "
-        "stops within 8 LSB of its row sum, 0.94 of its inverse for c = 1000",
+        "stops within 8 LSB of its row sum, 0.94 of its inverse for c = 1000, where the exact "
+        "inverse rounded to nearest in 12 bits reads 0.94 too",
 }
 
 

@@ -60,7 +60,10 @@ Open:
   new layout needs a whole sign-off run of its own (section After release 1.0).
 - N7 in part: for `A = c (J + I)` the strong direction settles within 8 LSB, 0.92 to 1.08 of
   its inverse; at `c = 1000` it reads 0.94, short of the 5% asked, because a correction below
-  half an LSB of the 12-bit `Xm` is lost. Its test stays a listed miss.
+  half an LSB of the 12-bit `Xm` is lost. Its test stays a listed miss. The exact inverse,
+  rounded to nearest in 12 bits, reads the same 0.938 there; an estimate within 5% exists only
+  off the nearest rounding, which the update, aiming at the inverse, reaches only by chance;
+  an update that aims off the inverse on purpose was not tried.
 - Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. All
   nine survivors are proved to change no output (`make -C tests/mutants proofs`, 37 of 37
   as expected): 24 and 26 under a bound on the lanes' sums argued by hand, and 29, 94, 96
