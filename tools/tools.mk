@@ -17,6 +17,9 @@ equiv_reference = $(SYNTH_TOOL) ref --top mmse_engine --remove-port scan_out \
 # stored in the database before the grid is built
 PNR_MAKE_VARS = OPENROAD_EXE=$(PNR_TOOL) PRE_PDN_TCL=$(ROOT)/tools/pnr_settings.tcl
 
+# Timing settings of this tool for the hand-off Liberty views
+PNR_VIEWS_VARS = VIEWS_TOOL_TCL=$(ROOT)/tools/views_settings.tcl
+
 # A script on a saved database, in batch
 pnr_script = $(PNR_TOOL) -threads $(THREADS) -exit $(1)
 
