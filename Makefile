@@ -51,7 +51,7 @@ $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/config.mk flow/pre_route.tcl,)
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/config.mk,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,flow/config.mk flow/pre_final.tcl,))
 $(eval $(call stamp,eco,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb flow/eco.tcl flow/libs.tcl,))
-$(eval $(call stamp,views,$(BUILD)/eco/mmse_engine.odb,flow/views.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC),))
+$(eval $(call stamp,views,$(BUILD)/eco/mmse_engine.odb,flow/views.tcl tools/views_settings.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC),))
 
 # Synthesis
 synth: $(NETLIST)
@@ -116,7 +116,7 @@ $(VIEWS)/mmse_engine.lef: $(STAMPS)/views.sum
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(BUILD)/eco/views.sdc
 	for corner in slow fast layout; do \
 		VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) DESIGN_ODB=$(BUILD)/eco/mmse_engine.odb \
-		VIEWS_SDC=$(BUILD)/eco/views.sdc FLOW_HOME=$(FLOW_HOME) \
+		VIEWS_SDC=$(BUILD)/eco/views.sdc FLOW_HOME=$(FLOW_HOME) $(PNR_VIEWS_VARS) \
 		$(call pnr_script,$(ROOT)/flow/views.tcl) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	for mode in func shift; do for corner in ss ff; do \

@@ -96,6 +96,10 @@ proc open_m9 {path} {
   puts "views: M9 left open between [llength $pins] supply pin shapes ($straps straps)"
 }
 
+# The router's timing settings for the views, from the tool's own folder: inputs of a gate
+# that share a net are timed one by one from the cell tables, as sign-off times the block
+source $::env(VIEWS_TOOL_TCL)
+
 # Write the Liberty view of this corner, or the layout views
 switch $corner {
   slow {
