@@ -203,7 +203,9 @@ gave case N7.
        to nearest in 12 bits at the same exponent, reads the same 0.938 for ``c = 1000``
        (1.000 with 16-bit parts); an estimate within 5% exists only off the nearest rounding
        (diagonal one LSB up: 0.953), which an update that aims at the inverse and rounds to
-       nearest reaches only by chance; one that aims off it on purpose was not tried.
+       nearest reaches only by chance. A model experiment that rounds each diagonal after
+       adding its row's rounding errors (``model/n7_row_rounding.py``) holds 0.993 to 1.007
+       over 20 sizes, with five model tests still passing; it is not in the RTL.
      - ``model/test_model.py``: ``test_j_plus_i_strong_direction_converges`` stays a listed
        miss (0.94 for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
        ``test_j_plus_i_strong_direction_beyond_format`` (the rounded exact inverse misses 5%

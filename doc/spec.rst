@@ -172,8 +172,16 @@ within 5% exists for ``c = 1000``, but off the nearest rounding: the iterated es
 diagonal one LSB higher reads 0.953, and seven LSB higher 1.003 (weak directions 1.003).
 The update aims at the inverse and rounds to nearest (requirements, Formats), so it reaches
 such an estimate only by chance, and the 5% that design review N7 asks is not held at every
-size. An update that aims off the inverse on purpose, such as one that moves the diagonal by
-the rounding error of its row, was not tried.
+size. An update that aims off the inverse on purpose was tried in the model only
+(``model/n7_row_rounding.py``, an experiment, not the design): step f rounds each diagonal
+after adding the real parts' rounding errors of the other parts of its row, so that each row
+sum errs by half an LSB at most, and every rounding is still to nearest. Over 20 sizes of
+``J + I`` it holds the strong direction within 0.007 and the weak ones within 0.007, where
+the engine's rule errs by up to 0.094 on the strong direction, and five model tests of the
+weights, warm start and exponent still pass. In the warm-start test at 30 dB the diagonal of
+``T`` in the last slot spans 942 to 1,065 with it, against 1,003 to 1,090. The RTL would have
+to hold each exact diagonal of ``X U`` until its row and column are rounded; that change was
+not made.
 
 Weights
 ~~~~~~~

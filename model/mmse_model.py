@@ -242,10 +242,19 @@ def warm_start_fails(tm):
     return high >= 1536 or low < 0
 
 
-def update_inverse(r_upper, lam, start, trace=None, count=1):
+def round_triangle(sums, shift):
+    """Step f of the update: each part of the triangle of X U rounded to nearest, 12 bits."""
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    for (r, c) in TRIANGLE:
+        upper[r][c] = crs(sums[(r, c)], shift, 12)
+    return upper
+
+
+def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_triangle):
     """One slot update of a subband from count samples. start is None (cold) or (xm, e_x).
 
-    Returns (xm_full, e_x) and fills trace with the internal values."""
+    Returns (xm_full, e_x) and fills trace with the internal values. rounding is step f, which
+    experiments may replace."""
     q, fraction = reciprocal(count if r_upper else 0)
     lam_scaled = lam << (fraction - 8)
     a = [(r_upper[i][i][0] * q if r_upper else 0) + lam_scaled for i in range(BEAMS)]
@@ -310,10 +319,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1):
         e_next = next_exponent(e_x, xm, largest)
 
         shift = 10 + e_next - e_x
-        upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
-        for (r, c) in TRIANGLE:
-            upper[r][c] = crs(sums[(r, c)], shift, 12)
-        xm = hermitian_full(upper)
+        xm = hermitian_full(rounding(sums, shift))
         e_x = e_next
         scales.append(shift)
         peaks.append(max(abs(rne_shift(v, shift)) for (r, c) in TRIANGLE for v in sums[(r, c)]))

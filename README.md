@@ -62,8 +62,10 @@ Open:
   its inverse; at `c = 1000` it reads 0.94, short of the 5% asked, because a correction below
   half an LSB of the 12-bit `Xm` is lost. Its test stays a listed miss. The exact inverse,
   rounded to nearest in 12 bits, reads the same 0.938 there; an estimate within 5% exists only
-  off the nearest rounding, which the update, aiming at the inverse, reaches only by chance;
-  an update that aims off the inverse on purpose was not tried.
+  off the nearest rounding, which the update, aiming at the inverse, reaches only by chance.
+  A model experiment (`python3 model/n7_row_rounding.py`) that rounds each diagonal after
+  adding its row's rounding errors holds 0.993 to 1.007 over 20 sizes; it is not in the RTL,
+  which would have to hold each exact diagonal until its row is rounded.
 - Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. All
   nine survivors are proved to change no output (`make -C tests/mutants proofs`, 37 of 37
   as expected): 24 and 26 under a bound on the lanes' sums argued by hand, and 29, 94, 96
