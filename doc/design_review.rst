@@ -179,12 +179,17 @@ gave case N7.
      - medium
      - The engine counts each subband's samples and scales ``R`` by an 11-bit reciprocal of
        the count before it normalizes ``A``, and ``lambda`` is given for one sample (spec,
-       The update; Interface, Configuration packet).
+       The update; Interface, Configuration packet). Counts whose ratio is a power of two
+       give the same outputs bit for bit; for other counts the rounding of the reciprocal
+       moves ``Am`` by one LSB, which on a rank-deficient covariance moves the outputs by
+       0.10 dB after 6 slots but 0.73 dB after 20 (a listed miss).
      - ``model/test_model.py``: ``test_amplitude_independent_of_sample_count`` (72, 48 and
        144 samples of the same repeated samples give the same outputs bit for bit) with a
        negative control on raw sums (9.2 dB),
        ``test_amplitude_close_for_other_sample_counts`` (0.10 dB for 72, 42, 30, 66 and 36
-       samples), ``test_output_amplitude_independent_of_sample_count`` (subband 11 of a
+       samples after 6 slots), the listed miss
+       ``test_amplitude_close_for_other_sample_counts_after_twenty_slots`` (0.73 dB after 20
+       slots), ``test_output_amplitude_independent_of_sample_count`` (subband 11 of a
        140-PRB slot and a slot with one more SRS symbol, through the stream, the same weights
        as subband 0); bench run ``sample_count``, whose own amplitude check compares the
        outputs of the same REs; every bench run, bit-true

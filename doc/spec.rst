@@ -152,8 +152,14 @@ subband of a 140-PRB range (48) and a full subband with an extra SRS symbol (144
 ``P`` differ by exact powers of two, so ``Am``, ``eA``, the estimates, the weights and every
 output are the same bit for bit, as long as ``eP`` is above 0 in all three. For other counts
 the rounding of ``q`` can move entries of ``Am`` by one LSB, and the outputs then differ by
-what one LSB of ``Am`` does to the inverse (0.10 dB of output power for 72, 42, 30, 66 and
-36 samples in ``model/test_model.py``).
+what one LSB of ``Am`` does to the inverse. In the scene of ``model/test_model.py`` (a
+covariance of rank 6 of 16, from six noisy samples repeated) that is 0.10 dB of output power
+for 72, 42, 30, 66 and 36 samples after 6 slots, but 0.73 dB after 20 slots, where the
+estimate for 72 samples has settled (78.07 dB) and the one for 66 samples, whose ``Am``
+differs by one LSB in some entries, reads 77.35 dB: the inverse of such a covariance is
+badly conditioned, and the 12-bit estimate of it settles differently. That test is a listed
+miss (design review N6). A wider reciprocal ``q`` would make such a one-LSB move rarer; it
+was not tried.
 
 A direction in which ``X`` is much smaller than its largest eigenvalue still rests on few
 LSBs. Near convergence an iteration moves each entry by the matching entry of

@@ -656,6 +656,18 @@ def test_amplitude_close_for_other_sample_counts():
     assert spread < 0.25
 
 
+# The same scene after 20 slots. Its covariance has rank 6 of 16, so the inverse is badly
+# conditioned, and the one LSB by which the rounding of q moves entries of Am for 66 samples
+# moves the settled estimate further than after 6 slots.
+
+def test_amplitude_close_for_other_sample_counts_after_twenty_slots():
+    levels = count_amplitudes(OTHER_COUNTS, 6, slots=20)
+    spread, difference, largest = amplitude_report(levels)
+    print("N6, after 20 slots: %s samples give output power %s dB, spread %.4f dB"
+          % ([n for n, _, _ in levels], ", ".join("%.3f" % p for _, p, _ in levels), spread))
+    assert spread < 0.25, "output power spread %.3f dB" % spread
+
+
 def test_amplitude_check_rejects_raw_sums():
     rule = model.reciprocal
     model.reciprocal = lambda count: (1024, 10)
@@ -908,6 +920,9 @@ def test_stream_order_rules():
 # Tests that fail on the design as built, each listed with its review case. A listed test
 # that fails is reported as a miss; one that passes fails the run, so that the list is mended.
 LISTED_MISSES = {
+    "test_amplitude_close_for_other_sample_counts_after_twenty_slots":
+        "N6: for a rank-deficient covariance the one LSB by which the rounding of q moves Am "
+        "(66 samples against 72) moves the outputs by 0.73 dB after 20 slots, 0.10 dB after 6",
     "test_j_plus_i_strong_direction_converges":
         "N7: a correction below half an LSB of Xm is lost, so the strong direction of J + I "
         "stops within 8 LSB of its row sum, 0.94 of its inverse for c = 1000, where the exact "
