@@ -158,8 +158,10 @@ for 72, 42, 30, 66 and 36 samples after 6 slots, but 0.73 dB after 20 slots, whe
 estimate for 72 samples has settled (78.07 dB) and the one for 66 samples, whose ``Am``
 differs by one LSB in some entries, reads 77.35 dB: the inverse of such a covariance is
 badly conditioned, and the 12-bit estimate of it settles differently. That test is a listed
-miss (design review N6). A wider reciprocal ``q`` would make such a one-LSB move rarer; it
-was not tried.
+miss (design review N6). The spread comes from one LSB of ``Am``, not from the count as
+such: in the model, a 16-bit reciprocal moves it to 30 samples (0.71 dB), and only a 21-bit
+one gives every count of that scene the same ``Am``
+(``test_amplitude_spread_against_reciprocal_width``). The RTL keeps the 11-bit reciprocal.
 
 A direction in which ``X`` is much smaller than its largest eigenvalue still rests on few
 LSBs. Near convergence an iteration moves each entry by the matching entry of

@@ -668,6 +668,32 @@ def test_amplitude_close_for_other_sample_counts_after_twenty_slots():
     assert spread < 0.25, "output power spread %.3f dB" % spread
 
 
+# The spread comes from one LSB of Am, not from the count as such: a wider reciprocal only
+# changes which count lands on another rounding of Am (16 bits: 30 samples), and only a far
+# wider one (21 bits) gives every count of this scene the same Am.
+
+def test_amplitude_spread_against_reciprocal_width():
+    rule = model.reciprocal
+    spreads = {}
+    for bits in (11, 16, 21):
+        def wider(count, extra=bits - 11):
+            n = max(count, 1)
+            c = model.clog2(n)
+            quotient, remainder = divmod(1 << (c + 10 + extra), n)
+            if 2 * remainder > n or (2 * remainder == n and quotient & 1):
+                quotient += 1
+            return quotient, c + 10 + extra
+        model.reciprocal = wider
+        try:
+            levels = count_amplitudes(OTHER_COUNTS, 6, slots=20)
+        finally:
+            model.reciprocal = rule
+        spreads[bits] = amplitude_report(levels)[0]
+        print("N6, after 20 slots with a %d-bit reciprocal: output power %s dB, spread %.3f dB"
+              % (bits, ", ".join("%.3f" % p for _, p, _ in levels), spreads[bits]))
+    assert spreads[11] >= 0.25 and spreads[16] >= 0.25 and spreads[21] == 0
+
+
 def test_amplitude_check_rejects_raw_sums():
     rule = model.reciprocal
     model.reciprocal = lambda count: (1024, 10)

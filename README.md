@@ -69,8 +69,8 @@ Open:
 - N6 in part: the amplitude no longer depends on the sample count where counts differ by a
   power of two (bit for bit). For other counts the 11-bit reciprocal moves `Am` by one LSB;
   on a rank-deficient covariance that moves the outputs by 0.10 dB after 6 slots but 0.73 dB
-  after 20 (`model/test_model.py`, a listed miss found after release 1.0). A wider
-  reciprocal was not tried.
+  after 20 (`model/test_model.py`, a listed miss found after release 1.0). In the model a
+  16-bit reciprocal only moves the miss to another count; a 21-bit one removes it there.
 - Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. All
   nine survivors are proved to change no output (`make -C tests/mutants proofs`, 37 of 37
   as expected): 24 and 26 under a bound on the lanes' sums argued by hand, and 29, 94, 96
