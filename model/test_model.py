@@ -18,9 +18,10 @@ BEAMS = model.BEAMS
 
 # Floating-point reference
 
-def float_inverse(matrix):
+def float_inverse(matrix, one=1.0):
+    """Inverse by Gauss-Jordan elimination, in floats or, with one = Fraction(1), exactly."""
     size = len(matrix)
-    work = [list(row) + [1.0 if r == c else 0.0 for c in range(size)] for r, row in enumerate(matrix)]
+    work = [list(row) + [one if r == c else 0 * one for c in range(size)] for r, row in enumerate(matrix)]
     for col in range(size):
         pivot = max(range(col, size), key=lambda r: abs(work[r][col]))
         work[col], work[pivot] = work[pivot], work[col]
@@ -238,10 +239,16 @@ def test_warm_start_kept_at_realistic_snr():
 # A constant covariance A = c (J + I): one strong direction (all beams alike, 17 c) and
 # fifteen weak ones (c). T = A X must reach I in both after some slots of warm starts.
 
-def j_plus_i_directions(c, lam, slots=10, keep_start=True):
+def j_plus_i_upper(c):
+    """Upper triangle of the covariance c (J + I)."""
     upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
     for (i, j) in model.TRIANGLE:
         upper[i][j] = (2 * c if i == j else c, 0)
+    return upper
+
+
+def j_plus_i_directions(c, lam, slots=10, keep_start=True):
+    upper = j_plus_i_upper(c)
     start = None
     restarts = 0
     for _ in range(slots):
@@ -288,25 +295,12 @@ def test_j_plus_i_strong_direction_converges():
 
 def rounded_inverse_strong(c, bits):
     """T on the strong direction of J + I for the exact inverse of Am rounded to bits-bit parts."""
-    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
-    for (i, j) in model.TRIANGLE:
-        upper[i][j] = (2 * c if i == j else c, 0)
+    upper = j_plus_i_upper(c)
     trace = {}
     model.update_inverse(upper, 256 * (c // 100), None, trace)
     am, e_a = trace["am"], trace["e_a"]
     assert all(v[1] == 0 for row in am for v in row)
-    work = [[Fraction(am[r][k][0]) for k in range(BEAMS)] + [Fraction(int(r == k)) for k in range(BEAMS)]
-            for r in range(BEAMS)]
-    for col in range(BEAMS):
-        pivot = next(r for r in range(col, BEAMS) if work[r][col] != 0)
-        work[col], work[pivot] = work[pivot], work[col]
-        scale = work[col][col]
-        work[col] = [v / scale for v in work[col]]
-        for r in range(BEAMS):
-            if r != col and work[r][col] != 0:
-                factor = work[r][col]
-                work[r] = [v - factor * w for v, w in zip(work[r], work[col])]
-    inverse = [row[BEAMS:] for row in work]
+    inverse = float_inverse([[Fraction(v[0]) for v in row] for row in am], Fraction(1))
     top = max(abs(v) for row in inverse for v in row)
     shift = 0
     while top * Fraction(2) ** shift >= 1 << (bits - 1):
@@ -344,9 +338,7 @@ def test_j_plus_i_strong_direction_beyond_format():
 # move at all finds none).
 
 def off_nearest_moves(c, moves):
-    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
-    for (i, j) in model.TRIANGLE:
-        upper[i][j] = (2 * c if i == j else c, 0)
+    upper = j_plus_i_upper(c)
     start = None
     for _ in range(10):
         trace = {}
