@@ -210,7 +210,8 @@ gave case N7.
        (diagonal one LSB up: 0.953), which an update that aims at the inverse and rounds to
        nearest reaches only by chance. A model experiment that rounds each diagonal after
        adding its row's rounding errors (``model/n7_row_rounding.py``) holds 0.993 to 1.007
-       over 20 sizes, with five model tests still passing; it is not in the RTL.
+       over 20 sizes, but spoils the weights of other covariances (up to 0.998 relative
+       error against 0.0041), so it is no fix.
      - ``model/test_model.py``: ``test_j_plus_i_strong_direction_converges`` stays a listed
        miss (0.94 for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
        ``test_j_plus_i_strong_direction_beyond_format`` (the rounded exact inverse misses 5%

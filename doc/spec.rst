@@ -185,11 +185,12 @@ size. An update that aims off the inverse on purpose was tried in the model only
 after adding the real parts' rounding errors of the other parts of its row, so that each row
 sum errs by half an LSB at most, and every rounding is still to nearest. Over 20 sizes of
 ``J + I`` it holds the strong direction within 0.007 and the weak ones within 0.007, where
-the engine's rule errs by up to 0.094 on the strong direction, and five model tests of the
-weights, warm start and exponent still pass. In the warm-start test at 30 dB the diagonal of
-``T`` in the last slot spans 942 to 1,065 with it, against 1,003 to 1,090. The RTL would have
-to hold each exact diagonal of ``X U`` until its row and column are rounded; that change was
-not made.
+the engine's rule errs by up to 0.094 on the strong direction. On the weights of 36 random
+covariances (three strong directions and noise, 10 slots each), against the exact inverse of
+their ``Am``, it errs by up to 0.998 (0.058 on average), where the engine's rule errs by
+0.0041 at most (0.0028 on average): moving a diagonal by the summed errors of its row, often
+several LSB, spoils the directions of ``X`` that rest on few LSBs in other covariances. It is
+therefore no fix, and the engine keeps rounding each part on its own.
 
 Weights
 ~~~~~~~

@@ -8,12 +8,16 @@ of its row sum. Here the real parts' rounding errors of row r (the triangle's pa
 and column r, since X is Hermitian) are added to the exact diagonal before it is rounded, so
 each row sum of the estimate errs by half an LSB at most. Every rounding is still to nearest.
 
-The script compares both rules on J + I over 20 sizes and on the model tests that judge the
-weights, the warm start and the exponent, and exits 1 if the experiment's rule misses 5% on
-the strong direction or 1% on the weak ones, or if the engine's rule does not miss 5%
-somewhere (which would mean that the comparison tells nothing). With the engine's rule put
-in the place of the row rule, it fails, as it must."""
+The script compares both rules on J + I over 20 sizes, on the model tests that judge the
+weights, the warm start and the exponent, and on the weights of 36 random covariances (three
+strong directions and noise, 10 slots each) against the exact inverse of their Am. It exits 0
+when it sees what it was written to show, and 1 otherwise: the row rule holds J + I within 5%
+(strong) and 1% (weak) where the engine's rule misses 5% somewhere, and the row rule's largest
+weight error over the random covariances is more than ten times the engine's, so that the
+row rule is no fix. With the engine's rule put in the place of the row rule, it exits 1, as
+it must."""
 
+import random
 import sys
 
 import mmse_model as model
@@ -43,6 +47,33 @@ TESTS = ("test_weights_match_float_inverse", "test_warm_start_kept_at_realistic_
          "test_restart_on_new_interferer")
 
 
+def weight_errors(rounding, seeds=12):
+    """Largest relative weight error of 4 random layers against the exact inverse of Am."""
+    errors = []
+    for seed in range(seeds):
+        for noise in (2.0, 6.0, 20.0):
+            rng = random.Random(1000 + seed)
+            upper = test_model.random_covariance(rng, 72, noise)
+            lam = int(noise * noise * 2 * 72)
+            columns = {l: [(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in range(BEAMS)]
+                       for l in range(4)}
+            trace = {}
+            start = None
+            for _ in range(10):
+                start = model.update_inverse(upper, 256 * lam, start, trace, rounding=rounding)
+            am = [[complex(v[0], v[1]) for v in row] for row in trace["am"]]
+            inverse = test_model.float_inverse(am)
+            reference = [[0j] * BEAMS for _ in range(model.LAYERS)]
+            for l in columns:
+                for b in range(BEAMS):
+                    reference[l][b] = sum(complex(columns[l][i][0], -columns[l][i][1]) * inverse[i][b]
+                                          for i in range(BEAMS)) * 2.0 ** -trace["e_a"]
+            xm, e_x = start
+            wm, e_w, _ = model.compute_weights(columns, xm, e_x, list(columns))
+            errors.append(test_model.weights_error(wm, e_w, reference, list(columns))[0])
+    return errors
+
+
 def judge(name, rounding):
     engine_rule = model.update_inverse
 
@@ -67,10 +98,13 @@ def judge(name, rounding):
                 failed.append("%s (%s)" % (test, error))
     finally:
         model.update_inverse = engine_rule
+    errors = weight_errors(rounding)
     print("%s: over %d sizes the strong direction errs by %.3f at most, a weak one by %.3f; "
           "model tests failed: %s" % (name, len(SIZES), strong_worst, weak_worst,
                                       ", ".join(failed) or "none of %d" % len(TESTS)))
-    return strong_worst, weak_worst, failed
+    print("%s: weights of %d random covariances against the exact inverse of Am: error %.4f on "
+          "average, %.4f at most" % (name, len(errors), sum(errors) / len(errors), max(errors)))
+    return strong_worst, weak_worst, failed, max(errors)
 
 
 def main():
@@ -83,9 +117,13 @@ def main():
     if rows[0] >= 0.05 or rows[1] >= 0.01 or rows[2]:
         print("n7_row_rounding: FAIL, the row rule misses 5% (strong), 1% (weak) or a model test")
         status = 1
+    if rows[3] <= 10 * engine[3]:
+        print("n7_row_rounding: FAIL, the row rule's weights are not far worse than the engine's")
+        status = 1
     if status == 0:
-        print("n7_row_rounding: PASS, the row rule holds 5%% (%.3f) where the engine's misses (%.3f)"
-              % (rows[0], engine[0]))
+        print("n7_row_rounding: PASS, the row rule holds 5%% on J + I (%.3f) where the engine's rule "
+              "misses (%.3f), but its weights err by up to %.3f against the engine's %.4f, so it "
+              "is no fix" % (rows[0], engine[0], rows[3], engine[3]))
     return status
 
 

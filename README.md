@@ -64,8 +64,9 @@ Open:
   rounded to nearest in 12 bits, reads the same 0.938 there; an estimate within 5% exists only
   off the nearest rounding, which the update, aiming at the inverse, reaches only by chance.
   A model experiment (`python3 model/n7_row_rounding.py`) that rounds each diagonal after
-  adding its row's rounding errors holds 0.993 to 1.007 over 20 sizes; it is not in the RTL,
-  which would have to hold each exact diagonal until its row is rounded.
+  adding its row's rounding errors holds 0.993 to 1.007 over 20 sizes, but spoils the weights
+  of other covariances (up to 0.998 relative error, against 0.0041 with the engine's rule), so
+  it is no fix.
 - N6 in part: the amplitude no longer depends on the sample count where counts differ by a
   power of two (bit for bit). For other counts the 11-bit reciprocal moves `Am` by one LSB;
   on a rank-deficient covariance that moves the outputs by 0.10 dB after 6 slots but 0.73 dB
