@@ -143,7 +143,8 @@ gave case N7.
      - Two more synchronizer stages without asynchronous clear; every reset, port gate and
        clock-gate enable is driven from the last (spec, Clocks, reset and test).
      - bench run ``reset``: ``rst_n`` falls at 10%, 50%, 90% and 99% of the period with
-       beats in flight on both streams; no handshake from the cycle after edge 2 (edge 3
+       beats in flight on both streams (the fall at 99% gives the late case, entry at
+       edge 3, in run 33); no handshake from the cycle after edge 2 (edge 3
        in the late case) to the fourth edge after the rise, and ``s_axis_tready`` and
        ``m_axis_tvalid`` move only at rising edges in every run; the four-state reset check;
        ``make reset-paths`` on the placed netlist (no path from ``rst_n`` or an
@@ -266,7 +267,8 @@ release 1.0 was being signed off.
        pitch, VDD and VSS alternating (Integration, Power). The macro's grid stacks every
        SRAM pin to each M9 strap of its net, lays M8 on every rail, and widens M9 to 2.0 um.
      - sign-off's ir check with the bumps as its sources (``scripts/feed_points.py``);
-       run 30: 1.47% on VDD and 1.36% on VSS, which leaves at least 1.5% to the chip
+       run 33 (release 1.1): 1.19% on VDD and 1.55% on VSS, which leaves at least 1.45% to
+       the chip (run 30: 1.47% and 1.36%)
    * - I4
      - Clock note reversed: the port budgets count from the registers' mean arrival, 363 ps
        after ``clk`` at SS, but the integration note asked the chip to balance its tree to
@@ -304,7 +306,7 @@ release 1.0 was being signed off.
        symbols in a row stop the engine. Found by the proof of mutant 29.
      - high
      - Every DMRS or SRS RE waits at the stage's head while the queue is full (spec, Changes
-       after the RTL freeze), commit 9ac1ff8. Release 1.0 has the fault; the fix is laid out by
-       the flow (run 31) but not signed off.
+       after the RTL freeze), commit 9ac1ff8. Release 1.0 has the fault; release 1.1 (commit
+       0bf9241) has the fix and is signed off by run 33.
      - bench run ``corners`` (one-sample bursts, a comb DMRS symbol), which stops at its cycle
        limit on the release RTL and passes on the fix; ``make -C tests/formal proofs``

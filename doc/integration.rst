@@ -5,8 +5,8 @@ Integration notes
 asynchronous reset, two AXI4-Stream interfaces, the slot strobe and 16 scan chains. This page
 gives what you need to place it, clock it, power it and time it in the chip. The ports and
 their behaviour are on the Interface page, and the timing budgets behind the views in the
-Specification, section Timing budgets. Every figure below comes from release run 29 (the
-record in ``runs/``) unless another run is named.
+Specification, section Timing budgets. Every figure below comes from run 33, the sign-off
+of release 1.1 (``runs/33-release-signoff.rst``), unless another run is named.
 
 Views
 -----
@@ -30,7 +30,8 @@ file                            contents
 ==============================  ===============================================================
 
 Each Liberty view was written in a session with only its own corner loaded, from the
-functional constraints without ``set_driving_cell``. The arcs include the macro's clock tree,
+functional constraints without ``set_driving_cell``, with the inputs of a gate that share a
+net timed one by one from the cell tables, as sign-off times the block. The arcs include the macro's clock tree,
 so a chip session needs no latency on the macro's ``clk`` pin. The clock-to-output arcs carry
 no on-chip variation of their own: derate the macro's instance by 5%
 (``set_timing_derate -cell_delay``) as you would any cell. Paths through the SRAMs rest on
@@ -46,11 +47,11 @@ Two checks read the views as you will. ``make sdc-check`` times the netlist and 
 with the project's constraints and once with each hand-off file, and every port's slack
 agreed within 0.0005 ps in both modes at both corners. ``make views-check`` times a wrapper
 that registers every port of the macro, once with the Liberty views and once with the
-netlist and SPEF. For hold at FF every port agreed within 2.86 ps. For setup at SS every
-port agreed within 0.90 ps except ``slot_strobe``, where the view gives 7.85 ps less slack
-than the netlist (468.7 against 476.5 ps). The check allows 5 ps, so it fails on that port.
-The view is pessimistic there, and the cause was not found. The same check rejects the fast
-view timed at SS.
+netlist and SPEF. For setup at SS every port agreed within 0.75 ps, and for hold at FF
+within 0.72 ps (the check allows 5 ps). The same check rejects the fast view timed at SS.
+The views of release 1.0 had timed two inputs of one gate that share a net as switching
+together, the router's default, which gave ``slot_strobe`` 7.85 ps less setup slack in the
+slow view than the netlist; the views of release 1.1 no longer do.
 
 Placement and pins
 ------------------
@@ -87,15 +88,16 @@ and the hold margin of every input.
 corner  reference register of the budgets, functional   ``clk`` to registers in the
         mode (ps after ``clk``, early and late)         Liberty view (ps)
 ======  ==============================================  ==============================
-SS      272.1 and 316.8                                 220.8 to 300.3
-FF      163.5 and 188.5                                 136.3 to 182.3
+SS      257.3 and 304.9                                 201.3 to 284.6
+FF      155.8 and 182.0                                 126.5 to 172.7
 ======  ==============================================  ==============================
 
 The reference register is the one that the hand-off SDC of each corner names in its header
-(``u_opnet.s2[47]`` at SS, ``u_norm.ctx_r2[11]`` at FF). The Liberty figures are the first
+(``u_lanes.u_lane[5].u_lane.file_data[2][10]`` at SS, ``u_stage.g_skid[0].beat[206]`` at
+FF). The Liberty figures are the first
 entries of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, at the
-smallest transition. The registers' arrivals span 283.3 to 306.9 ps at SS (skew 23.6 ps) and
-160.9 to 178.1 ps at FF (``make clock-report``). The SRAM clock pins are placed on purpose at the
+smallest transition. The registers' arrivals span 269.2 to 292.1 ps at SS (skew 22.9 ps) and
+153.5 to 169.2 ps at FF (``make clock-report``). The SRAM clock pins are placed on purpose at the
 offsets of the Specification, section Clocks, reset and test.
 
 Reset
@@ -156,14 +158,14 @@ Vt mix and IR drop
 =================================  ======================================  ===============
 figure                             value                                   limit
 =================================  ======================================  ===============
-SLVT cells                         16,143 of 104,461 (15.5%)               35% of cells
-LVT and RVT cells                  18,377 (17.6%) and 69,941 (67.0%)
-static drop on VDD                 1.47% (10.3 mV)                         3%
-static drop on VSS                 1.36% (9.5 mV)                          3%
-power at the workload (TT)         86.4 mW, 44.7 mW of it in the SRAMs
+SLVT cells                         22,209 of 102,946 (21.6%)               35% of cells
+LVT and RVT cells                  15,389 (14.9%) and 65,348 (63.5%)
+static drop on VDD                 1.19% (8.3 mV)                          3%
+static drop on VSS                 1.55% (10.9 mV)                         3%
+power at the workload (TT)         85.9 mW, 44.7 mW of it in the SRAMs
 =================================  ======================================  ===============
 
 The drop is taken from the pads above to the cells, so it is the macro's own share of the 3%
-per rail. At least 1.5% on each rail is left to the chip's bumps, package and board. The
+per rail. At least 1.4% on each rail (1.81% on VDD, 1.45% on VSS) is left to the chip's bumps, package and board. The
 SRAM power in it is the Specification's assumption of 4 mW each at full access, not a
 characterized figure, so the drop is an estimate.

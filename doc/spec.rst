@@ -634,4 +634,5 @@ clocks and no wires, the slack at SS into the input's ready register is 121.4 ps
 182.4 ps before. The layout flow through the ECO (run 31, four threads, not signed off)
 routes the change with no marker of the router. Sign-off's slack check alone gives +21.5 ps
 of setup slack at SS and +10.0 ps of hold slack at FF on it, against +24.8 and +11.0 ps for
-release 1.0.
+release 1.0. Release 1.1 (commit 0bf9241) carries the change, and run 33 signed it off at
+eight threads with the same slacks (+21.5 and +10.0 ps).

@@ -39,6 +39,8 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 29   `29-record-moved-pairs.rst`_       sign-off record  +24.8       0           +11.0      n/r         not run    layout of run 28
 30   `30-release-signoff.rst`_          whole sign-off   +24.8       0           +11.0      0 (g)       0 (h)      layout of run 28
 31   `31-queue-fix-layout.rst`_         sign-off slack   +21.5       0           +10.0      n/r         0 (b)      87,296 synth cells
+32   `32-record-queue-fix.rst`_         sign-off record  +21.5       0           +10.0      n/r         not run    87,290 synth cells
+33   `33-release-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -57,6 +59,7 @@ register skew at SS 28.3 to 20.0 ps, hold buffers 6,820 to 7,406, setup at SS +1
 (e) M8.L.1 markers on one line at x = 83.58 um (run 27's record); the router had reported
 436 M8 markers there. (f) the router's count is 0, and sign-off's DRC (136 windows) passes. (g) global routing's tightest gcell at 104% of what detailed routing can fill, none of the
 die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on seeds 2 and 3.
+Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1.
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -88,3 +91,5 @@ die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on see
 .. _29-record-moved-pairs.rst: 29-record-moved-pairs.rst
 .. _30-release-signoff.rst: 30-release-signoff.rst
 .. _31-queue-fix-layout.rst: 31-queue-fix-layout.rst
+.. _32-record-queue-fix.rst: 32-record-queue-fix.rst
+.. _33-release-signoff.rst: 33-release-signoff.rst

@@ -10,23 +10,34 @@ to 8 layers, bit-true to the reference model in `model/`.
 
 ![Layout of mmse_engine: cells coloured by unit, staging SRAMs on the west edge, covariance pair north, inverse and weight pair south, lanes in the centre, normalize unit east](doc/layout.png)
 
-The picture shows the final layout of run 30 (`make doc-picture`, halved), 257.58 um square,
-with the power grid hidden and the cells coloured by unit. Its global-route congestion map
-is in `runs/30/congestion.png`.
+The picture shows the final layout of run 33, release 1.1 (`make doc-picture`, halved),
+257.58 um square, with the power grid hidden and the cells coloured by unit. Its global-route
+congestion map is in `runs/33/congestion.png`.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit 37ad012.** Run 30 (`runs/30-release-signoff.rst`) ran `make
+**Release 1.1 is commit 0bf9241.** Run 33 (`runs/33-release-signoff.rst`) ran `make
 signoff` in a fresh clone of that commit with an empty `build/`: it rebuilt the design from
 RTL to GDS, wrote every hand-off view, ran the whole sign-off with the release bars in modes
 func and shift at every corner, and ran the project's own checks. The verdict is
-**SIGNOFF PASS**, with nothing on either pending list. Of the project's own checks, all
-passed but one: the timing-views check fails on one port (below), so the make target exited
-with an error. The figures were compared with `runs/signoff.csv` as run 29 recorded it on
-the same layout. Continuous integration (`bash .ci/run`) passed at commit 37ad012 (9 of 9
-steps, 26 minutes, from a clean clone with an empty HOME).
+**SIGNOFF PASS**, with nothing on either pending list, and every own check passed, so the
+make target exited 0. The figures were compared with `runs/signoff.csv` as run 32 recorded
+it on the same layout.
 
-Signed off by that run:
+Against release 1.0 (commit 37ad012, run 30), release 1.1 adds:
+- The fix of a fault of release 1.0 (review row I7): a DMRS or SRS run of one RE (an RE with
+  `tlast`, RE 142 of a subband after a data RE, or the last even RE of the range) that
+  arrived while four runs waited overflowed the stage's queue of group lengths, and eight
+  one-RE symbols in a row stopped the engine. The stage now holds every DMRS or SRS RE while
+  the queue is full (commit 9ac1ff8). The bench run `corners` ends with such bursts; it stops
+  at its cycle limit on the RTL of release 1.0 and passes on this one, and
+  `make -C tests/formal proofs` proves on the stage that no push meets a full queue.
+- Liberty views that time the inputs of a gate that share a net one by one, as sign-off
+  times the block. Release 1.0's views timed them as switching together, the router's
+  default, which made the slow view's `slot_strobe` setup arc 7.5 ps longer than the
+  netlist's timing, and its timing-views check failed on that port. It passes now.
+
+Signed off by run 33:
 - RTL and bench: 12 bench runs bit-true to the model, coverage, mutants, gate-level
   simulation of both netlists, equivalence of the layout netlist with synthesis and RTL.
 - Layout: placement, grid, routing on M1 to M7, DRC on the default draw of windows, LVS,
@@ -41,23 +52,13 @@ at SS and FF. The chip team's notes are in [doc/integration.rst](doc/integration
 Estimated or not checked:
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
   specification's 4 mW per SRAM, and are estimates.
-- DRC ran on three draws of 136 windows of the die's 676 (the default one and seeds 2 and 3); the draws may overlap and their union was not counted, so at least 268 windows were not drawn; the other windows of the die were not drawn.
+- DRC ran on three draws of 136 windows of the die's 676 in run 33 (the default one and seeds
+  2 and 3); the draws may overlap and their union was not counted, and the other windows were
+  not drawn.
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
   chip. C4 bumps over the macro were not analysed.
 
 Open:
-- The timing-views check (`make views-check`) fails at SS on `slot_strobe`: the Liberty view
-  gives 7.85 ps less setup slack than the netlist and SPEF, over the 5 ps that the check
-  allows. The view is pessimistic there, so a chip timed with it is not put at risk, but the
-  cause was not found. Every other port agrees within 0.90 ps (setup at SS) and 2.86 ps (hold
-  at FF).
-- A known fault: a DMRS or SRS run of one RE (an RE with `tlast`, RE 142 of a subband after
-  a data RE, or the last even RE of the range) that arrives while four runs wait overflows the
-  stage's queue of group lengths, and eight one-RE symbols in a row stop the engine (review
-  row I7). The Interface page allows such input; full-band DMRS and SRS symbols do not produce
-  it, and none of the bench runs of this release does. It was found by the proof of mutant 29
-  just before the release run. The fix, commit 9ac1ff8, is not part of this release, since a
-  new layout needs a whole sign-off run of its own (section After release 1.0).
 - N7 in part: for `A = c (J + I)` the strong direction settles within 8 LSB, 0.92 to 1.08 of
   its inverse; at `c = 1000` it reads 0.94, short of the 5% asked, because a correction below
   half an LSB of the 12-bit `Xm` is lost. Its test stays a listed miss. The exact inverse,
@@ -72,63 +73,55 @@ Open:
   on a rank-deficient covariance that moves the outputs by 0.10 dB after 6 slots but 0.73 dB
   after 20 (`model/test_model.py`, a listed miss found after release 1.0). In the model a
   16-bit reciprocal only moves the miss to another count; a 21-bit one removes it there.
-- Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. All
-  nine survivors are proved to change no output (`make -C tests/mutants proofs`, 37 of 37
-  as expected): 24 and 26 under a bound on the lanes' sums argued by hand, and 29, 94, 96
-  and 104 with one step each read from the RTL and, for 29 and 94, `scan_en` held at 0
-  (tb/README.rst, section Surviving mutants).
-- The bench's twelve runs take about 37 of the 40 s that sign-off allows them.
-- In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
+- Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. Its
+  survivors in run 33 (20, 24 and 107) are among the nine that are proved to change no output
+  (`make -C tests/mutants proofs`, 37 of 37 as expected): 24 and 26 under a bound on the
+  lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
+  for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
+- The bench's twelve runs take 36.1 of the 40 s that sign-off allows them (run 33).
 
-## After release 1.0
+## After release 1.1
 
-The head of `main` is not signed off. It adds the fix of the known fault above (commit
-9ac1ff8, review row I7): the stage holds every DMRS or SRS RE while its queue of group
-lengths is full. The bench run `corners` now ends with bursts of one-RE DMRS and SRS runs and
-a comb DMRS symbol; it stops at its cycle limit on the release RTL and passes with the fix.
-`make -C tests/formal proofs` proves on the stage that no push meets a full queue, with a
-control on the earlier rule that fails. The layout flow routes the fixed RTL with no marker
-of the router, and sign-off's slack check alone passes on it (setup +21.5 ps at SS, hold
-+10.0 ps at FF, run 31, four threads), but no whole sign-off run has been made on it. Continuous integration passed on the
-fix at commit c4142f2 (9 of 9 steps, from a clean clone with an empty HOME), whose build
-inputs equal those of the head.
+The head of `main` changes no RTL, constraint, flow script, view or bench file against
+release 1.1. It adds model tests and the N7 experiment (`model/`), the records of runs 32 and
+33, and documentation.
 
 ## Targets and results
 
-Every figure is from run 30 (`make signoff` at commit 37ad012) unless another run is named.
+Every figure is from run 33 (`make signoff` at commit 0bf9241, release 1.1) unless another run is named.
 Other runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +24.8 ps | sign-off `slack` |
-| hold at SS, TT and FF | >= 0 | +11.0 ps (FF) | sign-off `slack` |
-| scan shift clock | 200 MHz | +2.554 ns setup | sign-off `slack` |
+| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +21.5 ps | sign-off `slack` |
+| hold at SS, TT and FF | >= 0 | +10.0 ps (FF) | sign-off `slack` |
+| scan shift clock | 200 MHz | +2.544 ns setup | sign-off `slack` |
 | uncertainty and derates | 24 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | applied, `sdc` passes | sign-off `sdc` |
-| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports) | `sdc` and `clocks` pass; port skew 9.9 ps at SS (limit 40.7 ps) | sign-off `clocks` |
+| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports) | `sdc` and `clocks` pass; port skew 10.6 ps at SS (limit 40.7 ps) | sign-off `clocks` |
 | slew, capacitance, fanout | Liberty and SDC limits | `electrical` passes | sign-off `electrical` |
-| clock slew | 60 ps at sign-off; the project holds 54 ps | 29.6 ps at TT (sign-off); 48.5 ps worst at SS, none over 54 ps | sign-off `clocks`, `make clock-report` |
+| clock slew | 60 ps at sign-off; the project holds 54 ps | 30.9 ps at TT (sign-off); 46.4 ps worst at SS, none over 54 ps | sign-off `clocks`, `make clock-report` |
 | outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | sign-off `placement` |
-| starting utilization | 48% | 48.00% at the floorplan, 50.3% routed | floorplan log, `make clock-report` |
+| starting utilization | 48% | 48.00% at the floorplan, 50.1% routed | floorplan log, `make clock-report` |
 | routing layers | signals M1 to M7, power M8 and M9 | `routing` passes, no net above M7 | sign-off `routing` |
 | DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 and 3 (136 each) | sign-off `drc`, `make drc-seeds` |
 | LVS | clean | passes | sign-off `lvs` |
-| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.47%, VSS 1.36% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
-| SLVT share | at most 35% of cells | 15.5% (16,143 of 104,461) | `make vt-share` |
+| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.19%, VSS 1.55% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
+| SLVT share | at most 35% of cells | 21.6% (22,209 of 102,946) | `make vt-share` |
 | 24-PRB slot workload | at most 102,400 cycles, bit-true | 78,537 cycles | sign-off `bench` (`bench_slot24_cycles`) |
 | apply latency | at most 29 cycles | 27 cycles | sign-off `bench` (`bench_max_latency_cycles`) |
 | full 144-PRB slot | about 420,000 of 614,400 cycles | 450,122 cycles (73.3%), bit-true | `scripts/slot_cycles.py` |
-| size | 100,000 cells planned at most; about 50,000 placed in the plan | 87,397 at synthesis, 104,461 placed | sign-off `size`, `placement` |
+| size | 100,000 cells planned at most; about 50,000 placed in the plan | 87,290 at synthesis, 102,946 placed | sign-off `size`, `placement` |
 | bench on RTL | every run passes, bit-true | 12 of 12 | sign-off `bench` |
 | coverage | 90% of lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20; all nine survivors proved (see Open) | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20; the survivors proved (see Open) | sign-off `mutants` |
 | gate-level simulation | every run on both netlists, 4 starts | 24 of 24 | sign-off `gatesim` |
 | equivalence | layout netlist equal to synthesis and RTL | `equiv` and `rtl` pass | sign-off |
 | scan | 16 chains, full scan | 16 chains of 1,090 or 1,091, shift test passes | `make -C tests/scan scan` |
 | no unknown control output after reset | four-state simulation | passes | `make -C tb xprop` |
 | reset assertion reaches no port, clock-gate enable or data input unsynchronized | the project's own query of the placed netlist | passes | `make reset-paths` |
-| clock insertion delay and skew | measured by the project | registers 283.3 to 306.9 ps at SS (skew 23.6 ps), 160.9 to 178.1 ps at FF; SRAM pins at their stated offsets (-56.1 to -1.0 ps at SS) | `make clock-report` |
-| operand-network timing | routed, per path group, sign-off's parasitics | setup at SS: SRAM read +367.8 ps, lane operand +87.4 ps, write-back +184.3 ps; hold at FF: +127.8, +16.2 and +21.5 ps | `make opnet-timing`, excerpt in `runs/30-release-signoff.rst` |
-| hand-off SDC and timing views | self-contained, equal to the project's constraints | hand-off SDCs: every port slack equal within 0.0005 ps in both modes at SS and FF. Views: **fails** at SS on `slot_strobe`, where the Liberty view is 7.85 ps pessimistic (limit 5 ps); the other 683 ports within 0.90 ps for setup at SS, hold at FF within 2.86 ps | `make sdc-check`, `make views-check` |
+| clock insertion delay and skew | measured by the project | registers 269.2 to 292.1 ps at SS (skew 22.9 ps), 153.5 to 169.2 ps at FF; SRAM pins -60.6 to +2.1 ps from the registers' mean at SS, against the stated 50 ps early (staging), 20 ps early (inverse, weights) and at the mean (covariance) | `make clock-report` |
+| operand-network timing | routed, per path group, sign-off's parasitics | setup at SS: SRAM read +392.0 ps, lane operand +104.1 ps, write-back +200.6 ps; hold at FF: +133.2, +17.1 and +25.1 ps | `make opnet-timing`, excerpt in `runs/33-release-signoff.rst` |
+| hand-off SDC and timing views | self-contained, equal to the project's constraints | hand-off SDCs: every port slack equal within 0.0005 ps in both modes at SS and FF. Views: every port within 0.75 ps for setup at SS and 0.72 ps for hold at FF (limit 5 ps) | `make sdc-check`, `make views-check` |
 
 ## Documents
 
