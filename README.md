@@ -82,9 +82,9 @@ Open:
 
 ## After release 1.1
 
-The head of `main` changes no RTL, constraint, flow script, view or bench file against
-release 1.1. It adds model tests and the N7 experiment (`model/`), the records of runs 32 and
-33, and documentation.
+The head of `main` changes no RTL, constraint, flow script, view, CI step or bench code against
+release 1.1. It adds model tests on cases N6 and N7, judges the N7 experiment on random
+covariances as well (`model/`), and adds the records of runs 32 and 33 and documentation.
 
 ## Targets and results
 
