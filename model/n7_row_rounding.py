@@ -48,7 +48,8 @@ TESTS = ("test_weights_match_float_inverse", "test_warm_start_kept_at_realistic_
 
 
 def weight_errors(rounding, seeds=12):
-    """Largest relative weight error of 4 random layers against the exact inverse of Am."""
+    """For each random covariance, the largest relative error of the weights of 4 random
+    layers against the exact inverse of its Am."""
     errors = []
     for seed in range(seeds):
         for noise in (2.0, 6.0, 20.0):
