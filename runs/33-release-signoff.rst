@@ -112,7 +112,13 @@ three passed::
     drc seed 2:  PASS, 3 of 3 items; 92181 markers lie in 16 rules that stock blocks break too
     drc seed 3:  PASS, 3 of 3 items; 90926 markers lie in 17 rules that stock blocks break too
 
-The draws may overlap, and how many distinct windows they covered was not counted.
+After the make run, ``make drc-seeds DRC_SEEDS="4 5"`` ran two more draws on the same build,
+from 23:45 to 00:15, and both passed::
+
+    drc seed 4:  PASS, 3 of 3 items; 90090 markers lie in 17 rules that stock blocks break too
+    drc seed 5:  PASS, 3 of 3 items; 91737 markers lie in 15 rules that stock blocks break too
+
+The five draws may overlap, and how many distinct windows they covered was not counted.
 
 Reset entry in simulation
 -------------------------
