@@ -85,6 +85,9 @@ Open:
 The head of `main` changes no RTL, constraint, flow script, view, CI step or bench code against
 release 1.1. It adds model tests on cases N6 and N7, judges the N7 experiment on random
 covariances as well (`model/`), and adds the records of runs 32 and 33 and documentation.
+Continuous integration (`bash .ci/run`) passed at commit 122c303 (10 of 10 steps, 23
+minutes, from a clean clone with an empty HOME); the later commits change only the records
+and documentation.
 
 ## Targets and results
 
