@@ -5,7 +5,9 @@ Command: ``make signoff THREADS=8`` in a fresh clone of commit 0bf9241, with ``b
 empty folder, from 21:40 to 23:31. Every check passed, and the make target exited 0. The
 commit holds the queue fix of review row I7 (commit 9ac1ff8), the router's view settings
 for the Liberty views, the views of this layout under ``views/``, and ``runs/signoff.csv``
-as run 32 recorded it on the same layout.
+as run 32 recorded it on the same layout. Continuous integration (``bash .ci/run``) passed at
+commit 122c303, which differs from 0bf9241 only in model tests and documentation, in a clean
+clone with an empty HOME, 10 of 10 steps, from 00:15 to 00:38.
 
 The run rebuilt the layout of run 32 from RTL, wrote every hand-off view, the picture, the
 congestion map and the clock report, and ran the whole sign-off with the release bars in
