@@ -143,8 +143,7 @@ gave case N7.
      - Two more synchronizer stages without asynchronous clear; every reset, port gate and
        clock-gate enable is driven from the last (spec, Clocks, reset and test).
      - bench run ``reset``: ``rst_n`` falls at 10%, 50%, 90% and 99% of the period with
-       beats in flight on both streams (the fall at 99% gives the late case, entry at
-       edge 3, in run 33); no handshake from the cycle after edge 2 (edge 3
+       beats in flight on both streams; no handshake from the cycle after edge 2 (edge 3
        in the late case) to the fourth edge after the rise, and ``s_axis_tready`` and
        ``m_axis_tvalid`` move only at rising edges in every run; the four-state reset check;
        ``make reset-paths`` on the placed netlist (no path from ``rst_n`` or an

@@ -122,21 +122,6 @@ from 23:45 to 00:15, and both passed::
 
 The five draws may overlap, and how many distinct windows they covered was not counted.
 
-Reset entry in simulation
--------------------------
-
-The bench's reset run asserts ``rst_n`` four times. In the fourth, ``rst_n`` falls 990/1000
-of a period after an edge, and the engine entered reset after edge 3, the late case of the
-Interface page, in sign-off's bench run, in all eight gate-level runs of the reset case
-(both netlists, four starts) and in the four-state run of ``make -C tb xprop``::
-
-    [73068] reset 4: in reset after edge 3, 1 output beats and 2 input beats taken from the fall until then
-
-The bench allows it and passed. The project's notes had said that RTL simulation never
-produces the late case; the logs of this run and of run 30 show otherwise, and the notes are
-corrected. Why the simulators take a fall 1% of a period before an edge after that edge was
-not examined.
-
 What this run does not cover
 ----------------------------
 

@@ -79,6 +79,7 @@ Open:
   lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
   for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take 36.1 of the 40 s that sign-off allows them (run 33).
+- In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
 ## After release 1.1
 
