@@ -50,6 +50,8 @@ cells                              87,290 synthesized, 87,091 logic cells by sig
 coverage                           99.2% of lines, 97.8% of branches
 mutants                            26 of 30, 15 of 20 in control logic; survivors 20, 24 and
                                    107, each proved by ``make -C tests/mutants proofs``
+                                   (run after this run on the same RTL: 37 of 37 as expected,
+                                   5 min 50 s; ``make -C tests/formal proofs`` 3 of 3)
 24-PRB slot, apply latency         78,537 cycles, 27 cycles
 bench simulation time              36.1 s (sign-off's figure ``rtl_simulation_s``)
 =================================  ==========================================================

@@ -75,7 +75,8 @@ Open:
   16-bit reciprocal only moves the miss to another count; a 21-bit one removes it there.
 - Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. Its
   survivors in run 33 (20, 24 and 107) are among the nine that are proved to change no output
-  (`make -C tests/mutants proofs`, 37 of 37 as expected): 24 and 26 under a bound on the
+  (`make -C tests/mutants proofs`, 37 of 37 as expected, run again on the RTL of release 1.1
+  after run 33, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on the
   lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
   for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take 36.1 of the 40 s that sign-off allows them (run 33).
