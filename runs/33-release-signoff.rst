@@ -122,7 +122,12 @@ from 23:45 to 00:15, and both passed::
     drc seed 4:  PASS, 3 of 3 items; 90090 markers lie in 17 rules that stock blocks break too
     drc seed 5:  PASS, 3 of 3 items; 91737 markers lie in 15 rules that stock blocks break too
 
-The five draws may overlap, and how many distinct windows they covered was not counted.
+Seeds 6 and 7 followed the same way, from 00:45 to 01:16, and passed::
+
+    drc seed 6:  PASS, 3 of 3 items; 90829 markers lie in 17 rules that stock blocks break too
+    drc seed 7:  PASS, 3 of 3 items; 89547 markers lie in 16 rules that stock blocks break too
+
+The seven draws may overlap, and how many distinct windows they covered was not counted.
 
 What this run does not cover
 ----------------------------
