@@ -27,10 +27,7 @@ BEAMS = model.BEAMS
 
 
 def round_rows(sums, shift):
-    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
-    for (r, c) in model.TRIANGLE:
-        if r != c:
-            upper[r][c] = model.crs(sums[(r, c)], shift, 12)
+    upper = model.round_triangle(sums, shift)
     for r in range(BEAMS):
         error = 0
         for c in range(BEAMS):
