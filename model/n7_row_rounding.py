@@ -61,11 +61,8 @@ def weight_errors(rounding, seeds=12):
                 start = model.update_inverse(upper, 256 * lam, start, trace, rounding=rounding)
             am = [[complex(v[0], v[1]) for v in row] for row in trace["am"]]
             inverse = test_model.float_inverse(am)
-            reference = [[0j] * BEAMS for _ in range(model.LAYERS)]
-            for l in columns:
-                for b in range(BEAMS):
-                    reference[l][b] = sum(complex(columns[l][i][0], -columns[l][i][1]) * inverse[i][b]
-                                          for i in range(BEAMS)) * 2.0 ** -trace["e_a"]
+            reference = test_model.reference_weights(columns, inverse, list(columns),
+                                                     2.0 ** -trace["e_a"])
             xm, e_x = start
             wm, e_w, _ = model.compute_weights(columns, xm, e_x, list(columns))
             errors.append(test_model.weights_error(wm, e_w, reference, list(columns))[0])

@@ -90,6 +90,16 @@ def weights_error(wm, e_w, reference, layers):
     return error / largest, sign_errors
 
 
+def reference_weights(columns, inverse, layers, scale=1.0):
+    """Weights conj(H(:, l))^T X of each layer from a floating-point X = inverse * scale."""
+    reference = [[0j] * BEAMS for _ in range(model.LAYERS)]
+    for l in layers:
+        for b in range(BEAMS):
+            reference[l][b] = sum(complex(columns[l][i][0], -columns[l][i][1]) * inverse[i][b]
+                                  for i in range(BEAMS)) * scale
+    return reference
+
+
 WEIGHT_TOLERANCE = 0.02
 
 
@@ -120,11 +130,7 @@ def check_weights_against_float(conjugate_x=False, seed=11):
     wm, e_w, _ = model.compute_weights(columns, used, e_x, layers)
 
     inverse = float_inverse(to_complex_full(upper, lam))
-    reference = [[0j] * BEAMS for _ in range(model.LAYERS)]
-    for l in layers:
-        for b in range(BEAMS):
-            reference[l][b] = sum(complex(columns[l][i][0], -columns[l][i][1]) * inverse[i][b]
-                                  for i in range(BEAMS))
+    reference = reference_weights(columns, inverse, layers)
     error, sign_errors = weights_error(wm, e_w, reference, layers)
     return error, sign_errors, history
 
