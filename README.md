@@ -88,8 +88,9 @@ The head of `main` changes no RTL, constraint, flow script, view, CI step or ben
 release 1.1. It adds model tests on cases N6 and N7, judges the N7 experiment on random
 covariances as well (`model/`), and adds the records of runs 32 and 33 and documentation.
 Continuous integration (`bash .ci/run`) passed at commit 122c303 (10 of 10 steps, 23
-minutes, from a clean clone with an empty HOME) and again at commit e9e9a2b (10 of 10, 18
-minutes); the later commits change only documentation.
+minutes, from a clean clone with an empty HOME), again at commit e9e9a2b (10 of 10, 18
+minutes) and at commit 628d7c3 (10 of 10, 16 minutes); the later commits change only
+documentation.
 
 ## Targets and results
 
