@@ -48,7 +48,7 @@ standard cells, SLVT share      102,569, 14.4%         99,913, 15.3%
 
 The synthesis and placement figures of run 19's RTL come from ``make synth`` and ``make
 place`` on that RTL in this run's build folder. (a) For run 19, the ECO lines of run 18's log
-in ``tools/excerpts/route.txt``, the same layout. Both placement paths lie in the lanes and the rounding units, which the change
+in ``tools/excerpts/route.txt`` as committed at 4e4e140, the same layout. Both placement paths lie in the lanes and the rounding units, which the change
 does not touch.
 
 Not run: the rest of the sign-off (DRC, LVS, IR drop, power, the bench on netlists, coverage,
