@@ -48,8 +48,9 @@ power at TT                        85.9 mW, 44.7 mW of it in the SRAMs
 cells                              87,290 synthesized, 87,091 logic cells by sign-off's count,
                                    102,946 placed
 coverage                           99.2% of lines, 97.8% of branches
-mutants                            26 of 30, 15 of 20 in control logic; survivors 20, 24 and
-                                   107, each proved by ``make -C tests/mutants proofs``
+mutants                            26 of 30, 15 of 20 in control logic; survivors 20, 24, 26
+                                   and 29 over all modules, 94, 96, 103, 104 and 107 in control
+                                   logic, each proved by ``make -C tests/mutants proofs``
                                    (run after this run on the same RTL: 37 of 37 as expected,
                                    5 min 50 s; ``make -C tests/formal proofs`` 3 of 3)
 24-PRB slot, apply latency         78,537 cycles, 27 cycles

@@ -74,7 +74,8 @@ Open:
   after 20 (`model/test_model.py`, a listed miss found after release 1.0). In the model a
   16-bit reciprocal only moves the miss to another count; a 21-bit one removes it there.
 - Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. Its
-  survivors in run 33 (20, 24 and 107) are among the nine that are proved to change no output
+  nine survivors in run 33 (20, 24, 26 and 29 in the draw over all modules, 94, 96, 103, 104
+  and 107 in control logic) are the nine that are proved to change no output
   (`make -C tests/mutants proofs`, 37 of 37 as expected, run again on the RTL of release 1.1
   after run 33, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on the
   lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
