@@ -50,8 +50,8 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/config.mk flow/pre_cts.tcl f
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/config.mk flow/pre_route.tcl,))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/config.mk,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,flow/config.mk flow/pre_final.tcl,))
-$(eval $(call stamp,eco,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb flow/eco.tcl flow/libs.tcl,))
-$(eval $(call stamp,views,$(BUILD)/eco/mmse_engine.odb,flow/views.tcl tools/views_settings.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC),))
+$(eval $(call stamp,eco,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb flow/eco.tcl flow/libs.tcl flow/kit.tcl,))
+$(eval $(call stamp,views,$(BUILD)/eco/mmse_engine.odb,flow/views.tcl flow/kit.tcl tools/views_settings.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC),))
 
 # Synthesis
 synth: $(NETLIST)

@@ -33,6 +33,10 @@ export POST_TAPCELL_TCL      = $(FLOW_DIR)/start_utilization.tcl
 export MACRO_CHANNEL         = 25
 export MACRO_STACK_GAP       = 1.08
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export M9_STRAP_WIDTH        = 2.0
+export M9_STRAP_SPACING      = 1.2
+export M9_STRAP_PITCH        = 10.8
+export M9_STRAP_OFFSET       = 1.8
 export POST_PDN_TCL          = $(FLOW_DIR)/pdn_mesh.tcl
 export REMOVE_ABC_BUFFERS    = 0
 

@@ -1,11 +1,7 @@
 # Global-route congestion map
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_256x256.lef
+source [file dirname [info script]]/kit.tcl
+read_kit_lefs
 read_def $::env(DESIGN_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

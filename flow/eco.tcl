@@ -4,13 +4,13 @@ source [file dirname [info script]]/libs.tcl
 read_db $::env(FINAL_ODB)
 set ::clock_tree_built 1
 source $::env(MMSE_SDC)
-source $platform/setRC.tcl
+source $::platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*}
 
 # Time the routed design on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -violators
 
@@ -36,7 +36,7 @@ foreach vt {R L SL} {
 }
 filler_placement $fillers
 global_connect
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -violators
 

@@ -3,13 +3,11 @@
 set mode $::env(SDC_MODE)
 set tag $::env(CORNER)
 set out $::env(SDC_OUT)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]] 0]
-  }
+source [file dirname [info script]]/kit.tcl
+foreach lib [kit_cell_libs $tag] {
+  read_liberty $lib
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $::sram_lib
 read_verilog $::env(NETLIST)
 link_design mmse_engine
 read_spef $::env(SPEF)

@@ -70,13 +70,18 @@ set right_x [expr {$centre + $channel / 2}]
 
 # Step both pairs east until no vertical SRAM edge lies under an M9 strap. A strap that
 # overlaps an SRAM edge by a sliver leaves 8 nm M8 edges at its stacks (M8.L.1). The
-# straps are those of flow/pdn.tcl: 2.0 um wide, centred 1.8 um (VSS) and 5.0 um (VDD)
-# east of the core's west edge, every 10.8 um.
+# straps are those of flow/pdn.tcl, the first VSS strap centred M9_STRAP_OFFSET east of the
+# core's west edge and the first VDD strap one width and spacing further.
 proc under_strap {x core_lx} {
-  foreach first {1.8 5.0} {
-    set offset [expr {fmod($x - $core_lx - $first, 10.8)}]
-    if {$offset < 0} { set offset [expr {$offset + 10.8}] }
-    if {$offset <= 1.05 || $offset >= 10.8 - 1.05} { return 1 }
+  set width $::env(M9_STRAP_WIDTH)
+  set pitch $::env(M9_STRAP_PITCH)
+  set first_vss $::env(M9_STRAP_OFFSET)
+  set first_vdd [expr {$first_vss + $width + $::env(M9_STRAP_SPACING)}]
+  set reach [expr {$width / 2 + 0.05}]
+  foreach first [list $first_vss $first_vdd] {
+    set offset [expr {fmod($x - $core_lx - $first, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    if {$offset <= $reach || $offset >= $pitch - $reach} { return 1 }
   }
   return 0
 }

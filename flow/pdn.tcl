@@ -13,7 +13,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M9 straps at the deck's 2.0 um width limit. The offset keeps every strap either fully
 # over or clear of the SRAMs' pin ends and the rails' ends at the halos, where a partial
 # overlap gave single-cut stacks.
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing $::env(M9_STRAP_SPACING) \
+  -pitch $::env(M9_STRAP_PITCH) -offset $::env(M9_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Join the rails straight to M9 by via stacks, a few cuts wide so that the stacks leave

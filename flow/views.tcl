@@ -2,21 +2,16 @@
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-set tag [dict get {slow SS fast FF layout SS} $corner]
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]] 0]
-    read_liberty $lib
-  }
+source [file dirname [info script]]/kit.tcl
+foreach lib [kit_cell_libs [dict get {slow SS fast FF layout SS} $corner]] {
+  read_liberty $lib
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $::sram_lib
 read_db $::env(DESIGN_ODB)
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 
 # Replace the writer's first comment line by the project's header, so that the
 # committed copies say where they come from and carry no tool stamp

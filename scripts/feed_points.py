@@ -2,17 +2,36 @@
 """Bump feed points for the sign-off configuration."""
 
 import argparse
+import os
 import re
 import sys
 
-# M9 straps as built by flow/pdn.tcl: centres of the first VSS and VDD straps, width and
-# pitch for each net, and their extent along y (the core)
-STRAP_FIRST = {"VSS": 3.96, "VDD": 7.16}
-STRAP_WIDTH = 2.0
-STRAP_PITCH = 10.8
-STRAP_COUNT = 24
-CORE_LOW = 2.16
+
+def flow_settings(names):
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk")
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"export\s+(\w+)\s*=\s*(\S+)\s*$", line)
+            if match and match.group(1) in names:
+                values[match.group(1)] = float(match.group(2))
+    missing = [name for name in names if name not in values]
+    if missing:
+        sys.exit(f"feed_points: {path} sets no {', '.join(missing)}")
+    return values
+
+
+# M9 straps as flow/pdn.tcl builds them from the flow's settings: centres of the first VSS
+# and VDD straps, width and pitch for each net, and their extent along y (the core)
+SETTINGS = flow_settings(("FLOORPLAN_MARGIN", "M9_STRAP_WIDTH", "M9_STRAP_SPACING",
+                          "M9_STRAP_PITCH", "M9_STRAP_OFFSET"))
+CORE_LOW = SETTINGS["FLOORPLAN_MARGIN"]
 CORE_HIGH = 255.42
+STRAP_WIDTH = SETTINGS["M9_STRAP_WIDTH"]
+STRAP_PITCH = SETTINGS["M9_STRAP_PITCH"]
+STRAP_FIRST = {"VSS": CORE_LOW + SETTINGS["M9_STRAP_OFFSET"]}
+STRAP_FIRST["VDD"] = STRAP_FIRST["VSS"] + STRAP_WIDTH + SETTINGS["M9_STRAP_SPACING"]
+STRAP_COUNT = 24
 
 # Chip bump array over the macro, in macro coordinates: a square array whose pads sit
 # midway between a VSS and a VDD strap, VDD where column plus row is even

@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set check [dict get {SS max FF min} $corner]
 set kind [dict get {max setup min hold} $check]
 set out $::env(REPORT_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/../flow/kit.tcl
 
 proc fail {text} {
   puts "opnet_timing: FAIL, $text"
@@ -12,17 +12,11 @@ proc fail {text} {
 }
 
 # Read the routed layout with one corner loaded
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+read_kit_lefs
+foreach lib [kit_cell_libs $corner] {
+  read_liberty $lib
 }
-read_lef $platform/lef/fakeram7_256x256.lef
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]] 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+read_liberty $::sram_lib
 read_def $::env(DESIGN_DEF)
 read_spef $::env(DESIGN_SPEF)
 puts "opnet_timing: $corner, layout and parasitics read"

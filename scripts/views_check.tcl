@@ -2,11 +2,9 @@
 
 set corner $::env(CORNER)
 set model $::env(MODEL)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]] 0]
-  }
+source [file dirname [info script]]/../flow/kit.tcl
+foreach lib [kit_cell_libs $corner] {
+  read_liberty $lib
 }
 
 # Read the macro as its Liberty view, or flat as its netlist and parasitics
@@ -15,7 +13,7 @@ if {$model eq "liberty"} {
   read_verilog $::env(WRAPPER)
   link_design mmse_engine_wrapper
 } else {
-  read_liberty $lib_dir/fakeram7_256x256.lib
+  read_liberty $::sram_lib
   read_verilog $::env(FLAT_NETLIST)
   link_design mmse_engine_wrapper
   read_spef $::env(FLAT_SPEF)
