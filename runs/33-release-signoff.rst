@@ -128,7 +128,12 @@ Seeds 6 and 7 followed the same way, from 00:45 to 01:16, and passed::
     drc seed 6:  PASS, 3 of 3 items; 90829 markers lie in 17 rules that stock blocks break too
     drc seed 7:  PASS, 3 of 3 items; 89547 markers lie in 16 rules that stock blocks break too
 
-The seven draws may overlap, and how many distinct windows they covered was not counted.
+Seeds 8 and 9 followed in the next session, from 02:24 to 02:54, and passed::
+
+    drc seed 8:  PASS, 3 of 3 items; 90326 markers lie in 17 rules that stock blocks break too
+    drc seed 9:  PASS, 3 of 3 items; 89777 markers lie in 17 rules that stock blocks break too
+
+The nine draws may overlap, and how many distinct windows they covered was not counted.
 
 What this run does not cover
 ----------------------------
