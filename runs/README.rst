@@ -41,6 +41,7 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 31   `31-queue-fix-layout.rst`_         sign-off slack   +21.5       0           +10.0      n/r         0 (b)      87,296 synth cells
 32   `32-record-queue-fix.rst`_         sign-off record  +21.5       0           +10.0      n/r         not run    87,290 synth cells
 33   `33-release-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
+34   `34-kit-scripts-signoff.rst`_      whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -59,7 +60,9 @@ register skew at SS 28.3 to 20.0 ps, hold buffers 6,820 to 7,406, setup at SS +1
 (e) M8.L.1 markers on one line at x = 83.58 um (run 27's record); the router had reported
 436 M8 markers there. (f) the router's count is 0, and sign-off's DRC (136 windows) passes. (g) global routing's tightest gcell at 104% of what detailed routing can fill, none of the
 die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on seeds 2 and 3.
-Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1.
+Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1. Run 34
+signed off the head after release 1.1, whose flow scripts read the kit through one script and
+rebuilt run 33's layout exactly.
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -93,3 +96,4 @@ Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1.
 .. _31-queue-fix-layout.rst: 31-queue-fix-layout.rst
 .. _32-record-queue-fix.rst: 32-record-queue-fix.rst
 .. _33-release-signoff.rst: 33-release-signoff.rst
+.. _34-kit-scripts-signoff.rst: 34-kit-scripts-signoff.rst

@@ -85,13 +85,21 @@ Open:
 
 ## After release 1.1
 
-The head of `main` changes no RTL, constraint, flow script, view, CI step or bench code against
-release 1.1. It adds model tests on cases N6 and N7, judges the N7 experiment on random
-covariances as well (`model/`), and adds the records of runs 32 and 33 and documentation.
+The head of `main` changes no RTL, constraint, view, CI step or bench code against release
+1.1. Its flow and report scripts read the kit's LEFs and Liberty files through one script
+(`flow/kit.tcl`), and the M9 strap geometry is given once in `flow/config.mk` for the power
+grid, the SRAM placement and the feed-point generator (commit 4f72d87). Rebuilt from a clean
+checkout, that commit gives release 1.1's layout exactly: the databases, DEF, netlists,
+views, hand-off SDCs and reports are equal byte for byte, and the GDS equal by KLayout's
+layout comparison. Run 34 (`runs/34-kit-scripts-signoff.rst`) ran `make signoff` on commit
+4f72d87 in a fresh clone with an empty `build/`: **SIGNOFF PASS**, nothing pending, every own
+check passed, and every sign-off figure equal to run 33's except the bench's simulation time
+(31.3 s). The head also adds model tests on cases N6 and N7, judges the N7 experiment on
+random covariances as well (`model/`), and adds run records and documentation.
+
 Continuous integration (`bash .ci/run`) passed at commit 122c303 (10 of 10 steps, 23
 minutes, from a clean clone with an empty HOME), again at commit e9e9a2b (10 of 10, 18
-minutes) and at commit 628d7c3 (10 of 10, 16 minutes); the later commits change only
-documentation.
+minutes) and at commit 628d7c3 (10 of 10, 16 minutes).
 
 ## Targets and results
 
