@@ -97,9 +97,9 @@ check passed, and every sign-off figure equal to run 33's except the bench's sim
 (31.3 s). The head also adds model tests on cases N6 and N7, judges the N7 experiment on
 random covariances as well (`model/`), and adds run records and documentation.
 
-Continuous integration (`bash .ci/run`) passed at commit 122c303 (10 of 10 steps, 23
-minutes, from a clean clone with an empty HOME), again at commit e9e9a2b (10 of 10, 18
-minutes) and at commit 628d7c3 (10 of 10, 16 minutes).
+Continuous integration (`bash .ci/run`) passed at commit 84ec5c8 (10 of 10 steps, 20
+minutes, from a clean clone with an empty HOME), as it had at commits 122c303, e9e9a2b and
+628d7c3 of the same session as release 1.1.
 
 ## Targets and results
 
