@@ -99,7 +99,7 @@ random covariances as well (`model/`), and adds run records and documentation.
 
 Continuous integration (`bash .ci/run`) passed at commit 84ec5c8 (10 of 10 steps, 20
 minutes, from a clean clone with an empty HOME), as it had at commits 122c303, e9e9a2b and
-628d7c3 of the same session as release 1.1.
+628d7c3 after release 1.1.
 
 ## Targets and results
 
