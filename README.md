@@ -104,7 +104,8 @@ minutes, from a clean clone with an empty HOME), as it had at commits 122c303, e
 ## Targets and results
 
 Every figure is from run 33 (`make signoff` at commit 0bf9241, release 1.1) unless another run is named.
-Other runs are in `runs/`.
+Run 34 (`make signoff` at commit 4f72d87, the same layout) gave every one of them again but the
+bench time. Other runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
