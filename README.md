@@ -80,7 +80,8 @@ Open:
   after run 33, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on the
   lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
   for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
-- The bench's twelve runs take 36.1 of the 40 s that sign-off allows them (run 33).
+- The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, and 31.3 s
+  in run 34 on a machine with less else to do, so the margin depends on the machine's load.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
 ## After release 1.1
