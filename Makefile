@@ -192,9 +192,10 @@ congestion-map: $(RESULTS)/5_1_grt.odb
 		FLOW_HOME=$(FLOW_HOME) $(call open_pnr_gui,$(ROOT)/flow/congestion_map.tcl) >> $(BUILD)/congestion/run.log 2>&1 || (tail -20 $(BUILD)/congestion/run.log; exit 1)
 	@grep -h "^congestion" $(BUILD)/congestion/run.log
 
-# The README's picture: the layout picture at half size, written to doc/layout.png
+# The README's picture: the layout picture at half size, written to doc/layout.png without time
+# stamps, so that a rebuild of the same layout gives the same file
 doc-picture: picture
-	convert $(BUILD)/mmse_engine.png -resize 50% doc/layout.png
+	convert $(BUILD)/mmse_engine.png -resize 50% -define png:exclude-chunks=date,time doc/layout.png
 
 # Share of SLVT cells
 vt-share:
