@@ -42,6 +42,7 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 32   `32-record-queue-fix.rst`_         sign-off record  +21.5       0           +10.0      n/r         not run    87,290 synth cells
 33   `33-release-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
 34   `34-kit-scripts-signoff.rst`_      whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
+35   `35-rebuild-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 32
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -62,7 +63,9 @@ register skew at SS 28.3 to 20.0 ps, hold buffers 6,820 to 7,406, setup at SS +1
 die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on seeds 2 and 3.
 Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1. Run 34
 signed off the head after release 1.1, whose flow scripts read the kit through one script and
-rebuilt run 33's layout exactly.
+rebuilt run 33's layout exactly. Run 35 signed off the head again on a new machine with no
+earlier build at hand: its views, congestion map, picture and figures equal run 33's. It also
+ran DRC on four more draws (seeds 10 to 13).
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -97,3 +100,4 @@ rebuilt run 33's layout exactly.
 .. _32-record-queue-fix.rst: 32-record-queue-fix.rst
 .. _33-release-signoff.rst: 33-release-signoff.rst
 .. _34-kit-scripts-signoff.rst: 34-kit-scripts-signoff.rst
+.. _35-rebuild-signoff.rst: 35-rebuild-signoff.rst

@@ -52,9 +52,9 @@ at SS and FF. The chip team's notes are in [doc/integration.rst](doc/integration
 Estimated or not checked:
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
   specification's 4 mW per SRAM, and are estimates.
-- DRC ran on nine draws of 136 windows of the die's 676 on the layout of run 33 (the default
-  one and seeds 2 and 3 in the run, seeds 4 to 9 after it), all passing; the draws may
-  overlap and their union was not counted, and the other windows were not drawn.
+- DRC ran on 13 draws of 136 windows of the die's 676, all passing: the default one and
+  seeds 2 to 9 on the layout of run 33, and seeds 10 to 13 on run 35's rebuild of it. The
+  draws may overlap and their union was not counted, and the other windows were not drawn.
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
   chip. C4 bumps over the macro were not analysed.
 
@@ -80,8 +80,9 @@ Open:
   after run 33, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on the
   lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
   for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
-- The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, and 31.3 s
-  in run 34 on a machine with less else to do, so the margin depends on the machine's load.
+- The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, 31.3 s
+  in run 34 and 22.8 s in run 35 on another machine, so the margin depends on the machine and
+  its load.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
 ## After release 1.1
@@ -95,18 +96,23 @@ views, hand-off SDCs and reports are equal byte for byte, and the GDS equal by K
 layout comparison. Run 34 (`runs/34-kit-scripts-signoff.rst`) ran `make signoff` on commit
 4f72d87 in a fresh clone with an empty `build/`: **SIGNOFF PASS**, nothing pending, every own
 check passed, and every sign-off figure equal to run 33's except the bench's simulation time
-(31.3 s). The head also adds model tests on cases N6 and N7, judges the N7 experiment on
-random covariances as well (`model/`), and adds run records and documentation.
+(31.3 s). Run 35 (`runs/35-rebuild-signoff.rst`) did the same on commit f07fbe4, on a new
+machine with none of the earlier builds at hand: **SIGNOFF PASS**, every own check passed, the
+committed views, congestion map and picture came out again, and every figure but the bench
+time (22.8 s) equalled run 33's. The head also adds model tests on cases N6 and N7, judges
+the N7 experiment on random covariances as well (`model/`), writes the README's picture
+without PNG time stamps so that it rebuilds byte for byte, and adds run records and
+documentation.
 
-Continuous integration (`bash .ci/run`) passed at commit 84ec5c8 (10 of 10 steps, 20
-minutes, from a clean clone with an empty HOME), as it had at commits 122c303, e9e9a2b and
-628d7c3 after release 1.1.
+Continuous integration (`bash .ci/run`) passed at commit f1fda87 on the new machine (10 of 10
+steps, 46 minutes beside four DRC runs, from a clean clone with an empty HOME), as it had at
+commits 122c303, e9e9a2b, 628d7c3 and 84ec5c8 after release 1.1.
 
 ## Targets and results
 
 Every figure is from run 33 (`make signoff` at commit 0bf9241, release 1.1) unless another run is named.
-Run 34 (`make signoff` at commit 4f72d87, the same layout) gave every one of them again but the
-bench time. Other runs are in `runs/`.
+Runs 34 (`make signoff` at commit 4f72d87, the same layout) and 35 (at commit f07fbe4, rebuilt
+on a new machine) gave every one of them again but the bench time. Other runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
