@@ -62,6 +62,14 @@ The default draw and seeds 2 to 9 passed on run 33's layout, which run 34 rebuil
 byte, and these four on this build, which gives the same views, congestion map, picture and
 figures: 13 draws in all. The draws may overlap, and their union was not counted.
 
+Proofs
+------
+
+On the same clone, ``make -C tests/mutants proofs`` gave 37 of 37 results as expected (the nine
+survivors proved to change no output, and their controls failing), in 3 minutes 21 seconds,
+and ``make -C tests/formal proofs`` gave 3 of 3 (the stage's queue of group lengths never
+pushed when full, with its controls) in 14 seconds.
+
 What this run does not cover
 ----------------------------
 

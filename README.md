@@ -77,7 +77,7 @@ Open:
   nine survivors in run 33 (20, 24, 26 and 29 in the draw over all modules, 94, 96, 103, 104
   and 107 in control logic) are the nine that are proved to change no output
   (`make -C tests/mutants proofs`, 37 of 37 as expected, run again on the RTL of release 1.1
-  after run 33, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on the
+  after run 33 and after run 35, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on the
   lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
   for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, 31.3 s
