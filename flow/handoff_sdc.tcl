@@ -4,10 +4,7 @@ set mode $::env(SDC_MODE)
 set tag $::env(CORNER)
 set out $::env(SDC_OUT)
 source [file dirname [info script]]/kit.tcl
-foreach lib [kit_cell_libs $tag] {
-  read_liberty $lib
-}
-read_liberty $::sram_lib
+read_kit_libs $tag
 read_verilog $::env(NETLIST)
 link_design mmse_engine
 read_spef $::env(SPEF)

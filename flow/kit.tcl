@@ -23,3 +23,11 @@ proc kit_cell_libs {tag} {
 }
 
 set ::sram_lib $::platform/lib/NLDM/fakeram7_256x256.lib
+
+# Read the cell and SRAM Liberty files of one corner, with read_liberty's options if any
+proc read_kit_libs {tag args} {
+  foreach lib [kit_cell_libs $tag] {
+    read_liberty {*}$args $lib
+  }
+  read_liberty {*}$args $::sram_lib
+}

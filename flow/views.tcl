@@ -3,10 +3,7 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 source [file dirname [info script]]/kit.tcl
-foreach lib [kit_cell_libs [dict get {slow SS fast FF layout SS} $corner]] {
-  read_liberty $lib
-}
-read_liberty $::sram_lib
+read_kit_libs [dict get {slow SS fast FF layout SS} $corner]
 read_db $::env(DESIGN_ODB)
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)

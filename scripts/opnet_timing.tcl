@@ -13,10 +13,7 @@ proc fail {text} {
 
 # Read the routed layout with one corner loaded
 read_kit_lefs
-foreach lib [kit_cell_libs $corner] {
-  read_liberty $lib
-}
-read_liberty $::sram_lib
+read_kit_libs $corner
 read_def $::env(DESIGN_DEF)
 read_spef $::env(DESIGN_SPEF)
 puts "opnet_timing: $corner, layout and parasitics read"

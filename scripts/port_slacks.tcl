@@ -2,10 +2,7 @@
 
 set tag $::env(CORNER)
 source [file dirname [info script]]/../flow/kit.tcl
-foreach lib [kit_cell_libs $tag] {
-  read_liberty $lib
-}
-read_liberty $::sram_lib
+read_kit_libs $tag
 read_verilog $::env(NETLIST)
 link_design mmse_engine
 read_spef $::env(SPEF)
