@@ -56,14 +56,14 @@ slow view than the netlist; the views of release 1.1 no longer do.
 Placement and pins
 ------------------
 
-=========================================================  ====  =====
-pins                                                       edge  layer
-=========================================================  ====  =====
-input stream (``s_axis_*``)                                west  M6
-output stream (``m_axis_*``)                               east  M4
-``clk``, ``rst_n``, ``slot_strobe``, ``scan_en``           south M5
-``scan_in[15:0]``, ``scan_out[15:0]``                      south M5
-=========================================================  ====  =====
+=========================================================  =====  =====
+pins                                                       edge   layer
+=========================================================  =====  =====
+input stream (``s_axis_*``)                                west   M6
+output stream (``m_axis_*``)                               east   M4
+``clk``, ``rst_n``, ``slot_strobe``, ``scan_en``           south  M5
+``scan_in[15:0]``, ``scan_out[15:0]``                      south  M5
+=========================================================  =====  =====
 
 Beams 0 to 7 of the input stream face the lower staging SRAM and beams 8 to 15 the upper one,
 so the beam DFT block should abut the west edge, and the layer demapper the east edge. Place

@@ -51,23 +51,23 @@ Figures against run 19 (the RTL of the freeze and the layout before this round):
 =================================  ===================  ===================
 figure                             run 19               run 27
 =================================  ===================  ===================
-setup slack, func, SS              +26.2 ps            +38.1 ps
-hold slack, FF                     +11.0 ps            +10.2 ps
-setup slack, shift, SS             +2.529 ns           +2.555 ns
-clock slew at TT (sign-off)        59.6 ps             31.0 ps
-port skew at SS                    11.2 ps             9.2 ps
-IR drop VDD / VSS                  2.00% / 2.40% (a)   1.34% / 1.30% (b)
-power at TT                        85.8 mW             86.7 mW
-synthesized cells                  80,647              87,397
-placed cells, utilization          102,569, 49.5%      103,707, 50.3%
-SLVT share                         14.4%               22.3%
-core, die                          253.8, 258.12 um    253.26, 257.58 um
-24-PRB slot, latency               75,607, 27 cycles   78,537, 27 cycles
-full slot                          432,542 cycles      450,122 cycles
-coverage, lines / branches         99.3% / 98.1%       99.2% / 97.8%
-mutants, all / control             28 of 30, 14 of 20  26 of 30, 15 of 20
-gate-level runs                    24 of 24            24 of 24
-DRC                                pass (136 windows)  26 M8.L.1 markers
+setup slack, func, SS              +26.2 ps             +38.1 ps
+hold slack, FF                     +11.0 ps             +10.2 ps
+setup slack, shift, SS             +2.529 ns            +2.555 ns
+clock slew at TT (sign-off)        59.6 ps              31.0 ps
+port skew at SS                    11.2 ps              9.2 ps
+IR drop VDD / VSS                  2.00% / 2.40% (a)    1.34% / 1.30% (b)
+power at TT                        85.8 mW              86.7 mW
+synthesized cells                  80,647               87,397
+placed cells, utilization          102,569, 49.5%       103,707, 50.3%
+SLVT share                         14.4%                22.3%
+core, die                          253.8, 258.12 um     253.26, 257.58 um
+24-PRB slot, latency               75,607, 27 cycles    78,537, 27 cycles
+full slot                          432,542 cycles       450,122 cycles
+coverage, lines / branches         99.3% / 98.1%        99.2% / 97.8%
+mutants, all / control             28 of 30, 14 of 20   26 of 30, 15 of 20
+gate-level runs                    24 of 24             24 of 24
+DRC                                pass (136 windows)   26 M8.L.1 markers
 =================================  ===================  ===================
 
 (a) chip straps every 21.6 um, which the chip cannot build. (b) the bump array of

@@ -17,20 +17,20 @@ figure, and renewed ``runs/signoff.csv``::
     SIGNOFF PARTIAL mmse_engine (not signed off): 23 passed; not applicable: record; not run:
     coverage, mutants, gatesim, frozen, antenna, drc, lvs, rebuilt, levels, faults
 
-=================================  ===================  ===================
-figure                             run 29 (release 1.0) run 32
-=================================  ===================  ===================
-synthesized cells                  87,397               87,290
-setup slack, func, SS              +24.8 ps             +21.5 ps
-hold slack, FF                     +11.0 ps             +10.0 ps
-setup slack, shift, SS             +2.554 ns            +2.544 ns
-clock slew at TT                   29.6 ps              30.9 ps
-port skew at SS                    9.9 ps               10.6 ps
-IR drop VDD / VSS                  1.47% / 1.36%        1.19% / 1.55%
-power at TT                        86.4 mW              85.9 mW
-cell area                          15,316 um2           15,156 um2
-wire length                        827,507 um           820,673 um
-=================================  ===================  ===================
+=================================  ====================  ===================
+figure                             run 29 (release 1.0)  run 32
+=================================  ====================  ===================
+synthesized cells                  87,397                87,290
+setup slack, func, SS              +24.8 ps              +21.5 ps
+hold slack, FF                     +11.0 ps              +10.0 ps
+setup slack, shift, SS             +2.554 ns             +2.544 ns
+clock slew at TT                   29.6 ps               30.9 ps
+port skew at SS                    9.9 ps                10.6 ps
+IR drop VDD / VSS                  1.47% / 1.36%         1.19% / 1.55%
+power at TT                        86.4 mW               85.9 mW
+cell area                          15,316 um2            15,156 um2
+wire length                        827,507 um            820,673 um
+=================================  ====================  ===================
 
 The sign-off slack figures equal those of run 31, which laid the same RTL out at four
 threads.
