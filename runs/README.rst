@@ -5,9 +5,9 @@ Each run that decided something has a record beside this table. Slack figures ar
 flow's own at the stage reached, except where a record names sign-off. Hold is the worst at
 any corner the flow repaired.
 
-===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
+===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 run  record                              stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow    DRC        area
-===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
+===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 1    `01-grid-m8-over-rows.rst`_         floorplan        n/a         n/a         n/a        n/a         n/a        failed in the grid
 2    `02-first-placement.rst`_           placement        n/a         n/a         n/a        n/a         n/a        248.4 um core, 48.5%
 3    `03-first-clock-tree.rst`_          clock tree       -81.1       n/r         +1.6       n/a         n/a        as run 2
@@ -33,17 +33,18 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 23   `21-clock-tree.rst`_                sign-off timing  +66.7       0           +10.0      0           0          96,042 cells
 24   `24-power-feed.rst`_                sign-off IR      +47.2       0           +10.8      3 (c)       0 (d)      new grid, 49%
 25   `25-clock-slew.rst`_                sign-off timing  +7.7        0           +10.1      0           0          103,761 cells
-26   `26-merged-signoff.rst`_           whole sign-off   +18.5       0           +9.8       0           not run    87,397 synth cells, 48.0% start
-27   `27-review-fixes-signoff.rst`_     whole sign-off   +38.1       0           +10.2      20 (c)      26 (e)     103,707 cells, 50.3%
-28   `28-sram-pairs-on-strap-grid.rst`_ ECO, DRC         +20.6       0           +11.6      n/r         0 (f)      run 27's, pairs moved
-29   `29-record-moved-pairs.rst`_       sign-off record  +24.8       0           +11.0      n/r         not run    layout of run 28
-30   `30-release-signoff.rst`_          whole sign-off   +24.8       0           +11.0      0 (g)       0 (h)      layout of run 28
-31   `31-queue-fix-layout.rst`_         sign-off slack   +21.5       0           +10.0      n/r         0 (b)      87,296 synth cells
-32   `32-record-queue-fix.rst`_         sign-off record  +21.5       0           +10.0      n/r         not run    87,290 synth cells
-33   `33-release-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
-34   `34-kit-scripts-signoff.rst`_      whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
-35   `35-rebuild-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 32
-===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ================
+26   `26-merged-signoff.rst`_            whole sign-off   +18.5       0           +9.8       0           not run    87,397 synth cells, 48.0% start
+27   `27-review-fixes-signoff.rst`_      whole sign-off   +38.1       0           +10.2      20 (c)      26 (e)     103,707 cells, 50.3%
+28   `28-sram-pairs-on-strap-grid.rst`_  ECO, DRC         +20.6       0           +11.6      n/r         0 (f)      run 27's, pairs moved
+29   `29-record-moved-pairs.rst`_        sign-off record  +24.8       0           +11.0      n/r         not run    layout of run 28
+30   `30-release-signoff.rst`_           whole sign-off   +24.8       0           +11.0      0 (g)       0 (h)      layout of run 28
+31   `31-queue-fix-layout.rst`_          sign-off slack   +21.5       0           +10.0      n/r         0 (b)      87,296 synth cells
+32   `32-record-queue-fix.rst`_          sign-off record  +21.5       0           +10.0      n/r         not run    87,290 synth cells
+33   `33-release-signoff.rst`_           whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
+34   `34-kit-scripts-signoff.rst`_       whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
+35   `35-rebuild-signoff.rst`_           whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 32
+36   `36-kit-libs-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of 35
+===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
 check failed only on the pending row of the fixed rule, which was then removed. (b) the
@@ -65,7 +66,9 @@ Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1. 
 signed off the head after release 1.1, whose flow scripts read the kit through one script and
 rebuilt run 33's layout exactly. Run 35 signed off the head again on a new machine with no
 earlier build at hand: its views, congestion map, picture and figures equal run 33's. It also
-ran DRC on four more draws (seeds 10 to 13).
+ran DRC on four more draws (seeds 10 to 13). Run 36 signed off the head after its report and
+view scripts came to read the Liberty files through one procedure, which rebuilt run 35's
+layout exactly.
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -101,3 +104,4 @@ ran DRC on four more draws (seeds 10 to 13).
 .. _33-release-signoff.rst: 33-release-signoff.rst
 .. _34-kit-scripts-signoff.rst: 34-kit-scripts-signoff.rst
 .. _35-rebuild-signoff.rst: 35-rebuild-signoff.rst
+.. _36-kit-libs-signoff.rst: 36-kit-libs-signoff.rst
