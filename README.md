@@ -81,8 +81,8 @@ Open:
   lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
   for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, 31.3 s
-  in run 34 and 22.8 s in run 35 on another machine, so the margin depends on the machine and
-  its load.
+  in run 34, and 22.8 and 24.0 s in runs 35 and 36 on another machine, so the margin depends
+  on the machine and its load.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
 ## After release 1.1
@@ -99,10 +99,13 @@ check passed, and every sign-off figure equal to run 33's except the bench's sim
 (31.3 s). Run 35 (`runs/35-rebuild-signoff.rst`) did the same on commit f07fbe4, on a new
 machine with none of the earlier builds at hand: **SIGNOFF PASS**, every own check passed, the
 committed views, congestion map and picture came out again, and every figure but the bench
-time (22.8 s) equalled run 33's. The head also adds model tests on cases N6 and N7, judges
-the N7 experiment on random covariances as well (`model/`), writes the README's picture
-without PNG time stamps so that it rebuilds byte for byte, and adds run records and
-documentation.
+time (22.8 s) equalled run 33's. Commit 945e44a then read each corner's Liberty files through
+one procedure of `flow/kit.tcl`; run 36 (`runs/36-kit-libs-signoff.rst`) ran `make signoff`
+on it in a fresh clone: **SIGNOFF PASS**, every own check passed, its build equal to run 35's
+byte for byte (GDS by layout comparison), and every figure but the bench time (24.0 s) equal
+to run 33's. The head also adds model tests on cases N6 and N7, judges the N7 experiment on
+random covariances as well (`model/`), writes the README's picture without PNG time stamps so
+that it rebuilds byte for byte, and adds run records and documentation.
 
 Continuous integration (`bash .ci/run`) passed on the new machine at commit 2521f45 (10 of 10
 steps, 11 minutes, from a clean clone with an empty HOME) and at f1fda87 (46 minutes beside
@@ -111,8 +114,9 @@ four DRC runs), as it had at commits 122c303, e9e9a2b, 628d7c3 and 84ec5c8 after
 ## Targets and results
 
 Every figure is from run 33 (`make signoff` at commit 0bf9241, release 1.1) unless another run is named.
-Runs 34 (`make signoff` at commit 4f72d87, the same layout) and 35 (at commit f07fbe4, rebuilt
-on a new machine) gave every one of them again but the bench time. Other runs are in `runs/`.
+Runs 34 (`make signoff` at commit 4f72d87, the same layout), 35 (at commit f07fbe4, rebuilt
+on a new machine) and 36 (at commit 945e44a, the same layout as run 35) gave every one of them
+again but the bench time. Other runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
