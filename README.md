@@ -107,9 +107,10 @@ to run 33's. The head also adds model tests on cases N6 and N7, judges the N7 ex
 random covariances as well (`model/`), writes the README's picture without PNG time stamps so
 that it rebuilds byte for byte, and adds run records and documentation.
 
-Continuous integration (`bash .ci/run`) passed on the new machine at commit 2521f45 (10 of 10
-steps, 11 minutes, from a clean clone with an empty HOME) and at f1fda87 (46 minutes beside
-four DRC runs), as it had at commits 122c303, e9e9a2b, 628d7c3 and 84ec5c8 after release 1.1.
+Continuous integration (`bash .ci/run`) passed on the new machine at commit d90fa1a (10 of 10
+steps, 11 minutes, from a clean clone with an empty HOME), at 2521f45 (11 minutes) and at
+f1fda87 (46 minutes beside four DRC runs), as it had at commits 122c303, e9e9a2b, 628d7c3 and
+84ec5c8 after release 1.1.
 
 ## Targets and results
 
