@@ -31,9 +31,11 @@ compared the figures with ``runs/signoff.csv`` as run 32 recorded it::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mmse_engine: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Nothing stood on either pending list. Every figure of sign-off's report equals run 33's
+Nothing stood on either pending list, and the record check held the recorded figures to
+``runs/signoff.csv``. Every figure of the README's targets table (run 33) came out the same,
 except the bench's simulation time (``rtl_simulation_s``), which was 22.8 s against 36.1 s in
-run 33 and 31.3 s in run 34. The nine mutant survivors are those of run 33.
+run 33 and 31.3 s in run 34. Run 33's whole report was not at hand, so its other figures were
+not compared. The nine mutant survivors are those of run 33.
 
 The project's own checks gave run 33's results: full slot 450,122 cycles, bit-true; the
 four-state reset check; the scan shift test through 16 chains of 1,090 or 1,091 flops; SLVT

@@ -53,8 +53,9 @@ Estimated or not checked:
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
   specification's 4 mW per SRAM, and are estimates.
 - DRC ran on 13 draws of 136 windows of the die's 676, all passing: the default one and
-  seeds 2 to 9 on the layout of run 33, and seeds 10 to 13 on run 35's rebuild of it. The
-  draws may overlap and their union was not counted, and the other windows were not drawn.
+  seeds 2 to 9 on the layout of run 33, and seeds 10 to 13 on run 35's build of the same
+  design. The draws may overlap and their union was not counted, and the other windows were
+  not drawn.
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
   chip. C4 bumps over the macro were not analysed.
 
@@ -76,10 +77,10 @@ Open:
 - Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. Its
   nine survivors in run 33 (20, 24, 26 and 29 in the draw over all modules, 94, 96, 103, 104
   and 107 in control logic) are the nine that are proved to change no output
-  (`make -C tests/mutants proofs`, 37 of 37 as expected, run again on the RTL of release 1.1
-  after run 33 and after run 35, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on the
-  lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL and,
-  for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
+  (`make -C tests/mutants proofs`, 37 of 37 as expected, run again on the RTL of release 1.1 after run 33
+  and after run 35, as was `make -C tests/formal proofs`, 3 of 3): 24 and 26 under a bound on
+  the lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL
+  and, for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, 31.3 s
   in run 34, and 22.8 and 24.0 s in runs 35 and 36 on another machine, so the margin depends
   on the machine and its load.
@@ -87,25 +88,26 @@ Open:
 
 ## After release 1.1
 
-The head of `main` changes no RTL, constraint, view, CI step or bench code against release
-1.1. Its flow and report scripts read the kit's LEFs and Liberty files through one script
+The head of `main` changes no RTL, constraint, view, CI step or bench code against release 1.1.
+Its flow and report scripts read the kit's LEFs and Liberty files through one script
 (`flow/kit.tcl`), and the M9 strap geometry is given once in `flow/config.mk` for the power
 grid, the SRAM placement and the feed-point generator (commit 4f72d87). Rebuilt from a clean
-checkout, that commit gives release 1.1's layout exactly: the databases, DEF, netlists,
-views, hand-off SDCs and reports are equal byte for byte, and the GDS equal by KLayout's
-layout comparison. Run 34 (`runs/34-kit-scripts-signoff.rst`) ran `make signoff` on commit
-4f72d87 in a fresh clone with an empty `build/`: **SIGNOFF PASS**, nothing pending, every own
-check passed, and every sign-off figure equal to run 33's except the bench's simulation time
-(31.3 s). Run 35 (`runs/35-rebuild-signoff.rst`) did the same on commit f07fbe4, on a new
-machine with none of the earlier builds at hand: **SIGNOFF PASS**, every own check passed, the
-committed views, congestion map and picture came out again, and every figure but the bench
-time (22.8 s) equalled run 33's. Commit 945e44a then read each corner's Liberty files through
-one procedure of `flow/kit.tcl`; run 36 (`runs/36-kit-libs-signoff.rst`) ran `make signoff`
-on it in a fresh clone: **SIGNOFF PASS**, every own check passed, its build equal to run 35's
-byte for byte (GDS by layout comparison), and every figure but the bench time (24.0 s) equal
-to run 33's. The head also adds model tests on cases N6 and N7, judges the N7 experiment on
-random covariances as well (`model/`), writes the README's picture without PNG time stamps so
-that it rebuilds byte for byte, and adds run records and documentation.
+checkout, that commit gives release 1.1's layout exactly: the databases, DEF, netlists, views,
+hand-off SDCs and reports are equal byte for byte, and the GDS equal by KLayout's layout
+comparison. Run 34 (`runs/34-kit-scripts-signoff.rst`) ran `make signoff` on commit 4f72d87 in
+a fresh clone with an empty `build/`: **SIGNOFF PASS**, nothing pending, every own check
+passed, and every sign-off figure equal to run 33's except the bench's simulation time (31.3
+s). Run 35 (`runs/35-rebuild-signoff.rst`) did the same on commit f07fbe4, on a new machine
+with none of the earlier builds at hand: **SIGNOFF PASS**, every own check passed, the
+committed views, congestion map and picture came out again, and every figure of the targets
+table but the bench time (22.8 s) came out as in run 33. Commit 945e44a then read each corner's
+Liberty files through one procedure of `flow/kit.tcl`; run 36 (`runs/36-kit-libs-signoff.rst`)
+ran `make signoff` on it in a fresh clone: **SIGNOFF PASS**, every own check passed, its build
+equal to run 35's byte for byte (GDS by layout comparison), and every figure of its report but
+the bench time (24.0 s) equal to run 35's. The head also adds model tests on cases N6 and N7,
+judges the N7 experiment on random covariances as well (`model/`), writes the README's picture
+without PNG time stamps so that it rebuilds byte for byte, and adds run records and
+documentation.
 
 Continuous integration (`bash .ci/run`) passed on the new machine at commit d90fa1a (10 of 10
 steps, 11 minutes, from a clean clone with an empty HOME), at 2521f45 (11 minutes) and at
