@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: signoff signoff-record drc-seeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
+.PHONY: signoff signoff-record drc-seeds ir-feeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -263,6 +263,25 @@ drc-seeds:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for seed in $(DRC_SEEDS); do echo "drc seed $$seed:"; tail -n 4 build/signoff_drc_seed$$seed.log; done; \
 	exit $$status
+
+# Sign-off's IR drop under other feeds than the bump array of the integration notes: every M9
+# strap fed at its two ends only, and coarser bump arrays centred on the macro. A drop over
+# the limit is a result here, so only a run that judges no drop fails the target.
+IR_FEEDS ?= edges pitch86 pitch130
+edges_FEED := --edges
+pitch86_FEED := --pitch 86.4 --pads 3 --first 37.96 42.66
+pitch130_FEED := --pitch 129.6 --pads 2 --first 59.56 64.26
+ir-feeds:
+	@mkdir -p build/ir_feeds
+	@$(foreach feed,$(IR_FEEDS),python3 scripts/feed_points.py $($(feed)_FEED) --source $(SIGNOFF) \
+		--write build/ir_feeds/$(feed).toml || exit 1;)
+	@jobs=; \
+	for feed in $(IR_FEEDS); do \
+		signoff run build/ir_feeds/$$feed.toml --only ir --out build/ir_feeds/$$feed \
+			> build/ir_feeds/$$feed.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job; done; \
+	python3 scripts/ir_summary.py $(addprefix build/ir_feeds/,$(IR_FEEDS))
 
 # The committed views: the LEF and both Liberty views of the last 'make views', which sign-off's
 # rebuilt check holds to the build

@@ -79,12 +79,27 @@ def points(pitch, size, count, first):
     return table
 
 
+def strap_ends():
+    # Both ends of every strap that lies in the core, as where the chip's own M9 straps
+    # would continue the macro's at its south and north edges
+    table = {"VDD": [], "VSS": []}
+    for net in table:
+        for k in range(STRAP_COUNT):
+            x = STRAP_FIRST[net] + STRAP_PITCH * k
+            if x + STRAP_WIDTH / 2 > CORE_HIGH:
+                continue
+            table[net].extend([(round(x, 2), CORE_LOW), (round(x, 2), CORE_HIGH)])
+    return table
+
+
 def section(table, pitch, size, first):
-    lines = [
-        f"{MARKER}: bumps of the chip at a {pitch:g} um pitch with",
-        f"# {size:g} um pads, the first at ({first[0]:.2f}, {first[1]:.2f}); points on the M9 straps under each pad",
-        "[power]",
-    ]
+    if pitch:
+        head = [f"{MARKER}: bumps of the chip at a {pitch:g} um pitch with",
+                f"# {size:g} um pads, the first at ({first[0]:.2f}, {first[1]:.2f}); points on the M9 straps under each pad"]
+    else:
+        head = [f"{MARKER}: both ends of every M9 strap, where",
+                "# the chip's own straps continue the macro's at its south and north edges"]
+    lines = head + ["[power]"]
     for net in ("VDD", "VSS"):
         entries = table[net]
         lines.append(f"sources.{net} = [")
@@ -99,22 +114,35 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pitch", type=float, default=BUMP_PITCH)
     parser.add_argument("--pad", type=float, default=PAD_SIZE)
+    parser.add_argument("--pads", type=int, default=PADS, help="pads in each row and column")
+    parser.add_argument("--first", type=float, nargs=2, default=FIRST_PAD, metavar=("X", "Y"),
+                        help="centre of the south-west pad, which is VDD")
+    parser.add_argument("--edges", action="store_true",
+                        help="feed every strap at both ends instead of from pads above it")
     parser.add_argument("--write", metavar="TOML", help="replace the feed table at the end of this file")
+    parser.add_argument("--source", metavar="TOML",
+                        help="with --write, take the configuration from this file (default: the one written)")
     options = parser.parse_args()
 
-    table = points(options.pitch, options.pad, PADS, FIRST_PAD)
+    if options.edges:
+        table = strap_ends()
+        text = section(table, 0, 0, None)
+    else:
+        first = tuple(options.first)
+        table = points(options.pitch, options.pad, options.pads, first)
+        text = section(table, options.pitch, options.pad, first)
     for net in ("VDD", "VSS"):
         print(f"feed_points: {net} {len(table[net])} points", file=sys.stderr)
-    text = section(table, options.pitch, options.pad, FIRST_PAD)
 
     if not options.write:
         sys.stdout.write(text)
         return
-    with open(options.write) as handle:
+    source = options.source or options.write
+    with open(source) as handle:
         config = handle.read()
     start = config.find(MARKER)
     if start < 0 or re.search(r"^\[(?!power\])", config[start:], re.MULTILINE):
-        sys.exit(f"feed_points: no feed table at the end of {options.write}")
+        sys.exit(f"feed_points: no feed table at the end of {source}")
     with open(options.write, "w") as handle:
         handle.write(config[:start] + text)
     print(f"feed_points: wrote {options.write}", file=sys.stderr)
