@@ -267,7 +267,8 @@ release 1.0 was being signed off.
        SRAM pin to each M9 strap of its net, lays M8 on every rail, and widens M9 to 2.0 um.
      - sign-off's ir check with the bumps as its sources (``scripts/feed_points.py``);
        run 33 (release 1.1): 1.19% on VDD and 1.55% on VSS, which leaves at least 1.45% to
-       the chip (run 30: 1.47% and 1.36%)
+       the chip (run 30: 1.47% and 1.36%); ``make ir-feeds``, run 37: 4.5% to 14.1% when
+       fed at the strap ends only or from pads at two or three times the pitch
    * - I4
      - Clock note reversed: the port budgets count from the registers' mean arrival, 363 ps
        after ``clk`` at SS, but the integration note asked the chip to balance its tree to

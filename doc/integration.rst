@@ -148,9 +148,23 @@ vias               a V9 array on each of the three M9 straps of the pad's net un
 Every pad centre lies midway between a VSS strap and the VDD strap beside it, so each pad
 covers three straps of its own net, and the pads reach the straps over every SRAM. A 43.2 um
 pitch calls for micro-bumps, or a redistribution layer that carries these pads to coarser
-bumps. Coarser C4 bumps directly over the macro were not analysed. Sign-off models each pad
-as points every 2 um along the straps under it (``[power]`` of the sign-off configuration,
-written by ``scripts/feed_points.py``).
+bumps. Sign-off models each pad as points every 2 um along the straps under it (``[power]``
+of the sign-off configuration, written by ``scripts/feed_points.py``).
+
+You cannot feed the macro from a coarser array directly over it, nor from its edges alone.
+``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power
+(run 37, on the build of run 36):
+
+==================================================  ==========  ==========
+feed                                                VDD         VSS
+==================================================  ==========  ==========
+the array above (43.2 um)                           1.19%       1.55%
+every M9 strap held at its two ends, no pads        4.51%       4.58%
+3 by 3 pads at 86.4 um, centred                     5.38%       4.72%
+2 by 2 pads at 129.6 um, centred                    14.05%      13.35%
+==================================================  ==========  ==========
+
+Each is the macro's drop alone, against 3% per rail for the macro and the chip together.
 
 Vt mix and IR drop
 ------------------

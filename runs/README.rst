@@ -44,6 +44,7 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 34   `34-kit-scripts-signoff.rst`_       whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of run 32
 35   `35-rebuild-signoff.rst`_           whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 32
 36   `36-kit-libs-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of 35
+37   `37-ir-feeds.rst`_                  sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of 35
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -105,3 +106,4 @@ layout exactly.
 .. _34-kit-scripts-signoff.rst: 34-kit-scripts-signoff.rst
 .. _35-rebuild-signoff.rst: 35-rebuild-signoff.rst
 .. _36-kit-libs-signoff.rst: 36-kit-libs-signoff.rst
+.. _37-ir-feeds.rst: 37-ir-feeds.rst

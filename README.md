@@ -57,7 +57,9 @@ Estimated or not checked:
   design. The draws may overlap and their union was not counted, and the other windows were
   not drawn.
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
-  chip. C4 bumps over the macro were not analysed.
+  chip. Under other feeds the macro misses 3% (run 37, `make ir-feeds`): 4.5 and 4.6% with
+  every M9 strap fed at its ends only, 5.4 and 4.7% under pads at twice the pitch, and 14.1
+  and 13.4% at three times, one centred placement each.
 
 Open:
 - N7 in part: for `A = c (J + I)` the strong direction settles within 8 LSB, 0.92 to 1.08 of
@@ -104,10 +106,11 @@ table but the bench time (22.8 s) came out as in run 33. Commit 945e44a then rea
 Liberty files through one procedure of `flow/kit.tcl`; run 36 (`runs/36-kit-libs-signoff.rst`)
 ran `make signoff` on it in a fresh clone: **SIGNOFF PASS**, every own check passed, its build
 equal to run 35's byte for byte (GDS by layout comparison), and every figure of its report but
-the bench time (24.0 s) equal to run 35's. The head also adds model tests on cases N6 and N7,
-judges the N7 experiment on random covariances as well (`model/`), writes the README's picture
-without PNG time stamps so that it rebuilds byte for byte, and adds run records and
-documentation.
+the bench time (24.0 s) equal to run 35's. Run 37 (`runs/37-ir-feeds.rst`) ran sign-off's ir
+check on run 36's build under three feeds other than the requested bump array (`make
+ir-feeds`). The head also adds model tests on cases N6 and N7, judges the N7 experiment on
+random covariances as well (`model/`), writes the README's picture without PNG time stamps so
+that it rebuilds byte for byte, and adds run records and documentation.
 
 Continuous integration (`bash .ci/run`) passed on the new machine at commit d90fa1a (10 of 10
 steps, 11 minutes, from a clean clone with an empty HOME), at 2521f45 (11 minutes) and at
