@@ -29,13 +29,13 @@ file                            contents
 ``mmse_engine_shift_ss.sdc``    scan shift (200 MHz, ``scan_en`` = 1) at SS; ``_ff`` at FF
 ==============================  ===============================================================
 
-Each Liberty view was written in a session with only its own corner loaded, from the
-functional constraints without ``set_driving_cell``, with the inputs of a gate that share a
-net timed one by one from the cell tables, as sign-off times the block. The arcs include the macro's clock tree,
-so a chip session needs no latency on the macro's ``clk`` pin. The clock-to-output arcs carry
-no on-chip variation of their own: derate the macro's instance by 5%
-(``set_timing_derate -cell_delay``) as you would any cell. Paths through the SRAMs rest on
-the SRAM's typical-only view, derated by 10%, and are estimates.
+Each Liberty view was written in a session with only its own corner loaded, from the functional
+constraints without ``set_driving_cell``, with the inputs of a gate that share a net timed one
+by one from the cell tables, as sign-off times the block. The arcs include the macro's clock
+tree, so a chip session needs no latency on the macro's ``clk`` pin. The clock-to-output arcs
+carry no on-chip variation of their own: derate the macro's instance by 5% (``set_timing_derate
+-cell_delay``) as you would any cell. Paths through the SRAMs rest on the SRAM's typical-only
+view, derated by 10%, and are estimates.
 
 The hand-off SDC files source no other file and use no Tcl variable. Each holds one mode at
 one corner: the clock, propagated clocks, case analysis on ``scan_en``, uncertainty,
@@ -93,12 +93,12 @@ FF      155.8 and 182.0                                 126.5 to 172.7
 ======  ==============================================  ==============================
 
 The reference register is the one that the hand-off SDC of each corner names in its header
-(``u_lanes.u_lane[5].u_lane.file_data[2][10]`` at SS, ``u_stage.g_skid[0].beat[206]`` at
-FF). The Liberty figures are the first
-entries of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, at the
-smallest transition. The registers' arrivals span 269.2 to 292.1 ps at SS (skew 22.9 ps) and
-153.5 to 169.2 ps at FF (``make clock-report``). The SRAM clock pins are placed on purpose at the
-offsets of the Specification, section Clocks, reset and test.
+(``u_lanes.u_lane[5].u_lane.file_data[2][10]`` at SS, ``u_stage.g_skid[0].beat[206]`` at FF).
+The Liberty figures are the first entries of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk``, at the smallest transition. The registers' arrivals
+span 269.2 to 292.1 ps at SS (skew 22.9 ps) and 153.5 to 169.2 ps at FF (``make
+clock-report``). The SRAM clock pins are placed on purpose at the offsets of the Specification,
+section Clocks, reset and test.
 
 Reset
 -----
@@ -152,8 +152,8 @@ bumps. Sign-off models each pad as points every 2 um along the straps under it (
 of the sign-off configuration, written by ``scripts/feed_points.py``).
 
 You cannot feed the macro from a coarser array directly over it, nor from its edges alone.
-``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power
-(run 37, on the build of run 36):
+``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power (run
+37, on the build of run 36; the first row is run 33's):
 
 ==================================================  ==========  ==========
 feed                                                VDD         VSS
@@ -180,6 +180,6 @@ power at the workload (TT)         85.9 mW, 44.7 mW of it in the SRAMs
 =================================  ======================================  ===============
 
 The drop is taken from the pads above to the cells, so it is the macro's own share of the 3%
-per rail. At least 1.4% on each rail (1.81% on VDD, 1.45% on VSS) is left to the chip's bumps, package and board. The
-SRAM power in it is the Specification's assumption of 4 mW each at full access, not a
-characterized figure, so the drop is an estimate.
+per rail. At least 1.4% on each rail (1.81% on VDD, 1.45% on VSS) is left to the chip's bumps,
+package and board. The SRAM power in it is the Specification's assumption of 4 mW each at full
+access, not a characterized figure, so the drop is an estimate.
