@@ -187,6 +187,7 @@ project's sign-off. `build/` may be a link to a folder outside the checkout.
 | `make reset-paths` | the structural check that reset assertion passes two synchronizer stages before it reaches anything |
 | `make -C tests/mutants proofs` | the equivalence proofs of the surviving mutants |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off with the release bars, the operand-network report on sign-off's parasitics, DRC on seeds 2 and 3 (`make drc-seeds`) and the project's own checks (full slot, four-state reset check, scan shift, SLVT share, reset paths, hand-off SDC and views checks, clock report, picture and congestion map) |
+| `make ir-feeds` | sign-off's IR drop on the built design under three feeds other than the requested bump array: the strap ends only, and pads at twice and three times the pitch (run 37) |
 | `make signoff-record` | renews `runs/signoff.csv` from the built design in a sign-off run of its own (`RECORD_ONLY=` limits it to the checks that give figures) |
 | `make -C tb bench` | the twelve testbench runs (`SIM=four_state` for the four-state simulator) |
 | `python3 scripts/slot_cycles.py` | the full 144-PRB slot on the RTL, bit-true, with its cycle count |
