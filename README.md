@@ -84,8 +84,8 @@ Open:
   the lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL
   and, for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, 31.3 s
-  in run 34, and 22.8 and 24.0 s in runs 35 and 36 on another machine, so the margin depends
-  on the machine and its load.
+  in run 34, and 22.8, 24.0 and 20.1 s in runs 35, 36 and 38 on another machine, so the
+  margin depends on the machine and its load.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
 ## After release 1.1
@@ -108,9 +108,12 @@ ran `make signoff` on it in a fresh clone: **SIGNOFF PASS**, every own check pas
 equal to run 35's byte for byte (GDS by layout comparison), and every figure of its report but
 the bench time (24.0 s) equal to run 35's. Run 37 (`runs/37-ir-feeds.rst`) ran sign-off's ir
 check on run 36's build under three feeds other than the requested bump array (`make
-ir-feeds`). The head also adds model tests on cases N6 and N7, judges the N7 experiment on
-random covariances as well (`model/`), writes the README's picture without PNG time stamps so
-that it rebuilds byte for byte, and adds run records and documentation.
+ir-feeds`). Run 38 (`runs/38-head-signoff.rst`) ran `make signoff` in a fresh clone of commit
+7e07710, which adds that target: **SIGNOFF PASS**, every own check passed, its build equal to
+run 36's (GDS by layout comparison), and every figure but the bench time (20.1 s) equal to run
+36's. The head also adds model tests on cases N6 and N7, judges the N7 experiment on random
+covariances as well (`model/`), writes the README's picture without PNG time stamps so that it
+rebuilds byte for byte, and adds run records and documentation.
 
 Continuous integration (`bash .ci/run`) passed on the new machine at commit d90fa1a (10 of 10
 steps, 11 minutes, from a clean clone with an empty HOME), at 2521f45 (11 minutes) and at
@@ -119,10 +122,11 @@ f1fda87 (46 minutes beside four DRC runs), as it had at commits 122c303, e9e9a2b
 
 ## Targets and results
 
-Every figure is from run 33 (`make signoff` at commit 0bf9241, release 1.1) unless another run is named.
-Runs 34 (`make signoff` at commit 4f72d87, the same layout), 35 (at commit f07fbe4, rebuilt
-on a new machine) and 36 (at commit 945e44a, the same layout as run 35) gave every one of them
-again but the bench time. Other runs are in `runs/`.
+Every figure is from run 33 (`make signoff` at commit 0bf9241, release 1.1) unless another
+run is named. Runs 34 (`make signoff` at commit 4f72d87, the same layout), 35 (at commit
+f07fbe4, rebuilt on a new machine), 36 (at commit 945e44a, the same layout as run 35) and 38
+(at commit 7e07710, the same layout again) gave every one of them again but the bench time.
+Other runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
