@@ -38,6 +38,21 @@ checks printed the same lines as in run 36, among them the full slot (450,122 cy
 bit-true), SLVT 21.6% of 102,946 cells, the clock report (register skew 22.9 ps at SS), the
 hand-off SDC and views checks, and DRC seeds 2 and 3 with 92,181 and 90,926 stock markers.
 
+DRC on more draws
+-----------------
+
+After the run, ``make drc-seeds`` ran sign-off's DRC on its build with seeds 14 to 21, one
+seed at a time, from 13:05 to 14:27. Every draw passed with 3 of 3 items::
+
+    seed  stock markers  rules      seed  stock markers  rules
+    14    89,781         17         18    91,499         18
+    15    92,617         17         19    92,917         17
+    16    90,107         17         20    89,891         17
+    17    91,947         16         21    89,897         17
+
+With the default draw and seeds 2 to 13 of runs 33 and 35, sign-off's DRC has now passed on
+21 draws of 136 windows each. The draws may overlap, and their union was not counted.
+
 What this run does not cover
 ----------------------------
 

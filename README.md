@@ -52,10 +52,10 @@ at SS and FF. The chip team's notes are in [doc/integration.rst](doc/integration
 Estimated or not checked:
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
   specification's 4 mW per SRAM, and are estimates.
-- DRC ran on 13 draws of 136 windows of the die's 676, all passing: the default one and
-  seeds 2 to 9 on the layout of run 33, and seeds 10 to 13 on run 35's build of the same
-  design. The draws may overlap and their union was not counted, and the other windows were
-  not drawn.
+- DRC ran on 21 draws of 136 windows of the die's 676, all passing: the default one and
+  seeds 2 to 9 on the layout of run 33, seeds 10 to 13 on run 35's build of the same design
+  and seeds 14 to 21 on run 38's. The draws may overlap and their union was not counted, and
+  the windows that no draw took were not checked.
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
   chip. Under other feeds the macro misses 3% (run 37, `make ir-feeds`): 4.5 and 4.6% with
   every M9 strap fed at its ends only, 5.4 and 4.7% under pads at twice the pitch, and 14.1
@@ -140,7 +140,7 @@ Other runs are in `runs/`.
 | outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | sign-off `placement` |
 | starting utilization | 48% | 48.00% at the floorplan, 50.1% routed | floorplan log, `make clock-report` |
 | routing layers | signals M1 to M7, power M8 and M9 | `routing` passes, no net above M7 | sign-off `routing` |
-| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 to 9 (136 each; seeds 4 to 9 after the run) | sign-off `drc`, `make drc-seeds` |
+| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 to 9 (136 each; seeds 4 to 9 after the run); seeds 10 to 21 pass too, after runs 35 and 38 | sign-off `drc`, `make drc-seeds` |
 | LVS | clean | passes | sign-off `lvs` |
 | static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.19%, VSS 1.55% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
 | SLVT share | at most 35% of cells | 21.6% (22,209 of 102,946) | `make vt-share` |
