@@ -80,7 +80,7 @@ def points(pitch, size, count, first):
 
 
 def strap_ends():
-    # Both ends of every strap that lies in the core, as where the chip's own M9 straps
+    # Both ends of every strap in the core, where the chip's own M9 straps
     # would continue the macro's at its south and north edges
     table = {"VDD": [], "VSS": []}
     for net in table:
