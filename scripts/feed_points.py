@@ -53,13 +53,20 @@ def pads(pitch, count, first):
             yield net, first[0] + pitch * column, first[1] + pitch * row
 
 
+def straps(net):
+    # The last VDD strap of the pitch would cross the core edge, so the grid has none there
+    for k in range(STRAP_COUNT):
+        x = STRAP_FIRST[net] + STRAP_PITCH * k
+        if x + STRAP_WIDTH / 2 <= CORE_HIGH:
+            yield x
+
+
 def straps_under(net, centre_x, size):
     # Take a strap only where the pad covers its whole width, so that the via array can
     # land across it
     left = centre_x - size / 2
     right = centre_x + size / 2
-    for k in range(STRAP_COUNT):
-        x = STRAP_FIRST[net] + STRAP_PITCH * k
+    for x in straps(net):
         if x - STRAP_WIDTH / 2 >= left and x + STRAP_WIDTH / 2 <= right:
             yield x
 
@@ -84,10 +91,7 @@ def strap_ends():
     # would continue the macro's at its south and north edges
     table = {"VDD": [], "VSS": []}
     for net in table:
-        for k in range(STRAP_COUNT):
-            x = STRAP_FIRST[net] + STRAP_PITCH * k
-            if x + STRAP_WIDTH / 2 > CORE_HIGH:
-                continue
+        for x in straps(net):
             table[net].extend([(round(x, 2), CORE_LOW), (round(x, 2), CORE_HIGH)])
     return table
 
