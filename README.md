@@ -115,8 +115,9 @@ run 36's (GDS by layout comparison), and every figure but the bench time (20.1 s
 covariances as well (`model/`), writes the README's picture without PNG time stamps so that it
 rebuilds byte for byte, and adds run records and documentation.
 
-Continuous integration (`bash .ci/run`) passed on the new machine at commit 5aa4d57 (10 of 10
-steps, 10 minutes, from a clean clone with an empty HOME), as it had at d90fa1a and 2521f45
+Continuous integration (`bash .ci/run`) passed on the new machine at commit 40b68de (10 of 10
+steps, 10 minutes, from a clean clone with an empty HOME), as it had at 5aa4d57 (10 minutes),
+at d90fa1a and 2521f45
 (11 minutes each), at f1fda87 (46 minutes beside four DRC runs), and at commits 122c303,
 e9e9a2b, 628d7c3 and 84ec5c8 after release 1.1.
 
