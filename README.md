@@ -117,9 +117,8 @@ rebuilds byte for byte, and adds run records and documentation.
 
 Continuous integration (`bash .ci/run`) passed on the new machine at commit 40b68de (10 of 10
 steps, 10 minutes, from a clean clone with an empty HOME), as it had at 5aa4d57 (10 minutes),
-at d90fa1a and 2521f45
-(11 minutes each), at f1fda87 (46 minutes beside four DRC runs), and at commits 122c303,
-e9e9a2b, 628d7c3 and 84ec5c8 after release 1.1.
+at d90fa1a and 2521f45 (11 minutes each), at f1fda87 (46 minutes beside four DRC runs), and at
+commits 122c303, e9e9a2b, 628d7c3 and 84ec5c8 after release 1.1.
 
 ## Targets and results
 
