@@ -266,7 +266,8 @@ drc-seeds:
 
 # Sign-off's IR drop under other feeds than the bump array of the integration notes: every M9
 # strap fed at its two ends only, and coarser bump arrays centred on the macro. A drop over
-# the limit is a result here, so only a run that judges no drop fails the target.
+# the limit is a result here, so only a run that judges no drop fails the target. Each
+# folder is cleared first, so that a run that stops early leaves no old report to read.
 IR_FEEDS ?= edges pitch86 pitch130
 edges_FEED := --edges
 pitch86_FEED := --pitch 86.4 --pads 3 --first 37.96 42.66
@@ -277,6 +278,7 @@ ir-feeds:
 		--write build/ir_feeds/$(feed).toml || exit 1;)
 	@jobs=; \
 	for feed in $(IR_FEEDS); do \
+		rm -rf build/ir_feeds/$$feed; \
 		signoff run build/ir_feeds/$$feed.toml --only ir --out build/ir_feeds/$$feed \
 			> build/ir_feeds/$$feed.log 2>&1 & jobs="$$jobs $$!"; \
 	done; \
