@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: signoff signoff-record drc-seeds ir-feeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
+.PHONY: signoff signoff-record drc-seeds drc-windows ir-feeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -236,6 +236,7 @@ signoff: views picture congestion-map clock-report
 	signoff run $(SIGNOFF) --release --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory opnet-timing OPNET_PARASITICS=$(ROOT)/$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory drc-seeds || status=1; \
+	$(MAKE) --no-print-directory drc-windows || status=1; \
 	python3 scripts/slot_cycles.py || status=1; \
 	$(MAKE) -C tb xprop || status=1; \
 	$(MAKE) -C tests/scan scan || status=1; \
@@ -263,6 +264,14 @@ drc-seeds:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for seed in $(DRC_SEEDS); do echo "drc seed $$seed:"; tail -n 4 build/signoff_drc_seed$$seed.log; done; \
 	exit $$status
+
+# Which of the die's DRC windows the passed draws of sign-off's DRC in this build have covered
+# (the default draw and each seed's), with a map and what the windows left out hold
+DRC_FOLDERS ?= $(patsubst %/report.json,%,$(wildcard $(SIGNOFF_OUT)/report.json build/signoff_drc_seed*/report.json))
+drc-windows:
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --jobs 4 --map build/drc_windows.txt \
+		--def $(BUILD)/eco/mmse_engine.def --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+		$(DRC_FOLDERS)
 
 # Sign-off's IR drop under other feeds than the bump array of the integration notes: every M9
 # strap fed at its two ends only, and coarser bump arrays centred on the macro. A drop over

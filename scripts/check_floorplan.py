@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from defparse import read_def
+from defparse import lef_sizes, read_def
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 ROLES = ("stage_lo", "stage_hi", "cov_0", "cov_1", "inv", "wgt")
@@ -20,17 +20,7 @@ def check(condition, message):
 
 
 def master_sizes():
-    sizes = {}
-    for path in glob.glob(os.path.join(PLATFORM, "lef", "*.lef")):
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes.setdefault(macro, (float(words[1]), float(words[3])))
-    return sizes
+    return lef_sizes(sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef"))))
 
 
 def settings(path):

@@ -1,4 +1,4 @@
-"""DEF reader for the project's checks."""
+"""DEF reader for the project's checks, and the sizes of the cells that LEF files define."""
 
 import re
 
@@ -70,3 +70,19 @@ def _take(design, section, text):
         name = head.split()[1]
         connections = re.findall(r"\( (\S+) (\S+) \)", head)
         design.nets[name] = connections
+
+
+def lef_sizes(paths):
+    """Width and height in um of each MACRO in the LEF files; the first file to define a
+    name gives its size."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes.setdefault(macro, (float(words[1]), float(words[3])))
+    return sizes
