@@ -46,6 +46,7 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 36   `36-kit-libs-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of 35
 37   `37-ir-feeds.rst`_                  sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of 35
 38   `38-head-signoff.rst`_              whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of 35
+39   `39-head-signoff.rst`_              whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 35
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -70,7 +71,9 @@ rebuilt run 33's layout exactly. Run 35 signed off the head again on a new machi
 earlier build at hand: its views, congestion map, picture and figures equal run 33's. It also
 ran DRC on four more draws (seeds 10 to 13). Run 36 signed off the head after its report and
 view scripts came to read the Liberty files through one procedure, which rebuilt run 35's
-layout exactly.
+layout exactly. Run 39 signed off the head on another machine with no earlier build at hand
+(its views, congestion map, picture and figures equal run 33's), ran DRC on seeds 4 to 15
+after it and counted the windows that the draws covered.
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -109,3 +112,4 @@ layout exactly.
 .. _36-kit-libs-signoff.rst: 36-kit-libs-signoff.rst
 .. _37-ir-feeds.rst: 37-ir-feeds.rst
 .. _38-head-signoff.rst: 38-head-signoff.rst
+.. _39-head-signoff.rst: 39-head-signoff.rst

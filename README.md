@@ -52,10 +52,12 @@ at SS and FF. The chip team's notes are in [doc/integration.rst](doc/integration
 Estimated or not checked:
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
   specification's 4 mW per SRAM, and are estimates.
-- DRC ran on 21 draws of 136 windows of the die's 676, all passing: the default one and
-  seeds 2 to 9 on the layout of run 33, seeds 10 to 13 on run 35's build of the same design
-  and seeds 14 to 21 on run 38's. The draws may overlap and their union was not counted, and
-  the windows that no draw took were not checked.
+- DRC ran on draws of 136 windows of the die's 676, all passing: the default one and seeds 2
+  to 21 over runs 33 to 38, and the default one and seeds 2 to 15 on run 39's build of the
+  same layout. Counted on run 39's build (`make drc-windows`), those 15 draws cover 405
+  windows, which hold 98.8% of the 102,946 standard cells. The other 271 windows, 254 of them
+  with fewer than 20 cells and 135 half or more over an SRAM, hold 1,226 cells (1.2%, at most
+  244 in one window) and were not checked (map in `runs/39/drc_windows.txt`).
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
   chip. Under other feeds the macro misses 3% (run 37, `make ir-feeds`): 4.5 and 4.6% with
   every M9 strap fed at its ends only, 5.4 and 4.7% under pads at twice the pitch, and 14.1
@@ -84,8 +86,8 @@ Open:
   the lanes' sums argued by hand, and 29, 94, 96 and 104 with one step each read from the RTL
   and, for 29 and 94, `scan_en` held at 0 (tb/README.rst, section Surviving mutants).
 - The bench's twelve runs take 36.1 of the 40 s that sign-off allows them in run 33, 31.3 s
-  in run 34, and 22.8, 24.0 and 20.1 s in runs 35, 36 and 38 on another machine, so the
-  margin depends on the machine and its load.
+  in run 34, 22.8, 24.0 and 20.1 s in runs 35, 36 and 38 on another machine, and 32.4 s in
+  run 39 on a third, so the margin depends on the machine and its load.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
 ## After release 1.1
@@ -111,21 +113,28 @@ check on run 36's build under three feeds other than the requested bump array (`
 ir-feeds`). Run 38 (`runs/38-head-signoff.rst`) ran `make signoff` in a fresh clone of commit
 7e07710, which adds that target: **SIGNOFF PASS**, every own check passed, its build equal to
 run 36's (GDS by layout comparison), and every figure but the bench time (20.1 s) equal to run
-36's. The head also adds model tests on cases N6 and N7, judges the N7 experiment on random
-covariances as well (`model/`), writes the README's picture without PNG time stamps so that it
-rebuilds byte for byte, and adds run records and documentation.
+36's. Run 39 (`runs/39-head-signoff.rst`) ran `make signoff` in a fresh clone of commit
+e7c5500, which adds `make drc-windows` to it, on another machine with no earlier build:
+**SIGNOFF PASS**, every own check passed, the committed views, congestion map and picture came
+out again, every figure of the targets table but the bench time (32.4 s) came out as in run 33,
+and the windows of 15 passed DRC draws were counted. The head also adds model tests on cases N6
+and N7, judges the N7 experiment on random covariances as well (`model/`), writes the README's
+picture without PNG time stamps so that it rebuilds byte for byte, and adds run records and
+documentation.
 
-Continuous integration (`bash .ci/run`) passed on the new machine at commit 40b68de (10 of 10
-steps, 10 minutes, from a clean clone with an empty HOME), as it had at 5aa4d57 (10 minutes),
-at d90fa1a and 2521f45 (11 minutes each), at f1fda87 (46 minutes beside four DRC runs), and at
-commits 122c303, e9e9a2b, 628d7c3 and 84ec5c8 after release 1.1.
+Continuous integration (`bash .ci/run`) passed at commit e7c5500 on the machine of run 39 (10
+of 10 steps, 17 minutes, from a clean clone with an empty HOME), as it had at 40b68de on the
+machine of run 35 (10 minutes), at 5aa4d57 (10 minutes), at d90fa1a and 2521f45 (11 minutes
+each), at f1fda87 (46 minutes beside four DRC runs), and at commits 122c303, e9e9a2b, 628d7c3
+and 84ec5c8 after release 1.1.
 
 ## Targets and results
 
 Every figure is from run 33 (`make signoff` at commit 0bf9241, release 1.1) unless another
 run is named. Runs 34 (`make signoff` at commit 4f72d87, the same layout), 35 (at commit
-f07fbe4, rebuilt on a new machine), 36 (at commit 945e44a, the same layout as run 35) and 38
-(at commit 7e07710, the same layout again) gave every one of them again but the bench time.
+f07fbe4, rebuilt on a new machine), 36 (at commit 945e44a, the same layout as run 35), 38
+(at commit 7e07710, the same layout again) and 39 (at commit e7c5500, rebuilt on another
+machine) gave every one of them again but the bench time.
 Other runs are in `runs/`.
 
 | target | limit | measured | source |
@@ -140,7 +149,7 @@ Other runs are in `runs/`.
 | outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | sign-off `placement` |
 | starting utilization | 48% | 48.00% at the floorplan, 50.1% routed | floorplan log, `make clock-report` |
 | routing layers | signals M1 to M7, power M8 and M9 | `routing` passes, no net above M7 | sign-off `routing` |
-| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 to 9 (136 each; seeds 4 to 9 after the run); seeds 10 to 21 pass too, after runs 35 and 38 | sign-off `drc`, `make drc-seeds` |
+| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 to 9 (136 each; seeds 4 to 9 after the run); seeds 10 to 21 pass too, after runs 35 and 38. Run 39: the default draw and seeds 2 to 15 pass and cover 405 windows with 98.8% of the standard cells; 271 windows with 1.2% not checked | sign-off `drc`, `make drc-seeds`, `make drc-windows` |
 | LVS | clean | passes | sign-off `lvs` |
 | static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.19%, VSS 1.55% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
 | SLVT share | at most 35% of cells | 21.6% (22,209 of 102,946) | `make vt-share` |
@@ -190,7 +199,8 @@ project's sign-off. `build/` may be a link to a folder outside the checkout.
 | `make clock-report`, `make opnet-timing`, `make congestion-map`, `make picture` | the clock report by sink kind, the operand-network report by path group, the global-route congestion map and the layout picture by unit |
 | `make reset-paths` | the structural check that reset assertion passes two synchronizer stages before it reaches anything |
 | `make -C tests/mutants proofs` | the equivalence proofs of the surviving mutants |
-| `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off with the release bars, the operand-network report on sign-off's parasitics, DRC on seeds 2 and 3 (`make drc-seeds`) and the project's own checks (full slot, four-state reset check, scan shift, SLVT share, reset paths, hand-off SDC and views checks, clock report, picture and congestion map) |
+| `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off with the release bars, the operand-network report on sign-off's parasitics, DRC on seeds 2 and 3 (`make drc-seeds`) with the windows covered (`make drc-windows`) and the project's own checks (full slot, four-state reset check, scan shift, SLVT share, reset paths, hand-off SDC and views checks, clock report, picture and congestion map) |
+| `make drc-windows` | the union of the DRC windows that the passed draws in `build/` covered on one GDS, with a map and what the windows left out hold |
 | `make ir-feeds` | sign-off's IR drop on the built design under three feeds other than the requested bump array: the strap ends only, and pads at twice and three times the pitch (run 37) |
 | `make signoff-record` | renews `runs/signoff.csv` from the built design in a sign-off run of its own (`RECORD_ONLY=` limits it to the checks that give figures) |
 | `make -C tb bench` | the twelve testbench runs (`SIM=four_state` for the four-state simulator) |
