@@ -10,8 +10,8 @@ Commit e7c5500 changes no RTL, constraint, bench, flow script or CI step against
 ``make signoff`` now runs after the DRC seeds, moves the LEF size reader of the floorplan
 check into ``scripts/defparse.py``, and clears each feed's folder in ``make ir-feeds``.
 
-Same layout as runs 33 to 38
-----------------------------
+Compared with the committed files
+---------------------------------
 
 The earlier builds were not on this machine, so the build was compared with the committed
 files instead. Sign-off's rebuilt check found the LEF and both Liberty views equal to
@@ -36,11 +36,11 @@ The whole sign-off ran with the release bars in modes func and shift at every co
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mmse_engine: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Nothing stood on either pending list. The project's own checks printed the same lines as in
-run 38: the full slot (450,122 cycles, bit-true), SLVT 21.6% of 102,946 cells, the clock
-report (register skew 22.9 ps at SS), the operand-network report (+392.0, +104.1 and +200.6 ps
-setup at SS), the hand-off SDC and views checks, and DRC seeds 2 and 3 with 92,181 and 90,926
-stock markers.
+Nothing stood on either pending list. The project's own checks gave the same figures as runs 33
+and 38 record them: the full slot (450,122 cycles, bit-true), SLVT 21.6% of 102,946 cells, the
+clock report (register skew 22.9 ps at SS), the operand-network report (+392.0, +104.1 and
++200.6 ps setup at SS), the hand-off SDC and views checks, and DRC seeds 2 and 3 with 92,181
+and 90,926 stock markers.
 
 DRC windows covered
 -------------------
@@ -68,12 +68,12 @@ and seeds 2 to 15 (it lists the seed folders in name order)::
     drc_windows: not covered: 271 windows with 1226 of 102946 standard cells (1.2%); 254 hold
                  fewer than 20, 135 lie half or more over a macro, the fullest holds 244
 
-The map of draws per window is ``runs/39/drc_windows.txt``, written by the same command.
-The draws favour windows with cells: the default draw and seeds 2 and 3 cover 272 windows
-with 81.0% of the cells (section above), and the last six folders counted (seeds 4 to 9) added 5 to 10
-windows each. The 271 windows that no draw took, and so the 1,226 standard cells in them,
-were not checked by sign-off's DRC. Two lines of the excerpt are wrapped here. Seeds 16 to 21, which passed on run 38's
-build, were not run on this one.
+The map of draws per window is ``runs/39/drc_windows.txt``, written by the same command. The
+draws favour windows with cells: the default draw and seeds 2 and 3 cover 272 windows with
+81.0% of the cells (section above), and the last six folders counted (seeds 4 to 9) added 5 to
+10 windows each. The 271 windows that no draw took, and so the 1,226 standard cells in them,
+were not checked by sign-off's DRC. Two lines of the excerpt are wrapped here. Seeds 16 to 21,
+which passed on run 38's build, were not run on this one.
 
 What this run does not cover
 ----------------------------

@@ -46,7 +46,7 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 36   `36-kit-libs-signoff.rst`_          whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of 35
 37   `37-ir-feeds.rst`_                  sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of 35
 38   `38-head-signoff.rst`_              whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of 35
-39   `39-head-signoff.rst`_              whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 35
+39   `39-head-signoff.rst`_              whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 32
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
