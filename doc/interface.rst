@@ -78,8 +78,10 @@ DMRS and SRS REs are dropped.
 The DMRS or SRS REs of one subband in one symbol should arrive without data REs or estimate
 columns between them. Where such beats interrupt them, each uninterrupted run is added to the
 stored sum and saturated on its own. A run can be a single RE, such as an even RE that carries
-``tlast``, and it is accumulated on its own like any other run. At most four runs wait for
-accumulation at a time (section Flow control and ordering).
+``tlast``, and it is accumulated on its own like any other run. Only a data RE, an estimate
+column, a ``tlast`` on a beat of kind 0 to 4 and a slot start end a run. Other beats, and a
+change between DMRS and SRS, do not. At most four runs wait for accumulation at a time
+(section Flow control and ordering).
 
 Configuration packet
 --------------------
@@ -130,8 +132,9 @@ A slot starts in one of two ways, chosen by the configuration field ``slot_marks
   ignored.
 - Strobe mode (``slot_marks`` 0, the reset value): ``slot_strobe``, a one-cycle pulse, starts
   the new slot. The input beat accepted in the strobe's cycle and every later beat belong to
-  it. At most three slot strobes may arrive while no input beat is accepted; each of them
-  starts a slot of its own.
+  it. At most three slot strobes may arrive from the cycle after an accepted beat up to and
+  including the cycle in which the next beat is accepted. Each of them starts a slot of its
+  own. Once one of them starts a slot in mark mode, the rest are ignored.
 
 Use mark mode whenever the output stream can be held off across a slot boundary. In strobe
 mode the boundary is the time of the strobe, so a beat of the old slot that waits at the
@@ -174,9 +177,10 @@ When the last column of subband ``s`` arrives, the weights ``W(s)`` are computed
 if the subband has a valid inverse estimate. If a block turns out longer or shorter than
 ``n_sb * L``, or ``L`` is 0, every subband's weights are forgotten until a later block of the
 same slot writes them again, and the remaining columns of the block are ignored. A later block
-in the same slot starts from column 0 again and computes weights afresh. Only the ``tlast`` of
-a column beat closes a block, and the start of a slot ends any open block. A data RE placed between the columns of a block is
-combined with the weights written so far.
+in the same slot starts from column 0 again and computes weights afresh. Until its own columns
+arrive, a subband keeps the weights of the earlier block. Only the ``tlast`` of a column beat
+closes a block, and the start of a slot ends any open block. A data RE placed between the
+columns of a block is combined with the weights written so far.
 
 Zero weights
 ------------
