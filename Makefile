@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: signoff signoff-record drc-seeds drc-windows ir-feeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
+.PHONY: signoff signoff-record drc-seeds drc-windows ir-feeds views-update opnet-timing clock-report doc-picture congestion-map sdc-check scan-enable-delay all synth floorplan place cts grt route final eco views equiv reset-paths ci-flow early picture vt-share clean FORCE
 all: views
 
 # Content stamps: a stage is redone only when the content of its inputs changes
@@ -135,6 +135,16 @@ $(VIEWS)/mmse_engine.lef: $(STAMPS)/views.sum
 HANDOFF_DIR ?= $(VIEWS)
 sdc-check: $(VIEWS)/mmse_engine.lef
 	FLOW_HOME=$(FLOW_HOME) bash scripts/sdc_check.sh $(VIEWS) $(HANDOFF_DIR) $(BUILD)/sdc_check
+
+# Insertion delay of scan_en to the last SE pin, on the views at SS and FF in shift mode
+scan-enable-delay: $(VIEWS)/mmse_engine.lef
+	@mkdir -p $(BUILD)/scan_enable
+	@for corner in SS FF; do \
+		CORNER=$$corner NETLIST=$(VIEWS)/mmse_engine.v SPEF=$(VIEWS)/mmse_engine.spef \
+			SDC=$(ROOT)/constraints/mmse_engine_shift.sdc FLOW_HOME=$(FLOW_HOME) \
+			sta -no_init -exit scripts/scan_enable_delay.tcl > $(BUILD)/scan_enable/$$corner.log 2>&1 || exit 1; \
+		grep "^scan_enable_delay: $$corner," $(BUILD)/scan_enable/$$corner.log | tail -n 1 | grep . || exit 1; \
+	done
 
 # Equivalence of the placed netlist with the RTL, in the real folder behind the build link
 EQUIV_LIBS = $(SLOW_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
@@ -243,6 +253,7 @@ signoff: views picture congestion-map clock-report
 	$(MAKE) --no-print-directory vt-share || status=1; \
 	$(MAKE) --no-print-directory reset-paths || status=1; \
 	$(MAKE) --no-print-directory sdc-check || status=1; \
+	$(MAKE) --no-print-directory scan-enable-delay || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status

@@ -8,8 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en high, because shift mode is defined by it.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en takes no case analysis here, so that its paths to the scan flip-flops and clock
+# gates are timed against its budget. The functional paths are then timed at the shift
+# period as well.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

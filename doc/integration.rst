@@ -26,7 +26,7 @@ file                            contents
 ``mmse_engine.v``               final netlist with the scan chains stitched
 ``mmse_engine.spef``            parasitics of the final layout
 ``mmse_engine_func_ss.sdc``     functional mode (1,228.8 MHz) at SS; ``_ff`` at FF
-``mmse_engine_shift_ss.sdc``    scan shift (200 MHz, ``scan_en`` = 1) at SS; ``_ff`` at FF
+``mmse_engine_shift_ss.sdc``    scan shift (200 MHz, ``scan_en`` timed as an input) at SS; ``_ff`` at FF
 ==============================  ===============================================================
 
 Each Liberty view was written in a session with only its own corner loaded, from the functional
@@ -37,11 +37,11 @@ carry no on-chip variation of their own: derate the macro's instance by 5% (``se
 -cell_delay``) as you would any cell. Paths through the SRAMs rest on the SRAM's typical-only
 view, derated by 10%, and are estimates.
 
-The hand-off SDC files source no other file and use no Tcl variable. Each holds one mode at
-one corner: the clock, propagated clocks, case analysis on ``scan_en``, uncertainty,
-derates, port drivers and loads, and the ``rst_n`` exceptions. Its port delays are plain
-numbers from the ``clk`` port, the budget plus the clock arrival at the reference register
-named in the file's header.
+The hand-off SDC files source no other file and use no Tcl variable. Each holds one mode at one
+corner: the clock, propagated clocks, case analysis on ``scan_en`` (functional mode only),
+uncertainty, derates, port drivers and loads, and the ``rst_n`` exceptions. Its port delays are
+plain numbers from the ``clk`` port, the budget plus the clock arrival at the reference
+register named in the file's header.
 
 Two checks read the views as you will. ``make sdc-check`` times the netlist and SPEF once
 with the project's constraints and once with each hand-off file, and every port's slack

@@ -476,7 +476,10 @@ reaches anything but the data input of the next stage.
 Clock gates (``mmse_clock_gate``, the kit's ICG cell) sit on each lane's pipeline, each
 lane's operand file, the output buffer and the configuration registers. Their test enable is
 ``scan_en``. Scan uses 16 chains stitched by placement. Shift runs at 200 MHz in mode
-``shift``, where ``scan_en`` is 1 by case analysis.
+``shift``. That mode leaves ``scan_en`` free, so its paths to the SE pins of the scan
+flip-flops and clock gates are timed against the 2.0 ns port budget, along with the shift and
+functional paths at the shift period. Only mode ``func`` holds ``scan_en`` at 0 by case
+analysis.
 
 Floorplan
 ---------

@@ -62,7 +62,11 @@ foreach line $resolved {
 if {$count == 0} {
   error "handoff_sdc: no port delay with a reference pin found in the $mode constraints"
 }
-foreach command {create_clock set_propagated_clock set_case_analysis set_timing_derate} {
+set needed {create_clock set_propagated_clock set_timing_derate}
+if {$mode == "func"} {
+  lappend needed set_case_analysis
+}
+foreach command $needed {
   if {[string first $command $text] < 0} {
     error "handoff_sdc: the $mode constraints lack $command"
   }

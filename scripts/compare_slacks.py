@@ -34,10 +34,29 @@ def gap(first, second):
         return float("inf")
 
 
-label = sys.argv[1]
-original_worst, original_ports = read(sys.argv[2])
-handoff_worst, handoff_ports = read(sys.argv[3])
+def timed(value):
+    try:
+        return abs(float(value)) < 1e29
+    except ValueError:
+        return False
+
+
+arguments = sys.argv[1:]
+every_port = "--every-port" in arguments
+arguments = [word for word in arguments if word != "--every-port"]
+label = arguments[0]
+original_worst, original_ports = read(arguments[1])
+handoff_worst, handoff_ports = read(arguments[2])
 failures = []
+
+# In shift mode every port has a setup check, and every port but rst_n a hold check
+if every_port:
+    untimed = [f"{port} {check}" for port, slacks in sorted(original_ports.items())
+               for index, check in enumerate(("setup", "hold"))
+               if not timed(slacks[index]) and not (port == "rst_n" and check == "hold")]
+    for text in untimed:
+        failures.append(f"untimed under the project's constraints: {text}")
+    print(f"compare_slacks: {label} {len(untimed)} untimed port checks")
 
 # Compare the worst slacks
 print(f"compare_slacks: {label}      project constraints   hand-off constraints   difference (ps)")

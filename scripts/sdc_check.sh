@@ -30,7 +30,9 @@ done
 status=0
 for mode in func shift; do
     for corner in ss ff; do
-        python3 "$root/scripts/compare_slacks.py" "$mode ${corner^^}" \
+        every=""
+        if [ "$mode" = shift ]; then every="--every-port"; fi
+        python3 "$root/scripts/compare_slacks.py" $every "$mode ${corner^^}" \
             "$out/project_${mode}_$corner.txt" "$out/handoff_${mode}_$corner.txt" || status=1
     done
 done
