@@ -85,6 +85,6 @@ for check in ("setup", "hold"):
 if failures:
     for text in failures[:20]:
         print(f"compare_slacks: {label} differs: {text}")
-    print(f"compare_slacks: {label} FAIL, {len(failures)} differences over {TOLERANCE} ps")
+    print(f"compare_slacks: {label} FAIL, {len(failures)} untimed checks or differences over {TOLERANCE} ps")
     sys.exit(1)
 print(f"compare_slacks: {label} PASS, every slack within {TOLERANCE} ps")
