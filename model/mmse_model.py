@@ -237,9 +237,24 @@ def diagonal_range(tm):
     return min(diagonal), max(diagonal)
 
 
-def warm_start_fails(tm):
-    low, high = diagonal_range(tm)
-    return high >= 1536 or low < 0
+def failing_rows(tm):
+    """Rows of Tm with a negative diagonal or a saturated part, which drop a warm start."""
+    return [r for r in range(BEAMS)
+            if tm[r][r][0] < 0 or any(v in (-2048, 2047) for value in tm[r] for v in value)]
+
+
+def row_bound(tm):
+    """Largest absolute row sum of Tm, with |I| + |Q| for the modulus."""
+    return max(sum(abs(value[0]) + abs(value[1]) for value in row) for row in tm)
+
+
+def warm_start_drop(tm):
+    """Smallest j >= 0 with the largest row sum of T 2^-j at most 2."""
+    bound = row_bound(tm)
+    drop = 0
+    while bound > (2048 << drop):
+        drop += 1
+    return drop
 
 
 def round_triangle(sums, shift):
@@ -286,6 +301,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
     restart = False
     diagonal = None
     failing = []
+    drop = 0
     e_x_start = e_x
     scales = []
     peaks = []
@@ -294,10 +310,14 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
         tm = product_t(am, xm, e_a, e_x)
         if k == 0 and warm:
             diagonal = diagonal_range(tm)
-            failing = [r for r in range(BEAMS) if not 0 <= tm[r][r][0] < 1536]
-            if warm_start_fails(tm):
+            failing = failing_rows(tm)
+            drop = 0 if failing else warm_start_drop(tm)
+            if failing or e_x - drop < EXPONENT_LOW:
                 restart = True
                 xm, e_x = cold_start(s_sum, fraction)
+                tm = product_t(am, xm, e_a, e_x)
+            elif drop:
+                e_x -= drop
                 tm = product_t(am, xm, e_a, e_x)
 
         um = [[(saturate((2048 if r == c else 0) - tm[r][c][0], 12), saturate(-tm[r][c][1], 12))
@@ -326,7 +346,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
 
     if trace is not None:
         trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart,
-                     diagonal=diagonal, failing=failing, e_x_start=e_x_start, e_x=e_x,
+                     diagonal=diagonal, failing=failing, drop=drop, e_x_start=e_x_start, e_x=e_x,
                      scales=scales, peaks=peaks, am=am)
     return xm, e_x
 

@@ -187,6 +187,7 @@ module mmse_engine
   logic [5:0]   diag_clog2;
   logic         norm_clear;
   logic         test_fail;
+  logic [2:0]   test_drop;
   logic [5:0]   weight_bits;
   logic         out_pop;
   logic [7:0]   layer_mask;
@@ -226,6 +227,7 @@ module mmse_engine
     .diag_clog2          (diag_clog2),
     .norm_clear          (norm_clear),
     .test_fail           (test_fail),
+    .test_drop           (test_drop),
     .weight_bits         (weight_bits),
     .out_pop             (out_pop),
     .layer_mask          (layer_mask)
@@ -385,6 +387,7 @@ module mmse_engine
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .test_fail     (test_fail),
+    .test_drop     (test_drop),
     .weight_bits   (weight_bits),
     .out_pop       (out_pop),
     .m_axis_tdata  (m_axis_tdata),

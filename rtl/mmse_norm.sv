@@ -18,6 +18,7 @@ module mmse_norm
   output logic [7:0]   wr_addr,
   output logic [255:0] wr_data,
   output logic         test_fail,
+  output logic [2:0]   test_drop,
   output logic [5:0]   weight_bits,
   output logic         out_pop,
   output logic [255:0] m_axis_tdata,
@@ -107,7 +108,7 @@ module mmse_norm
     end
   end
 
-  // Form U = 2I - T, and test the diagonal of T for a warm start that diverges
+  // Form U = 2I - T, and find a warm start with a negative diagonal of T
   logic [255:0] um_word;
   logic         diagonal_bad;
 
@@ -132,8 +133,45 @@ module mmse_norm
         u_im = 14'sd2047;
       end
       um_word[24*lane +: 24] = {u_im[11:0], u_re[11:0]};
-      if (on_diagonal & ((t_re < 14'sd0) | (t_re >= 14'sd1536))) begin
+      if (on_diagonal & (t_re < 14'sd0)) begin
         diagonal_bad = 1'b1;
+      end
+    end
+  end
+
+  // Copy the magnitudes of T for the row sums. A negative part is kept as its complement
+  // and its sign bit is added back in the sums, which keeps the negation out of the path.
+  // The copy also keeps the extra load off the rounding registers.
+  logic        copy_valid;
+  logic        copy_group;
+  logic [10:0] copy_magnitude [16];
+  logic [15:0] copy_sign;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_valid <= 1'b0;
+    end else begin
+      copy_valid <= is_um & ctx_r2.test;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_group <= ctx_r2.group;
+    for (int part = 0; part < 16; part++) begin
+      copy_magnitude[part] <= rounded[part][10:0] ^ {11{rounded[part][11]}};
+      copy_sign[part] <= rounded[part][11];
+    end
+  end
+
+  // Find a saturated part, after which the row sums cannot be trusted. Both 2047 and -2048
+  // leave a complement of 2047.
+  logic part_saturated;
+
+  always_comb begin
+    part_saturated = 1'b0;
+    for (int part = 0; part < 16; part++) begin
+      if (copy_magnitude[part] == 11'h7ff) begin
+        part_saturated = 1'b1;
       end
     end
   end
@@ -141,9 +179,84 @@ module mmse_norm
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
       test_fail <= 1'b0;
-    end else if (is_um & ctx_r2.test & diagonal_bad) begin
+    end else if ((is_um & ctx_r2.test & diagonal_bad) | (copy_valid & part_saturated)) begin
       test_fail <= 1'b1;
     end
+  end
+
+  // Sum |I| + |Q| over each half row of T
+  logic [12:0] quad_sum [4];
+  logic        quad_valid;
+  logic        quad_group;
+  logic [12:0] quad_sum_q [4];
+  logic        half_valid;
+  logic        half_group;
+  logic [14:0] half_sum;
+
+  always_comb begin
+    for (int quad = 0; quad < 4; quad++) begin
+      quad_sum[quad] = 13'd0;
+      for (int index = 0; index < 4; index++) begin
+        quad_sum[quad] = quad_sum[quad] + 13'(copy_magnitude[4*quad+index])
+                         + 13'(copy_sign[4*quad+index]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quad_valid <= 1'b0;
+      half_valid <= 1'b0;
+    end else begin
+      quad_valid <= copy_valid;
+      half_valid <= quad_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quad_group <= copy_group;
+    quad_sum_q <= quad_sum;
+    half_group <= quad_group;
+    half_sum <= 15'(quad_sum_q[0]) + 15'(quad_sum_q[1]) + 15'(quad_sum_q[2]) + 15'(quad_sum_q[3]);
+  end
+
+  // Join the two halves of each row. Both groups stream rows 0 to 15 in order, so the half
+  // of row r from group 0 leaves the sixteen-entry shift register as row r of group 1 arrives.
+  logic [14:0] half_delay [16];
+  logic [15:0] row_sum;
+
+  always_ff @(posedge clk) begin
+    if (half_valid) begin
+      half_delay[0] <= half_sum;
+      for (int entry = 1; entry < 16; entry++) begin
+        half_delay[entry] <= half_delay[entry-1];
+      end
+    end
+  end
+
+  assign row_sum = 16'(half_sum) + (half_group ? 16'(half_delay[15]) : 16'd0);
+
+  // Mark the row sums above 2048, 4096 and so on up to 32768. A half row of group 0 never
+  // exceeds its own row, so it may set a mark as well.
+  logic [4:0] row_over;
+
+  always_ff @(posedge clk) begin
+    if (rst | norm_clear) begin
+      row_over <= 5'd0;
+    end else if (half_valid) begin
+      for (int level = 0; level < 5; level++) begin
+        if (row_sum > (16'd2048 << level)) begin
+          row_over[level] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Count the halvings. The count of the last row lands one cycle before the sequencer reads
+  // it at the end of the drain, so this pipeline has room for one more stage at most.
+  always_ff @(posedge clk) begin
+    test_drop <= 3'(row_over[0]) + 3'(row_over[1]) + 3'(row_over[2]) + 3'(row_over[3])
+                 + 3'(row_over[4]);
   end
 
   // Pack the weight words with inactive layers zero

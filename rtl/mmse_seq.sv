@@ -37,6 +37,7 @@ module mmse_seq
   input  logic [5:0]   diag_clog2,
   output logic         norm_clear,
   input  logic         test_fail,
+  input  logic [2:0]   test_drop,
   input  logic [5:0]   weight_bits,
   input  logic         out_pop,
   output logic [7:0]   layer_mask
@@ -940,7 +941,7 @@ module mmse_seq
         end
         C_TCHECK: begin
           if (~active & (quiet == 5'(DRAIN))) begin
-            if (warm_test & test_fail) begin
+            if (warm_test & (test_fail | (test_drop != 3'd0))) begin
               state <= C_TLOAD;
             end else begin
               state <= C_XULOAD;
@@ -1109,6 +1110,11 @@ module mmse_seq
     end
   end
 
+  // Lower the exponent of a warm start whose T has a row sum above 2
+  logic signed [6:0] exponent_dropped;
+
+  assign exponent_dropped = exponent_cur - 7'(signed'({1'b0, test_drop}));
+
   // Choose the exponent of X U from the bit length of its largest entry, so that the entry
   // lands between 1,024 and 2,047
   logic signed [7:0] exponent_fill;
@@ -1150,9 +1156,13 @@ module mmse_seq
         end
       end
       C_TCHECK: begin
-        if (~active & (quiet == 5'(DRAIN)) & warm_test & test_fail) begin
-          x_source <= XS_IDENT;
-          exponent_cur <= exponent_cold;
+        if (~active & (quiet == 5'(DRAIN)) & warm_test) begin
+          if (test_fail | (exponent_dropped < -7'sd48)) begin
+            x_source <= XS_IDENT;
+            exponent_cur <= exponent_cold;
+          end else begin
+            exponent_cur <= exponent_dropped;
+          end
         end
         if (~active & (quiet == 5'(DRAIN))) begin
           warm_test <= 1'b0;
