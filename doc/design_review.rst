@@ -97,7 +97,9 @@ the plan once (row C1), and that change was worked through the same way.
        Class thresholds of 1,024 and 256 let an iteration saturate ``Xm`` entry by entry.
      - high
      - The test restarts on a diagonal of ``Tm`` at or above 1,536 or below 0; the class
-       thresholds became 512 and 128, and later a measured exponent (row N7).
+       thresholds became 512 and 128, and later a measured exponent (row N7). The diagonal
+       test was later replaced by a lowered exponent from the largest row sum of ``Tm``
+       (Specification, The update).
      - ``model/test_model.py`` (warm start kept at realistic SNR, restart on a saturated
        diagonal); bench run ``interferer``
 
@@ -182,13 +184,13 @@ gave case N7.
        The update; Interface, Configuration packet). Counts whose ratio is a power of two
        give the same outputs bit for bit; for other counts the rounding of the reciprocal
        moves ``Am`` by one LSB, which on a rank-deficient covariance moves the outputs by
-       0.10 dB after 6 slots but 0.73 dB after 20 (a listed miss).
+       0.006 dB after 6 slots but 0.54 dB after 20 (a listed miss).
      - ``model/test_model.py``: ``test_amplitude_independent_of_sample_count`` (72, 48 and
        144 samples of the same repeated samples give the same outputs bit for bit) with a
        negative control on raw sums (9.2 dB),
-       ``test_amplitude_close_for_other_sample_counts`` (0.10 dB for 72, 42, 30, 66 and 36
+       ``test_amplitude_close_for_other_sample_counts`` (0.006 dB for 72, 42, 30, 66 and 36
        samples after 6 slots), the listed miss
-       ``test_amplitude_close_for_other_sample_counts_after_twenty_slots`` (0.73 dB after 20
+       ``test_amplitude_close_for_other_sample_counts_after_twenty_slots`` (0.54 dB after 20
        slots), ``test_output_amplitude_independent_of_sample_count`` (subband 11 of a
        140-PRB slot and a slot with one more SRS symbol, through the stream, the same weights
        as subband 0); bench run ``sample_count``, whose own amplitude check compares the
@@ -210,8 +212,9 @@ gave case N7.
        (diagonal one LSB up: 0.953), which an update that aims at the inverse and rounds to
        nearest reaches only by chance. A model experiment that rounds each diagonal after
        adding its row's rounding errors (``model/n7_row_rounding.py``) holds 0.993 to 1.007
-       over 20 sizes, but spoils the weights of other covariances (up to 0.998 relative
-       error against 0.0041), so it is no fix.
+       over 20 sizes, but spoiled the weights of other covariances under the diagonal
+       test of step b (up to 0.998 relative error against 0.0041), so it is no fix. Under
+       the row-sum test both err by up to about 0.22 (spec, The update).
      - ``model/test_model.py``: ``test_j_plus_i_strong_direction_converges`` stays a listed
        miss (0.94 for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
        ``test_j_plus_i_strong_direction_beyond_format`` (the rounded exact inverse misses 5%

@@ -13,9 +13,9 @@ the implementation: units, memories, passes, budgets, clocking and floorplan.
 
 **RTL freeze.** The RTL was frozen at commit 0a8e968 (``LANES = 8``). From then on an RTL
 change needs a reason from a report, a review or a failing test, and its before-and-after
-figures in the layout runs. Six review cases and one proof changed it since (section Changes
-after the RTL freeze), and the outline was derived again from their netlist and fixed
-(section Floorplan).
+figures in the layout runs. Six review cases, one proof and the warm-start test changed it
+since (section Changes after the RTL freeze), and the outline was derived again from the
+netlist of the first seven and fixed (section Floorplan).
 
 In each slot the engine does three things with its eight-lane complex multiply-accumulate
 array:
@@ -99,9 +99,14 @@ LSB.
 
    a. ``Tm(r, c) = rs(sum_m Am(r, m) Xm(m, c), -(eA + eX + 10), 12)`` for all ``r, c``.
       ``Tm`` is ``T`` with 10 fractional bits.
-   b. Test: the warm start is dropped if any ``Re Tm(r, r)`` is at least 1536 or below 0.
-      The start then becomes the scaled identity of step 3 and step a is repeated, with no
-      second test.
+   b. Test: the warm start is dropped if any ``Re Tm(r, r)`` is below 0, or if any part
+      (I or Q) of any ``Tm(r, c)`` is -2048 or 2047. Otherwise
+      ``L = max_r sum_c (|Re Tm(r, c)| + |Im Tm(r, c)|)``, the largest row sum over all 16
+      columns, and ``j`` is the smallest ``j >= 0`` with ``L <= 2048 * 2^j``. If ``j`` is above
+      0, the exponent of the warm start becomes ``eX - j`` and ``Xm`` is kept, unless
+      ``eX - j`` is below -48, in which case the warm start is dropped. A dropped start
+      becomes the scaled identity of step 3. After a drop or a lowered exponent, step a is
+      repeated, with no second test.
    c. ``Um(r, c) = sat_12(2048 delta(r, c) - Tm(r, c))``.
    d. Product: ``G(r, c) = sum_m Xm(r, m) Um(m, c)``, exactly, for ``r <= c`` and for
       ``r > c`` within the two diagonal blocks (``r, c <= 7`` or ``r, c >= 8``). ``M`` is the
@@ -116,14 +121,24 @@ LSB.
 The exponent ``eX`` is stored as ``eX + 48`` in 6 bits.
 
 The iteration maps each eigenvalue ``mu`` of ``T`` to ``mu (2 - mu)``, so it converges when
-every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. The test of
-step b looks for that on the diagonal of ``T``: a beam whose power has grown by half or more
-since the estimate was made, or a direction that already diverged (a negative diagonal),
-restarts the subband. The plan's test, a row sum of ``|I - T|`` below 1, is a sufficient
-condition only, and it rejected every warm start at realistic SNR (row sums of 1.8 to 2.4
-for a converging estimate), so the estimate never got past two iterations. A growth that is
-spread over many beams without raising any diagonal of ``T`` to 1.5 is not detected in that
-slot; it is caught once a diverging direction drives a diagonal negative.
+every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. No eigenvalue
+exceeds the largest absolute row sum of ``T``, and ``|Re| + |Im|`` is at least the modulus of
+an entry, so ``L 2^-10`` bounds every eigenvalue. Lowering the exponent by ``j`` scales ``T``
+by ``2^-j`` without touching the mantissas, which brings every eigenvalue to 2 or below.
+The diagonal of ``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise
+eigenvalues of ``A`` move by a factor of 2 or more between slots, so a settled estimate
+often starts a slot with an eigenvalue of ``T`` near 2 while every diagonal stays below 1.5.
+A negative diagonal shows a direction that has already diverged, and a saturated part makes
+``L`` too small, so either restarts the subband.
+
+The bound is loose. In 16 dimensions, and with ``|Re| + |Im|`` in place of the modulus, ``L``
+can exceed 2048 while every eigenvalue of ``T`` is near 1, and the start is then halved or
+quartered. A halved direction grows back from 0.5 to 0.94 of its inverse in the two
+iterations, so the estimate settles below the inverse in such a slot instead of starting
+from it. Where this happens in every slot, as for most of the constant covariances of
+``model/n7_row_rounding.py``, the estimate never reaches the inverse. The plan's test, a row sum of ``|I - T|`` below 1, restarted instead, and at
+realistic SNR it rejected every warm start (row sums of 1.8 to 2.4 for a converging
+estimate), so the estimate never got past two iterations.
 
 Unless ``e'`` is clamped, step e puts the largest part of ``Xm'`` between 1,024 and 2,047,
 whatever the growth of the iteration. Step d takes ``M`` over the entries that the lanes form
@@ -153,14 +168,14 @@ subband of a 140-PRB range (48) and a full subband with an extra SRS symbol (144
 output are the same bit for bit, as long as ``eP`` is above 0 in all three. For other counts
 the rounding of ``q`` can move entries of ``Am`` by one LSB, and the outputs then differ by
 what one LSB of ``Am`` does to the inverse. In the scene of ``model/test_model.py`` (a
-covariance of rank 6 of 16, from six noisy samples repeated) that is 0.10 dB of output power
-for 72, 42, 30, 66 and 36 samples after 6 slots, but 0.73 dB after 20 slots, where the
-estimate for 72 samples has settled (78.07 dB) and the one for 66 samples, whose ``Am``
-differs by one LSB in some entries, reads 77.35 dB: the inverse of such a covariance is
+covariance of rank 6 of 16, from six noisy samples repeated) that is 0.006 dB of output
+power for 72, 42, 30, 66 and 36 samples after 6 slots, but 0.54 dB after 20 slots, where the
+estimate for 72 samples has settled (77.70 dB) and the one for 66 samples, whose ``Am``
+differs by one LSB in some entries, reads 77.17 dB: the inverse of such a covariance is
 badly conditioned, and the 12-bit estimate of it settles differently. That test is a listed
 miss (design review N6). The spread comes from one LSB of ``Am``, not from the count as
-such: in the model, a 16-bit reciprocal moves it to 30 samples (0.71 dB), and only a 21-bit
-one gives every count of that scene the same ``Am``
+such: in the model, a 16-bit reciprocal leaves 0.17 dB (30 and 66 samples), and only a
+21-bit one gives every count of that scene the same ``Am``
 (``test_amplitude_spread_against_reciprocal_width``). The RTL keeps the 11-bit reciprocal.
 
 A direction in which ``X`` is much smaller than its largest eigenvalue still rests on few
@@ -187,10 +202,14 @@ sum errs by half an LSB at most, and every rounding is still to nearest. Over 20
 ``J + I`` it holds the strong direction within 0.007 and the weak ones within 0.007, where
 the engine's rule errs by up to 0.094 on the strong direction. On the weights of 36 random
 covariances (three strong directions and noise, 10 slots each), against the exact inverse of
-their ``Am``, it errs by up to 0.998 (0.058 on average), where the engine's rule errs by
-0.0041 at most (0.0028 on average): moving a diagonal by the summed errors of its row, often
-several LSB, spoils the directions of ``X`` that rest on few LSBs in other covariances. It is
-therefore no fix, and the engine keeps rounding each part on its own.
+their ``Am``, it errs by up to 0.223 (0.088 on average), and the engine's rule by up to
+0.215 (0.090 on average). Both errors come mostly from step b, which lowers the exponent by 1
+in 210 of the 324 warm starts of these covariances and in 33 of the 36 tenth slots. With the
+diagonal test that step b replaced (commit 78d71e0), the experiment erred by up to 0.998
+(0.058 on average) against 0.0041 (0.0028) for the engine's rule, because moving a diagonal
+by the summed errors of its row, often several LSB, spoils the directions of ``X`` that rest
+on few LSBs in other covariances. The engine keeps rounding each part on its own, and the
+experiment now fails its own check, which asks for a weight error ten times the engine's.
 
 Weights
 ~~~~~~~
@@ -289,6 +308,13 @@ time it rounds and writes ``Xm'``. Passes that depend on each other are separate
 An apply and the one-cycle load of an estimate column into a lane do not depend on each
 other, so either follows the other without a gap. A data RE that arrives after such a load
 has ended therefore meets an idle array.
+
+In the first ``T`` of a warm start the normalize unit also forms ``L`` for step b. The
+group 0 pass gives the left half of each row and the group 1 pass the right half, so the unit
+keeps the 16 half-row sums of group 0 in a shift register and adds each to the other half of
+its row as it arrives. ``L`` is therefore the exact largest row sum. ``j`` is ready one
+cycle before the sequencer reads it at the end of the drain of the group 1 pass, so the row
+sums add no cycles to the update.
 
 The plan interleaved two subbands so that one subband's pass runs while the other's result
 drains. In this implementation a dependent pass waits 20 cycles for its predecessor's last
@@ -416,7 +442,8 @@ total before pass overhead and port stalls       417,012
 ===============================================  ========
 
 The 15 cycles of each subband's update are the sequencer's division for ``q``, one quotient
-bit a cycle. A warm start that fails the test costs another 768 cycles. The 24-PRB workload
+bit a cycle. A warm start that is dropped or has its exponent lowered costs another 768
+cycles for the repeated ``T``. The 24-PRB workload
 (2 subbands, otherwise the same) needs 55,296 + 4,896 + 8,286 + 1,024 = 69,502 cycles before
 overhead, against its bound of 102,400. The testbench measures ``slot24_cycles`` from the strobe of the
 measured slot to its last output beat, after a first slot that fills the covariance, with the
@@ -636,3 +663,25 @@ routes the change with no marker of the router. Sign-off's slack check alone giv
 of setup slack at SS and +10.0 ps of hold slack at FF on it, against +24.8 and +11.0 ps for
 release 1.0. Release 1.1 (commit 0bf9241) carries the change, and run 33 signed it off at
 eight threads with the same slacks (+21.5 and +10.0 ps).
+
+The warm-start test of step b looked only at the diagonal of ``Tm``, which changed the
+update, the model, the RTL of ``mmse_norm`` and ``mmse_seq`` and four bench cases:
+
+==========================================================  ====================================
+failing case                                                change
+==========================================================  ====================================
+12 PRBs, 8 layers at 20 dB per beam, one DMRS symbol a      Step b lowers the exponent of the
+slot. The noise eigenvalues of ``A`` move by a factor of 2  warm start until the largest row
+or more between slots, so a settled estimate starts a slot  sum of ``T`` is 2 or below, and
+with an eigenvalue of ``T`` near or above 2 while no        drops it on a negative diagonal or
+diagonal of ``Tm`` reaches 1.5. The start is kept and the   a saturated part of ``Tm`` (section
+slot's outputs are far from those of the MMSE combiner.     The update).
+==========================================================  ====================================
+
+The expected outputs of the bench cases ``corners``, ``interferer``, ``latency`` and
+``slot_marks`` changed, and in them the exponent is lowered by 1 or 2 in 13 warm starts. The
+twelve bench runs pass with the same latency (27 cycles) and 24-PRB slot (78,537 cycles).
+Synthesis at four threads gives 86,724 cells and 17,958 registers on the RTL of commit
+84c0f38, against 87,296 and 17,445 on that of commit 78d71e0, and an area of 29,142 um^2
+against 29,012 um^2. The row sums add 513 registers. The cell count fell although logic was
+added, so the count alone does not measure the change. The change has not been laid out.
