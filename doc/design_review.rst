@@ -184,14 +184,15 @@ gave case N7.
        The update; Interface, Configuration packet). Counts whose ratio is a power of two
        give the same outputs bit for bit; for other counts the rounding of the reciprocal
        moves ``Am`` by one LSB, which on a rank-deficient covariance moves the outputs by
-       0.006 dB after 6 slots but 0.54 dB after 20 (a listed miss).
+       0.12 dB after 6 slots and 0.20 dB after 20, within the 0.25 dB of the test. A 16-bit
+       reciprocal moves other entries there and leaves 1.37 dB, so the sensitivity remains.
      - ``model/test_model.py``: ``test_amplitude_independent_of_sample_count`` (72, 48 and
        144 samples of the same repeated samples give the same outputs bit for bit) with a
        negative control on raw sums (9.2 dB),
-       ``test_amplitude_close_for_other_sample_counts`` (0.006 dB for 72, 42, 30, 66 and 36
-       samples after 6 slots), the listed miss
-       ``test_amplitude_close_for_other_sample_counts_after_twenty_slots`` (0.54 dB after 20
-       slots), ``test_output_amplitude_independent_of_sample_count`` (subband 11 of a
+       ``test_amplitude_close_for_other_sample_counts`` (0.12 dB for 72, 42, 30, 66 and 36
+       samples after 6 slots),
+       ``test_amplitude_close_for_other_sample_counts_after_twenty_slots`` (0.20 dB after 20
+       slots), ``test_amplitude_spread_against_reciprocal_width`` (16 bits: 1.37 dB), ``test_output_amplitude_independent_of_sample_count`` (subband 11 of a
        140-PRB slot and a slot with one more SRS symbol, through the stream, the same weights
        as subband 0); bench run ``sample_count``, whose own amplitude check compares the
        outputs of the same REs; every bench run, bit-true

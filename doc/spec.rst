@@ -102,12 +102,16 @@ LSB.
    b. Test: the warm start is dropped if any ``Re Tm(r, r)`` is below 0, or if any part
       (I or Q) of any ``Tm(r, c)`` is -2048 or 2047. Otherwise
       ``L = max_r sum_c (|Re Tm(r, c)| + |Im Tm(r, c)|)``, the largest row sum over all 16
-      columns, and ``j`` is the smallest ``j >= 0`` with ``L <= 2048 * 2^j``. If ``j`` is above
-      0, the exponent of the warm start becomes ``eX - j`` and ``Xm`` is kept, unless
-      ``eX - j`` is below -48, in which case the warm start is dropped. A dropped start
-      becomes the scaled identity of step 3. After a drop or a lowered exponent, step a is
-      repeated, with no second test.
-   c. ``Um(r, c) = sat_12(2048 delta(r, c) - Tm(r, c))``.
+      columns, and the start is scaled by ``sigma = (s / 8) 2^-j``, the largest of 1, 7/8,
+      3/4, 5/8, 1/2, 7/16 and so on (``s`` = 8, 7, 6 or 5, ``j >= 0``) with
+      ``sigma L <= 2048``. If ``sigma`` is below 1, the exponent becomes ``eX - j``, ``Xm`` is
+      kept and ``s`` enters in step c, unless ``eX - j`` is below -48, in which case the warm
+      start is dropped. A dropped start becomes the scaled identity of step 3. After a drop or
+      a scaling, step a is repeated, with no second test.
+   c. ``Um(r, c) = rs(16384 s delta(r, c) - s^2 Tm(r, c), 6, 12)``, with ``s`` from step b in
+      the first iteration of a scaled warm start and ``s = 8`` otherwise, which gives
+      ``sat_12(2048 delta(r, c) - Tm(r, c))``. ``U`` is ``2 (s / 8) I - (s / 8)^2 T``, so step d
+      takes the step ``X (2I - T)`` from the start ``(s / 8) X``.
    d. Product: ``G(r, c) = sum_m Xm(r, m) Um(m, c)``, exactly, for ``r <= c`` and for
       ``r > c`` within the two diagonal blocks (``r, c <= 7`` or ``r, c >= 8``). ``M`` is the
       largest ``|G(r, c)|max`` over all of these.
@@ -123,22 +127,24 @@ The exponent ``eX`` is stored as ``eX + 48`` in 6 bits.
 The iteration maps each eigenvalue ``mu`` of ``T`` to ``mu (2 - mu)``, so it converges when
 every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. No eigenvalue
 exceeds the largest absolute row sum of ``T``, and ``|Re| + |Im|`` is at least the modulus of
-an entry, so ``L 2^-10`` bounds every eigenvalue. Lowering the exponent by ``j`` scales ``T``
-by ``2^-j`` without touching the mantissas, which brings every eigenvalue to 2 or below.
-The diagonal of ``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise
-eigenvalues of ``A`` move by a factor of 2 or more between slots, so a settled estimate
-often starts a slot with an eigenvalue of ``T`` near 2 while every diagonal stays below 1.5.
-A negative diagonal shows a direction that has already diverged, and a saturated part makes
-``L`` too small, so either restarts the subband.
+an entry, so ``L 2^-10`` bounds every eigenvalue, and ``sigma`` brings every eigenvalue of the
+scaled start to 2 or below. The diagonal of ``T`` alone bounds no eigenvalue. With 72 samples
+of 16 beams the noise eigenvalues of ``A`` move by a factor of 2 or more between slots, so a
+settled estimate often starts a slot with an eigenvalue of ``T`` near 2 while every diagonal
+stays below 1.5. A negative diagonal shows a direction that has already diverged, and a
+saturated part makes ``L`` too small, so either restarts the subband.
 
 The bound is loose. In 16 dimensions, and with ``|Re| + |Im|`` in place of the modulus, ``L``
-can exceed 2048 while every eigenvalue of ``T`` is near 1, and the start is then halved or
-quartered. A halved direction grows back from 0.5 to 0.94 of its inverse in the two
-iterations, so the estimate settles below the inverse in such a slot instead of starting
-from it. Where this happens in every slot, as for most of the constant covariances of
-``model/n7_row_rounding.py``, the estimate never reaches the inverse. The plan's test, a row sum of ``|I - T|`` below 1, restarted instead, and at
-realistic SNR it rejected every warm start (row sums of 1.8 to 2.4 for a converging
-estimate), so the estimate never got past two iterations.
+can exceed 2048 while every eigenvalue of ``T`` is near 1, and the start is then scaled
+although it converges. The steps of 7/8, 3/4 and 5/8 between the powers of two keep
+``sigma`` above 0.8 of ``2048 / L``. A direction scaled to 5/8 returns to 0.98 of its inverse
+in the two iterations, so where the start is scaled in every slot the estimate settles a few
+percent below the inverse instead of on it. On the weights of the 36 constant covariances of
+``model/n7_row_rounding.py`` (10 slots each) that is an error of 0.024 on average and 0.080
+at most against the exact inverse of ``Am``. Powers of two alone left 0.090 and 0.215, since
+a halved direction returns only to 0.94. The plan's test, a row sum of ``|I - T|`` below 1,
+restarted instead, and at realistic SNR it rejected every warm start (row sums of 1.8 to 2.4
+for a converging estimate), so the estimate never got past two iterations.
 
 Unless ``e'`` is clamped, step e puts the largest part of ``Xm'`` between 1,024 and 2,047,
 whatever the growth of the iteration. Step d takes ``M`` over the entries that the lanes form
@@ -168,14 +174,14 @@ subband of a 140-PRB range (48) and a full subband with an extra SRS symbol (144
 output are the same bit for bit, as long as ``eP`` is above 0 in all three. For other counts
 the rounding of ``q`` can move entries of ``Am`` by one LSB, and the outputs then differ by
 what one LSB of ``Am`` does to the inverse. In the scene of ``model/test_model.py`` (a
-covariance of rank 6 of 16, from six noisy samples repeated) that is 0.006 dB of output
-power for 72, 42, 30, 66 and 36 samples after 6 slots, but 0.54 dB after 20 slots, where the
-estimate for 72 samples has settled (77.70 dB) and the one for 66 samples, whose ``Am``
-differs by one LSB in some entries, reads 77.17 dB: the inverse of such a covariance is
-badly conditioned, and the 12-bit estimate of it settles differently. That test is a listed
-miss (design review N6). The spread comes from one LSB of ``Am``, not from the count as
-such: in the model, a 16-bit reciprocal leaves 0.17 dB (30 and 66 samples), and only a
-21-bit one gives every count of that scene the same ``Am``
+covariance of rank 6 of 16, from six noisy samples repeated) that is 0.12 dB of output
+power for 72, 42, 30, 66 and 36 samples after 6 slots, and 0.20 dB after 20 slots, where the
+estimate for 72 samples has settled (77.95 dB) and the one for 66 samples, whose ``Am``
+differs by one LSB in some entries, reads 77.76 dB. The inverse of such a covariance is
+badly conditioned, and the 12-bit estimate of it settles differently, so the spread depends
+on which entries the LSB moves. It comes from one LSB of ``Am``, not from the count as such:
+in the model, a 16-bit reciprocal moves other entries and leaves 1.37 dB (30 and 66 samples),
+and only a 21-bit one gives every count of that scene the same ``Am``
 (``test_amplitude_spread_against_reciprocal_width``). The RTL keeps the 11-bit reciprocal.
 
 A direction in which ``X`` is much smaller than its largest eigenvalue still rests on few
@@ -202,14 +208,10 @@ sum errs by half an LSB at most, and every rounding is still to nearest. Over 20
 ``J + I`` it holds the strong direction within 0.007 and the weak ones within 0.007, where
 the engine's rule errs by up to 0.094 on the strong direction. On the weights of 36 random
 covariances (three strong directions and noise, 10 slots each), against the exact inverse of
-their ``Am``, it errs by up to 0.223 (0.088 on average), and the engine's rule by up to
-0.215 (0.090 on average). Both errors come mostly from step b, which lowers the exponent by 1
-in 210 of the 324 warm starts of these covariances and in 33 of the 36 tenth slots. With the
-diagonal test that step b replaced (commit 78d71e0), the experiment erred by up to 0.998
-(0.058 on average) against 0.0041 (0.0028) for the engine's rule, because moving a diagonal
-by the summed errors of its row, often several LSB, spoils the directions of ``X`` that rest
-on few LSBs in other covariances. The engine keeps rounding each part on its own, and the
-experiment now fails its own check, which asks for a weight error ten times the engine's.
+their ``Am``, it errs by up to 0.988 (0.087 on average), where the engine's rule errs by
+0.080 at most (0.024 on average): moving a diagonal by the summed errors of its row, often
+several LSB, spoils the directions of ``X`` that rest on few LSBs in other covariances. It is
+therefore no fix, and the engine keeps rounding each part on its own.
 
 Weights
 ~~~~~~~
@@ -312,9 +314,12 @@ has ended therefore meets an idle array.
 In the first ``T`` of a warm start the normalize unit also forms ``L`` for step b. The
 group 0 pass gives the left half of each row and the group 1 pass the right half, so the unit
 keeps the 16 half-row sums of group 0 in a shift register and adds each to the other half of
-its row as it arrives. ``L`` is therefore the exact largest row sum. ``j`` is ready one
-cycle before the sequencer reads it at the end of the drain of the group 1 pass, so the row
-sums add no cycles to the update.
+its row as it arrives. ``L`` is therefore the exact largest row sum. Each row sum is
+compared with the 20 limits ``2048 / sigma`` from ``sigma = 1`` down to ``5 / 128``, and the
+highest limit that any row exceeds gives ``j`` and ``s``. They are ready one cycle before the
+sequencer reads them at the end of the drain of the group 1 pass, so the row sums add no
+cycles to the update. The sequencer passes ``s`` with the repeated ``T``, whose ``U`` words the
+normalize unit then forms with it.
 
 The plan interleaved two subbands so that one subband's pass runs while the other's result
 drains. In this implementation a dependent pass waits 20 cycles for its predecessor's last
@@ -442,11 +447,10 @@ total before pass overhead and port stalls       417,012
 ===============================================  ========
 
 The 15 cycles of each subband's update are the sequencer's division for ``q``, one quotient
-bit a cycle. A warm start that is dropped or has its exponent lowered costs another 768
-cycles for the repeated ``T``. The 24-PRB workload
-(2 subbands, otherwise the same) needs 55,296 + 4,896 + 8,286 + 1,024 = 69,502 cycles before
-overhead, against its bound of 102,400. The testbench measures ``slot24_cycles`` from the strobe of the
-measured slot to its last output beat, after a first slot that fills the covariance, with the
+bit a cycle. A warm start that is dropped or scaled costs another 768 cycles for the
+repeated ``T``. The 24-PRB workload (2 subbands, otherwise the same) needs 55,296 + 4,896 +
+8,286 + 1,024 = 69,502 cycles before overhead, against its bound of 102,400. The testbench
+measures ``slot24_cycles`` from the strobe of the measured slot to its last output beat, after a first slot that fills the covariance, with the
 input offered in every cycle and the output always ready.
 
 Clocks, reset and test
@@ -670,18 +674,11 @@ update, the model, the RTL of ``mmse_norm`` and ``mmse_seq`` and four bench case
 ==========================================================  ====================================
 failing case                                                change
 ==========================================================  ====================================
-12 PRBs, 8 layers at 20 dB per beam, one DMRS symbol a      Step b lowers the exponent of the
-slot. The noise eigenvalues of ``A`` move by a factor of 2  warm start until the largest row
-or more between slots, so a settled estimate starts a slot  sum of ``T`` is 2 or below, and
-with an eigenvalue of ``T`` near or above 2 while no        drops it on a negative diagonal or
-diagonal of ``Tm`` reaches 1.5. The start is kept and the   a saturated part of ``Tm`` (section
-slot's outputs are far from those of the MMSE combiner.     The update).
+12 PRBs, 8 layers at 20 dB per beam, one DMRS symbol a      Step b scales the warm start by
+slot. The noise eigenvalues of ``A`` move by a factor of 2  the largest of 1, 7/8, 3/4, 5/8,
+or more between slots, so a settled estimate starts a slot  1/2 and so on that brings the
+with an eigenvalue of ``T`` near or above 2 while no        largest row sum of ``T`` to 2 or
+diagonal of ``Tm`` reaches 1.5. The start is kept and the   below, and drops it on a negative
+slot's outputs are far from those of the MMSE combiner.     diagonal or a saturated part of
+                                                            ``Tm`` (section The update).
 ==========================================================  ====================================
-
-The expected outputs of the bench cases ``corners``, ``interferer``, ``latency`` and
-``slot_marks`` changed, and in them the exponent is lowered by 1 or 2 in 13 warm starts. The
-twelve bench runs pass with the same latency (27 cycles) and 24-PRB slot (78,537 cycles).
-Synthesis at four threads gives 86,724 cells and 17,958 registers on the RTL of commit
-84c0f38, against 87,296 and 17,445 on that of commit 78d71e0, and an area of 29,142 um^2
-against 29,012 um^2. The row sums add 513 registers. The cell count fell although logic was
-added, so the count alone does not measure the change. The change has not been laid out.

@@ -248,13 +248,27 @@ def row_bound(tm):
     return max(sum(abs(value[0]) + abs(value[1]) for value in row) for row in tm)
 
 
-def warm_start_drop(tm):
-    """Smallest j >= 0 with the largest row sum of T 2^-j at most 2."""
+# Scales s / 8 of a kept warm start, from the largest down
+SCALES = (8, 7, 6, 5)
+
+
+def warm_start_scale(tm):
+    """Largest (s / 8) 2^-j with the largest row sum of T times it at most 2, as (j, s)."""
     bound = row_bound(tm)
     drop = 0
-    while bound > (2048 << drop):
+    while True:
+        for scale in SCALES:
+            if bound * scale <= (2048 << drop) * 8:
+                return drop, scale
         drop += 1
-    return drop
+
+
+def form_u(tm, scale):
+    """U = 2 sigma I - sigma^2 T for sigma = s / 8, in units of 2^-10."""
+    square = scale * scale
+    return [[(rs((16384 * scale if r == c else 0) - square * tm[r][c][0], 6, 12),
+              rs(-square * tm[r][c][1], 6, 12))
+             for c in range(BEAMS)] for r in range(BEAMS)]
 
 
 def round_triangle(sums, shift):
@@ -302,6 +316,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
     diagonal = None
     failing = []
     drop = 0
+    scale = 8
     e_x_start = e_x
     scales = []
     peaks = []
@@ -311,17 +326,17 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
         if k == 0 and warm:
             diagonal = diagonal_range(tm)
             failing = failing_rows(tm)
-            drop = 0 if failing else warm_start_drop(tm)
+            drop, scale = (0, 8) if failing else warm_start_scale(tm)
             if failing or e_x - drop < EXPONENT_LOW:
                 restart = True
+                scale = 8
                 xm, e_x = cold_start(s_sum, fraction)
                 tm = product_t(am, xm, e_a, e_x)
-            elif drop:
+            elif drop or scale != 8:
                 e_x -= drop
                 tm = product_t(am, xm, e_a, e_x)
 
-        um = [[(saturate((2048 if r == c else 0) - tm[r][c][0], 12), saturate(-tm[r][c][1], 12))
-               for c in range(BEAMS)] for r in range(BEAMS)]
+        um = form_u(tm, scale if k == 0 else 8)
 
         # Measure the exact product where the lanes form it, then round the triangle
         sums = {}
@@ -346,7 +361,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
 
     if trace is not None:
         trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart,
-                     diagonal=diagonal, failing=failing, drop=drop, e_x_start=e_x_start, e_x=e_x,
+                     diagonal=diagonal, failing=failing, drop=drop, scale=scale, e_x_start=e_x_start, e_x=e_x,
                      scales=scales, peaks=peaks, am=am)
     return xm, e_x
 

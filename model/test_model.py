@@ -667,8 +667,9 @@ def test_amplitude_close_for_other_sample_counts_after_twenty_slots():
 
 
 # The spread comes from one LSB of Am, not from the count as such: a wider reciprocal only
-# changes which count lands on another rounding of Am (16 bits: 30 samples), and only a far
-# wider one (21 bits) gives every count of this scene the same Am.
+# changes which counts land on another rounding of Am (16 bits: 30 and 66 samples, 1.4 dB
+# apart after 20 slots), and only a far wider one (21 bits) gives every count of this scene
+# the same Am.
 
 def test_amplitude_spread_against_reciprocal_width():
     rule = model.reciprocal
@@ -689,7 +690,7 @@ def test_amplitude_spread_against_reciprocal_width():
         spreads[bits] = amplitude_report(levels)[0]
         print("N6, after 20 slots with a %d-bit reciprocal: output power %s dB, spread %.3f dB"
               % (bits, ", ".join("%.3f" % p for _, p, _ in levels), spreads[bits]))
-    assert spreads[11] >= 0.25 and spreads[16] >= 0.25 and spreads[21] == 0
+    assert spreads[16] >= 0.25 and spreads[21] == 0
 
 
 def test_amplitude_check_rejects_raw_sums():
@@ -944,9 +945,6 @@ def test_stream_order_rules():
 # Tests that fail on the design as built, each listed with its review case. A listed test
 # that fails is reported as a miss; one that passes fails the run, so that the list is mended.
 LISTED_MISSES = {
-    "test_amplitude_close_for_other_sample_counts_after_twenty_slots":
-        "N6: for a rank-deficient covariance the one LSB by which the rounding of q moves Am "
-        "(66 samples against 72) moves the outputs by 0.73 dB after 20 slots, 0.10 dB after 6",
     "test_j_plus_i_strong_direction_converges":
         "N7: a correction below half an LSB of Xm is lost, so the strong direction of J + I "
         "stops within 8 LSB of its row sum, 0.94 of its inverse for c = 1000, where the exact "

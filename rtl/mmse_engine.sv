@@ -188,6 +188,7 @@ module mmse_engine
   logic         norm_clear;
   logic         test_fail;
   logic [2:0]   test_drop;
+  logic [1:0]   test_scale;
   logic [5:0]   weight_bits;
   logic         out_pop;
   logic [7:0]   layer_mask;
@@ -228,6 +229,7 @@ module mmse_engine
     .norm_clear          (norm_clear),
     .test_fail           (test_fail),
     .test_drop           (test_drop),
+    .test_scale          (test_scale),
     .weight_bits         (weight_bits),
     .out_pop             (out_pop),
     .layer_mask          (layer_mask)
@@ -388,6 +390,7 @@ module mmse_engine
     .wr_data       (wr_data),
     .test_fail     (test_fail),
     .test_drop     (test_drop),
+    .test_scale    (test_scale),
     .weight_bits   (weight_bits),
     .out_pop       (out_pop),
     .m_axis_tdata  (m_axis_tdata),

@@ -19,6 +19,7 @@ module mmse_norm
   output logic [255:0] wr_data,
   output logic         test_fail,
   output logic [2:0]   test_drop,
+  output logic [1:0]   test_scale,
   output logic [5:0]   weight_bits,
   output logic         out_pop,
   output logic [255:0] m_axis_tdata,
@@ -108,13 +109,19 @@ module mmse_norm
     end
   end
 
-  // Form U = 2I - T, and find a warm start with a negative diagonal of T
+  // Form U = 2 sigma I - sigma^2 T with sigma = s / 8, and find a warm start with a negative
+  // diagonal of T. Outside the scaled pass s is 8, which gives 2I - T exactly.
   logic [255:0] um_word;
   logic         diagonal_bad;
 
   always_comb begin
     logic signed [13:0] t_re;
     logic signed [13:0] t_im;
+    logic signed [19:0] square_re;
+    logic signed [19:0] square_im;
+    logic signed [19:0] diagonal;
+    logic signed [19:0] scaled_re;
+    logic signed [19:0] scaled_im;
     logic signed [13:0] u_re;
     logic signed [13:0] u_im;
     logic               on_diagonal;
@@ -124,8 +131,42 @@ module mmse_norm
       t_re = 14'(signed'(rounded[2*lane][11:0]));
       t_im = 14'(signed'(rounded[2*lane+1][11:0]));
       on_diagonal = {ctx_r2.group, 3'(lane)} == ctx_r2.row;
-      u_re = (on_diagonal ? 14'sd2048 : 14'sd0) - t_re;
-      u_im = -t_im;
+
+      // Multiply T by s^2 = 64, 49, 36 or 25
+      case (ctx_r2.scale)
+        2'd0: begin
+          square_re = 20'(t_re) <<< 6;
+          square_im = 20'(t_im) <<< 6;
+          diagonal = 20'sd131072;
+        end
+        2'd1: begin
+          square_re = (20'(t_re) <<< 5) + (20'(t_re) <<< 4) + 20'(t_re);
+          square_im = (20'(t_im) <<< 5) + (20'(t_im) <<< 4) + 20'(t_im);
+          diagonal = 20'sd114688;
+        end
+        2'd2: begin
+          square_re = (20'(t_re) <<< 5) + (20'(t_re) <<< 2);
+          square_im = (20'(t_im) <<< 5) + (20'(t_im) <<< 2);
+          diagonal = 20'sd98304;
+        end
+        default: begin
+          square_re = (20'(t_re) <<< 4) + (20'(t_re) <<< 3) + 20'(t_re);
+          square_im = (20'(t_im) <<< 4) + (20'(t_im) <<< 3) + 20'(t_im);
+          diagonal = 20'sd81920;
+        end
+      endcase
+
+      // Round off six bits, ties to even, and saturate above
+      scaled_re = (on_diagonal ? diagonal : 20'sd0) - square_re + 20'sd32;
+      scaled_im = 20'sd32 - square_im;
+      u_re = scaled_re[19:6];
+      u_im = scaled_im[19:6];
+      if (scaled_re[5:0] == 6'd0) begin
+        u_re[0] = 1'b0;
+      end
+      if (scaled_im[5:0] == 6'd0) begin
+        u_im[0] = 1'b0;
+      end
       if (u_re > 14'sd2047) begin
         u_re = 14'sd2047;
       end
@@ -236,27 +277,46 @@ module mmse_norm
 
   assign row_sum = 16'(half_sum) + (half_group ? 16'(half_delay[15]) : 16'd0);
 
-  // Mark the row sums above 2048, 4096 and so on up to 32768. A half row of group 0 never
-  // exceeds its own row, so it may set a mark as well.
-  logic [4:0] row_over;
+  // Mark the row sums above 2048 / sigma for sigma = (s / 8) 2^-j, s = 8, 7, 6, 5 and
+  // j = 0 to 4, from the largest sigma down. A half row of group 0 never exceeds its own
+  // row, so it may set a mark as well.
+  localparam logic [16:0] SCALE_LIMIT [20] = '{
+    17'd2048, 17'd2340, 17'd2730, 17'd3276, 17'd4096, 17'd4681, 17'd5461, 17'd6553,
+    17'd8192, 17'd9362, 17'd10922, 17'd13107, 17'd16384, 17'd18724, 17'd21845, 17'd26214,
+    17'd32768, 17'd37449, 17'd43690, 17'd52428
+  };
+  logic [19:0] row_over;
 
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
-      row_over <= 5'd0;
+      row_over <= '0;
     end else if (half_valid) begin
-      for (int level = 0; level < 5; level++) begin
-        if (row_sum > (16'd2048 << level)) begin
+      for (int level = 0; level < 20; level++) begin
+        if (17'(row_sum) > SCALE_LIMIT[level]) begin
           row_over[level] <= 1'b1;
         end
       end
     end
   end
 
-  // Count the halvings. The count of the last row lands one cycle before the sequencer reads
-  // it at the end of the drain, so this pipeline has room for one more stage at most.
+  // Pick the largest sigma that no row sum exceeds. The marks of every row run from level 0
+  // up, so the highest mark gives the count. The count of the last row lands one cycle
+  // before the sequencer reads it at the end of the drain, so this pipeline has room for
+  // one more stage at most.
+  logic [4:0] scale_step;
+
+  always_comb begin
+    scale_step = 5'd0;
+    for (int level = 0; level < 20; level++) begin
+      if (row_over[level]) begin
+        scale_step = 5'(level + 1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    test_drop <= 3'(row_over[0]) + 3'(row_over[1]) + 3'(row_over[2]) + 3'(row_over[3])
-                 + 3'(row_over[4]);
+    test_drop <= 3'(scale_step >> 2);
+    test_scale <= scale_step[1:0];
   end
 
   // Pack the weight words with inactive layers zero

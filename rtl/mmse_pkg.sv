@@ -61,6 +61,7 @@ package mmse_pkg;
     logic       flag;
     logic       tlast;
     logic       test;
+    logic [1:0] scale;
   } ctx_t;
 
   // One element of a pass

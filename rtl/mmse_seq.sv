@@ -38,6 +38,7 @@ module mmse_seq
   output logic         norm_clear,
   input  logic         test_fail,
   input  logic [2:0]   test_drop,
+  input  logic [1:0]   test_scale,
   input  logic [5:0]   weight_bits,
   input  logic         out_pop,
   output logic [7:0]   layer_mask
@@ -78,6 +79,7 @@ module mmse_seq
     logic       write;
     logic [2:0] lane;
     logic       test;
+    logic [1:0] scale;
     logic       second;
     logic       cov_valid;
     logic [7:0] cov_base;
@@ -203,6 +205,7 @@ module mmse_seq
   logic signed [6:0] exponent_next;
   logic [5:0]        shift_a;
   logic              warm_test;
+  logic [1:0]        u_scale;
   logic              second;
   logic              xu_write;
   logic              group_step;
@@ -427,6 +430,7 @@ module mmse_seq
     pass_element.ctx.shift = run.shift;
     pass_element.ctx.group = run.group;
     pass_element.ctx.test = run.test;
+    pass_element.ctx.scale = run.scale;
     pass_element.ctx.row = outer[3:0];
 
     // Read X
@@ -768,6 +772,7 @@ module mmse_seq
         start_pass.xsrc = x_source;
         start_pass.cov_valid = subband_bit(cov_previous, update_subband);
         start_pass.test = warm_test;
+        start_pass.scale = u_scale;
         start_pass.second = second;
         start_pass.write = xu_write;
         case (state)
@@ -941,7 +946,7 @@ module mmse_seq
         end
         C_TCHECK: begin
           if (~active & (quiet == 5'(DRAIN))) begin
-            if (warm_test & (test_fail | (test_drop != 3'd0))) begin
+            if (warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0))) begin
               state <= C_TLOAD;
             end else begin
               state <= C_XULOAD;
@@ -1140,6 +1145,7 @@ module mmse_seq
         group_step <= 1'b0;
         second <= 1'b0;
         xu_write <= 1'b0;
+        u_scale <= 2'd0;
         if (subband_bit(inverse_valid, update_subband) & cfg_same) begin
           x_source <= XS_INV;
           exponent_cur <= exponent_stored - 7'sd48;
@@ -1162,10 +1168,14 @@ module mmse_seq
             exponent_cur <= exponent_cold;
           end else begin
             exponent_cur <= exponent_dropped;
+            u_scale <= test_scale;
           end
         end
         if (~active & (quiet == 5'(DRAIN))) begin
           warm_test <= 1'b0;
+          if (~warm_test) begin
+            u_scale <= 2'd0;
+          end
         end
       end
       C_XUSTREAM: begin

@@ -70,15 +70,19 @@ Open:
   rounded to nearest in 12 bits, reads the same 0.938 there; an estimate within 5% exists only
   off the nearest rounding, which the update, aiming at the inverse, reaches only by chance.
   A model experiment (`python3 model/n7_row_rounding.py`) that rounds each diagonal after
-  adding its row's rounding errors holds 0.993 to 1.007 over 20 sizes, but spoiled the weights
-  of other covariances under the earlier diagonal test of the warm start (up to 0.998 relative
-  error, against 0.0041 with the engine's rule), so it is no fix. Under the row-sum test both
-  rules err by up to about 0.22, and the experiment fails its own check.
+  adding its row's rounding errors holds 0.993 to 1.007 over 20 sizes, but spoils the weights
+  of other covariances (up to 0.988 relative error, against 0.080 with the engine's rule), so
+  it is no fix.
+- Warm starts of a constant covariance settle a few percent below the inverse: the row-sum
+  bound of the warm-start test is loose in 16 dimensions and scales starts that converge.
+  Over the 36 constant covariances of `model/n7_row_rounding.py` the weights err by 0.024 on
+  average and 0.080 at most against the exact inverse of `Am`.
 - N6 in part: the amplitude no longer depends on the sample count where counts differ by a
   power of two (bit for bit). For other counts the 11-bit reciprocal moves `Am` by one LSB;
-  on a rank-deficient covariance that moves the outputs by 0.006 dB after 6 slots but 0.54 dB
-  after 20 (`model/test_model.py`, a listed miss found after release 1.0). In the model a
-  16-bit reciprocal leaves 0.17 dB; a 21-bit one removes the spread there.
+  on a rank-deficient covariance that moves the outputs by 0.12 dB after 6 slots and 0.20 dB
+  after 20 (`model/test_model.py`, within its 0.25 dB). The sensitivity remains: in the model
+  a 16-bit reciprocal moves other entries and leaves 1.37 dB; a 21-bit one removes the
+  spread there.
 - Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic. Its
   nine survivors in run 33 (20, 24, 26 and 29 in the draw over all modules, 94, 96, 103, 104
   and 107 in control logic) are the nine that are proved to change no output
