@@ -237,9 +237,38 @@ def diagonal_range(tm):
     return min(diagonal), max(diagonal)
 
 
-def warm_start_fails(tm):
-    low, high = diagonal_range(tm)
-    return high >= 1536 or low < 0
+def failing_rows(tm):
+    """Rows of Tm with a negative diagonal or a saturated part, which drop a warm start."""
+    return [r for r in range(BEAMS)
+            if tm[r][r][0] < 0 or any(v in (-2048, 2047) for value in tm[r] for v in value)]
+
+
+def row_bound(tm):
+    """Largest absolute row sum of Tm, with |I| + |Q| for the modulus."""
+    return max(sum(abs(value[0]) + abs(value[1]) for value in row) for row in tm)
+
+
+# Scales s / 8 of a kept warm start, from the largest down
+SCALES = (8, 7, 6, 5)
+
+
+def warm_start_scale(tm):
+    """Largest (s / 8) 2^-j with the largest row sum of T times it at most 2, as (j, s)."""
+    bound = row_bound(tm)
+    drop = 0
+    while True:
+        for scale in SCALES:
+            if bound * scale <= (2048 << drop) * 8:
+                return drop, scale
+        drop += 1
+
+
+def form_u(tm, scale):
+    """U = 2 sigma I - sigma^2 T for sigma = s / 8, in units of 2^-10."""
+    square = scale * scale
+    return [[(rs((16384 * scale if r == c else 0) - square * tm[r][c][0], 6, 12),
+              rs(-square * tm[r][c][1], 6, 12))
+             for c in range(BEAMS)] for r in range(BEAMS)]
 
 
 def round_triangle(sums, shift):
@@ -286,6 +315,8 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
     restart = False
     diagonal = None
     failing = []
+    drop = 0
+    scale = 8
     e_x_start = e_x
     scales = []
     peaks = []
@@ -294,14 +325,18 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
         tm = product_t(am, xm, e_a, e_x)
         if k == 0 and warm:
             diagonal = diagonal_range(tm)
-            failing = [r for r in range(BEAMS) if not 0 <= tm[r][r][0] < 1536]
-            if warm_start_fails(tm):
+            failing = failing_rows(tm)
+            drop, scale = (0, 8) if failing else warm_start_scale(tm)
+            if failing or e_x - drop < EXPONENT_LOW:
                 restart = True
+                scale = 8
                 xm, e_x = cold_start(s_sum, fraction)
                 tm = product_t(am, xm, e_a, e_x)
+            elif drop or scale != 8:
+                e_x -= drop
+                tm = product_t(am, xm, e_a, e_x)
 
-        um = [[(saturate((2048 if r == c else 0) - tm[r][c][0], 12), saturate(-tm[r][c][1], 12))
-               for c in range(BEAMS)] for r in range(BEAMS)]
+        um = form_u(tm, scale if k == 0 else 8)
 
         # Measure the exact product where the lanes form it, then round the triangle
         sums = {}
@@ -326,7 +361,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
 
     if trace is not None:
         trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart,
-                     diagonal=diagonal, failing=failing, e_x_start=e_x_start, e_x=e_x,
+                     diagonal=diagonal, failing=failing, drop=drop, scale=scale, e_x_start=e_x_start, e_x=e_x,
                      scales=scales, peaks=peaks, am=am)
     return xm, e_x
 

@@ -37,6 +37,8 @@ module mmse_seq
   input  logic [5:0]   diag_clog2,
   output logic         norm_clear,
   input  logic         test_fail,
+  input  logic [2:0]   test_drop,
+  input  logic [1:0]   test_scale,
   input  logic [5:0]   weight_bits,
   input  logic         out_pop,
   output logic [7:0]   layer_mask
@@ -77,6 +79,7 @@ module mmse_seq
     logic       write;
     logic [2:0] lane;
     logic       test;
+    logic [1:0] scale;
     logic       second;
     logic       cov_valid;
     logic [7:0] cov_base;
@@ -202,6 +205,7 @@ module mmse_seq
   logic signed [6:0] exponent_next;
   logic [5:0]        shift_a;
   logic              warm_test;
+  logic [1:0]        u_scale;
   logic              second;
   logic              xu_write;
   logic              group_step;
@@ -426,6 +430,7 @@ module mmse_seq
     pass_element.ctx.shift = run.shift;
     pass_element.ctx.group = run.group;
     pass_element.ctx.test = run.test;
+    pass_element.ctx.scale = run.scale;
     pass_element.ctx.row = outer[3:0];
 
     // Read X
@@ -767,6 +772,7 @@ module mmse_seq
         start_pass.xsrc = x_source;
         start_pass.cov_valid = subband_bit(cov_previous, update_subband);
         start_pass.test = warm_test;
+        start_pass.scale = u_scale;
         start_pass.second = second;
         start_pass.write = xu_write;
         case (state)
@@ -940,7 +946,7 @@ module mmse_seq
         end
         C_TCHECK: begin
           if (~active & (quiet == 5'(DRAIN))) begin
-            if (warm_test & test_fail) begin
+            if (warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0))) begin
               state <= C_TLOAD;
             end else begin
               state <= C_XULOAD;
@@ -1109,6 +1115,11 @@ module mmse_seq
     end
   end
 
+  // Lower the exponent of a warm start whose T has a row sum above 2
+  logic signed [6:0] exponent_dropped;
+
+  assign exponent_dropped = exponent_cur - 7'(signed'({1'b0, test_drop}));
+
   // Choose the exponent of X U from the bit length of its largest entry, so that the entry
   // lands between 1,024 and 2,047
   logic signed [7:0] exponent_fill;
@@ -1134,6 +1145,7 @@ module mmse_seq
         group_step <= 1'b0;
         second <= 1'b0;
         xu_write <= 1'b0;
+        u_scale <= 2'd0;
         if (subband_bit(inverse_valid, update_subband) & cfg_same) begin
           x_source <= XS_INV;
           exponent_cur <= exponent_stored - 7'sd48;
@@ -1150,12 +1162,20 @@ module mmse_seq
         end
       end
       C_TCHECK: begin
-        if (~active & (quiet == 5'(DRAIN)) & warm_test & test_fail) begin
-          x_source <= XS_IDENT;
-          exponent_cur <= exponent_cold;
+        if (~active & (quiet == 5'(DRAIN)) & warm_test) begin
+          if (test_fail | (exponent_dropped < -7'sd48)) begin
+            x_source <= XS_IDENT;
+            exponent_cur <= exponent_cold;
+          end else begin
+            exponent_cur <= exponent_dropped;
+            u_scale <= test_scale;
+          end
         end
         if (~active & (quiet == 5'(DRAIN))) begin
           warm_test <= 1'b0;
+          if (~warm_test) begin
+            u_scale <= 2'd0;
+          end
         end
       end
       C_XUSTREAM: begin
