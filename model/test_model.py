@@ -242,6 +242,114 @@ def test_warm_start_kept_at_realistic_snr():
     assert not all(restart for _, restart in restarts)
 
 
+# Eight QPSK layers on a random 16 x 8 channel at 20 dB per beam. With 72 samples a slot the
+# noise eigenvalues of A move by a factor of two or more from slot to slot, so a settled
+# estimate often starts a slot with an eigenvalue of T near 2 while no diagonal of T is near
+# 1.5. Every slot after the estimate has settled must still decide the symbols like the MMSE
+# combiner, which makes no errors at this SNR.
+
+GAUSSIAN_DRAWS = (1, 2, 3, 4, 5, 6)
+GAUSSIAN_SLOTS = 22
+SETTLED_FROM = 8
+DECISION_LIMIT = 0.05
+
+
+def qpsk_symbols(rng):
+    return [complex(rng.choice((-1, 1)), rng.choice((-1, 1))) / math.sqrt(2)
+            for _ in range(model.LAYERS)]
+
+
+def gaussian_channel_errors(seed, slots=GAUSSIAN_SLOTS):
+    """QPSK decision error fraction of each data slot, over eight layers and 144 REs."""
+    rng = random.Random(seed)
+    sigma = 160.0 / math.sqrt(2)
+    channel = [[complex(rng.gauss(0, sigma), rng.gauss(0, sigma)) for _ in range(model.LAYERS)]
+               for _ in range(BEAMS)]
+
+    def element():
+        x = qpsk_symbols(rng)
+        values = []
+        for b in range(BEAMS):
+            v = sum(h * s for h, s in zip(channel[b], x)) + complex(rng.gauss(0, 32), rng.gauss(0, 32))
+            values.append((model.saturate(round(v.real), 12), model.saturate(round(v.imag), 12)))
+        return x, model.pack_beat(values)
+
+    def dmrs_symbol():
+        for k in range(144):
+            engine.beat(model.KIND_DMRS, 1 if k == 143 else 0, element()[1])
+
+    columns = [model.pack_beat([(model.saturate(round(channel[b][l].real), 12),
+                                 model.saturate(round(channel[b][l].imag), 12)) for b in range(BEAMS)])
+               for l in range(model.LAYERS)]
+
+    # Noise power of one beam, 2 x 32^2 LSB^2, in units of 2^-8
+    first, second = model.config_beats(0, 12, 0xFF, 10, [2 * 32 * 32 * 256] + [0] * 11)
+    engine = model.Engine()
+    engine.beat(model.KIND_CONFIG, 0, first)
+    engine.beat(model.KIND_CONFIG, 1, second)
+    engine.strobe()
+    dmrs_symbol()
+
+    errors = []
+    for _ in range(slots):
+        engine.strobe()
+        for l, column in enumerate(columns):
+            engine.beat(model.KIND_COLUMN, 1 if l == model.LAYERS - 1 else 0, column)
+        start = len(engine.outputs)
+        sent = []
+        for k in range(144):
+            x, data = element()
+            sent.append(x)
+            engine.beat(model.KIND_DATA, 1 if k == 143 else 0, data)
+        wrong = 0
+        for x, output in zip(sent, engine.outputs[start:]):
+            z = model.unpack_output(output[0])
+            for l in range(model.LAYERS):
+                wrong += (z[l][0] > 0) != (x[l].real > 0) or (z[l][1] > 0) != (x[l].imag > 0)
+        errors.append(wrong / (144.0 * model.LAYERS))
+        dmrs_symbol()
+    return errors
+
+
+def settled_misses(errors):
+    return [(slot, e) for slot, e in enumerate(errors) if slot >= SETTLED_FROM and e > DECISION_LIMIT]
+
+
+def test_settled_slots_decide_like_mmse():
+    failures = []
+    for seed in GAUSSIAN_DRAWS:
+        errors = gaussian_channel_errors(seed)
+        misses = settled_misses(errors)
+        settled = errors[SETTLED_FROM:]
+        worst = max(range(len(settled)), key=lambda i: settled[i])
+        print("warm start, draw %d: %d of %d settled slots above %.0f%% QPSK decision errors, worst "
+              "%.1f%% in slot %d; per slot %s"
+              % (seed, len(misses), len(settled), 100 * DECISION_LIMIT, 100 * settled[worst],
+                 SETTLED_FROM + worst, " ".join("%.1f" % (100 * e) for e in errors)))
+        if misses:
+            failures.append(seed)
+    assert not failures, "draws %s have settled slots above %.0f%% decision errors" % (
+        failures, 100 * DECISION_LIMIT)
+
+
+def test_decision_check_rejects_restart_every_slot():
+    original = model.update_inverse
+
+    def cold(r_upper, lam, start, trace=None, *counts):
+        return original(r_upper, lam, None, trace, *counts)
+
+    model.update_inverse = cold
+    try:
+        errors = gaussian_channel_errors(GAUSSIAN_DRAWS[0])
+    finally:
+        model.update_inverse = original
+    misses = settled_misses(errors)
+    print("warm start negative control: restarting from the scaled identity in every slot leaves "
+          "%d of %d settled slots above %.0f%% decision errors"
+          % (len(misses), len(errors) - SETTLED_FROM, 100 * DECISION_LIMIT))
+    assert misses
+
+
 # A constant covariance A = c (J + I): one strong direction (all beams alike, 17 c) and
 # fifteen weak ones (c). T = A X must reach I in both after some slots of warm starts.
 
