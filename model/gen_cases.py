@@ -130,6 +130,37 @@ class Scene:
         return int(round(self.noise_power * 256 * factor))
 
 
+class GaussianScene:
+    """Layers on a fixed channel of complex Gaussian entries, sending QPSK, with the symbols kept."""
+
+    def __init__(self, seed, layers=8, rms=160.0, noise_rms=32.0):
+        self.rng = random.Random(seed)
+        sigma = rms / math.sqrt(2)
+        self.layers = layers
+        self.channel = [[complex(self.rng.gauss(0, sigma), self.rng.gauss(0, sigma))
+                         for _ in range(layers)] for _ in range(16)]
+        self.noise_rms = noise_rms
+        self.sent = []
+
+    def sample(self, subband, qam=4):
+        x = [complex(self.rng.choice((-1, 1)), self.rng.choice((-1, 1))) / math.sqrt(2)
+             for _ in range(self.layers)]
+        self.sent.append(x)
+        values = []
+        for b in range(16):
+            v = sum(h * s for h, s in zip(self.channel[b], x))
+            v += complex(self.rng.gauss(0, self.noise_rms), self.rng.gauss(0, self.noise_rms))
+            values.append(quantize(v))
+        return values
+
+    def column(self, subband, layer):
+        return [quantize(h) for h in (self.channel[b][layer] for b in range(16))]
+
+    def regularization(self):
+        """Noise power of one beam, 2 sigma^2, in the 8 fractional bits of lambda."""
+        return int(round(2 * self.noise_rms ** 2 * 256))
+
+
 # Case writer
 
 class Case:
@@ -584,6 +615,7 @@ def case_interferer():
         case.columns(scene, 2, 4)
         case.symbol(scene, DMRS, 288)
         case.symbol(scene, DATA, 60)
+    add_gaussian_channel(case)
     engine = case.write()
 
     # Warm starts kept while the beam is quiet, dropped by the new beam alone
@@ -594,6 +626,82 @@ def case_interferer():
         for update in updates_of(engine, slot + 1):
             assert update["restart"] and update["failing"] == [beams[update["subband"]]], update
     return engine
+
+
+def decision_errors(outputs, sent):
+    """Fraction of QPSK symbols whose I or Q sign at the output differs from the one sent."""
+    wrong = 0
+    for output, x in zip(outputs, sent):
+        z = model.unpack_output(output[0])
+        for l, symbol in enumerate(x):
+            wrong += (z[l][0] > 0) != (symbol.real > 0) or (z[l][1] > 0) != (symbol.imag > 0)
+    return wrong / float(len(sent) * len(sent[0]))
+
+
+def warm_start_of(engine):
+    """T = A X of subband 0 at the coming strobe: the stored estimate against the new A."""
+    if engine.inverse[0] is None:
+        return None
+    trace = {}
+    model.update_inverse(engine.cov_current[0], engine.shadow.lambdas[0], None, trace,
+                         engine.samples_current[0])
+    xm, e_x = engine.inverse[0]
+    tm = model.product_t(trace["am"], xm, trace["e_a"], e_x)
+    row_sum = max(sum(abs(complex(*v)) for v in row) for row in tm) / 1024.0
+    lowered = 0
+    while row_sum * 2.0 ** -lowered > 2.0:
+        lowered += 1
+    saturated = any(part in (-2048, 2047) for row in tm for v in row for part in v)
+    diagonal = [tm[r][r][0] / 1024.0 for r in range(16)]
+
+    # Iterate on T + 2I, so that the largest eigenvalue dominates while none lies below -2
+    t = [[complex(*v) / 1024.0 + (2.0 if r == c else 0.0) for c, v in enumerate(row)]
+         for r, row in enumerate(tm)]
+    vector = [complex(1.0, 0.1 * b) for b in range(16)]
+    for _ in range(300):
+        vector = [sum(a * v for a, v in zip(row, vector)) for row in t]
+        norm = math.sqrt(sum(abs(v) ** 2 for v in vector))
+        vector = [v / norm for v in vector]
+    image = [sum(a * v for a, v in zip(row, vector)) for row in t]
+    eigenvalue = sum((p * v.conjugate()).real for p, v in zip(image, vector)) - 2.0
+    return dict(eigenvalue=eigenvalue, row_sum=row_sum, lowered=lowered, saturated=saturated,
+                diagonal=(min(diagonal), max(diagonal)))
+
+
+def add_gaussian_channel(case, seed=18, slots=8):
+    """After a reset, eight QPSK layers on a random channel at 20 dB per beam and 72 samples a
+    slot. The noise eigenvalues of A move by a factor of two or more from slot to slot, so the
+    stored estimate meets T with an eigenvalue near 2 and a row sum above 2."""
+    case.drain(100)
+    case.reset()
+    scene = GaussianScene(seed)
+    case.config(12, 0xFF, 10, [scene.regularization()] + [0] * 11)
+    case.set_shape(12, 0xFF)
+    case.strobe()
+    case.symbol(scene, DMRS, 144)
+    starts = []
+    for slot in range(slots):
+        start = warm_start_of(case.engine)
+        case.strobe()
+        case.columns(scene, 1, 8)
+        update = updates_of(case.engine, case.engine.slot)[0]
+        first = len(case.engine.outputs)
+        scene.sent = []
+        case.symbol(scene, DATA, 144)
+        errors = decision_errors(case.engine.outputs[first:], scene.sent)
+        case.symbol(scene, DMRS, 144)
+        kept = "restarted" if update["restart"] else "kept"
+        print("interferer: slot %d, warm start %s; T at the start: eigenvalue %.2f, row sum %.2f "
+              "(a row-sum rule lowers eX by %d), diagonal %.2f to %.2f, %s; QPSK decision errors "
+              "%.1f%%" % (case.engine.slot, kept, start["eigenvalue"], start["row_sum"],
+                          start["lowered"], start["diagonal"][0], start["diagonal"][1],
+                          "saturated" if start["saturated"] else "not saturated", 100 * errors))
+        starts.append((update, start))
+
+    # Warm starts that a row-sum rule lowers, and one whose T saturates
+    assert any(u["warm"] and not u["restart"] and s["lowered"] > 0 and not s["saturated"]
+               for u, s in starts), starts
+    assert any(u["warm"] and u["restart"] and s["saturated"] for u, s in starts), starts
 
 
 def add_strong_beam(case):
