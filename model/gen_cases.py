@@ -172,6 +172,7 @@ class Case:
         self.ready_percent = ready_percent
         self.no_flags = no_flags
         self.amplitude_limit_db = amplitude_limit_db
+        self.burst_limit = 0
         self.words = []
         self.events = []
         self.strobe_next = False
@@ -189,7 +190,7 @@ class Case:
 
     # Stimulus steps
 
-    def beat(self, kind, tlast, data, isolated=False, group=0):
+    def beat(self, kind, tlast, data, isolated=False, group=0, timed=False):
         word = data | (kind << 384) | ((1 if tlast else 0) << 387) | (group << 396)
         if self.strobe_next:
             assert self.strobes_waiting < 3, "%s: four strobes without a beat" % self.name
@@ -200,6 +201,8 @@ class Case:
                 word |= 1 << 389
         if isolated:
             word |= 1 << 390
+        if timed:
+            word |= 1 << 391
         self.words.append(word)
         self.events.append(("beat", kind, 1 if tlast else 0, data))
         self.engine.beat(kind, 1 if tlast else 0, data)
@@ -380,7 +383,7 @@ class Case:
             handle.write(header)
             for value in (len(words), len(expected), 4 * self.cycles + 20000, self.valid_percent,
                           self.ready_percent, 1 if self.no_flags else 0,
-                          round(100 * self.amplitude_limit_db)):
+                          round(100 * self.amplitude_limit_db), self.burst_limit):
                 handle.write("%08x\n" % value)
         flagged = sum(1 for e in expected if (e >> 256) & 1)
         assert not (self.no_flags and flagged), "%s: %d flagged outputs" % (self.name, flagged)
@@ -448,6 +451,7 @@ def case_latency():
     case.drain(60)
     add_gaps(case)
     column_after_apply(case, scene)
+    add_accumulation_burst(case)
     return case.write()
 
 
@@ -461,6 +465,42 @@ def column_after_apply(case, scene):
     case.drain(4)
     case.beat(DATA, True, model.pack_beat(scene.sample(0)), isolated=True)
     case.drain(60)
+
+
+# Accumulation: 17 passes of 72 REs for each subband of a symbol, 2 cycles to start each, and
+# up to 72 cycles in which beats arriving at the ring take its port
+PASSES = 17
+PASS_LENGTH = 72
+PASS_START = 2
+LATENCY_LIMIT = 29
+
+
+def add_accumulation_burst(case, prb_count=24, symbols=2):
+    """DMRS symbols at full rate into an idle engine, then one data RE, whose output handshake
+    must follow the first DMRS beat within the time of the accumulation passes."""
+    scene = Scene(case.rng, 2, 8, snr_db=20.0)
+    case.config(prb_count, 0xFF, GAIN, lambdas_for(scene, 2))
+    case.set_shape(prb_count, 0xFF)
+    case.strobe()
+    case.columns(scene, case.subbands, 8)
+
+    # A data RE behind the columns leaves once the update and the weights are done
+    case.symbol(scene, DATA, 1)
+    case.drain(100)
+    res = 12 * prb_count
+    for symbol in range(symbols):
+        for k in range(res):
+            case.beat(DMRS, k == res - 1, model.pack_beat(scene.sample(k // 144)),
+                      timed=symbol == 0 and k == 0)
+    case.symbol(scene, DATA, 1)
+    case.drain(100)
+
+    # The first subband's passes wait for all its REs to arrive
+    subband_symbols = symbols * case.subbands
+    per_subband = PASSES * PASS_LENGTH + PASS_LENGTH + PASSES * PASS_START
+    case.burst_limit = model.RES_PER_SUBBAND - 1 + subband_symbols * per_subband + LATENCY_LIMIT
+    print("latency: %d DMRS subbands at full rate, data RE behind them within %d cycles"
+          % (subband_symbols, case.burst_limit))
 
 
 def case_reset():

@@ -80,6 +80,7 @@ module mmse_engine_tb;
   int           cycle_limit = 0;
   logic         no_flags = 1'b0;
   real          amplitude_limit_db = 0.0;
+  int           burst_limit = 0;
 
   // Load the case and start the clock
   initial begin
@@ -100,6 +101,7 @@ module mmse_engine_tb;
     ready_percent = int'(meta[4]);
     no_flags = meta[5][0] === 1'b1;
     if (!$isunknown(meta[6])) amplitude_limit_db = real'(meta[6]) / 100.0;
+    if (!$isunknown(meta[7])) burst_limit = int'(meta[7]);
     void'($value$plusargs("valid=%d", valid_percent));
     void'($value$plusargs("ready=%d", ready_percent));
     if (stimulus_count <= 0 || stimulus_count > STIMULUS_DEPTH || expected_count < 0
@@ -114,6 +116,10 @@ module mmse_engine_tb;
     if (amplitude_limit_db > 0.0) begin
       $display("case %s: output amplitude of groups 2 and 3 within %0.2f dB of group 1", test_name,
                amplitude_limit_db);
+    end
+    if (burst_limit > 0) begin
+      $display("case %s: a data RE behind a timed DMRS burst leaves within %0d cycles of the burst's first beat",
+               test_name, burst_limit);
     end
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
     if (random_state == 32'h0) random_state = 32'h1;
@@ -222,6 +228,9 @@ module mmse_engine_tb;
   int          input_cycles [$];
   logic        input_isolated [$];
   logic [1:0]  input_group [$];
+  int          input_burst [$];
+  int          burst_start = -1;
+  int          burst_count = 0;
   real         group_sum [4] = '{0.0, 0.0, 0.0, 0.0};
   int          group_count [4] = '{0, 0, 0, 0};
   logic        held = 1'b0;
@@ -383,6 +392,15 @@ module mmse_engine_tb;
                          cycle - input_cycles[0], LATENCY_LIMIT));
         end
       end
+      if (input_burst[0] >= 0) begin
+        burst_count = burst_count + 1;
+        $display("[%0d] data RE %0d behind DMRS burst %0d: %0d cycles from the burst's first input handshake to its output handshake, limit %0d",
+                 cycle, expected_index, burst_count, cycle - input_burst[0], burst_limit);
+        if (burst_limit > 0 && cycle - input_burst[0] > burst_limit) begin
+          fail($sformatf("data RE left %0d cycles after the first beat of its DMRS burst, limit %0d",
+                         cycle - input_burst[0], burst_limit));
+        end
+      end
       if (input_group[0] != 2'd0) begin
         group_sum[input_group[0]] = group_sum[input_group[0]] + magnitude(m_axis_tdata);
         group_count[input_group[0]] = group_count[input_group[0]] + 1;
@@ -390,6 +408,7 @@ module mmse_engine_tb;
       void'(input_cycles.pop_front());
       void'(input_isolated.pop_front());
       void'(input_group.pop_front());
+      void'(input_burst.pop_front());
       if (expected_index == expected_count - 1 && measure_strobe_cycle >= 0) begin
         slot24_cycles = cycle - measure_strobe_cycle;
       end
@@ -428,10 +447,15 @@ module mmse_engine_tb;
     if (accepted) begin
       last_activity = cycle;
       word = stimulus[stimulus_index];
+      if (word[391]) begin
+        burst_start = cycle;
+      end
       if (word[386:384] == 3'd0) begin
         input_cycles.push_back(cycle);
         input_isolated.push_back(word[390]);
         input_group.push_back(word[397:396]);
+        input_burst.push_back(burst_start);
+        burst_start = -1;
       end
       presenting = 1'b0;
       s_axis_tvalid <= 1'b0;
@@ -479,6 +503,8 @@ module mmse_engine_tb;
           input_cycles.delete();
           input_isolated.delete();
           input_group.delete();
+          input_burst.delete();
+          burst_start = -1;
           held = 1'b0;
         end
         if (reset_edge >= reset_low) begin
@@ -519,6 +545,9 @@ module mmse_engine_tb;
               $display("FIGURE slot24_cycles %0d", slot24_cycles);
             end
             if (amplitude_limit_db > 0.0) check_amplitudes();
+            if (burst_limit > 0 && burst_count == 0) begin
+              fail("the case limits the time of a DMRS burst, and no data RE behind a timed burst left");
+            end
             if (slot24_cycles > slot24_limit) begin
               fail($sformatf("measured slot took %0d cycles, limit %0d", slot24_cycles, slot24_limit));
             end else if (!failed) begin
