@@ -467,11 +467,13 @@ def column_after_apply(case, scene):
     case.drain(60)
 
 
-# Accumulation: 17 passes of 72 REs for each subband of a symbol, 2 cycles to start each, and
-# up to 72 cycles in which beats arriving at the ring take its port
+# Accumulation of one subband of a symbol: a drain before the first pass, 17 passes of 72 REs
+# with a start and two preload reads each, and up to 72 cycles in which arriving beats take
+# the ring's port
+RUN_DRAIN = 20
 PASSES = 17
 PASS_LENGTH = 72
-PASS_START = 2
+PASS_START = 3
 LATENCY_LIMIT = 29
 
 
@@ -497,7 +499,7 @@ def add_accumulation_burst(case, prb_count=24, symbols=2):
 
     # The first subband's passes wait for all its REs to arrive
     subband_symbols = symbols * case.subbands
-    per_subband = PASSES * PASS_LENGTH + PASS_LENGTH + PASSES * PASS_START
+    per_subband = RUN_DRAIN + PASSES * (PASS_LENGTH + PASS_START) + PASS_LENGTH
     case.burst_limit = model.RES_PER_SUBBAND - 1 + subband_symbols * per_subband + LATENCY_LIMIT
     print("latency: %d DMRS subbands at full rate, data RE behind them within %d cycles"
           % (subband_symbols, case.burst_limit))
