@@ -689,9 +689,9 @@ def warm_start_of(engine):
                          engine.samples_current[0])
     xm, e_x = engine.inverse[0]
     tm = model.product_t(trace["am"], xm, trace["e_a"], e_x)
-    row_sum = max(sum(abs(complex(*v)) for v in row) for row in tm) / 1024.0
+    row_sum = max(sum(abs(v[0]) + abs(v[1]) for v in row) for row in tm)
     lowered = 0
-    while row_sum * 2.0 ** -lowered > 2.0:
+    while row_sum > 2048 << lowered:
         lowered += 1
     saturated = any(part in (-2048, 2047) for row in tm for v in row for part in v)
     diagonal = [tm[r][r][0] / 1024.0 for r in range(16)]
@@ -706,8 +706,8 @@ def warm_start_of(engine):
         vector = [v / norm for v in vector]
     image = [sum(a * v for a, v in zip(row, vector)) for row in t]
     eigenvalue = sum((p * v.conjugate()).real for p, v in zip(image, vector)) - 2.0
-    return dict(eigenvalue=eigenvalue, row_sum=row_sum, lowered=lowered, saturated=saturated,
-                diagonal=(min(diagonal), max(diagonal)))
+    return dict(eigenvalue=eigenvalue, row_sum=row_sum / 1024.0, lowered=lowered,
+                saturated=saturated, diagonal=(min(diagonal), max(diagonal)))
 
 
 def add_gaussian_channel(case, seed=18, slots=8):
@@ -733,14 +733,14 @@ def add_gaussian_channel(case, seed=18, slots=8):
         errors = decision_errors(case.engine.outputs[first:], scene.sent)
         case.symbol(scene, DMRS, 144)
         kept = "restarted" if update["restart"] else "kept"
-        print("interferer: slot %d, warm start %s; T at the start: eigenvalue %.2f, row sum %.2f "
-              "(a row-sum rule lowers eX by %d), diagonal %.2f to %.2f, %s; QPSK decision errors "
+        print("interferer: slot %d, warm start %s; T at the start: eigenvalue %.2f, row sum of "
+              "|I| + |Q| %.2f (within 2 at eX - %d), diagonal %.2f to %.2f, %s; QPSK decision errors "
               "%.1f%%" % (case.engine.slot, kept, start["eigenvalue"], start["row_sum"],
                           start["lowered"], start["diagonal"][0], start["diagonal"][1],
                           "saturated" if start["saturated"] else "not saturated", 100 * errors))
         starts.append((update, start))
 
-    # Warm starts that a row-sum rule lowers, and one whose T saturates
+    # Check for a kept warm start with a row sum of T above 2, and a restart where T saturates
     assert any(u["warm"] and not u["restart"] and s["lowered"] > 0 and not s["saturated"]
                for u, s in starts), starts
     assert any(u["warm"] and u["restart"] and s["saturated"] for u, s in starts), starts
