@@ -394,4 +394,15 @@ module mmse_engine
     .m_axis_tready (m_axis_tready)
   );
 
+  // Check that no SRAM read meets a write-back. The write takes the port, so such a read would
+  // be lost, and the sequencer's pass order must keep the two apart.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(sram_rd_cov0 & wr_valid & (wr_target == TGT_COV0)));
+      assert (!(sram_rd_cov1 & wr_valid & (wr_target == TGT_COV1)));
+      assert (!(sram_rd_inv & wr_valid & (wr_target == TGT_INV)));
+      assert (!(sram_rd_wgt & wr_valid & (wr_target == TGT_WGT)));
+    end
+  end
+
 endmodule
