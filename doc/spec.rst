@@ -290,6 +290,22 @@ An apply and the one-cycle load of an estimate column into a lane do not depend 
 other, so either follows the other without a gap. A data RE that arrives after such a load
 has ended therefore meets an idle array.
 
+The 17 accumulation passes of a subband do not depend on each other either, because pass
+``p`` reads and writes only covariance words ``2p`` and ``2p + 1``. Once the first pass of a
+run has waited the 20 cycles for whatever ran before it, each pass starts in the cycle after
+the previous pass's last element, and the next task waits 20 cycles after the last pass. A
+pass of 72 REs takes 75 cycles (its start, two preload reads and 72 sums), so the passes of
+a subband take 1,275 cycles a symbol, or 1,241 in the symbol that opens the subband's sums
+in a slot and has no preload. Each ring read that yields to a write of an arriving beat adds
+one cycle.
+
+Those passes share the covariance port, on which a write takes the cycle from a read. A pass
+writes its two words 11 and 12 cycles after its last element, and a pass with a preload
+reads its two words 2 and 3 cycles after its start. A pass with a preload therefore does not
+start 8 to 10 cycles after the last element of an accumulation pass. Only runs of at most 6
+REs ever meet that rule. The engine asserts in every bench run that no SRAM read meets a
+write-back.
+
 The plan interleaved two subbands so that one subband's pass runs while the other's result
 drains. In this implementation a dependent pass waits 20 cycles for its predecessor's last
 write-back, after a pass of at least 256 cycles, which costs about 2,000 cycles in a full
@@ -333,9 +349,11 @@ passes produce them, so the packer fills words in sequence. The per-subband expo
 (``eX``, ``eW``), the sample counts of the current and the previous slot and the state bits
 live in registers of the sequencer.
 
-Port use never collides: a pass reads one macro per cycle while its write-backs go to
-another, and the only shared port is the staging ring's, where a write of an arriving beat
-wins and a read of the accumulation stream waits one cycle.
+Port use never collides. A pass reads one macro per cycle while its write-backs go to
+another, and accumulation passes that follow each other keep their covariance preloads and
+write-backs apart (section Passes). The only port that two requests can meet on is the
+staging ring's, where a write of an arriving beat wins and a read of the accumulation stream
+waits one cycle.
 
 ======================  ==================  ==================  =========================
 pass                    reads every cycle   reads at load       writes

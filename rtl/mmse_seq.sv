@@ -275,7 +275,8 @@ module mmse_seq
   assign advance = running & (~needs_stage | ring_rd_grant);
 
   // A pass starts when the engine is idle and the previous results have landed,
-  // except that applies and column loads may follow each other at once.
+  // except that applies and column loads may follow each other at once. The accumulation
+  // passes of a group do not read each other's results and have their own rule.
   assign compatible = ((last_kind == PT_APPLY) | (last_kind == PT_FL))
                       & ((start_pass.kind == PT_APPLY) | (start_pass.kind == PT_FL));
   assign can_start = ~active & ((quiet == 5'(DRAIN)) | compatible);
@@ -593,6 +594,25 @@ module mmse_seq
     sram_rd_addr <= rd_addr;
   end
 
+  // Keep the covariance port free for the preload of the next accumulation pass. A pass's two
+  // write-backs reach the port 11 and 12 cycles after its last element, and the next pass's
+  // preload reads it 2 and 3 cycles after its start, where a write would take the port from the
+  // read. A preloading pass therefore does not start 8 to 10 cycles after the last element of
+  // an accumulation pass. The history is taken from the registered element, one cycle late.
+  logic [7:0] acc_end_history;
+  logic       acc_port_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_end_history <= 8'd0;
+      acc_port_free <= 1'b1;
+    end else begin
+      acc_end_history <= {acc_end_history[6:0],
+                          cmd.valid & cmd.last & (cmd.op == OP_MAC) & (cmd.ctx.dest == DEST_COVWB)};
+      acc_port_free <= ~|acc_end_history[7:5];
+    end
+  end
+
   // Read the ring for the accumulation stream, else for the head fetch
   assign fetch_req = ~head_valid & (fetch_flight == 2'd0) & (fetch_block == 2'd0)
                      & (fetch_ptr != ring_tail) & (state != C_GROUP) & (state != C_GROUP_WAIT);
@@ -726,7 +746,7 @@ module mmse_seq
               end
             end
             KIND_ACC: begin
-              dispatch_group = group_valid;
+              dispatch_group = group_valid & ~active & (quiet == 5'(DRAIN));
             end
             default: begin
               dispatch_marker = ~active & (quiet == 5'(DRAIN));
@@ -748,7 +768,7 @@ module mmse_seq
         start_pass.len = group_length;
         start_pass.base = head_ptr;
         start_pass.preload = group_preload;
-        start = can_start;
+        start = ~active & (acc_port_free | ~group_preload);
       end
       C_DIAG: begin
         start_pass = '0;
@@ -885,18 +905,17 @@ module mmse_seq
         end
         C_GROUP: begin
           if (start) begin
-            state <= C_GROUP_WAIT;
+            if (acc_pass == 5'd16) begin
+              state <= C_GROUP_WAIT;
+            end else begin
+              acc_pass <= acc_pass + 5'd1;
+            end
           end
         end
         C_GROUP_WAIT: begin
           if (~active & (quiet == 5'(DRAIN))) begin
-            if (acc_pass == 5'd16) begin
-              cov_written[group_subband] <= 1'b1;
-              state <= C_IDLE;
-            end else begin
-              acc_pass <= acc_pass + 5'd1;
-              state <= C_GROUP;
-            end
+            cov_written[group_subband] <= 1'b1;
+            state <= C_IDLE;
           end
         end
         C_MARKER: begin

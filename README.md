@@ -153,9 +153,9 @@ Other runs are in `runs/`.
 | LVS | clean | passes | sign-off `lvs` |
 | static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.19%, VSS 1.55% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
 | SLVT share | at most 35% of cells | 21.6% (22,209 of 102,946) | `make vt-share` |
-| 24-PRB slot workload | at most 102,400 cycles, bit-true | 78,537 cycles | sign-off `bench` (`bench_slot24_cycles`) |
+| 24-PRB slot workload | at most 102,400 cycles, bit-true | 77,195 cycles | sign-off `bench` (`bench_slot24_cycles`) |
 | apply latency | at most 29 cycles | 27 cycles | sign-off `bench` (`bench_max_latency_cycles`) |
-| full 144-PRB slot | about 420,000 of 614,400 cycles | 450,122 cycles (73.3%), bit-true | `scripts/slot_cycles.py` |
+| full 144-PRB slot | about 420,000 of 614,400 cycles | 442,060 cycles (71.9%), bit-true | `scripts/slot_cycles.py` |
 | size | 100,000 cells planned at most; about 50,000 placed in the plan | 87,290 at synthesis, 102,946 placed | sign-off `size`, `placement` |
 | bench on RTL | every run passes, bit-true | 12 of 12 | sign-off `bench` |
 | coverage | 90% of lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage` |
