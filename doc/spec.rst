@@ -303,8 +303,9 @@ Those passes share the covariance port, on which a write takes the cycle from a 
 writes its two words 11 and 12 cycles after its last element, and a pass with a preload
 reads its two words 2 and 3 cycles after its start. A pass with a preload therefore does not
 start 8 to 10 cycles after the last element of an accumulation pass. Only runs of at most 6
-REs ever meet that rule. The engine asserts in every bench run that no SRAM read meets a
-write-back.
+REs ever meet that rule. ``make -C tests/formal proofs`` proves this rule of the sequencer.
+The engine also asserts in every bench run that no SRAM read meets a write-back, which
+checks the write latency as well.
 
 The plan interleaved two subbands so that one subband's pass runs while the other's result
 drains. In this implementation a dependent pass waits 20 cycles for its predecessor's last

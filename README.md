@@ -205,5 +205,5 @@ project's sign-off. `build/` may be a link to a folder outside the checkout.
 | `make signoff-record` | renews `runs/signoff.csv` from the built design in a sign-off run of its own (`RECORD_ONLY=` limits it to the checks that give figures) |
 | `make -C tb bench` | the twelve testbench runs (`SIM=four_state` for the four-state simulator) |
 | `python3 scripts/slot_cycles.py` | the full 144-PRB slot on the RTL, bit-true, with its cycle count |
-| `make -C tests/formal proofs` | the proof that the stage never pushes a group length into its full FIFO, with its control on the earlier stall rule |
+| `make -C tests/formal proofs` | the proof that the stage never pushes a group length into its full FIFO, with its control on the earlier stall rule, and the proof that the sequencer issues no covariance read in the cycles of an accumulation pass's write-backs, with its control on a start rule without the port |
 | `make -C tests/scan scan` | the scan shift test through all 16 chains of the final netlist |
