@@ -469,8 +469,17 @@ The 15 cycles of each subband's update are the sequencer's division for ``q``, o
 bit a cycle. A warm start that is dropped or scaled costs another 768 cycles for the
 repeated ``T``. The 24-PRB workload (2 subbands, otherwise the same) needs 55,296 + 4,896 +
 8,286 + 1,024 = 69,502 cycles before overhead, against its bound of 102,400. The testbench
-measures ``slot24_cycles`` from the strobe of the measured slot to its last output beat, after a first slot that fills the covariance, with the
-input offered in every cycle and the output always ready.
+measures ``slot24_cycles`` from the strobe of the measured slot to its last output beat,
+after a first slot that fills the covariance, with the input offered in every cycle and the
+output always ready.
+
+The requirements ask about 420,000 cycles for a full slot, a count of array cycles like the
+table above. The project reads "about" as at most 5% above, 441,000 cycles, to allow for the
+starts and drains of passes that such a count leaves out, and ``scripts/slot_cycles.py``
+measures a full slot of the workload's kind against it. The full
+slot misses it (README, targets): where the warm start is scaled in every subband, the
+repeated ``T`` adds 12 x 768 = 9,216 cycles to the table, and the starts, preload reads and
+drains of the passes add about 16,000.
 
 Clocks, reset and test
 ----------------------

@@ -734,10 +734,13 @@ def add_gaussian_channel(case, seed=18, slots=8):
         case.symbol(scene, DMRS, 144)
         kept = "restarted" if update["restart"] else "kept"
         print("interferer: slot %d, warm start %s; T at the start: eigenvalue %.2f, row sum of "
-              "|I| + |Q| %.2f (within 2 at eX - %d), diagonal %.2f to %.2f, %s; QPSK decision errors "
-              "%.1f%%" % (case.engine.slot, kept, start["eigenvalue"], start["row_sum"],
-                          start["lowered"], start["diagonal"][0], start["diagonal"][1],
-                          "saturated" if start["saturated"] else "not saturated", 100 * errors))
+              "|I| + |Q| %.2f (start scaled by %d/8 x 2^-%d), diagonal %.2f to %.2f, %s; QPSK "
+              "decision errors %.1f%%" % (case.engine.slot, kept, start["eigenvalue"],
+                                         start["row_sum"], update.get("scale", 8),
+                                         update.get("drop", 0), start["diagonal"][0],
+                                         start["diagonal"][1],
+                                         "saturated" if start["saturated"] else "not saturated",
+                                         100 * errors))
         starts.append((update, start))
 
     # Check for a kept warm start with a row sum of T above 2, and a restart where T saturates

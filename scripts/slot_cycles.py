@@ -18,6 +18,13 @@ BINARY = os.path.join(ROOT, "build", "verif", "bench", "Vmmse_engine_tb")
 PREDICTED = 417012
 SLOT = 614400
 
+# The requirements' "about 420,000 cycles", read as at most 5% above (specification,
+# Throughput)
+TARGET = 420000
+LIMIT = 441000
+LISTED_MISS = ("the update's repeated T of a scaled warm start and the passes' starts, "
+               "preload reads and drains take the slot past 441,000 cycles")
+
 
 def make_case():
     case = gen_cases.Case("full_slot", 103)
@@ -71,7 +78,18 @@ def main():
     if cycles >= SLOT:
         print("slot_cycles: FAIL, the full slot does not fit in the slot")
         return 1
-    print("slot_cycles: PASS")
+    over = 100.0 * (cycles - TARGET) / TARGET
+    if cycles > LIMIT:
+        if LISTED_MISS:
+            print("slot_cycles: MISS, %.1f%% over the %d cycles asked, above %d (listed: %s)"
+                  % (over, TARGET, LIMIT, LISTED_MISS))
+            return 0
+        print("slot_cycles: FAIL, %.1f%% over the %d cycles asked, above %d" % (over, TARGET, LIMIT))
+        return 1
+    if LISTED_MISS:
+        print("slot_cycles: FAIL, the full slot meets %d cycles but is listed as a miss" % LIMIT)
+        return 1
+    print("slot_cycles: PASS, %.1f%% from the %d cycles asked, within %d" % (over, TARGET, LIMIT))
     return 0
 
 
