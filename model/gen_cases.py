@@ -825,6 +825,43 @@ def add_single_samples(case):
         assert engine.outputs[checked:] != expected, name
 
 
+def add_returning_run(case):
+    """A DMRS run whose sums of odd beam pairs rise past the 32-bit limit and come back to
+    it, then a slot whose weights are made from that covariance. The run is saturated once,
+    at its end. Sums saturated RE by RE would end 36 samples lower and change the outputs."""
+    case.config(12, 0x01, GAIN, [0] * 12)
+    case.set_shape(12, 0x01)
+    case.strobe()
+    level = [(2047, 2047)] * 16
+    turned = [(2047, 2047) if b % 2 == 0 else (-2047, -2047) for b in range(16)]
+    for symbol in range(5):
+        for k in range(144):
+            values = turned if symbol == 4 and k >= 72 else level
+            case.beat(DMRS, k == 143, model.pack_beat(values))
+    top = (1 << 31) - 1
+    odd_pairs = [(i, j) for (i, j) in model.TRIANGLE if (i + j) % 2]
+    assert all(case.engine.cov_current[0][i][j] == (top, 0) for (i, j) in odd_pairs)
+
+    # Weights and data along the direction in which the two covariances differ
+    start = copy.deepcopy(case.engine)
+    first_event = len(case.events)
+    checked = len(case.engine.outputs)
+    case.strobe()
+    case.beat(COLUMN, True, model.pack_beat([(300, 0) if b % 2 == 0 else (-300, 0) for b in range(16)]))
+    for k in range(40):
+        re = case.rng.choice((-1, 1)) * case.rng.randint(200, 1000)
+        im = case.rng.choice((-1, 1)) * case.rng.randint(200, 1000)
+        values = [(re, im) if b % 2 == 0 else (-re, -im) for b in range(16)]
+        case.beat(DATA, k == 39, model.pack_beat(values))
+
+    # Check that the sums saturated RE by RE give other outputs
+    stepped = top - 36 * 2 * 2047 * 2047
+    for (i, j) in odd_pairs:
+        start.cov_current[0][i][j] = (stepped, 0)
+    engine = model.run(case.events[first_event:], engine=start)
+    assert engine.outputs[checked:] != case.engine.outputs[checked:]
+
+
 def case_columns():
     case = Case("columns", 107)
     scene = Scene(case.rng, 2, 4, snr_db=15.0)
@@ -1033,6 +1070,7 @@ def case_corners():
     case.symbol(scene, DATA, 2)
     strong_slot = add_strong_beam(case)
     add_single_samples(case)
+    add_returning_run(case)
     engine = case.write()
 
     for update in updates_of(engine, 2):
