@@ -687,7 +687,7 @@ A stall changes only timing, so the model and the expected outputs are unchanged
 bench runs pass with the same latency (27 cycles) and 24-PRB slot (78,537 cycles), and three
 of them end a few hundred cycles earlier or later. ``tests/formal/group_queue.py`` proves on
 ``mmse_stage`` by k-induction that no push meets a full FIFO and that the FIFO never counts
-more than four lengths, assuming the pop rule that m29_group_pop proves of the sequencer. Its
+more than four lengths, assuming the pop rule that m30_group_pop proves of the sequencer. Its
 control, with the earlier stall rule, fails at the fifth one-RE run, and its reach control
 shows that a DMRS or SRS RE does meet a full FIFO.
 

@@ -14,7 +14,7 @@ STALL = "assign stall = ring_full | (fifo_full & head_valid & is_acc_kind);"
 OLD_STALL = "assign stall = ring_full | (group_open & fifo_full);"
 
 # The stage never pushes a length into a full group FIFO, so the count stays within four. The
-# pop rule is the one that m29_group_pop proves of the sequencer at its ports.
+# pop rule is the one that m30_group_pop proves of the sequencer at its ports.
 CHECK = harness.GROUP_SEEN + """
   always_comb begin
     assume (!scan_en);

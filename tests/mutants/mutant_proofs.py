@@ -109,7 +109,7 @@ def round_mutant(anchor, mutated):
     return edit(text, anchor, mutated, "replace")
 
 
-# Mutants 24 and 26 differ only for x within 4 of -2^39 at a left shift of 31 or more, so
+# Mutants 24 and 27 differ only for x within 4 of -2^39 at a left shift of 31 or more, so
 # their proofs take the lanes' sums as 39-bit values. A pass adds at most 127 products of
 # 2^23 or less to a 32-bit preload, which keeps every sum below 2^32.
 
@@ -118,9 +118,9 @@ HIGH_ZEROS = "assign high_zeros = ~|quotient[WIDTH+30:33];"
 HIGH_ZEROS_24 = "assign high_zeros = ~|{1'b0, quotient[WIDTH+29:33]};"
 SUM_39_BITS = "assume (x[39] == x[38]);"
 
-# Mutant 26: a shift below -31 clamped to -32, in g_round[10]
+# Mutant 27: a shift below -31 clamped to -32, in g_round[10]
 CLAMP = "(shift_signed < -8'sd31) ? -7'sd31"
-CLAMP_26 = "(shift_signed < -8'sd31) ? -7'sd32"
+CLAMP_27 = "(shift_signed < -8'sd31) ? -7'sd32"
 CLAMP_CONTROL = "(shift_signed < -8'sd31) ? -7'sd30"
 
 
@@ -213,8 +213,8 @@ CHECK_104 = """
   end
 """
 
-CHECK_107 = """
-  // Mutant 107: a subband's inverse marked valid after its first iteration
+CHECK_108 = """
+  // Mutant 108: a subband's inverse marked valid after its first iteration
   logic [11:0] shadow_inverse_valid;
 
   always_ff @(posedge clk) begin
@@ -313,13 +313,13 @@ CHECK_20 = """
   end
 """
 
-CHECK_29 = """
-  // Mutant 29: the test of subband 11's count reads entry 15, which the simulator returns as
+CHECK_30 = """
+  // Mutant 30: the test of subband 11's count reads entry 15, which the simulator returns as
   // all ones, so the test passes on cov_previous alone
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2) begin
-      // Proved of the stage by m29_group_length
+      // Proved of the stage by m30_group_length
       if (state == C_IDLE && dispatch_group) assume (group_len != 7'd0);
 
       for (int index = 0; index < 12; index++) begin
@@ -331,7 +331,7 @@ CHECK_29 = """
   end
 """
 
-# Mutant 29 rests on the group lengths at the stage's output. The stage proof assumes that a
+# Mutant 30 rests on the group lengths at the stage's output. The stage proof assumes that a
 # group is popped only after the queue has shown a group since the last pop, and the sequencer
 # proof shows this rule at the sequencer's ports.
 GROUP_SEEN = """
@@ -350,8 +350,8 @@ POP_RULE = """
       if (group_pop) {0} (group_seen);
 """
 
-CHECK_29_GROUP_LENGTH = GROUP_SEEN + """
-  // Mutant 29: every queued group holds at least one sample
+CHECK_30_GROUP_LENGTH = GROUP_SEEN + """
+  // Mutant 30: every queued group holds at least one sample
   logic [3:0] fifo_written;
 
   always_ff @(posedge clk) begin
@@ -366,16 +366,16 @@ CHECK_29_GROUP_LENGTH = GROUP_SEEN + """
     assume (!scan_en);
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2) begin
-      // Proved of the sequencer by m29_group_pop%s
+      // Proved of the sequencer by m30_group_pop%s
       assert (!group_valid || (group_len != 7'd0));
 %s    end
   end
 """ % (POP_RULE.format("assume"), "%s")
 
-# Strengthen the induction of m29_group_length. An open group lies in one subband and holds
+# Strengthen the induction of m30_group_length. An open group lies in one subband and holds
 # the even REs counted so far, so it cannot reach 128 samples. Every push writes a nonzero
 # length, and until all four entries have been written the queue has not wrapped.
-STAGE_29_INDUCTION = """
+STAGE_30_INDUCTION = """
       // Bound the open group by its position in the subband
       assert (re_in_subband <= 8'd143);
       assert ((re_count == 11'h7ff) || (re_count[0] == re_in_subband[0]));
@@ -397,8 +397,8 @@ STAGE_29_INDUCTION = """
       end
 """
 
-CHECK_29_POP = GROUP_SEEN + """
-  // Mutant 29: a group is popped only after the queue has shown one since the last pop, and
+CHECK_30_POP = GROUP_SEEN + """
+  // Mutant 30: a group is popped only after the queue has shown one since the last pop, and
   // dispatched only while the queue shows one
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
@@ -407,13 +407,13 @@ CHECK_29_POP = GROUP_SEEN + """
   end
 """ % POP_RULE.format("assert")
 
-# Mutant 96 is proved in four parts. The normalize unit proof assumes that the context of an
+# Mutant 95 is proved in four parts. The normalize unit proof assumes that the context of an
 # XU row keeps its address from the row's last element to seven cycles after it, as long as
 # no reset comes. The lane proof gives the four cycles from an element to its result, the
 # operand network proof gives the address at the network's output, assuming that the
 # sequencer's elements keep it, and the sequencer proof shows that they do.
-CHECK_96 = """
-  // Mutant 96: the packer's base address taken in every cycle
+CHECK_95 = """
+  // Mutant 95: the packer's base address taken in every cycle
   logic [7:0] shadow_pack_base;
 
   always_ff @(posedge clk) begin
@@ -441,7 +441,7 @@ CHECK_96 = """
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2) begin
-      // Proved by m96_lane and m96_opnet
+      // Proved by m95_lane and m95_opnet
       if (row_xu) begin
         assume ((ctx_d[2].addr == ctx_d[3].addr) && (ctx_d[1].addr == ctx_d[3].addr));
         assume ((ctx_d[0].addr == ctx_d[3].addr) && (issue_ctx.addr == ctx_d[3].addr));
@@ -453,8 +453,8 @@ CHECK_96 = """
   end
 """
 
-CHECK_96_LANE = """
-  // Mutant 96: a result leaves four cycles after the last element of its sum, with no reset between
+CHECK_95_LANE = """
+  // Mutant 95: a result leaves four cycles after the last element of its sum, with no reset between
   logic [3:0] last_issued;
 
   always_ff @(posedge clk) begin
@@ -509,8 +509,8 @@ ELEMENT_RULES = """
       if (element_anorm_hold != 4'd0) {0} (!element_xu);
 """
 
-CHECK_96_OPNET = ELEMENT_HOLD + """
-  // Mutant 96: an XU row's context keeps its address for seven cycles after its last element
+CHECK_95_OPNET = ELEMENT_HOLD + """
+  // Mutant 95: an XU row's context keeps its address for seven cycles after its last element
   logic       row_xu;
   logic [2:0] context_hold;
   logic [7:0] context_held;
@@ -531,27 +531,27 @@ CHECK_96_OPNET = ELEMENT_HOLD + """
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2) begin
-      // Proved of the sequencer by m96_seq%s
+      // Proved of the sequencer by m95_seq%s
       if (context_hold != 3'd0) assert (issue_ctx.addr == context_held);
     end
   end
 """ % ELEMENT_RULES.format("assume")
 
-CHECK_96_SEQ = "\n  // Mutant 96: the sequencer's XU elements keep their address" + ELEMENT_HOLD + """
+CHECK_95_SEQ = "\n  // Mutant 95: the sequencer's XU elements keep their address" + ELEMENT_HOLD + """
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2) begin%s    end
   end
 """ % ELEMENT_RULES.format("assert")
 
-# Mutant 94 is proved in three parts, each on one unit. The lane proof assumes that the lane
+# Mutant 93 is proved in three parts, each on one unit. The lane proof assumes that the lane
 # reads its file only once every entry has been written since the reset. The operand network
 # proof shows this at the lane's ports, assuming it of the elements that the sequencer issues,
 # and the sequencer proof shows it of the elements.
 FILE_READ = "cmd.valid & (cmd.op == OP_MAC) & ((cmd.mode == MODE_ELEM) | cmd.anorm)"
 
-CHECK_94 = """
-  // Mutant 94: lane 0 also takes fw_conj at a file clock without a write, which a reset gives
+CHECK_93 = """
+  // Mutant 93: lane 0 also takes fw_conj at a file clock without a write, which a reset gives
   logic [15:0]        shadow_file_conj;
   logic [15:0]        file_written;
   logic               shadow_b_conj_1;
@@ -619,7 +619,7 @@ CHECK_94 = """
     end
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2) begin
-      // Proved at the lane's ports by m94_opnet
+      // Proved at the lane's ports by m93_opnet
       if (op_valid && !op_b_ext) assume (file_written == 16'hffff);
 
       for (int entry = 0; entry < 16; entry++) begin
@@ -648,8 +648,8 @@ COMMAND_WRITTEN = """
   end
 """
 
-CHECK_94_OPNET = COMMAND_WRITTEN + """
-  // Mutant 94: lane 0 reads its file only once all of it has been written since the reset
+CHECK_93_OPNET = COMMAND_WRITTEN + """
+  // Mutant 93: lane 0 reads its file only once all of it has been written since the reset
   logic [15:0] file_written;
 
   function automatic logic [15:0] lane_writes(input logic write, input logic load, input logic [3:0] index);
@@ -678,15 +678,15 @@ CHECK_94_OPNET = COMMAND_WRITTEN + """
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2) begin
-      // Proved of the sequencer by m94_seq
+      // Proved of the sequencer by m93_seq
       if (%s) assume (command_written == 16'hffff);
       if (op_valid && !op_b_ext) assert (file_written == 16'hffff);
 %s    end
   end
 """ % (FILE_READ, "%s")
 
-# Strengthen the induction of m94_opnet
-OPNET_94_INDUCTION = """
+# Strengthen the induction of m93_opnet
+OPNET_93_INDUCTION = """
       // The elements in flight hold the entries not yet written
       assert (command_written == (file_written | lane_writes(fw_en & fw_lane_en[0], fl_lane_en[0], fw_idx)
                                   | stage_writes(s2) | stage_writes(s1)));
@@ -696,8 +696,8 @@ OPNET_94_INDUCTION = """
         assert (file_written == 16'hffff);
 """
 
-CHECK_94_SEQ = COMMAND_WRITTEN + """
-  // Mutant 94: no element reads lane 0's file before all of it has been written since the reset
+CHECK_93_SEQ = COMMAND_WRITTEN + """
+  // Mutant 93: no element reads lane 0's file before all of it has been written since the reset
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
     if (proof_cycles >= 3'd2 && (%s)) assert (command_written == 16'hffff);
@@ -715,26 +715,26 @@ PROOFS = [
     dict(name="m24_control", mutant=24, top="round_proof", expect="fail", depth=4, engine="smtbmc yices",
          extra={"round_proof.sv": round_proof(""), "mmse_round_mutant.sv": round_mutant(HIGH_ZEROS, HIGH_ZEROS_24)},
          files=["mmse_round.sv"], edits=[]),
-    dict(name="m26", mutant=26, top="round_proof", expect="pass", depth=4, engine="smtbmc yices",
-         extra={"round_proof.sv": round_proof(SUM_39_BITS), "mmse_round_mutant.sv": round_mutant(CLAMP, CLAMP_26)},
+    dict(name="m27", mutant=27, top="round_proof", expect="pass", depth=4, engine="smtbmc yices",
+         extra={"round_proof.sv": round_proof(SUM_39_BITS), "mmse_round_mutant.sv": round_mutant(CLAMP, CLAMP_27)},
          files=["mmse_round.sv"], edits=[]),
-    dict(name="m26_control", mutant=26, top="round_proof", expect="fail", depth=4, engine="smtbmc yices",
+    dict(name="m27_control", mutant=27, top="round_proof", expect="fail", depth=4, engine="smtbmc yices",
          extra={"round_proof.sv": round_proof(SUM_39_BITS), "mmse_round_mutant.sv": round_mutant(CLAMP, CLAMP_CONTROL)},
          files=["mmse_round.sv"], edits=[]),
-    dict(name="m29", mutant=29, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_29, "before")]),
-    dict(name="m29_reach", mutant=29, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + reach(CHECK_29, "state == C_IDLE && dispatch_group"), "before")]),
-    dict(name="m29_group_length", mutant=29, top="mmse_stage", expect="pass", depth=2, engine="smtbmc yices",
-         edits=[("mmse_stage.sv", "\nendmodule", START + CHECK_29_GROUP_LENGTH % STAGE_29_INDUCTION, "before")]),
-    dict(name="m29_group_length_control", mutant=29, top="mmse_stage", expect="fail", depth=8, engine="smtbmc yices",
-         edits=[("mmse_stage.sv", "\nendmodule", START + (CHECK_29_GROUP_LENGTH % "").replace("if (group_pop) assume", "if (1'b0) assume"), "before")]),
-    dict(name="m29_group_length_reach", mutant=29, top="mmse_stage", expect="fail", depth=8, engine="smtbmc yices",
-         edits=[("mmse_stage.sv", "\nendmodule", START + reach(CHECK_29_GROUP_LENGTH % STAGE_29_INDUCTION, "group_pop"), "before")]),
-    dict(name="m29_group_pop", mutant=29, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_29_POP, "before")]),
-    dict(name="m29_group_pop_control", mutant=29, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_29_POP.replace("if (rst | group_pop)", "if (rst | group_pop | dispatch_group)"), "before")]),
+    dict(name="m30", mutant=30, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_30, "before")]),
+    dict(name="m30_reach", mutant=30, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + reach(CHECK_30, "state == C_IDLE && dispatch_group"), "before")]),
+    dict(name="m30_group_length", mutant=30, top="mmse_stage", expect="pass", depth=2, engine="smtbmc yices",
+         edits=[("mmse_stage.sv", "\nendmodule", START + CHECK_30_GROUP_LENGTH % STAGE_30_INDUCTION, "before")]),
+    dict(name="m30_group_length_control", mutant=30, top="mmse_stage", expect="fail", depth=8, engine="smtbmc yices",
+         edits=[("mmse_stage.sv", "\nendmodule", START + (CHECK_30_GROUP_LENGTH % "").replace("if (group_pop) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m30_group_length_reach", mutant=30, top="mmse_stage", expect="fail", depth=8, engine="smtbmc yices",
+         edits=[("mmse_stage.sv", "\nendmodule", START + reach(CHECK_30_GROUP_LENGTH % STAGE_30_INDUCTION, "group_pop"), "before")]),
+    dict(name="m30_group_pop", mutant=30, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_30_POP, "before")]),
+    dict(name="m30_group_pop_control", mutant=30, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_30_POP.replace("if (rst | group_pop)", "if (rst | group_pop | dispatch_group)"), "before")]),
     dict(name="m103", mutant=103, top="mmse_opnet", expect="pass", depth=3, engine="abc pdr",
          edits=[("mmse_opnet.sv", "endmodule", START + CHECK_103, "before")]),
     dict(name="m103_control", mutant=103, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
@@ -743,56 +743,56 @@ PROOFS = [
          edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_104, "before")]),
     dict(name="m104_control", mutant=104, top="mmse_seq", expect="fail", depth=8, engine="smtbmc yices",
          edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_104.replace("if (start_apply && !start_pass.zero)", "if (start_apply)"), "before")]),
-    dict(name="m107", mutant=107, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_107, "before")]),
-    dict(name="m107_control", mutant=107, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_107.replace("state == C_XDONE && ~active && quiet == 5'(DRAIN)", "state == C_DIAG"), "before")]),
-    dict(name="m96", mutant=96, top="mmse_norm", expect="pass", depth=3, engine="abc pdr",
+    dict(name="m108", mutant=108, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_108, "before")]),
+    dict(name="m108_control", mutant=108, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_108.replace("state == C_XDONE && ~active && quiet == 5'(DRAIN)", "state == C_DIAG"), "before")]),
+    dict(name="m95", mutant=95, top="mmse_norm", expect="pass", depth=3, engine="abc pdr",
          files=["mmse_norm.sv", "mmse_round.sv"],
-         edits=[("mmse_norm.sv", "\nendmodule", START + CHECK_96, "before")]),
-    dict(name="m96_control", mutant=96, top="mmse_norm", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_norm.sv", "\nendmodule", START + CHECK_95, "before")]),
+    dict(name="m95_control", mutant=95, top="mmse_norm", expect="fail", depth=3, engine="abc pdr",
          files=["mmse_norm.sv", "mmse_round.sv"],
-         edits=[("mmse_norm.sv", "\nendmodule", START + CHECK_96.replace("if (address_hold != 2'd0) assume", "if (1'b0) assume"), "before")]),
-    dict(name="m96_reach", mutant=96, top="mmse_norm", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_norm.sv", "\nendmodule", START + CHECK_95.replace("if (address_hold != 2'd0) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m95_reach", mutant=95, top="mmse_norm", expect="fail", depth=3, engine="abc pdr",
          files=["mmse_norm.sv", "mmse_round.sv"],
-         edits=[("mmse_norm.sv", "\nendmodule", START + reach(CHECK_96, "pack_emit && !second_pending"), "before")]),
-    dict(name="m96_lane", mutant=96, top="mmse_lane", expect="pass", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
-         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_96_LANE, "before")]),
-    dict(name="m96_lane_control", mutant=96, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
-         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_96_LANE.replace("assert (last_issued[3])", "assert (last_issued[2])"), "before")]),
-    dict(name="m96_opnet", mutant=96, top="mmse_opnet", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_norm.sv", "\nendmodule", START + reach(CHECK_95, "pack_emit && !second_pending"), "before")]),
+    dict(name="m95_lane", mutant=95, top="mmse_lane", expect="pass", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_95_LANE, "before")]),
+    dict(name="m95_lane_control", mutant=95, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_95_LANE.replace("assert (last_issued[3])", "assert (last_issued[2])"), "before")]),
+    dict(name="m95_opnet", mutant=95, top="mmse_opnet", expect="pass", depth=3, engine="abc pdr",
          files=["mmse_opnet.sv", "mmse_round.sv"],
-         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_96_OPNET, "before")]),
-    dict(name="m96_opnet_control", mutant=96, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_95_OPNET, "before")]),
+    dict(name="m95_opnet_control", mutant=95, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
          files=["mmse_opnet.sv", "mmse_round.sv"],
-         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_96_OPNET.replace("if (element_anorm_hold != 4'd0) assume", "if (1'b0) assume"), "before")]),
-    dict(name="m96_opnet_reach", mutant=96, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_95_OPNET.replace("if (element_anorm_hold != 4'd0) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m95_opnet_reach", mutant=95, top="mmse_opnet", expect="fail", depth=3, engine="abc pdr",
          files=["mmse_opnet.sv", "mmse_round.sv"],
-         edits=[("mmse_opnet.sv", "endmodule", START + reach(CHECK_96_OPNET, "context_hold != 3'd0"), "before")]),
-    dict(name="m96_seq", mutant=96, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_96_SEQ, "before")]),
-    dict(name="m96_seq_control", mutant=96, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_96_SEQ.replace("(cmd.ctx.dest == DEST_XU);", "(cmd.ctx.dest == DEST_OUT);")
+         edits=[("mmse_opnet.sv", "endmodule", START + reach(CHECK_95_OPNET, "context_hold != 3'd0"), "before")]),
+    dict(name="m95_seq", mutant=95, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_95_SEQ, "before")]),
+    dict(name="m95_seq_control", mutant=95, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_95_SEQ.replace("(cmd.ctx.dest == DEST_XU);", "(cmd.ctx.dest == DEST_OUT);")
                  .replace("((cmd.ctx.addr == element_xu_address) && !element_anorm)", "(!element_xu)"), "before")]),
-    dict(name="m94", mutant=94, top="mmse_lane", expect="pass", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
-         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_94, "before")]),
-    dict(name="m94_control", mutant=94, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
-         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_94.replace("if (op_valid && !op_b_ext) assume", "if (1'b0) assume"), "before")]),
-    dict(name="m94_reach", mutant=94, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
-         edits=[("mmse_lane.sv", "\nendmodule", START + reach(CHECK_94, "op_valid && !op_b_ext"), "before")]),
-    dict(name="m94_opnet", mutant=94, top="mmse_opnet", expect="pass", depth=3, engine="smtbmc yices",
+    dict(name="m93", mutant=93, top="mmse_lane", expect="pass", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_93, "before")]),
+    dict(name="m93_control", mutant=93, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + CHECK_93.replace("if (op_valid && !op_b_ext) assume", "if (1'b0) assume"), "before")]),
+    dict(name="m93_reach", mutant=93, top="mmse_lane", expect="fail", depth=3, engine="abc pdr", files=["mmse_lane.sv"],
+         edits=[("mmse_lane.sv", "\nendmodule", START + reach(CHECK_93, "op_valid && !op_b_ext"), "before")]),
+    dict(name="m93_opnet", mutant=93, top="mmse_opnet", expect="pass", depth=3, engine="smtbmc yices",
          files=["mmse_opnet.sv", "mmse_round.sv"],
-         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_94_OPNET % OPNET_94_INDUCTION, "before")]),
-    dict(name="m94_opnet_control", mutant=94, top="mmse_opnet", expect="fail", depth=8, engine="smtbmc yices",
+         edits=[("mmse_opnet.sv", "endmodule", START + CHECK_93_OPNET % OPNET_93_INDUCTION, "before")]),
+    dict(name="m93_opnet_control", mutant=93, top="mmse_opnet", expect="fail", depth=8, engine="smtbmc yices",
          files=["mmse_opnet.sv", "mmse_round.sv"],
-         edits=[("mmse_opnet.sv", "endmodule", START + (CHECK_94_OPNET % "").replace("if (%s) assume" % FILE_READ, "if (1'b0) assume"), "before")]),
-    dict(name="m94_opnet_reach", mutant=94, top="mmse_opnet", expect="fail", depth=10, engine="smtbmc yices",
+         edits=[("mmse_opnet.sv", "endmodule", START + (CHECK_93_OPNET % "").replace("if (%s) assume" % FILE_READ, "if (1'b0) assume"), "before")]),
+    dict(name="m93_opnet_reach", mutant=93, top="mmse_opnet", expect="fail", depth=10, engine="smtbmc yices",
          files=["mmse_opnet.sv", "mmse_round.sv"],
-         edits=[("mmse_opnet.sv", "endmodule", START + reach(CHECK_94_OPNET % OPNET_94_INDUCTION, "op_valid && !op_b_ext"), "before")]),
-    dict(name="m94_seq", mutant=94, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_94_SEQ, "before")]),
-    dict(name="m94_seq_control", mutant=94, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
-         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_94_SEQ.replace(FILE_READ, "cmd.valid & (cmd.op == OP_MAC)"), "before")]),
+         edits=[("mmse_opnet.sv", "endmodule", START + reach(CHECK_93_OPNET % OPNET_93_INDUCTION, "op_valid && !op_b_ext"), "before")]),
+    dict(name="m93_seq", mutant=93, top="mmse_seq", expect="pass", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_93_SEQ, "before")]),
+    dict(name="m93_seq_control", mutant=93, top="mmse_seq", expect="fail", depth=3, engine="abc pdr",
+         edits=[("mmse_seq.sv", "\nendmodule", START + CHECK_93_SEQ.replace(FILE_READ, "cmd.valid & (cmd.op == OP_MAC)"), "before")]),
 ]
 
 
