@@ -227,7 +227,8 @@ gave case N7.
 
 A reading of the implementation against the requirements after its first whole sign-off
 pass (run 19) gave findings I1 to I6 below. The proof of a surviving mutant gave I7 while
-release 1.0 was being signed off.
+release 1.0 was being signed off. A reading of release 1.1 against the requirements and its
+own documents gave I8 to I11.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,51 @@ release 1.0 was being signed off.
        0bf9241) has the fix and is signed off by run 33.
      - bench run ``corners`` (one-sample bursts, a comb DMRS symbol), which stops at its cycle
        limit on the release RTL and passes on the fix; ``make -C tests/formal proofs``
+   * - I8
+     - A warm start whose ``T`` has an eigenvalue of 2 or more diverges, and the test of
+       step b looked only at the diagonal of ``Tm``. At 20 dB per beam with 72 samples of 16
+       beams, the noise eigenvalues of ``A`` move by a factor of 2 between slots, so 23 of
+       the 84 settled slots of six channel draws (12 PRBs, 8 QPSK layers) had more than 5%
+       decision errors, the worst 55%.
+     - high
+     - Step b scales a kept warm start by the largest of 1, 7/8, 3/4, 5/8, 1/2 and so on that
+       brings the largest row sum of ``T`` to 2, and drops it on a negative diagonal or a
+       saturated part (spec, The update), commits 84c0f38 and 249456e. Constant covariances
+       then settle a few percent below their inverse (listed in the README).
+     - ``model/test_model.py``: ``test_settled_slots_decide_like_mmse`` (0 of 84 settled
+       slots over 5%) with its control ``test_decision_check_rejects_restart_every_slot``;
+       bench run ``interferer``, which ends with eight such slots and fails on the RTL of
+       release 1.1 against the outputs of the changed model
+   * - I9
+     - Every accumulation pass waited the 20-cycle drain of a dependent pass, although pass
+       ``p`` reads and writes only covariance words ``2p`` and ``2p + 1``. A subband and
+       DMRS symbol took about 1,700 cycles (5.8 complex MACs a cycle); six 144-PRB DMRS
+       symbols at full rate took 122,450 cycles to the next data RE.
+     - medium
+     - The passes of a run start back to back, and a pass with a preload keeps off the cycles
+       in which the last pass's write-backs take the covariance port (spec, Passes), commits
+       6c4f2c4 and 6c68af0: 98,278 cycles for the six symbols, 1,365 a subband and symbol.
+     - bench run ``latency``, which ends with a DMRS burst timed against 5,640 cycles (6,838
+       on release 1.1, 5,514 now); the engine's assertion that no SRAM read meets a
+       write-back, in every bench run; ``make -C tests/formal proofs`` (``acc_port``)
+   * - I10
+     - The shift constraints held ``scan_en`` at 1 by case analysis, so no path from it to the
+       SE pins of the scan flip-flops and clock gates was timed in any mode, against the
+       2.0 ns that the Timing budgets give every port in shift.
+     - medium
+     - Mode ``shift`` leaves ``scan_en`` free (spec, Clocks, reset and test), commit a1828bf;
+       the integration notes give its delay to the earliest and latest SE pin.
+     - sign-off's ``slack`` in mode ``shift``; ``make scan-enable-delay``, which fails on the
+       former constraints (no arrival at the SE pins); ``make sdc-check``, which fails on a
+       port without a setup or hold check in shift mode (1,322 such checks under the former
+       constraints in the project's timer)
+   * - I11
+     - The README's targets table gave the full slot as 450,122 cycles against "about 420,000"
+       without saying that it is missed, and ``scripts/slot_cycles.py`` held it only to the
+       614,400-cycle slot.
+     - low
+     - The specification reads "about" as at most 5% above (441,000 cycles, section
+       Throughput), and the check holds the full slot to it, commit 5e40d49. At 442,060
+       cycles the full slot misses it and is listed as a miss with its cause.
+     - ``python3 scripts/slot_cycles.py`` (a listed miss; it fails if the slot meets the
+       limit while listed)

@@ -45,13 +45,11 @@ register named in the file's header.
 
 Two checks read the views as you will. ``make sdc-check`` times the netlist and SPEF once
 with the project's constraints and once with each hand-off file, and every port's slack
-agreed within 0.0005 ps in both modes at both corners. ``make views-check`` times a wrapper
-that registers every port of the macro, once with the Liberty views and once with the
-netlist and SPEF. For setup at SS every port agreed within 0.75 ps, and for hold at FF
-within 0.72 ps (the check allows 5 ps). The same check rejects the fast view timed at SS.
-The views of release 1.0 had timed two inputs of one gate that share a net as switching
-together, the router's default, which gave ``slot_strobe`` 7.85 ps less setup slack in the
-slow view than the netlist; the views of release 1.1 no longer do.
+agreed within 0.0005 ps in both modes at both corners. It also fails if any port has no
+setup or hold check in shift mode (``rst_n`` has no hold check). ``make views-check`` times a
+wrapper that registers every port of the macro, once with the Liberty views and once with
+the netlist and SPEF. For setup at SS every port agreed within 0.79 ps, and for hold at FF
+within 0.86 ps (the check allows 5 ps). The same check rejects the fast view timed at SS.
 
 Placement and pins
 ------------------
@@ -114,11 +112,27 @@ Reset.
 Scan
 ----
 
-There are 16 chains, from ``scan_in[c]`` to ``scan_out[c]``, of 1,090 or 1,091 flip-flops. They
+There are 16 chains, from ``scan_in[c]`` to ``scan_out[c]``, of 1,125 or 1,126 flip-flops. They
 shift at 200 MHz with ``scan_en`` = 1, which is also the test enable of every clock gate.
 Every scan flip-flop's output is QN, so a chain inverts the data once per flip-flop, and a
 chain of odd length delivers the pattern inverted. The four reset synchronizer flip-flops are
 on no chain.
+
+``scan_en`` fans out through a buffer tree to the SE pins of 18,044 scan flip-flops and clock
+gates. From the pin, behind the constraints' ``BUFx2`` driver, it reaches them within these
+delays (``make scan-enable-delay``):
+
+======  =============  ===========
+corner  earliest pin   latest pin
+======  =============  ===========
+SS      200.7 ps       1,090.1 ps
+FF      101.9 ps       566.8 ps
+======  =============  ===========
+
+The shift-mode SDCs time ``scan_en`` against its 2.0 ns budget like any other port, and the
+Liberty views, which model functional mode, carry no arc for it. Allow the latest delay when
+you time the enable from the tester or a test controller, and switch ``scan_en`` only while
+the clock is stopped or with that delay before the next shift edge.
 
 Power feed
 ----------

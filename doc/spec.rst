@@ -13,7 +13,7 @@ the implementation: units, memories, passes, budgets, clocking and floorplan.
 
 **RTL freeze.** The RTL was frozen at commit 0a8e968 (``LANES = 8``). From then on an RTL
 change needs a reason from a report, a review or a failing test, and its before-and-after
-figures in the layout runs. Six review cases, one proof and the warm-start test changed it
+figures in the layout runs. Six review cases, one proof and two later faults changed it
 since (section Changes after the RTL freeze), and the outline was derived again from the
 netlist of the first seven and fixed (section Floorplan).
 
@@ -699,8 +699,8 @@ of setup slack at SS and +10.0 ps of hold slack at FF on it, against +24.8 and +
 release 1.0. Release 1.1 (commit 0bf9241) carries the change, and run 33 signed it off at
 eight threads with the same slacks (+21.5 and +10.0 ps).
 
-The warm-start test of step b looked only at the diagonal of ``Tm``, which changed the
-update, the model, the RTL of ``mmse_norm`` and ``mmse_seq`` and four bench cases:
+Two faults of release 1.1 changed the update, the pass order, the model, the RTL of
+``mmse_norm`` and ``mmse_seq`` and five bench cases:
 
 ==========================================================  ====================================
 failing case                                                change
@@ -712,4 +712,14 @@ with an eigenvalue of ``T`` near or above 2 while no        largest row sum of `
 diagonal of ``Tm`` reaches 1.5. The start is kept and the   below, and drops it on a negative
 slot's outputs are far from those of the MMSE combiner.     diagonal or a saturated part of
                                                             ``Tm`` (section The update).
+Six DMRS symbols of 144 PRBs at full rate. Every            The passes of a run start back to
+accumulation pass waited the 20-cycle drain, so a subband   back, and a pass with a preload
+and symbol took about 1,700 cycles.                         keeps off the port's write-back
+                                                            cycles (section Passes).
 ==========================================================  ====================================
+
+The expected outputs of the bench cases ``corners``, ``interferer``, ``latency`` and
+``slot_marks`` changed with the update, and ``corners``, ``interferer`` and ``latency`` gained
+stimulus. Synthesis gives 90,389 cells and 18,018 registers against 87,290 and 17,445 for
+release 1.1. The layout keeps the outline and met setup at SS by +17.7 ps and hold at FF by
++9.6 ps at sign-off (run 40, README).
