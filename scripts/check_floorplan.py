@@ -172,9 +172,10 @@ def main():
     pin_net = {name: pin["net"] for name, pin in design.pins.items()}
 
     def follow(net, start=False):
-        # Search through buffers and inverters for the next scan input, else a port
+        # Search through buffers and inverters for the next scan input, else the ports reached;
+        # a chain's last flop may also drive functional output ports, so every port counts
         frontier = [net]
-        reached_port = None
+        reached_ports = set()
         for step in range(64):
             following = []
             for current in frontier:
@@ -183,12 +184,12 @@ def main():
                 if scan:
                     return ("flop", scan)
                 if not (start and current == net) and any(inst == "PIN" for inst, pin in design.nets.get(current, [])):
-                    reached_port = current
+                    reached_ports.add(current)
                 for inst, pin in loads:
                     if pin == "A" and design.components[inst][0].startswith(("BUF", "INV", "HB")):
                         following.append(net_of[(inst, "Y")])
             frontier = following
-        return ("end", reached_port)
+        return ("end", reached_ports)
 
     lengths = []
     seen = set()
@@ -202,9 +203,9 @@ def main():
             seen.add(flop)
             count += 1
             kind, value = follow(net_of.get((flop, "QN")))
-        end_net = value if kind == "end" else None
+        end_nets = value if kind == "end" else set()
         out_net = pin_net.get(f"scan_out[{chain}]")
-        reached = end_net is not None and any(inst == "PIN" for inst, pin in design.nets.get(end_net, [])) and end_net == out_net
+        reached = out_net is not None and out_net in end_nets
         if not reached:
             ends_ok = False
             print(f"  chain {chain}: {count} flops, does not end on scan_out[{chain}]")
