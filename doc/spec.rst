@@ -127,12 +127,17 @@ The exponent ``eX`` is stored as ``eX + 48`` in 6 bits.
 The iteration maps each eigenvalue ``mu`` of ``T`` to ``mu (2 - mu)``, so it converges when
 every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. No eigenvalue
 exceeds the largest absolute row sum of ``T``, and ``|Re| + |Im|`` is at least the modulus of
-an entry, so ``L 2^-10`` bounds every eigenvalue, and ``sigma`` brings every eigenvalue of the
-scaled start to 2 or below. The diagonal of ``T`` alone bounds no eigenvalue. With 72 samples
-of 16 beams the noise eigenvalues of ``A`` move by a factor of 2 or more between slots, so a
-settled estimate often starts a slot with an eigenvalue of ``T`` near 2 while every diagonal
-stays below 1.5. A negative diagonal shows a direction that has already diverged, and a
-saturated part makes ``L`` too small, so either restarts the subband.
+an entry, so ``L 2^-10`` bounds every eigenvalue within the rounding of ``Tm``: each part is
+within half an LSB, so a row sum of ``T`` is at most ``L + 16`` LSB, and ``sigma`` brings every
+eigenvalue of the scaled start to at most ``2 + 2^-6``. An eigenvalue that lands above 2 turns
+slightly negative (to about -0.064 after the two iterations), a negative eigenvalue grows away
+from 0 under the iteration, and the test drops such a start only once a diagonal of ``Tm`` goes
+negative. This edge comes from reasoning; no test of the project aims at it. The diagonal of
+``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise eigenvalues of ``A``
+move by a factor of 2 or more between slots, so a settled estimate often starts a slot with an
+eigenvalue of ``T`` near 2 while every diagonal stays below 1.5. A negative diagonal shows a
+direction that has already diverged, and a saturated part makes ``L`` too small, so either
+restarts the subband.
 
 The bound is loose. In 16 dimensions, and with ``|Re| + |Im|`` in place of the modulus, ``L``
 can exceed 2048 while every eigenvalue of ``T`` is near 1, and the start is then scaled
