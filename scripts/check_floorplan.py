@@ -186,7 +186,8 @@ def main():
                 if not (start and current == net) and any(inst == "PIN" for inst, pin in design.nets.get(current, [])):
                     reached_ports.add(current)
                 for inst, pin in loads:
-                    if pin == "A" and design.components[inst][0].startswith(("BUF", "INV", "HB")):
+                    if pin == "A" and design.components[inst][0].startswith(("BUF", "INV", "HB")) \
+                            and (inst, "Y") in net_of:
                         following.append(net_of[(inst, "Y")])
             frontier = following
         return ("end", reached_ports)
