@@ -5,8 +5,8 @@ Integration notes
 asynchronous reset, two AXI4-Stream interfaces, the slot strobe and 16 scan chains. This page
 gives what you need to place it, clock it, power it and time it in the chip. The ports and
 their behaviour are on the Interface page, and the timing budgets behind the views in the
-Specification, section Timing budgets. Every figure below comes from run 33, the sign-off
-of release 1.1 (``runs/33-release-signoff.rst``), unless another run is named.
+Specification, section Timing budgets. Every figure below comes from run 42, the sign-off
+of the design at commit fa79a81 (``runs/42-head-signoff.rst``), unless another run is named.
 
 Views
 -----
@@ -86,15 +86,15 @@ and the hold margin of every input.
 corner  reference register of the budgets, functional   ``clk`` to registers in the
         mode (ps after ``clk``, early and late)         Liberty view (ps)
 ======  ==============================================  ==============================
-SS      257.3 and 304.9                                 201.3 to 284.6
-FF      155.8 and 182.0                                 126.5 to 172.7
+SS      306.1 and 356.4                                 261.4 to 336.8
+FF      187.0 and 214.3                                 162.8 to 209.5
 ======  ==============================================  ==============================
 
 The reference register is the one that the hand-off SDC of each corner names in its header
-(``u_lanes.u_lane[5].u_lane.file_data[2][10]`` at SS, ``u_stage.g_skid[0].beat[206]`` at FF).
+(``u_lanes.u_lane[2].u_lane.addend_im_3[22]`` at SS, ``u_norm.wr_data[100]`` at FF).
 The Liberty figures are the first entries of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``, at the smallest transition. The registers' arrivals
-span 269.2 to 292.1 ps at SS (skew 22.9 ps) and 153.5 to 169.2 ps at FF (``make
+span 320.0 to 342.7 ps at SS (skew 22.7 ps) and 186.0 to 204.4 ps at FF (``make
 clock-report``). The SRAM clock pins are placed on purpose at the offsets of the Specification,
 section Clocks, reset and test.
 
@@ -186,14 +186,14 @@ Vt mix and IR drop
 =================================  ======================================  ===============
 figure                             value                                   limit
 =================================  ======================================  ===============
-SLVT cells                         22,209 of 102,946 (21.6%)               35% of cells
-LVT and RVT cells                  15,389 (14.9%) and 65,348 (63.5%)
-static drop on VDD                 1.19% (8.3 mV)                          3%
-static drop on VSS                 1.55% (10.9 mV)                         3%
-power at the workload (TT)         85.9 mW, 44.7 mW of it in the SRAMs
+SLVT cells                         10,763 of 109,868 (9.8%)                35% of cells
+LVT and RVT cells                  24,025 (21.9%) and 75,080 (68.3%)
+static drop on VDD                 1.43% (10.0 mV)                         3%
+static drop on VSS                 1.53% (10.7 mV)                         3%
+power at the workload (TT)         89.4 mW, 44.7 mW of it in the SRAMs
 =================================  ======================================  ===============
 
 The drop is taken from the pads above to the cells, so it is the macro's own share of the 3%
-per rail. At least 1.4% on each rail (1.81% on VDD, 1.45% on VSS) is left to the chip's bumps,
+per rail. At least 1.4% on each rail (1.57% on VDD, 1.47% on VSS) is left to the chip's bumps,
 package and board. The SRAM power in it is the Specification's assumption of 4 mW each at full
 access, not a characterized figure, so the drop is an estimate.

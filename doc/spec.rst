@@ -560,7 +560,9 @@ fixed from then on in the floorplan script (``flow/outline.tcl``):
 - with a 2.16 um margin, the die is **257.58 um square** (aspect 1.0, at most 1.2 allowed).
 
 The outline of the RTL freeze had rounded the side up in 5.4 um steps to 253.8 um, which
-started at 46.6% with the netlist of that time. The sign-off configuration holds the core
+started at 46.6% with the netlist of that time. The RTL of the scaled warm start and the
+back-to-back accumulation passes has 14,369.5 um2 of standard cells, so the same outline
+starts at 48.86% (run 42). The sign-off configuration holds the core
 and die areas (64,140.6 and 66,347.5 um2) as goals, so that a change of outline fails it.
 
 ===============  ===================  ===========  =====================================
@@ -726,5 +728,5 @@ and symbol took about 1,700 cycles.                         keeps off the port's
 The expected outputs of the bench cases ``corners``, ``interferer``, ``latency`` and
 ``slot_marks`` changed with the update, and ``corners``, ``interferer`` and ``latency`` gained
 stimulus. Synthesis gives 90,389 cells and 18,018 registers against 87,290 and 17,445 for
-release 1.1. The layout keeps the outline and met setup at SS by +17.7 ps and hold at FF by
-+9.6 ps at sign-off (run 40, README).
+release 1.1. The layout keeps the outline and meets setup at SS by +17.7 ps and hold at FF by
++9.6 ps at sign-off (run 42, README).
