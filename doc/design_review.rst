@@ -271,9 +271,9 @@ own documents gave I8 to I11.
        pitch, VDD and VSS alternating (Integration, Power). The macro's grid stacks every
        SRAM pin to each M9 strap of its net, lays M8 on every rail, and widens M9 to 2.0 um.
      - sign-off's ir check with the bumps as its sources (``scripts/feed_points.py``);
-       run 33 (release 1.1): 1.19% on VDD and 1.55% on VSS, which leaves at least 1.45% to
-       the chip (run 30: 1.47% and 1.36%); ``make ir-feeds``, run 37: 4.5% to 14.1% when
-       fed at the strap ends only or from pads at two or three times the pitch
+       run 42: 1.43% on VDD and 1.53% on VSS, which leaves at least 1.47% to the chip;
+       ``make ir-feeds`` on run 42's build: 4.7% to 14.9% when fed at the strap ends only
+       or from pads at two or three times the pitch
    * - I4
      - Clock note reversed: the port budgets count from the registers' mean arrival, 363 ps
        after ``clk`` at SS, but the integration note asked the chip to balance its tree to

@@ -166,16 +166,16 @@ bumps. Sign-off models each pad as points every 2 um along the straps under it (
 of the sign-off configuration, written by ``scripts/feed_points.py``).
 
 You cannot feed the macro from a coarser array directly over it, nor from its edges alone.
-``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power (run
-37, on the build of run 36; the first row is run 33's):
+``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power (on
+the build of run 42, after it; the first row is run 42's):
 
 ==================================================  ==========  ==========
 feed                                                VDD         VSS
 ==================================================  ==========  ==========
-the array above (43.2 um)                           1.19%       1.55%
-every M9 strap held at its two ends, no pads        4.51%       4.58%
-3 by 3 pads at 86.4 um, centred                     5.38%       4.72%
-2 by 2 pads at 129.6 um, centred                    14.05%      13.35%
+the array above (43.2 um)                           1.43%       1.53%
+every M9 strap held at its two ends, no pads        4.98%       4.72%
+3 by 3 pads at 86.4 um, centred                     5.62%       4.87%
+2 by 2 pads at 129.6 um, centred                    14.92%      13.94%
 ==================================================  ==========  ==========
 
 Each is the macro's drop alone, against 3% per rail for the macro and the chip together.
