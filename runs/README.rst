@@ -47,6 +47,9 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 37   `37-ir-feeds.rst`_                  sign-off IR      n/a         n/a         n/a        n/a         n/a        layout of 35
 38   `38-head-signoff.rst`_              whole sign-off   +21.5       0           +10.0      n/r         0 (h)      layout of 35
 39   `39-head-signoff.rst`_              whole sign-off   +21.5       0           +10.0      n/r         0 (h)      rebuild of 32
+40   none (i)                            sign-off record  +17.7       0           +9.6       n/r         n/r        90,389 synth cells
+41   none (i)                            whole sign-off   n/r         n/r         n/r        n/r         0 (h)      layout of 40
+42   `42-head-signoff.rst`_              whole sign-off   +17.7       0           +9.6       n/r         0 (h)      rebuild of 40
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -73,7 +76,12 @@ ran DRC on four more draws (seeds 10 to 13). Run 36 signed off the head after it
 view scripts came to read the Liberty files through one procedure, which rebuilt run 35's
 layout exactly. Run 39 signed off the head on another machine with no earlier build at hand
 (its views, congestion map, picture and figures equal run 33's), ran DRC on seeds 4 to 15
-after it and counted the windows that the draws covered.
+after it and counted the windows that the draws covered. (i) Runs 40 and 41 ran on a machine
+that was then replaced, and their builds, logs and records were lost. Run 40 laid out the RTL
+of the scaled warm start and back-to-back accumulation passes with ``scan_en`` timed in shift
+mode; its figures are ``signoff.csv`` as commit 74170d4 records them. Run 41 ran ``make
+signoff`` in a fresh clone of commit e2f1a2b and gave SIGNOFF PASS. Run 42 signed off the same
+design again from a fresh clone on another machine, and its figures equal run 40's.
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -113,3 +121,4 @@ after it and counted the windows that the draws covered.
 .. _37-ir-feeds.rst: 37-ir-feeds.rst
 .. _38-head-signoff.rst: 38-head-signoff.rst
 .. _39-head-signoff.rst: 39-head-signoff.rst
+.. _42-head-signoff.rst: 42-head-signoff.rst
