@@ -251,14 +251,18 @@ def row_bound(tm):
 # Scales s / 8 of a kept warm start, from the largest down
 SCALES = (8, 7, 6, 5)
 
+# Largest eigenvalue of a scaled start, 1.5 in units of 2^-10, and the rounding of a row of Tm
+SCALE_TARGET = 1536
+ROW_ROUNDING = 16
+
 
 def warm_start_scale(tm):
-    """Largest (s / 8) 2^-j with the largest row sum of T times it at most 2, as (j, s)."""
-    bound = row_bound(tm)
+    """Largest (s / 8) 2^-j with (L + 16) times it at most 1.5, as (j, s)."""
+    bound = row_bound(tm) + ROW_ROUNDING
     drop = 0
     while True:
         for scale in SCALES:
-            if bound * scale <= (2048 << drop) * 8:
+            if bound * scale <= (SCALE_TARGET << drop) * 8:
                 return drop, scale
         drop += 1
 

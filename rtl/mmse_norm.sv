@@ -277,21 +277,23 @@ module mmse_norm
 
   assign row_sum = 16'(half_sum) + (half_group ? 16'(half_delay[15]) : 16'd0);
 
-  // Mark the row sums above 2048 / sigma for sigma = (s / 8) 2^-j, s = 8, 7, 6, 5 and
-  // j = 0 to 4, from the largest sigma down. A half row of group 0 never exceeds its own
-  // row, so it may set a mark as well.
-  localparam logic [16:0] SCALE_LIMIT [20] = '{
-    17'd2048, 17'd2340, 17'd2730, 17'd3276, 17'd4096, 17'd4681, 17'd5461, 17'd6553,
-    17'd8192, 17'd9362, 17'd10922, 17'd13107, 17'd16384, 17'd18724, 17'd21845, 17'd26214,
-    17'd32768, 17'd37449, 17'd43690, 17'd52428
+  // Mark the row sums L above 1536 / sigma - 16 for sigma = (s / 8) 2^-j, s = 8, 7, 6, 5 and
+  // j = 0 to 5, from the largest sigma down. The 16 LSB cover the rounding of the row's 32
+  // parts, so the scaled start keeps every eigenvalue of T at 1.5 or below. Unsaturated
+  // parts keep L at 65,504 or below, which the limit of j = 5 and s = 6 covers. A half row
+  // of group 0 never exceeds its own row, so it may set a mark as well.
+  localparam logic [16:0] SCALE_LIMIT [22] = '{
+    17'd1520, 17'd1739, 17'd2032, 17'd2441, 17'd3056, 17'd3494, 17'd4080, 17'd4899,
+    17'd6128, 17'd7005, 17'd8176, 17'd9814, 17'd12272, 17'd14027, 17'd16368, 17'd19644,
+    17'd24560, 17'd28070, 17'd32752, 17'd39305, 17'd49136, 17'd56157
   };
-  logic [19:0] row_over;
+  logic [21:0] row_over;
 
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
       row_over <= '0;
     end else if (half_valid) begin
-      for (int level = 0; level < 20; level++) begin
+      for (int level = 0; level < 22; level++) begin
         if (17'(row_sum) > SCALE_LIMIT[level]) begin
           row_over[level] <= 1'b1;
         end
@@ -307,7 +309,7 @@ module mmse_norm
 
   always_comb begin
     scale_step = 5'd0;
-    for (int level = 0; level < 20; level++) begin
+    for (int level = 0; level < 22; level++) begin
       if (row_over[level]) begin
         scale_step = 5'(level + 1);
       end
