@@ -658,6 +658,8 @@ def case_interferer():
         case.symbol(scene, DMRS, 288)
         case.symbol(scene, DATA, 60)
     add_gaussian_channel(case)
+    add_power_step(case, "a", 250, 385, 1871, 125739)
+    add_power_step(case, "b", 300, 427, 2047, 179200)
     engine = case.write()
 
     # Warm starts kept while the beam is quiet, dropped by the new beam alone
@@ -747,6 +749,133 @@ def add_gaussian_channel(case, seed=18, slots=8):
     assert any(u["warm"] and not u["restart"] and s["lowered"] > 0 and not s["saturated"]
                for u, s in starts), starts
     assert any(u["warm"] and u["restart"] and s["saturated"] for u, s in starts), starts
+
+
+# Power step of a user on every beam
+
+STEP_COLUMN = 300
+STEP_NOISE = 40.0
+
+
+def solve(matrix, vector):
+    """x with matrix x = vector, by Gaussian elimination with partial pivoting."""
+    size = len(vector)
+    work = [list(row) + [value] for row, value in zip(matrix, vector)]
+    for col in range(size):
+        pivot = max(range(col, size), key=lambda r: abs(work[r][col]))
+        work[col], work[pivot] = work[pivot], work[col]
+        for r in range(col + 1, size):
+            factor = work[r][col] / work[col][col]
+            work[r] = [a - factor * b for a, b in zip(work[r], work[col])]
+    x = [0j] * size
+    for r in reversed(range(size)):
+        x[r] = (work[r][size] - sum(work[r][k] * x[k] for k in range(r + 1, size))) / work[r][r]
+    return x
+
+
+def step_direction(layer):
+    """Layer 0 on every beam alike, layers 1 to 7 on the beam signs (-1)^popcount(l & b)."""
+    return [(-1) ** model.popcount(layer & b) for b in range(16)]
+
+
+def step_dmrs(common, single):
+    """72 even REs: 56 with common on every beam, then single on each beam alone."""
+    res = []
+    for k in range(72):
+        if k < 56:
+            res.append([(common, 0)] * 16)
+        else:
+            res.append([(single if b == k - 56 else 0, 0) for b in range(16)])
+        res.append([(0, 0)] * 16)
+    return res
+
+
+def step_data(rng, common, count=48):
+    res = []
+    for _ in range(count):
+        x = complex(rng.choice((-1, 1)), rng.choice((-1, 1))) / math.sqrt(2)
+        res.append([quantize(common * x + complex(rng.gauss(0, STEP_NOISE), rng.gauss(0, STEP_NOISE)))
+                    for _ in range(16)])
+    return res
+
+
+def send_res(case, kind, res):
+    for k, values in enumerate(res):
+        case.beat(kind, k == len(res) - 1, model.pack_beat(values))
+    if kind != DATA:
+        case.cycles += 17 * 80
+
+
+def step_layers(engine, outputs, sent):
+    """Each layer's output against 2^g h^H A^-1 y, as a least-squares ratio, with its bound.
+
+    The bound is the rounding of the estimate on the layer's direction: half an LSB on each of
+    the 16 entries, 8 LSB of the row sum of Xm against the exact inverse's, plus half an LSB
+    on each weight and on each output."""
+    trace = {}
+    model.update_inverse(engine.cov_previous[0], engine.slot_config.lambdas[0], None, trace,
+                         engine.samples_previous[0])
+    scale = 2.0 ** trace["e_a"]
+    a = [[complex(*v) * scale for v in row] for row in trace["am"]]
+    xm, e_x = engine.inverse[0]
+    e_w = engine.weights[0][1]
+    gain = 2.0 ** engine.slot_config.out_gain
+    layers = []
+    for l in range(model.LAYERS):
+        v = step_direction(l)
+        u = solve(a, [STEP_COLUMN * sign for sign in v])
+        reference = [gain * sum(h.conjugate() * y for h, y in zip(u, [complex(*p) for p in res]))
+                     for res in sent]
+        got = [complex(*model.unpack_output(o[0])[l]) for o in outputs]
+        power = sum(abs(r) ** 2 for r in reference)
+        ratio = sum((r.conjugate() * z).real for r, z in zip(reference, got)) / power
+        exact = sum(sign * x for sign, x in zip(v, u)).real / STEP_COLUMN / 16 * 2.0 ** -e_x
+        estimate = sum(v[r] * v[c] * xm[r][c][0] for r in range(16) for c in range(16)) / 16.0
+        weight = 16 * STEP_COLUMN * exact * 2.0 ** (e_x - e_w)
+        bound = 8.0 / exact + 16 * 0.71 / weight + 0.71 * sum(abs(r) for r in reference) / power
+        layers.append(dict(ratio=ratio, exact=exact, error=estimate - exact, bound=bound))
+    return layers
+
+
+def add_power_step(case, label, before, after, single, lam, slots=(11, 13), checked=10):
+    """After a reset, one user equally strong on every beam and a strong RE on each beam alone,
+    R = 56 s^2 J + t^2 I, whose amplitude s steps up after some slots. Every layer's column is
+    an eigenvector of R, layer 0 the user's."""
+    case.drain(100)
+    case.reset()
+    case.config(12, 0xFF, 10, [lam] + [0] * 11)
+    case.set_shape(12, 0xFF)
+    case.strobe()
+    send_res(case, DMRS, step_dmrs(before, single))
+    columns = [model.pack_beat([(STEP_COLUMN * sign, 0) for sign in step_direction(l)])
+               for l in range(model.LAYERS)]
+    total = slots[0] + slots[1]
+    for slot in range(total):
+        common = before if slot < slots[0] else after
+        case.strobe()
+        for l, data in enumerate(columns):
+            case.beat(COLUMN, l == model.LAYERS - 1, data)
+        case.cycles += 600
+        first = len(case.engine.outputs)
+        sent = step_data(case.rng, common)
+        send_res(case, DATA, sent)
+        layers = step_layers(case.engine, case.engine.outputs[first:], sent)
+        send_res(case, DMRS, step_dmrs(common, single))
+        user = layers[0]
+        others = max(abs(l["ratio"] - 1.0) for l in layers[1:])
+        allowed = min(l["bound"] for l in layers[1:])
+        print("interferer: power step %s, slot %d, s %d: layer 0 at %.3f of the MMSE combiner "
+              "(row sum of Xm %+.1f LSB off the exact %.1f, bound %.3f), layers 1 to 7 within "
+              "%.4f (bound %.4f)" % (label, case.engine.slot, common, user["ratio"],
+                                     user["error"], user["exact"], user["bound"], others,
+                                     allowed))
+
+        # Check the last slots, whose covariance is constant again after the step
+        if slot >= total - checked:
+            for l, layer in enumerate(layers):
+                assert abs(layer["ratio"] - 1.0) <= layer["bound"], \
+                    "power step %s, slot %d, layer %d: %.3f of the combiner, bound %.3f" % (
+                        label, case.engine.slot, l, layer["ratio"], layer["bound"])
 
 
 def add_strong_beam(case):
