@@ -516,6 +516,95 @@ def test_j_plus_i_strong_direction_within_rounding():
     print("N7: largest error of the strong direction %.2f LSB of 9 allowed" % worst)
 
 
+# A power step of one user equally strong on every beam, R = 56 s^2 J + t^2 I from 72 samples
+# (56 REs of s on every beam and t on each beam alone). The user's direction (all ones) spans
+# the 16 entries of a row of Xm, so after the step and 10 constant slots its row sum must stay
+# within 8 LSB of the exact inverse's. Near a stall each entry of X (I - T) is below half an
+# LSB, and X (I - T) is mu times the error on that direction, so the bound is 8 LSB over mu,
+# with 8 exact / 1024 LSB more for the rounding of the 16 parts of T on a row.
+
+def power_step_upper(common, single):
+    upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
+    for (i, j) in model.TRIANGLE:
+        upper[i][j] = (56 * common * common + (single * single if i == j else 0), 0)
+    return upper
+
+
+POWER_STEP_COMMONS = range(100, 301, 25)
+POWER_STEP_RATIOS = (1.2, 1.45, 1.7)
+POWER_STEP_LOADS = (1, 2, 4, 8, 16, 32)
+
+
+def power_step_points(commons=POWER_STEP_COMMONS, slots=11):
+    points = []
+    for common in commons:
+        single = min(round(common * math.sqrt(56)), 2047)
+        for load in POWER_STEP_LOADS:
+            lam = round(256 * 56 * common * common / 72 / 100 * load)
+            start = None
+            for _ in range(slots):
+                start = model.update_inverse(power_step_upper(common, single), lam, start, None, 72)
+            settled = start
+            for ratio in POWER_STEP_RATIOS:
+                after = round(common * ratio)
+                start = settled
+                for _ in range(slots):
+                    trace = {}
+                    start = model.update_inverse(power_step_upper(after, single), lam, start,
+                                                 trace, 72)
+                xm, e_x = start
+                am, e_a = trace["am"], trace["e_a"]
+
+                # Compare the user's direction with the exact inverse of Am
+                inverse = float_inverse([[complex(*v) for v in row] for row in am])
+                exact = sum(sum(row) for row in inverse).real / BEAMS * 2.0 ** (-e_a - e_x)
+                estimate = sum(v[0] for row in xm for v in row) / float(BEAMS)
+                columns = [sum(am[r][m][0] for r in range(BEAMS)) for m in range(BEAMS)]
+                rows = [sum(v[0] for v in xm[m]) for m in range(BEAMS)]
+                mu = sum(a * x for a, x in zip(columns, rows)) / float(BEAMS) * 2.0 ** (e_a + e_x)
+                points.append(dict(before=common, after=after, single=single, lam=lam, mu=mu,
+                                   exact=exact, error=estimate - exact))
+    return points
+
+
+def power_step_misses(points):
+    misses = []
+    for point in points:
+        allowed = (8.0 + 8.0 * point["exact"] / 1024) / max(point["mu"], 0.5)
+        if point["exact"] < 16 or point["mu"] < 0.5 or abs(point["error"]) > allowed:
+            misses.append(point)
+    return misses
+
+
+def power_step_report(points, label):
+    lowest = min(points, key=lambda p: p["mu"])
+    worst = max(points, key=lambda p: abs(p["error"]))
+    print("N7 %s: %d points, T on the user's direction %.3f at the lowest (s %d to %d, t %d, "
+          "lambda %d), row sum of Xm %+.2f LSB off the exact %.1f at the worst (T there %.3f)"
+          % (label, len(points), lowest["mu"], lowest["before"], lowest["after"],
+             lowest["single"], lowest["lam"], worst["error"], worst["exact"], worst["mu"]))
+
+
+def test_power_step_user_direction_within_rounding():
+    points = power_step_points()
+    power_step_report(points, "power steps")
+    misses = power_step_misses(points)
+    assert not misses, "%d points off, first %s" % (len(misses), misses[0])
+
+
+def test_power_step_check_rejects_former_scale_rule():
+    target, rounding = model.SCALE_TARGET, model.ROW_ROUNDING
+    model.SCALE_TARGET, model.ROW_ROUNDING = 2048, 0
+    try:
+        points = power_step_points(commons=(250, 300))
+    finally:
+        model.SCALE_TARGET, model.ROW_ROUNDING = target, rounding
+    power_step_report(points, "power steps, negative control with sigma L <= 2048")
+    misses = power_step_misses(points)
+    print("N7 negative control: %d of %d points off" % (len(misses), len(points)))
+    assert misses
+
+
 # The exponent of every iteration puts the largest part of X U between 1024 and 2048 before
 # saturation (2048 saturates to 2047, an error below one LSB), at a cold start, a warm start
 # and a restart alike.
