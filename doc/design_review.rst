@@ -207,17 +207,20 @@ gave case N7.
        ``X U``, which then lies between 1,024 and 2,047 (spec, The update). The strong
        direction now settles within 8 LSB of its row sum of 64 to 128 LSB, 0.92 to 1.08
        over 40 sizes. A correction below half an LSB of an entry is lost in the rounding,
-       so 5% cannot be held for every size with 12-bit ``Xm``. The exact inverse, rounded
-       to nearest in 12 bits at the same exponent, reads the same 0.938 for ``c = 1000``
-       (1.000 with 16-bit parts); an estimate within 5% exists only off the nearest rounding
-       (diagonal one LSB up: 0.953), which an update that aims at the inverse and rounds to
-       nearest reaches only by chance. A model experiment that rounds each diagonal after
-       adding its row's rounding errors (``model/n7_row_rounding.py``) holds 0.993 to 1.007
-       over 20 sizes, but spoiled the weights of other covariances under the diagonal
-       test of step b (up to 0.998 relative error against 0.0041), so it is no fix. Under
-       the row-sum test both err by up to about 0.22 (spec, The update).
-     - ``model/test_model.py``: ``test_j_plus_i_strong_direction_converges`` stays a listed
-       miss (0.94 for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
+       so 5% cannot be held for every size with 12-bit ``Xm``. For ``R = c (J + I)`` from
+       one sample and ``lambda`` of ``c / 100``, the exact inverse, rounded to nearest in 12
+       bits at the same exponent, reads the same 0.938 for ``c = 1000`` (1.000 with 16-bit
+       parts); an estimate within 5% exists only off the nearest rounding (diagonal one LSB
+       up: 0.953), which an update that aims at the inverse and rounds to nearest reaches
+       only by chance. A model experiment that rounds each diagonal after adding its row's
+       rounding errors (``model/n7_row_rounding.py``) holds 0.993 to 1.007 over 20 sizes.
+       It spoiled the weights of other covariances under the diagonal test of step b (up to
+       0.998 relative error against 0.0041) and under the row-sum limit of 2 (0.988 against
+       0.080), but under the present limit of 1.5 it errs by 0.278 at most against the
+       engine's 0.298 (spec, The update). It is not in the RTL.
+     - ``model/test_model.py``, each for ``R = c (J + I)`` from one sample and ``lambda`` of
+       ``c / 100``: ``test_j_plus_i_strong_direction_converges`` stays a listed miss (0.94
+       for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
        ``test_j_plus_i_strong_direction_beyond_format`` (the rounded exact inverse misses 5%
        at ``c = 1000``) with its control ``test_format_check_rejects_wider_mantissa`` (16-bit
        parts: no miss), ``test_j_plus_i_estimate_off_nearest``;
@@ -228,7 +231,8 @@ gave case N7.
 A reading of the implementation against the requirements after its first whole sign-off
 pass (run 19) gave findings I1 to I6 below. The proof of a surviving mutant gave I7 while
 release 1.0 was being signed off. A reading of release 1.1 against the requirements and its
-own documents gave I8 to I11.
+own documents gave I8 to I11, and a test of the scaled warm start through the stream gave
+I12.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +367,20 @@ own documents gave I8 to I11.
        cycles the full slot misses it and is listed as a miss with its cause.
      - ``python3 scripts/slot_cycles.py`` (a listed miss; it fails if the slot meets the
        limit while listed)
+   * - I12
+     - The scaled warm start of I8 kept an eigenvalue of ``T`` at or just below 2 where the
+       row sum of ``Tm`` is tight, as for a user equally strong on every beam
+       (``R = 56 s^2 J + t^2 I``). After a power step of that user, two iterations left ``T``
+       on the user's direction at -0.14, the rounding of ``Xm`` held it at -0.11, and every
+       decision for the user was inverted in the 12 slots that followed.
+     - high
+     - Step b scales the start until ``sigma (L + 16) <= 1536``, so that every eigenvalue of
+       the scaled ``T`` is 1.5 or below (spec, The update), commit 4919e8f. The user's
+       direction settles at 0.79 of its inverse. A start that converges is now scaled more
+       often, and the weights of constant covariances err by 0.077 on average and 0.298 at
+       most after 10 slots, against 0.024 and 0.080.
+     - bench run ``interferer``, which ends with two such power steps, each layer held to
+       the MMSE combiner in the last 10 slots (the case's generator fails on the former
+       model, and the steps' outputs differ from the former RTL's at the first data RE
+       after the step); ``test_power_step_user_direction_within_rounding`` over 162 steps
+       in the model, with its control ``test_power_step_check_rejects_former_scale_rule``

@@ -105,7 +105,8 @@ The engine divides each subband's covariance by the number of DMRS and SRS REs t
 accumulated before it adds ``lambda``. Set ``lambda`` to the noise power of one beam in one RE
 (for example 800 x 256 for noise of 20 LSB RMS in each of I and Q). It does not change with
 the number of DMRS or SRS symbols or with the size of the subband, and neither does the output
-amplitude.
+amplitude, beyond what one LSB of ``Am`` does where the counts are not a power of two apart
+(Specification, The update).
 
 Other bits of beat 0 are ignored. A packet is taken into the shadow registers only when its
 second beat with ``tlast`` is accepted. A packet with a ``tlast`` on its first beat, more than
@@ -189,7 +190,8 @@ A data RE is combined with zero weights, and flagged with ``m_axis_tuser[0] = 1`
 subband has no weights in the current slot, or when it is out of range. A subband has no
 weights from the start of the slot until its columns have been processed, when its columns were missing
 or malformed, or when it had no valid inverse estimate (no update since reset for it). With a
-layer mask of 0 every output is zero and the flag is 0.
+layer mask of 0 every output is zero and the flag is 0, in range or not and with or without
+weights.
 
 Flow control and ordering
 -------------------------

@@ -104,7 +104,7 @@ LSB.
       ``L = max_r sum_c (|Re Tm(r, c)| + |Im Tm(r, c)|)``, the largest row sum over all 16
       columns, and the start is scaled by ``sigma = (s / 8) 2^-j``, the largest of 1, 7/8,
       3/4, 5/8, 1/2, 7/16 and so on (``s`` = 8, 7, 6 or 5, ``j >= 0``) with
-      ``sigma L <= 2048``. If ``sigma`` is below 1, the exponent becomes ``eX - j``, ``Xm`` is
+      ``sigma (L + 16) <= 1536``. If ``sigma`` is below 1, the exponent becomes ``eX - j``, ``Xm`` is
       kept and ``s`` enters in step c, unless ``eX - j`` is below -48, in which case the warm
       start is dropped. A dropped start becomes the scaled identity of step 3. After a drop or
       a scaling, step a is repeated, with no second test.
@@ -117,7 +117,8 @@ LSB.
       largest ``|G(r, c)|max`` over all of these.
    e. Exponent: ``e' = eX + bitlen(M) - 21``, clamped to -48 to 15.
    f. ``Xm'(r, c) = rs(G(r, c), 10 + e' - eX, 12)`` for ``r <= c``. ``X'`` has exponent
-      ``e'``.
+      ``e'``. The diagonal keeps the imaginary part that this rounding gives, and the full
+      matrix takes the diagonal as stored.
 
 5. The result of the second iteration is stored as the subband's inverse estimate, with its
    exponent, and the subband has a valid inverse estimate from then on.
@@ -127,27 +128,35 @@ The exponent ``eX`` is stored as ``eX + 48`` in 6 bits.
 The iteration maps each eigenvalue ``mu`` of ``T`` to ``mu (2 - mu)``, so it converges when
 every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. No eigenvalue
 exceeds the largest absolute row sum of ``T``, and ``|Re| + |Im|`` is at least the modulus of
-an entry, so ``L 2^-10`` bounds every eigenvalue within the rounding of ``Tm``: each part is
-within half an LSB, so a row sum of ``T`` is at most ``L + 16`` LSB, and ``sigma`` brings every
-eigenvalue of the scaled start to at most ``2 + 2^-6``. An eigenvalue that lands above 2 turns
-slightly negative (to about -0.064 after the two iterations), a negative eigenvalue grows away
-from 0 under the iteration, and the test drops such a start only once a diagonal of ``Tm`` goes
-negative. This edge comes from reasoning; no test of the project aims at it. The diagonal of
-``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise eigenvalues of ``A``
+an entry. Each of the 32 parts of a row of ``Tm`` is within half an LSB of ``T``, so a row sum
+of ``T`` is at most ``L + 16`` LSB, and ``sigma`` brings every eigenvalue of the scaled start
+to 1.5 or below. Two iterations then leave a direction that starts between 0.5 and 1.5 at
+0.9375 of its inverse or above. A limit of 2 is not enough. Where the row sum is tight, as
+for a user equally strong on every beam (``R = a J + b I``), the scaled start then keeps an
+eigenvalue at or just below 2, two iterations take that direction to a small fraction of its
+inverse or below 0, and the rounding of ``Xm`` holds it there, since it rests on a few LSBs
+of each entry (see below). On a step of the user's power by 1.2 to 1.7 times (324 steps of
+``model/test_model.py``'s sizes), that limit left two directions inverted after ten constant
+slots and the row sum of ``Xm`` up to 76.6 LSB off the exact inverse, and the present limit
+leaves it within 9.4 LSB. The diagonal of ``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise eigenvalues of ``A``
 move by a factor of 2 or more between slots, so a settled estimate often starts a slot with an
 eigenvalue of ``T`` near 2 while every diagonal stays below 1.5. A negative diagonal shows a
 direction that has already diverged, and a saturated part makes ``L`` too small, so either
 restarts the subband.
 
 The bound is loose. In 16 dimensions, and with ``|Re| + |Im|`` in place of the modulus, ``L``
-can exceed 2048 while every eigenvalue of ``T`` is near 1, and the start is then scaled
-although it converges. The steps of 7/8, 3/4 and 5/8 between the powers of two keep
-``sigma`` above 0.8 of ``2048 / L``. A direction scaled to 5/8 returns to 0.98 of its inverse
-in the two iterations, so where the start is scaled in every slot the estimate settles a few
-percent below the inverse instead of on it. On the weights of the 36 constant covariances of
-``model/n7_row_rounding.py`` (10 slots each) that is an error of 0.024 on average and 0.080
-at most against the exact inverse of ``Am``. Powers of two alone left 0.090 and 0.215, since
-a halved direction returns only to 0.94. The plan's test, a row sum of ``|I - T|`` below 1,
+of a settling estimate is typically 2 to 3.4 while every eigenvalue of ``T`` is near 1, so
+the start is scaled, mostly by 5/8 or 1/2, although it converges. The steps of 7/8, 3/4 and
+5/8 between the powers of two keep ``sigma`` above 0.8 of its limit. A direction scaled to
+1/2 returns only to 0.9375 of its inverse in the two iterations, so where the start is scaled
+in every slot the estimate settles below the inverse instead of on it, and slow directions
+gain less per slot. On the weights of the 36 constant covariances of
+``model/n7_row_rounding.py`` (10 slots each) that is an error of 0.077 on average and 0.298
+at most against the exact inverse of ``Am``, where the limit of 2 gave 0.024 and 0.080.
+Over more slots the estimate of some of these covariances drifts further, under either
+limit: after 20 and 30 slots the largest error is 0.94 and 0.52 (0.19 and 0.95 with the
+limit of 2), and a few of them have an eigenvalue of ``T`` below 0, so the weights of a
+constant covariance are not held within a bound over many slots. The plan's test, a row sum of ``|I - T|`` below 1,
 restarted instead, and at realistic SNR it rejected every warm start (row sums of 1.8 to 2.4
 for a converging estimate), so the estimate never got past two iterations.
 
@@ -192,13 +201,17 @@ and only a 21-bit one gives every count of that scene the same ``Am``
 A direction in which ``X`` is much smaller than its largest eigenvalue still rests on few
 LSBs. Near convergence an iteration moves each entry by the matching entry of
 ``X (I - T)``, and a move below half an LSB is lost in the rounding, so the error of such a
-direction stops at about half an LSB for each entry that it spans. For ``A = c (J + I)`` (one
-direction 17 times the others) the strong direction of ``Xm``, its row sum, is 64 to 128
-LSB and settles within 8 LSB, so ``T`` in that direction lies between about 0.92 and 1.08
-while the weak directions reach 1.00 (``model/test_model.py``, design review N7).
+direction stops at about half an LSB for each entry that it spans. For ``R = c (J + I)`` from
+one sample and ``lambda`` of ``c / 100`` (one direction 17 times the others) the strong
+direction of ``Xm``, its row sum, is 64 to 128 LSB and settles within 8 LSB, so ``T`` in that
+direction lies between about 0.92 and 1.08 while the weak directions reach 1.00
+(``model/test_model.py``, design review N7). Where the exact inverse's row sum on such a
+direction is itself about that rounding, as for ``R = 56 s^2 J + 14 s^2 I`` (about 7 LSB), the
+estimate of the direction is mostly rounding and can come out inverted.
 
-That spread is the format's as much as the iteration's. Every entry of a row of ``J + I``
-rounds alike, so even the exact inverse of ``Am``, scaled to the same exponent and rounded to
+That spread is the format's as much as the iteration's. For ``R = c (J + I)`` from one sample
+and ``lambda`` of ``c / 100``, every entry of a row rounds alike, so even the exact inverse of
+``Am``, scaled to the same exponent and rounded to
 nearest in 12 bits, errs by up to 8 LSB of the row sum: for ``c = 1000`` it reads 0.938 on the
 strong direction, the same as the iteration, 0.969 for ``c = 50000`` and 1.047 for
 ``c = 2^20`` (again the same). With 16-bit parts it reads 1.000 at all three. A 12-bit estimate
@@ -213,10 +226,11 @@ sum errs by half an LSB at most, and every rounding is still to nearest. Over 20
 ``J + I`` it holds the strong direction within 0.007 and the weak ones within 0.007, where
 the engine's rule errs by up to 0.094 on the strong direction. On the weights of 36 random
 covariances (three strong directions and noise, 10 slots each), against the exact inverse of
-their ``Am``, it errs by up to 0.988 (0.087 on average), where the engine's rule errs by
-0.080 at most (0.024 on average): moving a diagonal by the summed errors of its row, often
-several LSB, spoils the directions of ``X`` that rest on few LSBs in other covariances. It is
-therefore no fix, and the engine keeps rounding each part on its own.
+their ``Am``, it errs by up to 0.278 (0.113 on average), where the engine's rule errs by
+0.298 at most (0.077 on average). With the warm-start limit of 2 that step b had before, it
+erred by up to 0.988 against 0.080, and it was set aside for that reason. The engine keeps
+rounding each part on its own. The row rule was not carried into the RTL, and whether it
+should be is open.
 
 Weights
 ~~~~~~~
@@ -730,3 +744,25 @@ The expected outputs of the bench cases ``corners``, ``interferer``, ``latency``
 stimulus. Synthesis gives 90,389 cells and 18,018 registers against 87,290 and 17,445 for
 release 1.1. The layout keeps the outline and meets setup at SS by +17.7 ps and hold at FF by
 +9.6 ps at sign-off (run 42, README).
+
+A fault of the scaled warm start changed step b, the model, ``mmse_norm`` and two bench
+cases:
+
+==========================================================  ====================================
+failing case                                                change
+==========================================================  ====================================
+12 PRBs, 8 layers, a user on every beam over a diagonal     Step b scales the start until
+(``R = 56 s^2 J + t^2 I``). After 11 slots its amplitude    ``sigma (L + 16) <= 1536``, so that
+steps from 250 to 385. ``L`` of the start is tight, so the  every eigenvalue of the scaled ``T``
+scaled start keeps an eigenvalue just below 2, and two      is 1.5 or below (section The
+iterations leave ``T`` on the user's direction at -0.14.    update). The user's direction
+It stays at -0.11 in every later slot, so every decision    settles at 0.79 of its inverse,
+for that user is inverted.                                  within the rounding of ``Xm``.
+==========================================================  ====================================
+
+The normalize unit compares each row sum with 22 limits, ``floor(12288 2^j / s) - 16`` for
+``j`` = 0 to 5, where it had 20. The expected outputs of the bench cases ``corners``,
+``interferer``, ``latency`` and ``slot_marks`` changed, and ``interferer`` gained two such
+power steps, each held to the MMSE combiner in its last 10 slots. Synthesis gives 89,805
+cells and 18,020 registers against 90,389 and 18,018. The apply latency (27 cycles), the
+24-PRB slot (77,195 cycles) and the full slot (442,060 cycles) are unchanged.

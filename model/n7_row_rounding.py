@@ -11,11 +11,11 @@ each row sum of the estimate errs by half an LSB at most. Every rounding is stil
 The script compares both rules on J + I over 20 sizes, on the model tests that judge the
 weights, the warm start and the exponent, and on the weights of 36 random covariances (three
 strong directions and noise, 10 slots each) against the exact inverse of their Am. It exits 0
-when it sees what it was written to show, and 1 otherwise: the row rule holds J + I within 5%
-(strong) and 1% (weak) where the engine's rule misses 5% somewhere, and the row rule's largest
-weight error over the random covariances is more than ten times the engine's, so that the
-row rule is no fix. With the engine's rule put in the place of the row rule, it exits 1, as
-it must."""
+when the row rule holds J + I within 5% (strong) and 1% (weak), where the engine's rule misses
+5% somewhere, and passes the model tests, and 1 otherwise. With the engine's rule put in the
+place of the row rule, it exits 1, as it must. The weights of the random covariances are
+reported for both rules, not judged: with the warm-start limit of 2 the row rule erred by up
+to 0.988 against the engine's 0.080, and with the limit of 1.5 by 0.278 against 0.298."""
 
 import random
 import sys
@@ -112,13 +112,10 @@ def main():
     if rows[0] >= 0.05 or rows[1] >= 0.01 or rows[2]:
         print("n7_row_rounding: FAIL, the row rule misses 5% (strong), 1% (weak) or a model test")
         status = 1
-    if rows[3] <= 10 * engine[3]:
-        print("n7_row_rounding: FAIL, the row rule's weights are not far worse than the engine's")
-        status = 1
     if status == 0:
         print("n7_row_rounding: PASS, the row rule holds 5%% on J + I (%.3f) where the engine's rule "
-              "misses (%.3f), but its weights err by up to %.3f against the engine's %.4f, so it "
-              "is no fix" % (rows[0], engine[0], rows[3], engine[3]))
+              "misses (%.3f); its weights err by up to %.3f against the engine's %.4f"
+              % (rows[0], engine[0], rows[3], engine[3]))
     return status
 
 
