@@ -605,6 +605,54 @@ def test_power_step_check_rejects_former_scale_rule():
     assert misses
 
 
+# Constant covariances over many slots. A stored estimate that is not positive definite has
+# an eigenvalue of T = A X below 0 (same inertia as X, since A is positive definite), which
+# inverts a direction of the weights. The covariances and their setup are those of the weight
+# comparison in n7_row_rounding.py.
+
+def positive_definite(xm):
+    """Cholesky of the Hermitian estimate in floating point; False at a pivot of 0 or below."""
+    factor = [[0j] * BEAMS for _ in range(BEAMS)]
+    for j in range(BEAMS):
+        pivot = xm[j][j][0] - sum(abs(factor[j][k]) ** 2 for k in range(j))
+        if pivot <= 0:
+            return False
+        factor[j][j] = math.sqrt(pivot)
+        for i in range(j + 1, BEAMS):
+            value = complex(*xm[i][j]) - sum(factor[i][k] * factor[j][k].conjugate()
+                                              for k in range(j))
+            factor[i][j] = value / factor[j][j].real
+    return True
+
+
+def test_constant_covariance_estimate_stays_positive_definite(slots=30, seeds=12):
+    failing = []
+    for seed in range(seeds):
+        for noise in (2.0, 6.0, 20.0):
+            rng = random.Random(1000 + seed)
+            upper = random_covariance(rng, 72, noise)
+            lam = int(noise * noise * 2 * 72)
+            start = None
+            for slot in range(1, slots + 1):
+                start = model.update_inverse(upper, 256 * lam, start)
+                if slot >= 10 and not positive_definite(start[0]):
+                    failing.append((seed, noise, slot))
+    print("constant covariances: %d of %d not positive definite in some slot from 10 to %d: %s"
+          % (len({(s, n) for s, n, _ in failing}), 3 * seeds, slots,
+             " ".join("%d/%g@%d" % f for f in failing[:12])))
+    assert not failing, "%d slots with an estimate that is not positive definite" % len(failing)
+
+
+def test_positive_definite_check_rejects_negative_direction():
+    xm = [[(1024 if r == c else 0, 0) for c in range(BEAMS)] for r in range(BEAMS)]
+    assert positive_definite(xm)
+    xm[5][5] = (-1, 0)
+    assert not positive_definite(xm)
+    xm[5][5] = (1024, 0)
+    xm[5][6] = xm[6][5] = (1100, 0)
+    assert not positive_definite(xm)
+
+
 # The exponent of every iteration puts the largest part of X U between 1024 and 2048 before
 # saturation (2048 saturates to 2047, an error below one LSB), at a cold start, a warm start
 # and a restart alike.
@@ -1151,6 +1199,11 @@ LISTED_MISSES = {
         "output power wanders by some tenths of a dB from slot to slot under every rule tried, "
         "so the spread after 20 slots (0.85 dB) is a draw. The spread at 10, 15, 25, 30 and 40 "
         "slots reads 0.44, 0.47, 0.33, 0.24 and 0.15 dB",
+    "test_constant_covariance_estimate_stays_positive_definite":
+        "the strong directions of A rest on one or two LSBs of the 12-bit Xm where the "
+        "covariance's eigenvalues span 28 to 30 dB, and from slot to slot their estimate moves "
+        "by about its own size, so over 20 to 30 slots some cross 0 and that direction of the "
+        "weights is inverted until it grows back or the start is dropped",
 }
 
 
