@@ -188,14 +188,16 @@ subband of a 140-PRB range (48) and a full subband with an extra SRS symbol (144
 output are the same bit for bit, as long as ``eP`` is above 0 in all three. For other counts
 the rounding of ``q`` can move entries of ``Am`` by one LSB, and the outputs then differ by
 what one LSB of ``Am`` does to the inverse. In the scene of ``model/test_model.py`` (a
-covariance of rank 6 of 16, from six noisy samples repeated) that is 0.12 dB of output
-power for 72, 42, 30, 66 and 36 samples after 6 slots, and 0.20 dB after 20 slots, where the
-estimate for 72 samples has settled (77.95 dB) and the one for 66 samples, whose ``Am``
-differs by one LSB in some entries, reads 77.76 dB. The inverse of such a covariance is
-badly conditioned, and the 12-bit estimate of it settles differently, so the spread depends
-on which entries the LSB moves. It comes from one LSB of ``Am``, not from the count as such:
-in the model, a 16-bit reciprocal moves other entries and leaves 1.37 dB (30 and 66 samples),
-and only a 21-bit one gives every count of that scene the same ``Am``
+covariance of rank 6 of 16, from six noisy samples repeated) that is 0.03 dB of output
+power for 72, 42, 30, 66 and 36 samples after 6 slots, and 0.85 dB after 20 slots, where the
+estimate for 72 samples reads 78.02 dB and the one for 66 samples, whose ``Am`` differs by one
+LSB in some entries, reads 77.17 dB. The inverse of such a covariance is badly conditioned,
+and the 12-bit estimate of it does not settle: the output power of one count wanders by
+tenths of a dB from slot to slot, so the spread depends on the slot and on which entries the
+LSB moves (0.44, 0.47, 0.33, 0.24 and 0.15 dB after 10, 15, 25, 30 and 40 slots). It comes
+from one LSB of ``Am``, not from the count as such: in the model, a 16-bit reciprocal moves
+other entries and leaves 0.77 dB after 20 slots (30 samples against the rest), and only a
+21-bit one gives every count of that scene the same ``Am``
 (``test_amplitude_spread_against_reciprocal_width``). The RTL keeps the 11-bit reciprocal.
 
 A direction in which ``X`` is much smaller than its largest eigenvalue still rests on few
