@@ -1198,7 +1198,7 @@ LISTED_MISSES = {
         "N6: on this rank-6 covariance the strong directions of Xm rest on few LSBs and the "
         "output power wanders by some tenths of a dB from slot to slot under every rule tried, "
         "so the spread after 20 slots (0.85 dB) is a draw. The spread at 10, 15, 25, 30 and 40 "
-        "slots reads 0.44, 0.47, 0.33, 0.24 and 0.15 dB",
+        "slots reads 0.44, 0.47, 0.33, 0.24 and 0.15 dB (n6_slot_spread.py)",
     "test_constant_covariance_estimate_stays_positive_definite":
         "the strong directions of A rest on one or two LSBs of the 12-bit Xm where the "
         "covariance's eigenvalues span 28 to 30 dB, and from slot to slot their estimate moves "
