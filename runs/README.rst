@@ -50,6 +50,8 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 40   none (i)                            sign-off record  +17.7       0           +9.6       n/r         n/r        90,389 synth cells
 41   none (i)                            whole sign-off   n/r         n/r         n/r        n/r         0 (h)      layout of 40
 42   `42-head-signoff.rst`_              whole sign-off   +17.7       0           +9.6       n/r         0 (h)      rebuild of 40
+43   `44-warm-start-limit-signoff.rst`_  whole sign-off   +13.6       0           +9.5       n/r         0 (j)      89,799 synth cells
+44   `44-warm-start-limit-signoff.rst`_  whole sign-off   +13.6       0           +9.5       n/r         0 (h)      layout of 43
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -81,7 +83,11 @@ that was then replaced, and their builds, logs and records were lost. Run 40 lai
 of the scaled warm start and back-to-back accumulation passes with ``scan_en`` timed in shift
 mode; its figures are ``signoff.csv`` as commit 74170d4 records them. Run 41 ran ``make
 signoff`` in a fresh clone of commit e2f1a2b and gave SIGNOFF PASS. Run 42 signed off the same
-design again from a fresh clone on another machine, and its figures equal run 40's.
+design again from a fresh clone on another machine, and its figures equal run 40's. (j) Run 43
+laid out the warm-start limit of 1.5 at commit d603c9e; its sign-off passed the default DRC
+draw and failed only the rebuilt check, since ``views/`` still held run 42's Liberty views,
+and it was stopped after its sign-off. Run 44 signed off the same design at commit 3aab645,
+which commits the views of that layout, and rebuilt it exactly.
 
 .. _01-grid-m8-over-rows.rst: 01-grid-m8-over-rows.rst
 .. _02-first-placement.rst: 02-first-placement.rst
@@ -122,3 +128,4 @@ design again from a fresh clone on another machine, and its figures equal run 40
 .. _38-head-signoff.rst: 38-head-signoff.rst
 .. _39-head-signoff.rst: 39-head-signoff.rst
 .. _42-head-signoff.rst: 42-head-signoff.rst
+.. _44-warm-start-limit-signoff.rst: 44-warm-start-limit-signoff.rst
