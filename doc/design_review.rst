@@ -275,8 +275,8 @@ I12.
        pitch, VDD and VSS alternating (Integration, Power). The macro's grid stacks every
        SRAM pin to each M9 strap of its net, lays M8 on every rail, and widens M9 to 2.0 um.
      - sign-off's ir check with the bumps as its sources (``scripts/feed_points.py``);
-       run 42: 1.43% on VDD and 1.53% on VSS, which leaves at least 1.47% to the chip;
-       ``make ir-feeds`` on run 42's build: 4.7% to 14.9% when fed at the strap ends only
+       run 44: 1.25% on VDD and 1.34% on VSS, which leaves at least 1.66% to the chip;
+       ``make ir-feeds`` on run 44's build: 4.6% to 14.5% when fed at the strap ends only
        or from pads at two or three times the pitch
    * - I4
      - Clock note reversed: the port budgets count from the registers' mean arrival, 363 ps

@@ -135,30 +135,34 @@ to 1.5 or below. Two iterations then leave a direction that starts between 0.5 a
 for a user equally strong on every beam (``R = a J + b I``), the scaled start then keeps an
 eigenvalue at or just below 2, two iterations take that direction to a small fraction of its
 inverse or below 0, and the rounding of ``Xm`` holds it there, since it rests on a few LSBs
-of each entry (see below). On a step of the user's power by 1.2 to 1.7 times (324 steps of
-``model/test_model.py``'s sizes), that limit left two directions inverted after ten constant
-slots and the row sum of ``Xm`` up to 76.6 LSB off the exact inverse, and the present limit
-leaves it within 9.4 LSB. The diagonal of ``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise eigenvalues of ``A``
-move by a factor of 2 or more between slots, so a settled estimate often starts a slot with an
+of each entry (see below). Over the 162 power steps of ``model/test_model.py`` (the user 1.2
+to 1.7 times stronger after the step, ten constant slots after it), that limit left two
+directions inverted and the row sum of ``Xm`` up to 75.4 LSB off the exact inverse, and the
+present limit leaves every one within 8.93 LSB and at 0.664 of its inverse or above. The
+diagonal of ``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise
+eigenvalues of ``A`` move by a factor of 2 or more between slots, so a settled estimate often starts a slot with an
 eigenvalue of ``T`` near 2 while every diagonal stays below 1.5. A negative diagonal shows a
 direction that has already diverged, and a saturated part makes ``L`` too small, so either
 restarts the subband.
 
 The bound is loose. In 16 dimensions, and with ``|Re| + |Im|`` in place of the modulus, ``L``
-of a settling estimate is typically 2 to 3.4 while every eigenvalue of ``T`` is near 1, so
-the start is scaled, mostly by 5/8 or 1/2, although it converges. The steps of 7/8, 3/4 and
+of a settling estimate is often 2 or more while every eigenvalue of ``T`` is near 1, so the
+start is scaled in most slots although it converges. The steps of 7/8, 3/4 and
 5/8 between the powers of two keep ``sigma`` above 0.8 of its limit. A direction scaled to
 1/2 returns only to 0.9375 of its inverse in the two iterations, so where the start is scaled
 in every slot the estimate settles below the inverse instead of on it, and slow directions
 gain less per slot. On the weights of the 36 constant covariances of
 ``model/n7_row_rounding.py`` (10 slots each) that is an error of 0.077 on average and 0.298
 at most against the exact inverse of ``Am``, where the limit of 2 gave 0.024 and 0.080.
-Over more slots the estimate of some of these covariances drifts further, under either
-limit: after 20 and 30 slots the largest error is 0.94 and 0.52 (0.19 and 0.95 with the
-limit of 2), and a few of them have an eigenvalue of ``T`` below 0, so the weights of a
-constant covariance are not held within a bound over many slots. The plan's test, a row sum of ``|I - T|`` below 1,
-restarted instead, and at realistic SNR it rejected every warm start (row sums of 1.8 to 2.4
-for a converging estimate), so the estimate never got past two iterations.
+Over more slots the estimate of some of these covariances does not stay positive definite,
+under either limit: in 5 of the 36 (4 with the limit of 2) an eigenvalue of ``T`` falls below
+0 in some slot from 10 to 30, and that direction of the weights is inverted until it grows
+back (``test_constant_covariance_estimate_stays_positive_definite``, a listed miss). Their
+eigenvalues span 26 to 30 dB, so the strong directions of ``A`` rest on one or two LSBs of
+``Xm`` and move by about their own size from slot to slot. The plan's test, a row sum of
+``|I - T|`` below 1, restarted instead, and at realistic SNR it rejected every warm start
+(row sums of 1.8 to 2.4 for a converging estimate), so the estimate never got past two
+iterations.
 
 Unless ``e'`` is clamped, step e puts the largest part of ``Xm'`` between 1,024 and 2,047,
 whatever the growth of the iteration. Step d takes ``M`` over the entries that the lanes form
@@ -194,7 +198,8 @@ estimate for 72 samples reads 78.02 dB and the one for 66 samples, whose ``Am`` 
 LSB in some entries, reads 77.17 dB. The inverse of such a covariance is badly conditioned,
 and the 12-bit estimate of it does not settle: the output power of one count wanders by
 tenths of a dB from slot to slot, so the spread depends on the slot and on which entries the
-LSB moves (0.44, 0.47, 0.33, 0.24 and 0.15 dB after 10, 15, 25, 30 and 40 slots). It comes
+LSB moves (0.44, 0.47, 0.85, 0.33, 0.24 and 0.15 dB after 10, 15, 20, 25, 30 and 40 slots,
+``model/n6_slot_spread.py``). It comes
 from one LSB of ``Am``, not from the count as such: in the model, a 16-bit reciprocal moves
 other entries and leaves 0.77 dB after 20 slots (30 samples against the rest), and only a
 21-bit one gives every count of that scene the same ``Am``
@@ -353,8 +358,8 @@ In the first ``T`` of a warm start the normalize unit also forms ``L`` for step 
 group 0 pass gives the left half of each row and the group 1 pass the right half, so the unit
 keeps the 16 half-row sums of group 0 in a shift register and adds each to the other half of
 its row as it arrives. ``L`` is therefore the exact largest row sum. Each row sum is
-compared with the 20 limits ``2048 / sigma`` from ``sigma = 1`` down to ``5 / 128``, and the
-highest limit that any row exceeds gives ``j`` and ``s``. They are ready one cycle before the
+compared with the 22 limits ``floor(1536 / sigma) - 16`` from ``sigma = 1`` down to
+``7 / 256``, and the highest limit that any row exceeds gives ``j`` and ``s``. They are ready one cycle before the
 sequencer reads them at the end of the drain of the group 1 pass, so the row sums add no
 cycles to the update. The sequencer passes ``s`` with the repeated ``T``, whose ``U`` words the
 normalize unit then forms with it.
@@ -577,8 +582,9 @@ fixed from then on in the floorplan script (``flow/outline.tcl``):
 
 The outline of the RTL freeze had rounded the side up in 5.4 um steps to 253.8 um, which
 started at 46.6% with the netlist of that time. The RTL of the scaled warm start and the
-back-to-back accumulation passes has 14,369.5 um2 of standard cells, so the same outline
-starts at 48.86% (run 42). The sign-off configuration holds the core
+back-to-back accumulation passes with the warm-start limit of 1.5 has 14,334.6 um2 of
+standard cells, so the same outline starts at 48.80% (run 44). The sign-off configuration
+holds the core
 and die areas (64,140.6 and 66,347.5 um2) as goals, so that a change of outline fails it.
 
 ===============  ===================  ===========  =====================================
@@ -767,4 +773,6 @@ The normalize unit compares each row sum with 22 limits, ``floor(12288 2^j / s) 
 ``interferer``, ``latency`` and ``slot_marks`` changed, and ``interferer`` gained two such
 power steps, each held to the MMSE combiner in its last 10 slots. Synthesis gives 89,805
 cells and 18,020 registers against 90,389 and 18,018. The apply latency (27 cycles), the
-24-PRB slot (77,195 cycles) and the full slot (442,060 cycles) are unchanged.
+24-PRB slot (77,195 cycles) and the full slot (442,060 cycles) are unchanged. The layout keeps
+the outline and meets setup at SS by +13.6 ps and hold at FF by +9.5 ps at sign-off (run 44,
+README).
