@@ -21,8 +21,9 @@ in `runs/44/congestion.png`.
 design from RTL to GDS, wrote every hand-off view, ran the whole sign-off with the release bars
 in modes func and shift at every corner, and ran the project's own checks. The verdict is
 **SIGNOFF PASS**, with nothing on either pending list. Every own check passed; the full slot
-passed as a listed miss (Open). The commits after 3aab645 change documents and the model's
-tests (a listed miss on constant covariances, Open), which `make signoff` does not run.
+passed as a listed miss (Open). The commits after 3aab645 change documents, the model's tests
+(a listed miss on constant covariances, Open) and a model script
+(`model/n6_slot_spread.py`), none of which `make signoff` runs.
 
 Against release 1.1 (commit 0bf9241, run 33), the head changes the RTL, the model and the
 shift-mode constraints for four faults of release 1.1 and one of the scaled warm start that
@@ -141,9 +142,9 @@ Open:
 - The starting utilization is 48.80% with the current RTL on the outline fixed at 48.00% for
   the netlist of the RTL with the review fixes; the outline stays fixed after the RTL freeze.
 
-Continuous integration (`bash .ci/run`) passed at commit 9a6be7d in a fresh clone with an
-empty HOME, 10 of 10 steps in 35 minutes beside the post-sign-off steps of run 44, on the
-machine of run 44; the commits after it change documents only.
+Continuous integration (`bash .ci/run`) passed at commit 7963931 in a fresh clone with an
+empty HOME, 10 of 10 steps from 01:51 to 02:08, on the machine of run 44; the commit after it
+changes the README only. It had passed at 9a6be7d as well (35 minutes, beside run 44).
 
 ## Release 1.1
 
