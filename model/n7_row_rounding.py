@@ -17,7 +17,6 @@ place of the row rule, it exits 1, as it must. The weights of the random covaria
 reported for both rules, not judged: with the warm-start limit of 2 the row rule erred by up
 to 0.988 against the engine's 0.080, and with the limit of 1.5 by 0.278 against 0.298."""
 
-import random
 import sys
 
 import mmse_model as model
@@ -48,24 +47,20 @@ def weight_errors(rounding, seeds=12):
     """For each random covariance, the largest relative error of the weights of 4 random
     layers against the exact inverse of its Am."""
     errors = []
-    for seed in range(seeds):
-        for noise in (2.0, 6.0, 20.0):
-            rng = random.Random(1000 + seed)
-            upper = test_model.random_covariance(rng, 72, noise)
-            lam = int(noise * noise * 2 * 72)
-            columns = {l: [(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in range(BEAMS)]
-                       for l in range(4)}
-            trace = {}
-            start = None
-            for _ in range(10):
-                start = model.update_inverse(upper, 256 * lam, start, trace, rounding=rounding)
-            am = [[complex(v[0], v[1]) for v in row] for row in trace["am"]]
-            inverse = test_model.float_inverse(am)
-            reference = test_model.reference_weights(columns, inverse, list(columns),
-                                                     2.0 ** -trace["e_a"])
-            xm, e_x = start
-            wm, e_w, _ = model.compute_weights(columns, xm, e_x, list(columns))
-            errors.append(test_model.weights_error(wm, e_w, reference, list(columns))[0])
+    for rng, _, upper, lam in test_model.constant_covariances(seeds):
+        columns = {l: [(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in range(BEAMS)]
+                   for l in range(4)}
+        trace = {}
+        start = None
+        for _ in range(10):
+            start = model.update_inverse(upper, 256 * lam, start, trace, rounding=rounding)
+        am = [[complex(v[0], v[1]) for v in row] for row in trace["am"]]
+        inverse = test_model.float_inverse(am)
+        reference = test_model.reference_weights(columns, inverse, list(columns),
+                                                 2.0 ** -trace["e_a"])
+        xm, e_x = start
+        wm, e_w, _ = model.compute_weights(columns, xm, e_x, list(columns))
+        errors.append(test_model.weights_error(wm, e_w, reference, list(columns))[0])
     return errors
 
 

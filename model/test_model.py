@@ -607,8 +607,17 @@ def test_power_step_check_rejects_former_scale_rule():
 
 # Constant covariances over many slots. A stored estimate that is not positive definite has
 # an eigenvalue of T = A X below 0 (same inertia as X, since A is positive definite), which
-# inverts a direction of the weights. The covariances and their setup are those of the weight
-# comparison in n7_row_rounding.py.
+# inverts a direction of the weights. n7_row_rounding.py compares weights on the same set.
+
+def constant_covariances(seeds=12):
+    """36 covariances of three strong directions and noise, as (rng, noise, upper, lambda).
+    The generator rng is handed on so that a caller may draw more from it."""
+    for seed in range(seeds):
+        for noise in (2.0, 6.0, 20.0):
+            rng = random.Random(1000 + seed)
+            upper = random_covariance(rng, 72, noise)
+            yield rng, noise, upper, int(noise * noise * 2 * 72)
+
 
 def positive_definite(xm):
     """Cholesky of the Hermitian estimate in floating point; False at a pivot of 0 or below."""
@@ -627,16 +636,12 @@ def positive_definite(xm):
 
 def test_constant_covariance_estimate_stays_positive_definite(slots=30, seeds=12):
     failing = []
-    for seed in range(seeds):
-        for noise in (2.0, 6.0, 20.0):
-            rng = random.Random(1000 + seed)
-            upper = random_covariance(rng, 72, noise)
-            lam = int(noise * noise * 2 * 72)
-            start = None
-            for slot in range(1, slots + 1):
-                start = model.update_inverse(upper, 256 * lam, start)
-                if slot >= 10 and not positive_definite(start[0]):
-                    failing.append((seed, noise, slot))
+    for index, (_, noise, upper, lam) in enumerate(constant_covariances(seeds)):
+        start = None
+        for slot in range(1, slots + 1):
+            start = model.update_inverse(upper, 256 * lam, start)
+            if slot >= 10 and not positive_definite(start[0]):
+                failing.append((index // 3, noise, slot))
     print("constant covariances: %d of %d not positive definite in some slot from 10 to %d: %s"
           % (len({(s, n) for s, n, _ in failing}), 3 * seeds, slots,
              " ".join("%d/%g@%d" % f for f in failing[:12])))
