@@ -142,9 +142,9 @@ Open:
 - The starting utilization is 48.80% with the current RTL on the outline fixed at 48.00% for
   the netlist of the RTL with the review fixes; the outline stays fixed after the RTL freeze.
 
-Continuous integration (`bash .ci/run`) passed at commit 7963931 in a fresh clone with an
-empty HOME, 10 of 10 steps from 01:51 to 02:08, on the machine of run 44; the commit after it
-changes the README only. It had passed at 9a6be7d as well (35 minutes, beside run 44).
+Continuous integration (`bash .ci/run`) passed at commit 14136e1 in a fresh clone with an
+empty HOME, 10 of 10 steps in 17 minutes on the machine of run 44; the commit after it
+changes the README only. It had passed at 7963931 and 9a6be7d as well.
 
 ## Release 1.1
 
