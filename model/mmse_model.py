@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from math import isqrt
 
 BEAMS = 16
 LAYERS = 8
@@ -215,6 +216,11 @@ def next_exponent(e_x, xm, largest):
     return min(max(e_x + bitlen(largest) - 21, EXPONENT_LOW), EXPONENT_HIGH)
 
 
+# Width of Tm, 10 fractional bits
+T_WIDTH = 16
+T_TOP = (1 << (T_WIDTH - 1)) - 1
+
+
 def product_t(am, xm, e_a, e_x):
     shift = -(e_a + e_x + 10)
     tm = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
@@ -228,7 +234,7 @@ def product_t(am, xm, e_a, e_x):
                 x = xm[m][c]
                 re += a[0] * x[0] - a[1] * x[1]
                 im += a[0] * x[1] + a[1] * x[0]
-            tm[r][c] = (rs(re, shift, 12), rs(im, shift, 12))
+            tm[r][c] = (rs(re, shift, T_WIDTH), rs(im, shift, T_WIDTH))
     return tm
 
 
@@ -238,33 +244,73 @@ def diagonal_range(tm):
 
 
 def failing_rows(tm):
-    """Rows of Tm with a negative diagonal or a saturated part, which drop a warm start."""
+    """Rows of Tm with a saturated part, which drop a warm start."""
     return [r for r in range(BEAMS)
-            if tm[r][r][0] < 0 or any(v in (-2048, 2047) for value in tm[r] for v in value)]
+            if any(v in (-T_TOP - 1, T_TOP) for value in tm[r] for v in value)]
 
 
-def row_bound(tm):
-    """Largest absolute row sum of Tm, with |I| + |Q| for the modulus."""
-    return max(sum(abs(value[0]) + abs(value[1]) for value in row) for row in tm)
+def trace_sums(tm):
+    """tr T and tr T^2 of Tm, and the sum of |I| + |Q| over all its parts."""
+    first = sum(tm[r][r][0] for r in range(BEAMS))
+    second = 0
+    total = 0
+    for r in range(BEAMS):
+        for c in range(BEAMS):
+            a = tm[r][c]
+            b = tm[c][r]
+            second += a[0] * b[0] - a[1] * b[1]
+            total += abs(a[0]) + abs(a[1])
+    return first, second, total
+
+
+# ceil(16 sqrt(15 m)) for m = 0 to 256
+ROOT_TABLE = [0] + [isqrt(3840 * m - 1) + 1 for m in range(1, 257)]
+
+
+def root_up(value):
+    """(r, h) with sqrt(15 value) <= r 2^h / 16, from the eight leading bits of value."""
+    value = max(value, 0)
+    shift = max(0, bitlen(value) - 8)
+    shift += shift & 1
+    return ROOT_TABLE[(value >> shift) + (1 if shift else 0)], shift // 2
+
+
+def trace_bound(tm):
+    """256 times an upper bound on the largest eigenvalue of T, from tr T and tr T^2 of Tm.
+
+    With t1 = tr Tm (units 2^-10), t2 = tr Tm^2 (units 2^-20) and S the sum of |I| + |Q| over
+    Tm, W = 16 t2 - t1^2 + 24 S + 16 |t1| + 2048 covers the rounding of Tm, and the bound is
+    16 (t1 + 8) + 16 sqrt(15 W)."""
+    first, second, total = trace_sums(tm)
+    spread = 16 * second - first * first + 24 * total + 16 * abs(first) + 2048
+    root, half = root_up(spread)
+    return 16 * (first + 8) + (root << half)
 
 
 # Scales s / 8 of a kept warm start, from the largest down
 SCALES = (8, 7, 6, 5)
+SCALE_LEVELS = 22
 
-# Largest eigenvalue of a scaled start, 1.5 in units of 2^-10, and the rounding of a row of Tm
+# Largest eigenvalue of a scaled start, 1.5 in units of 2^-10
 SCALE_TARGET = 1536
-ROW_ROUNDING = 16
+
+
+def scale_limit(level):
+    """256 times 1.5 / sigma, rounded down, for sigma = (s / 8) 2^-j of the level."""
+    drop, scale = divmod(level, 4)
+    return (256 * SCALE_TARGET * 8 << drop) // SCALES[scale]
 
 
 def warm_start_scale(tm):
-    """Largest (s / 8) 2^-j with (L + 16) times it at most 1.5, as (j, s)."""
-    bound = row_bound(tm) + ROW_ROUNDING
-    drop = 0
-    while True:
-        for scale in SCALES:
-            if bound * scale <= (SCALE_TARGET << drop) * 8:
-                return drop, scale
-        drop += 1
+    """Largest (s / 8) 2^-j that takes the trace bound of T to 1.5, as (j, s), or None where
+    none does or where tr Tm is 0 or below, which no positive definite X gives."""
+    if trace_sums(tm)[0] <= 0:
+        return None
+    bound = trace_bound(tm)
+    for level in range(SCALE_LEVELS):
+        if bound <= scale_limit(level):
+            return level // 4, SCALES[level % 4]
+    return None
 
 
 def form_u(tm, scale):
@@ -317,6 +363,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
     else:
         xm, e_x = cold_start(s_sum, fraction)
     restart = False
+    bound = None
     diagonal = None
     failing = []
     drop = 0
@@ -330,8 +377,10 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
         if k == 0 and warm:
             diagonal = diagonal_range(tm)
             failing = failing_rows(tm)
-            drop, scale = (0, 8) if failing else warm_start_scale(tm)
-            if failing or e_x - drop < EXPONENT_LOW:
+            bound = None if failing else trace_bound(tm)
+            chosen = None if failing else warm_start_scale(tm)
+            drop, scale = chosen if chosen else (0, 8)
+            if chosen is None or e_x - drop < EXPONENT_LOW:
                 restart = True
                 scale = 8
                 xm, e_x = cold_start(s_sum, fraction)
@@ -365,7 +414,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
 
     if trace is not None:
         trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart,
-                     diagonal=diagonal, failing=failing, drop=drop, scale=scale, e_x_start=e_x_start, e_x=e_x,
+                     diagonal=diagonal, failing=failing, bound=bound, drop=drop, scale=scale, e_x_start=e_x_start, e_x=e_x,
                      scales=scales, peaks=peaks, am=am)
     return xm, e_x
 

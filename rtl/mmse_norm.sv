@@ -109,83 +109,81 @@ module mmse_norm
     end
   end
 
-  // Form U = 2 sigma I - sigma^2 T with sigma = s / 8, and find a warm start with a negative
-  // diagonal of T. Outside the scaled pass s is 8, which gives 2I - T exactly.
+  // Form U = 2 sigma I - sigma^2 T with sigma = s / 8. Outside the scaled pass s is 8, which
+  // gives 2I - T exactly. T has 16 bits here, so U saturates at both ends.
   logic [255:0] um_word;
-  logic         diagonal_bad;
 
   always_comb begin
-    logic signed [13:0] t_re;
-    logic signed [13:0] t_im;
-    logic signed [19:0] square_re;
-    logic signed [19:0] square_im;
-    logic signed [19:0] diagonal;
-    logic signed [19:0] scaled_re;
-    logic signed [19:0] scaled_im;
-    logic signed [13:0] u_re;
-    logic signed [13:0] u_im;
+    logic signed [15:0] t_re;
+    logic signed [15:0] t_im;
+    logic signed [22:0] square_re;
+    logic signed [22:0] square_im;
+    logic signed [22:0] diagonal;
+    logic signed [23:0] scaled_re;
+    logic signed [23:0] scaled_im;
+    logic signed [17:0] u_re;
+    logic signed [17:0] u_im;
     logic               on_diagonal;
     um_word = '0;
-    diagonal_bad = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
-      t_re = 14'(signed'(rounded[2*lane][11:0]));
-      t_im = 14'(signed'(rounded[2*lane+1][11:0]));
+      t_re = rounded[2*lane][15:0];
+      t_im = rounded[2*lane+1][15:0];
       on_diagonal = {ctx_r2.group, 3'(lane)} == ctx_r2.row;
 
       // Multiply T by s^2 = 64, 49, 36 or 25
       case (ctx_r2.scale)
         2'd0: begin
-          square_re = 20'(t_re) <<< 6;
-          square_im = 20'(t_im) <<< 6;
-          diagonal = 20'sd131072;
+          square_re = 23'(t_re) <<< 6;
+          square_im = 23'(t_im) <<< 6;
+          diagonal = 23'sd131072;
         end
         2'd1: begin
-          square_re = (20'(t_re) <<< 5) + (20'(t_re) <<< 4) + 20'(t_re);
-          square_im = (20'(t_im) <<< 5) + (20'(t_im) <<< 4) + 20'(t_im);
-          diagonal = 20'sd114688;
+          square_re = (23'(t_re) <<< 5) + (23'(t_re) <<< 4) + 23'(t_re);
+          square_im = (23'(t_im) <<< 5) + (23'(t_im) <<< 4) + 23'(t_im);
+          diagonal = 23'sd114688;
         end
         2'd2: begin
-          square_re = (20'(t_re) <<< 5) + (20'(t_re) <<< 2);
-          square_im = (20'(t_im) <<< 5) + (20'(t_im) <<< 2);
-          diagonal = 20'sd98304;
+          square_re = (23'(t_re) <<< 5) + (23'(t_re) <<< 2);
+          square_im = (23'(t_im) <<< 5) + (23'(t_im) <<< 2);
+          diagonal = 23'sd98304;
         end
         default: begin
-          square_re = (20'(t_re) <<< 4) + (20'(t_re) <<< 3) + 20'(t_re);
-          square_im = (20'(t_im) <<< 4) + (20'(t_im) <<< 3) + 20'(t_im);
-          diagonal = 20'sd81920;
+          square_re = (23'(t_re) <<< 4) + (23'(t_re) <<< 3) + 23'(t_re);
+          square_im = (23'(t_im) <<< 4) + (23'(t_im) <<< 3) + 23'(t_im);
+          diagonal = 23'sd81920;
         end
       endcase
 
-      // Round off six bits, ties to even, and saturate above
-      scaled_re = (on_diagonal ? diagonal : 20'sd0) - square_re + 20'sd32;
-      scaled_im = 20'sd32 - square_im;
-      u_re = scaled_re[19:6];
-      u_im = scaled_im[19:6];
+      // Round off six bits, ties to even, and saturate
+      scaled_re = (on_diagonal ? 24'(diagonal) : 24'sd0) - 24'(square_re) + 24'sd32;
+      scaled_im = 24'sd32 - 24'(square_im);
+      u_re = scaled_re[23:6];
+      u_im = scaled_im[23:6];
       if (scaled_re[5:0] == 6'd0) begin
         u_re[0] = 1'b0;
       end
       if (scaled_im[5:0] == 6'd0) begin
         u_im[0] = 1'b0;
       end
-      if (u_re > 14'sd2047) begin
-        u_re = 14'sd2047;
+      if (u_re > 18'sd2047) begin
+        u_re = 18'sd2047;
+      end else if (u_re < -18'sd2048) begin
+        u_re = -18'sd2048;
       end
-      if (u_im > 14'sd2047) begin
-        u_im = 14'sd2047;
+      if (u_im > 18'sd2047) begin
+        u_im = 18'sd2047;
+      end else if (u_im < -18'sd2048) begin
+        u_im = -18'sd2048;
       end
       um_word[24*lane +: 24] = {u_im[11:0], u_re[11:0]};
-      if (on_diagonal & (t_re < 14'sd0)) begin
-        diagonal_bad = 1'b1;
-      end
     end
   end
 
-  // Copy the magnitudes of T for the row sums. A negative part is kept as its complement
-  // and its sign bit is added back in the sums, which keeps the negation out of the path.
-  // The copy also keeps the extra load off the rounding registers.
+  // Copy the magnitudes of T for the sum S of |I| + |Q|. A negative part is kept as its
+  // complement and its sign bit is added back in the sum, which keeps the negation out of
+  // the path. The copy also keeps the extra load off the rounding registers.
   logic        copy_valid;
-  logic        copy_group;
-  logic [10:0] copy_magnitude [16];
+  logic [14:0] copy_magnitude [16];
   logic [15:0] copy_sign;
 
   always_ff @(posedge clk) begin
@@ -197,21 +195,21 @@ module mmse_norm
   end
 
   always_ff @(posedge clk) begin
-    copy_group <= ctx_r2.group;
     for (int part = 0; part < 16; part++) begin
-      copy_magnitude[part] <= rounded[part][10:0] ^ {11{rounded[part][11]}};
-      copy_sign[part] <= rounded[part][11];
+      copy_magnitude[part] <= rounded[part][14:0] ^ {15{rounded[part][15]}};
+      copy_sign[part] <= rounded[part][15];
     end
   end
 
-  // Find a saturated part, after which the row sums cannot be trusted. Both 2047 and -2048
-  // leave a complement of 2047.
+  // Find a saturated part, which drops the warm start. Both 32767 and -32768 leave a
+  // complement of 32767.
   logic part_saturated;
+  logic saturated_seen;
 
   always_comb begin
     part_saturated = 1'b0;
     for (int part = 0; part < 16; part++) begin
-      if (copy_magnitude[part] == 11'h7ff) begin
+      if (copy_magnitude[part] == 15'h7fff) begin
         part_saturated = 1'b1;
       end
     end
@@ -219,107 +217,220 @@ module mmse_norm
 
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
-      test_fail <= 1'b0;
-    end else if ((is_um & ctx_r2.test & diagonal_bad) | (copy_valid & part_saturated)) begin
-      test_fail <= 1'b1;
+      saturated_seen <= 1'b0;
+    end else if (copy_valid & part_saturated) begin
+      saturated_seen <= 1'b1;
     end
   end
 
-  // Sum |I| + |Q| over each half row of T
-  logic [12:0] quad_sum [4];
-  logic        quad_valid;
-  logic        quad_group;
-  logic [12:0] quad_sum_q [4];
-  logic        half_valid;
-  logic        half_group;
-  logic [14:0] half_sum;
-
-  always_comb begin
-    for (int quad = 0; quad < 4; quad++) begin
-      quad_sum[quad] = 13'd0;
-      for (int index = 0; index < 4; index++) begin
-        quad_sum[quad] = quad_sum[quad] + 13'(copy_magnitude[4*quad+index])
-                         + 13'(copy_sign[4*quad+index]);
-      end
-    end
-  end
+  // Keep the rows of T that later rows pair with for tr T^2. Bank A holds rows 0 to 7 of the
+  // group 0 pass, then rows 8 to 15 of the group 1 pass. Bank B holds rows 8 to 15 of the
+  // group 0 pass for rows 0 to 7 of the group 1 pass.
+  logic [31:0] bank_a [8][8];
+  logic [31:0] bank_b [8][8];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      quad_valid <= 1'b0;
-      half_valid <= 1'b0;
-    end else begin
-      quad_valid <= copy_valid;
-      half_valid <= quad_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    quad_group <= copy_group;
-    quad_sum_q <= quad_sum;
-    half_group <= quad_group;
-    half_sum <= 15'(quad_sum_q[0]) + 15'(quad_sum_q[1]) + 15'(quad_sum_q[2]) + 15'(quad_sum_q[3]);
-  end
-
-  // Join the two halves of each row. Both groups stream rows 0 to 15 in order, so the half
-  // of row r from group 0 leaves the sixteen-entry shift register as row r of group 1 arrives.
-  logic [14:0] half_delay [16];
-  logic [15:0] row_sum;
-
-  always_ff @(posedge clk) begin
-    if (half_valid) begin
-      half_delay[0] <= half_sum;
-      for (int entry = 1; entry < 16; entry++) begin
-        half_delay[entry] <= half_delay[entry-1];
-      end
-    end
-  end
-
-  assign row_sum = 16'(half_sum) + (half_group ? 16'(half_delay[15]) : 16'd0);
-
-  // Mark the row sums L above 1536 / sigma - 16 for sigma = (s / 8) 2^-j, s = 8, 7, 6, 5 and
-  // j = 0 to 5, from the largest sigma down. The 16 LSB cover the rounding of the row's 32
-  // parts, so the scaled start keeps every eigenvalue of T at 1.5 or below. Unsaturated
-  // parts keep L at 65,504 or below, which the limit of j = 5 and s = 6 covers. A half row
-  // of group 0 never exceeds its own row, so it may set a mark as well.
-  localparam logic [16:0] SCALE_LIMIT [22] = '{
-    17'd1520, 17'd1739, 17'd2032, 17'd2441, 17'd3056, 17'd3494, 17'd4080, 17'd4899,
-    17'd6128, 17'd7005, 17'd8176, 17'd9814, 17'd12272, 17'd14027, 17'd16368, 17'd19644,
-    17'd24560, 17'd28070, 17'd32752, 17'd39305, 17'd49136, 17'd56157
-  };
-  logic [21:0] row_over;
-
-  always_ff @(posedge clk) begin
-    if (rst | norm_clear) begin
-      row_over <= '0;
-    end else if (half_valid) begin
-      for (int level = 0; level < 22; level++) begin
-        if (17'(row_sum) > SCALE_LIMIT[level]) begin
-          row_over[level] <= 1'b1;
+    if (is_um & ctx_r2.test) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (ctx_r2.group == ctx_r2.row[3]) begin
+          bank_a[ctx_r2.row[2:0]][lane] <= {rounded[2*lane+1][15:0], rounded[2*lane][15:0]};
+        end else if (!ctx_r2.group) begin
+          bank_b[ctx_r2.row[2:0]][lane] <= {rounded[2*lane+1][15:0], rounded[2*lane][15:0]};
         end
       end
     end
   end
 
-  // Pick the largest sigma that no row sum exceeds. The marks of every row run from level 0
-  // up, so the highest mark gives the count. The count of the last row lands one cycle
-  // before the sequencer reads it at the end of the drain, so this pipeline has room for
-  // one more stage at most.
-  logic [4:0] scale_step;
+  // Select each lane's partner T(c, r) for its T(r, c) one cycle ahead, from the context of
+  // the coming row. A pair counts twice and a diagonal once.
+  logic [31:0] partner [8];
+  logic [7:0]  partner_pair;
+  logic [7:0]  partner_diagonal;
 
-  always_comb begin
-    scale_step = 5'd0;
-    for (int level = 0; level < 22; level++) begin
-      if (row_over[level]) begin
-        scale_step = 5'(level + 1);
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (ctx_r1.group & !ctx_r1.row[3]) begin
+        partner[lane] <= bank_b[lane][ctx_r1.row[2:0]];
+      end else begin
+        partner[lane] <= bank_a[lane][ctx_r1.row[2:0]];
+      end
+      if (ctx_r1.group == ctx_r1.row[3]) begin
+        partner_pair[lane] <= 3'(lane) < ctx_r1.row[2:0];
+        partner_diagonal[lane] <= 3'(lane) == ctx_r1.row[2:0];
+      end else begin
+        partner_pair[lane] <= ctx_r1.group;
+        partner_diagonal[lane] <= 1'b0;
       end
     end
   end
 
+  // Multiply each part by its partner's, I and Q apart
+  logic        product_valid;
+  logic [31:0] product_re [8];
+  logic [31:0] product_im [8];
+  logic [7:0]  product_double;
+  logic signed [20:0] trace_first;
+
   always_ff @(posedge clk) begin
-    test_drop <= 3'(scale_step >> 2);
-    test_scale <= scale_step[1:0];
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= is_um & ctx_r2.test;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    logic signed [15:0] own_re;
+    logic signed [15:0] own_im;
+    logic signed [15:0] other_re;
+    logic signed [15:0] other_im;
+    for (int lane = 0; lane < 8; lane++) begin
+      own_re = rounded[2*lane][15:0];
+      own_im = rounded[2*lane+1][15:0];
+      other_re = partner_diagonal[lane] ? own_re : partner[lane][15:0];
+      other_im = partner_diagonal[lane] ? own_im : partner[lane][31:16];
+      if (partner_pair[lane] | partner_diagonal[lane]) begin
+        product_re[lane] <= 32'(own_re * other_re);
+        product_im[lane] <= 32'(own_im * other_im);
+      end else begin
+        product_re[lane] <= 32'd0;
+        product_im[lane] <= 32'd0;
+      end
+      product_double[lane] <= partner_pair[lane];
+    end
+  end
+
+  // Add the diagonal into tr T
+  always_ff @(posedge clk) begin
+    if (rst | norm_clear) begin
+      trace_first <= '0;
+    end else if (is_um & ctx_r2.test) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if ({ctx_r2.group, 3'(lane)} == ctx_r2.row) begin
+          trace_first <= trace_first + 21'(signed'(rounded[2*lane][15:0]));
+        end
+      end
+    end
+  end
+
+  // Accumulate tr T^2 and S, and square tr T
+  logic signed [41:0] trace_second;
+  logic [24:0]        magnitude_total;
+  logic signed [41:0] first_square;
+  logic [20:0]        first_magnitude;
+
+  always_ff @(posedge clk) begin
+    logic signed [41:0] row_second;
+    logic [24:0]        row_total;
+    if (rst | norm_clear) begin
+      trace_second <= '0;
+      magnitude_total <= '0;
+    end else if (product_valid) begin
+      row_second = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (product_double[lane]) begin
+          row_second = row_second + (42'(signed'(product_re[lane])) <<< 1)
+                       - (42'(signed'(product_im[lane])) <<< 1);
+        end else begin
+          row_second = row_second + 42'(signed'(product_re[lane]))
+                       - 42'(signed'(product_im[lane]));
+        end
+      end
+      row_total = '0;
+      for (int part = 0; part < 16; part++) begin
+        row_total = row_total + 25'(copy_magnitude[part]) + 25'(copy_sign[part]);
+      end
+      trace_second <= trace_second + row_second;
+      magnitude_total <= magnitude_total + row_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_square <= 42'(trace_first) * 42'(trace_first);
+    first_magnitude <= trace_first[20] ? 21'(-trace_first) : 21'(trace_first);
+  end
+
+  // Bound the spread of the eigenvalues, W = 16 tr T^2 - (tr T)^2 plus the rounding of the
+  // parts of T, 24 S + 16 |tr T| + 2048
+  logic [46:0] spread;
+
+  always_ff @(posedge clk) begin
+    logic signed [47:0] sum;
+    sum = (48'(trace_second) <<< 4) - 48'(first_square) + 48'(magnitude_total) * 48'sd24
+          + (48'(first_magnitude) <<< 4) + 48'sd2048;
+    spread <= sum[47] ? 47'd0 : sum[46:0];
+  end
+
+  // Take the eight leading bits of W at an even shift 2h, one more if any bit below is cut
+  logic [8:0] root_index;
+  logic [4:0] root_half;
+
+  always_ff @(posedge clk) begin
+    logic [8:0] index;
+    logic [4:0] half;
+    index = 9'(spread[7:0]);
+    half = 5'd0;
+    for (int step = 1; step < 20; step++) begin
+      if ((spread >> (2 * step + 6)) != 47'd0) begin
+        index = 9'(spread[2*step +: 8]) + 9'd1;
+        half = 5'(step);
+      end
+    end
+    root_index <= index;
+    root_half <= half;
+  end
+
+  // Look up ceil(16 sqrt(15 m)) for m = 0 to 256, so that 16 sqrt(15 W) <= root 2^h
+  function automatic logic [9:0] root_entry(int m);
+    int r;
+    r = 0;
+    while (r * r < 3840 * m) begin
+      r++;
+    end
+    return 10'(r);
+  endfunction
+
+  logic [9:0] root_table [257];
+  logic [9:0] root;
+
+  for (genvar m = 0; m < 257; m++) begin : g_root
+    localparam logic [9:0] ENTRY = root_entry(m);
+    assign root_table[m] = ENTRY;
+  end
+
+  assign root = root_table[root_index];
+
+  // Pick the largest sigma = (s / 8) 2^-j, s = 8, 7, 6, 5 and j = 0 to 5, with
+  // 16 (tr T + 8) + 16 sqrt(15 W) <= 256 x 1.5 / sigma. Drop the start if none has, or if
+  // tr T is 0 or below, which no positive definite X gives.
+  // The bound lands one cycle before the sequencer reads it at the end of the drain.
+  localparam logic [24:0] SCALE_LIMIT [22] = '{
+    25'd393216, 25'd449389, 25'd524288, 25'd629145, 25'd786432, 25'd898779, 25'd1048576,
+    25'd1258291, 25'd1572864, 25'd1797558, 25'd2097152, 25'd2516582, 25'd3145728,
+    25'd3595117, 25'd4194304, 25'd5033164, 25'd6291456, 25'd7190235, 25'd8388608,
+    25'd10066329, 25'd12582912, 25'd14380470
+  };
+  logic bound_over;
+
+  always_ff @(posedge clk) begin
+    logic signed [35:0] bound;
+    logic [4:0]         level;
+    logic               found;
+    bound = (36'(trace_first) + 36'sd8) * 36'sd16 + (36'(root) << root_half);
+    level = 5'd0;
+    found = 1'b0;
+    for (int index = 0; index < 22; index++) begin
+      if (!found && bound <= 36'(SCALE_LIMIT[index])) begin
+        level = 5'(index);
+        found = 1'b1;
+      end
+    end
+    test_drop <= 3'(level >> 2);
+    test_scale <= level[1:0];
+    bound_over <= ~found | trace_first[20] | (trace_first == 21'sd0);
+  end
+
+  assign test_fail = saturated_seen | bound_over;
 
   // Pack the weight words with inactive layers zero
   logic [255:0] weight_word;

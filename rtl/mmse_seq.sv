@@ -513,7 +513,7 @@ module mmse_seq
         pass_element.mode = MODE_ELEM;
         pass_element.anorm = 1'b1;
         pass_element.ctx.dest = DEST_UM;
-        pass_element.ctx.width = 2'd0;
+        pass_element.ctx.width = 2'd1;
         pass_element.ctx.target = TGT_WGT;
         pass_element.ctx.addr = WGT_UM_BASE + {3'd0, outer[3:0], run.group};
       end
@@ -1134,7 +1134,7 @@ module mmse_seq
     end
   end
 
-  // Lower the exponent of a warm start whose T has a row sum above 2
+  // Lower the exponent of a scaled warm start
   logic signed [6:0] exponent_dropped;
 
   assign exponent_dropped = exponent_cur - 7'(signed'({1'b0, test_drop}));
