@@ -242,19 +242,22 @@ module mmse_norm
   end
 
   // Select each lane's partner T(c, r) for its T(r, c) one cycle ahead, from the context of
-  // the coming row. A pair counts twice and a diagonal once.
+  // the coming row. A pair counts twice and a diagonal once. Bank A is read above its
+  // diagonal only, so synthesis drops the rest of it.
   logic [31:0] partner [8];
   logic [7:0]  partner_pair;
   logic [7:0]  partner_diagonal;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (ctx_r1.group & !ctx_r1.row[3]) begin
-        partner[lane] <= bank_b[lane][ctx_r1.row[2:0]];
-      end else begin
-        partner[lane] <= bank_a[lane][ctx_r1.row[2:0]];
-      end
+      partner[lane] <= bank_b[lane][ctx_r1.row[2:0]];
       if (ctx_r1.group == ctx_r1.row[3]) begin
+        partner[lane] <= '0;
+        for (int column = lane + 1; column < 8; column++) begin
+          if (ctx_r1.row[2:0] == 3'(column)) begin
+            partner[lane] <= bank_a[lane][column];
+          end
+        end
         partner_pair[lane] <= 3'(lane) < ctx_r1.row[2:0];
         partner_diagonal[lane] <= 3'(lane) == ctx_r1.row[2:0];
       end else begin
@@ -264,12 +267,63 @@ module mmse_norm
     end
   end
 
-  // Multiply each part by its partner's, I and Q apart
-  logic        product_valid;
-  logic [31:0] product_re [8];
-  logic [31:0] product_im [8];
-  logic [7:0]  product_double;
-  logic signed [20:0] trace_first;
+  // Multiply each lane's value by its partner's, I by I and Q by Q, each product left as two
+  // rows without carry propagation. With u = a + 2^15 taken unsigned,
+  // a * b = ua * ub + 2^15 (~ua + ~ub) + 2^30 - 2^32 + 2^16 on 16-bit complements; the constant
+  // cancels in the difference of the two products.
+  localparam int SUM_WIDTH = 42;
+
+  typedef logic [SUM_WIDTH-1:0] sum_row_t;
+
+  function automatic sum_row_t [1:0] compress(input sum_row_t rows [36], input int rows_in);
+    sum_row_t work [36];
+    sum_row_t sum;
+    sum_row_t carry;
+    int       count;
+    int       next;
+    work = rows;
+    count = rows_in;
+    while (count > 2) begin
+      next = 0;
+      for (int group = 0; group + 3 <= count; group += 3) begin
+        sum = work[group] ^ work[group+1] ^ work[group+2];
+        carry = ((work[group] & work[group+1]) | (work[group] & work[group+2])
+                 | (work[group+1] & work[group+2])) << 1;
+        work[next] = sum;
+        work[next+1] = carry;
+        next += 2;
+      end
+      for (int rest = count - count % 3; rest < count; rest++) begin
+        work[next] = work[rest];
+        next += 1;
+      end
+      count = next;
+    end
+    return {work[1], work[0]};
+  endfunction
+
+  function automatic sum_row_t [1:0] product_rows(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] a_offset;
+    logic [15:0] b_offset;
+    sum_row_t    rows [36];
+    a_offset = {~a[15], a[14:0]};
+    b_offset = {~b[15], b[14:0]};
+    for (int index = 0; index < 36; index++) begin
+      rows[index] = '0;
+    end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      rows[bit_index] = SUM_WIDTH'(a_offset & {16{b_offset[bit_index]}}) << bit_index;
+    end
+    rows[16] = SUM_WIDTH'(~a_offset) << 15;
+    rows[17] = SUM_WIDTH'(~b_offset) << 15;
+    return compress(rows, 18);
+  endfunction
+
+  logic       product_valid;
+  sum_row_t   product_re [8][2];
+  sum_row_t   product_im [8][2];
+  logic [7:0] product_used;
+  logic [7:0] product_double;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,27 +334,25 @@ module mmse_norm
   end
 
   always_ff @(posedge clk) begin
-    logic signed [15:0] own_re;
-    logic signed [15:0] own_im;
-    logic signed [15:0] other_re;
-    logic signed [15:0] other_im;
+    logic [15:0] own_re;
+    logic [15:0] own_im;
+    logic [15:0] other_re;
+    logic [15:0] other_im;
     for (int lane = 0; lane < 8; lane++) begin
       own_re = rounded[2*lane][15:0];
       own_im = rounded[2*lane+1][15:0];
       other_re = partner_diagonal[lane] ? own_re : partner[lane][15:0];
       other_im = partner_diagonal[lane] ? own_im : partner[lane][31:16];
-      if (partner_pair[lane] | partner_diagonal[lane]) begin
-        product_re[lane] <= 32'(own_re * other_re);
-        product_im[lane] <= 32'(own_im * other_im);
-      end else begin
-        product_re[lane] <= 32'd0;
-        product_im[lane] <= 32'd0;
-      end
+      {product_re[lane][1], product_re[lane][0]} <= product_rows(own_re, other_re);
+      {product_im[lane][1], product_im[lane][0]} <= product_rows(own_im, other_im);
+      product_used[lane] <= partner_pair[lane] | partner_diagonal[lane];
       product_double[lane] <= partner_pair[lane];
     end
   end
 
   // Add the diagonal into tr T
+  logic signed [20:0] trace_first;
+
   always_ff @(posedge clk) begin
     if (rst | norm_clear) begin
       trace_first <= '0;
@@ -313,41 +365,57 @@ module mmse_norm
     end
   end
 
-  // Accumulate tr T^2 and S, and square tr T
-  logic signed [41:0] trace_second;
-  logic [24:0]        magnitude_total;
-  logic signed [41:0] first_square;
-  logic [20:0]        first_magnitude;
+  // Add the row's products into tr T^2: I times I less Q times Q, twice for a pair, as
+  // rows R0 + R1 + ~Q0 + ~Q1 + 2 shifted by one for a pair. Add the row's magnitudes into S,
+  // and square tr T.
+  logic signed [SUM_WIDTH-1:0] trace_second;
+  logic [24:0]                 magnitude_total;
+  logic signed [41:0]          first_square;
+  logic [20:0]                 first_magnitude;
+  logic signed [25:0]          bound_base;
 
   always_ff @(posedge clk) begin
-    logic signed [41:0] row_second;
-    logic [24:0]        row_total;
+    sum_row_t   rows [36];
+    sum_row_t [1:0] pair;
+    sum_row_t   constant;
+    logic [4:0] shift;
+    logic [20:0] row_total;
+    constant = '0;
+    for (int index = 0; index < 36; index++) begin
+      rows[index] = '0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      shift = product_double[lane] ? 5'd1 : 5'd0;
+      if (product_used[lane]) begin
+        rows[4*lane] = product_re[lane][0] << shift;
+        rows[4*lane+1] = product_re[lane][1] << shift;
+        rows[4*lane+2] = ~product_im[lane][0] << shift;
+        rows[4*lane+3] = ~product_im[lane][1] << shift;
+        constant = constant + (sum_row_t'(2) << shift);
+      end
+    end
+    rows[32] = trace_second;
+    rows[33] = constant;
+    pair = compress(rows, 34);
+    row_total = ((21'(copy_magnitude[0]) + 21'(copy_magnitude[1]))
+                 + (21'(copy_magnitude[2]) + 21'(copy_magnitude[3])))
+                + ((21'(copy_magnitude[4]) + 21'(copy_magnitude[5]))
+                   + (21'(copy_magnitude[6]) + 21'(copy_magnitude[7])))
+                + ((21'(copy_magnitude[8]) + 21'(copy_magnitude[9]))
+                   + (21'(copy_magnitude[10]) + 21'(copy_magnitude[11])))
+                + ((21'(copy_magnitude[12]) + 21'(copy_magnitude[13]))
+                   + (21'(copy_magnitude[14]) + 21'(copy_magnitude[15])))
+                + 21'($countones(copy_sign));
     if (rst | norm_clear) begin
       trace_second <= '0;
       magnitude_total <= '0;
     end else if (product_valid) begin
-      row_second = '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        if (product_double[lane]) begin
-          row_second = row_second + (42'(signed'(product_re[lane])) <<< 1)
-                       - (42'(signed'(product_im[lane])) <<< 1);
-        end else begin
-          row_second = row_second + 42'(signed'(product_re[lane]))
-                       - 42'(signed'(product_im[lane]));
-        end
-      end
-      row_total = '0;
-      for (int part = 0; part < 16; part++) begin
-        row_total = row_total + 25'(copy_magnitude[part]) + 25'(copy_sign[part]);
-      end
-      trace_second <= trace_second + row_second;
-      magnitude_total <= magnitude_total + row_total;
+      trace_second <= pair[0] + pair[1];
+      magnitude_total <= magnitude_total + 25'(row_total);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    first_square <= 42'(trace_first) * 42'(trace_first);
+    first_square <= trace_first * trace_first;
     first_magnitude <= trace_first[20] ? 21'(-trace_first) : 21'(trace_first);
+    bound_base <= (26'(trace_first) + 26'sd8) <<< 4;
   end
 
   // Bound the spread of the eigenvalues, W = 16 tr T^2 - (tr T)^2 plus the rounding of the
@@ -356,13 +424,31 @@ module mmse_norm
 
   always_ff @(posedge clk) begin
     logic signed [47:0] sum;
-    sum = (48'(trace_second) <<< 4) - 48'(first_square) + 48'(magnitude_total) * 48'sd24
-          + (48'(first_magnitude) <<< 4) + 48'sd2048;
+    sum = (48'(trace_second) <<< 4) - 48'(first_square)
+          + ((48'(magnitude_total) <<< 4) + (48'(magnitude_total) <<< 3))
+          + ((48'(first_magnitude) <<< 4) + 48'sd2048);
     spread <= sum[47] ? 47'd0 : sum[46:0];
   end
 
+  // Look up ceil(16 sqrt(15 m)) for m = 0 to 256, so that 16 sqrt(15 W) <= root 2^h
+  function automatic logic [9:0] root_entry(int m);
+    int r;
+    r = 0;
+    while (r * r < 3840 * m) begin
+      r++;
+    end
+    return 10'(r);
+  endfunction
+
+  logic [9:0] root_table [512];
+
+  for (genvar m = 0; m < 512; m++) begin : g_root
+    localparam logic [9:0] ENTRY = (m <= 256) ? root_entry(m) : 10'd0;
+    assign root_table[m] = ENTRY;
+  end
+
   // Take the eight leading bits of W at an even shift 2h, one more if any bit below is cut
-  logic [8:0] root_index;
+  logic [9:0] root;
   logic [4:0] root_half;
 
   always_ff @(posedge clk) begin
@@ -376,29 +462,9 @@ module mmse_norm
         half = 5'(step);
       end
     end
-    root_index <= index;
+    root <= root_table[index];
     root_half <= half;
   end
-
-  // Look up ceil(16 sqrt(15 m)) for m = 0 to 256, so that 16 sqrt(15 W) <= root 2^h
-  function automatic logic [9:0] root_entry(int m);
-    int r;
-    r = 0;
-    while (r * r < 3840 * m) begin
-      r++;
-    end
-    return 10'(r);
-  endfunction
-
-  logic [9:0] root_table [257];
-  logic [9:0] root;
-
-  for (genvar m = 0; m < 257; m++) begin : g_root
-    localparam logic [9:0] ENTRY = root_entry(m);
-    assign root_table[m] = ENTRY;
-  end
-
-  assign root = root_table[root_index];
 
   // Pick the largest sigma = (s / 8) 2^-j, s = 8, 7, 6, 5 and j = 0 to 5, with
   // 16 (tr T + 8) + 16 sqrt(15 W) <= 256 x 1.5 / sigma. Drop the start if none has, or if
@@ -416,7 +482,7 @@ module mmse_norm
     logic signed [35:0] bound;
     logic [4:0]         level;
     logic               found;
-    bound = (36'(trace_first) + 36'sd8) * 36'sd16 + (36'(root) << root_half);
+    bound = 36'(bound_base) + (36'(root) << root_half);
     level = 5'd0;
     found = 1'b0;
     for (int index = 0; index < 22; index++) begin
