@@ -271,7 +271,7 @@ module mmse_norm
   // rows without carry propagation. With u = a + 2^15 taken unsigned,
   // a * b = ua * ub + 2^15 (~ua + ~ub) + 2^30 - 2^32 + 2^16 on 16-bit complements; the constant
   // cancels in the difference of the two products.
-  localparam int SUM_WIDTH = 42;
+  localparam int SUM_WIDTH = 48;
 
   typedef logic [SUM_WIDTH-1:0] sum_row_t;
 
@@ -324,6 +324,7 @@ module mmse_norm
   sum_row_t   product_im [8][2];
   logic [7:0] product_used;
   logic [7:0] product_double;
+  logic [5:0] product_constant;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,6 +349,8 @@ module mmse_norm
       product_used[lane] <= partner_pair[lane] | partner_diagonal[lane];
       product_double[lane] <= partner_pair[lane];
     end
+    product_constant <= 6'(2 * $countones(partner_pair | partner_diagonal)
+                           + 2 * $countones(partner_pair));
   end
 
   // Add the diagonal into tr T
@@ -365,56 +368,93 @@ module mmse_norm
     end
   end
 
-  // Add the row's products into tr T^2: I times I less Q times Q, twice for a pair, as
-  // rows R0 + R1 + ~Q0 + ~Q1 + 2 shifted by one for a pair. Add the row's magnitudes into S,
-  // and square tr T.
-  logic signed [SUM_WIDTH-1:0] trace_second;
-  logic [24:0]                 magnitude_total;
-  logic signed [41:0]          first_square;
-  logic [20:0]                 first_magnitude;
-  logic signed [25:0]          bound_base;
+  // Add up the row's products, I times I less Q times Q and twice for a pair, as rows
+  // R0 + R1 + ~Q0 + ~Q1 + 2, doubled for a pair, and the row's magnitudes for S. Each total
+  // is left as two rows modulo 2^48.
+  logic           pair_valid;
+  sum_row_t [1:0] row_second;
+  sum_row_t [1:0] row_magnitude;
 
   always_ff @(posedge clk) begin
-    sum_row_t   rows [36];
-    sum_row_t [1:0] pair;
-    sum_row_t   constant;
-    logic [4:0] shift;
-    logic [20:0] row_total;
-    constant = '0;
+    if (rst) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_row_t rows [36];
+    sum_row_t parts [36];
+    sum_row_t term [4];
     for (int index = 0; index < 36; index++) begin
       rows[index] = '0;
+      parts[index] = '0;
     end
     for (int lane = 0; lane < 8; lane++) begin
-      shift = product_double[lane] ? 5'd1 : 5'd0;
-      if (product_used[lane]) begin
-        rows[4*lane] = product_re[lane][0] << shift;
-        rows[4*lane+1] = product_re[lane][1] << shift;
-        rows[4*lane+2] = ~product_im[lane][0] << shift;
-        rows[4*lane+3] = ~product_im[lane][1] << shift;
-        constant = constant + (sum_row_t'(2) << shift);
+      term[0] = product_re[lane][0];
+      term[1] = product_re[lane][1];
+      term[2] = ~product_im[lane][0];
+      term[3] = ~product_im[lane][1];
+      for (int index = 0; index < 4; index++) begin
+        if (!product_used[lane]) begin
+          rows[4*lane+index] = '0;
+        end else if (product_double[lane]) begin
+          rows[4*lane+index] = {term[index][SUM_WIDTH-2:0], 1'b0};
+        end else begin
+          rows[4*lane+index] = term[index];
+        end
       end
     end
-    rows[32] = trace_second;
-    rows[33] = constant;
-    pair = compress(rows, 34);
-    row_total = ((21'(copy_magnitude[0]) + 21'(copy_magnitude[1]))
-                 + (21'(copy_magnitude[2]) + 21'(copy_magnitude[3])))
-                + ((21'(copy_magnitude[4]) + 21'(copy_magnitude[5]))
-                   + (21'(copy_magnitude[6]) + 21'(copy_magnitude[7])))
-                + ((21'(copy_magnitude[8]) + 21'(copy_magnitude[9]))
-                   + (21'(copy_magnitude[10]) + 21'(copy_magnitude[11])))
-                + ((21'(copy_magnitude[12]) + 21'(copy_magnitude[13]))
-                   + (21'(copy_magnitude[14]) + 21'(copy_magnitude[15])))
-                + 21'($countones(copy_sign));
+    rows[32] = sum_row_t'(product_constant);
+    for (int part = 0; part < 16; part++) begin
+      parts[part] = sum_row_t'(copy_magnitude[part]);
+      parts[16+part] = sum_row_t'(copy_sign[part]);
+    end
+    row_second <= compress(rows, 33);
+    row_magnitude <= compress(parts, 32);
+  end
+
+  // Accumulate tr T^2 and S, in carry-save form
+  sum_row_t [1:0] trace_second;
+  sum_row_t [1:0] magnitude_total;
+
+  always_ff @(posedge clk) begin
+    sum_row_t rows [36];
+    sum_row_t parts [36];
+    for (int index = 0; index < 36; index++) begin
+      rows[index] = '0;
+      parts[index] = '0;
+    end
+    rows[0] = trace_second[0];
+    rows[1] = trace_second[1];
+    rows[2] = row_second[0];
+    rows[3] = row_second[1];
+    parts[0] = magnitude_total[0];
+    parts[1] = magnitude_total[1];
+    parts[2] = row_magnitude[0];
+    parts[3] = row_magnitude[1];
     if (rst | norm_clear) begin
       trace_second <= '0;
       magnitude_total <= '0;
-    end else if (product_valid) begin
-      trace_second <= pair[0] + pair[1];
-      magnitude_total <= magnitude_total + 25'(row_total);
+    end else if (pair_valid) begin
+      trace_second <= compress(rows, 4);
+      magnitude_total <= compress(parts, 4);
     end
-    first_square <= trace_first * trace_first;
-    first_magnitude <= trace_first[20] ? 21'(-trace_first) : 21'(trace_first);
+  end
+
+  // Square tr T, and form 16 |tr T| + 2048 with the one that negates the square
+  logic [SUM_WIDTH-1:0] first_square;
+  logic [SUM_WIDTH-1:0] spread_constant;
+  logic signed [25:0]   bound_base;
+
+  always_ff @(posedge clk) begin
+    logic [20:0]        magnitude;
+    logic signed [41:0] square;
+    magnitude = trace_first[20] ? 21'(-trace_first) : 21'(trace_first);
+    square = trace_first * trace_first;
+    first_square <= SUM_WIDTH'(square);
+    spread_constant <= (SUM_WIDTH'(magnitude) << 4) + SUM_WIDTH'(2049);
     bound_base <= (26'(trace_first) + 26'sd8) <<< 4;
   end
 
@@ -423,10 +463,22 @@ module mmse_norm
   logic [46:0] spread;
 
   always_ff @(posedge clk) begin
-    logic signed [47:0] sum;
-    sum = (48'(trace_second) <<< 4) - 48'(first_square)
-          + ((48'(magnitude_total) <<< 4) + (48'(magnitude_total) <<< 3))
-          + ((48'(first_magnitude) <<< 4) + 48'sd2048);
+    sum_row_t       rows [36];
+    sum_row_t [1:0] pair;
+    sum_row_t       sum;
+    for (int index = 0; index < 36; index++) begin
+      rows[index] = '0;
+    end
+    rows[0] = trace_second[0] << 4;
+    rows[1] = trace_second[1] << 4;
+    rows[2] = ~first_square;
+    rows[3] = magnitude_total[0] << 4;
+    rows[4] = magnitude_total[0] << 3;
+    rows[5] = magnitude_total[1] << 4;
+    rows[6] = magnitude_total[1] << 3;
+    rows[7] = spread_constant;
+    pair = compress(rows, 8);
+    sum = pair[0] + pair[1];
     spread <= sum[47] ? 47'd0 : sum[46:0];
   end
 
@@ -469,7 +521,7 @@ module mmse_norm
   // Pick the largest sigma = (s / 8) 2^-j, s = 8, 7, 6, 5 and j = 0 to 5, with
   // 16 (tr T + 8) + 16 sqrt(15 W) <= 256 x 1.5 / sigma. Drop the start if none has, or if
   // tr T is 0 or below, which no positive definite X gives.
-  // The bound lands one cycle before the sequencer reads it at the end of the drain.
+  // The bound lands in the cycle in which the sequencer reads it at the end of the drain.
   localparam logic [24:0] SCALE_LIMIT [22] = '{
     25'd393216, 25'd449389, 25'd524288, 25'd629145, 25'd786432, 25'd898779, 25'd1048576,
     25'd1258291, 25'd1572864, 25'd1797558, 25'd2097152, 25'd2516582, 25'd3145728,
