@@ -363,6 +363,7 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
     else:
         xm, e_x = cold_start(s_sum, fraction)
     restart = False
+    kept = False
     bound = None
     diagonal = None
     failing = []
@@ -391,6 +392,12 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
 
         um = form_u(tm, scale if k == 0 else 8)
 
+        # Keep a warm start's stored estimate where a part of U saturates
+        if warm and not restart and any(v in (-2048, 2047) for row in um for value in row
+                                        for v in value):
+            kept = True
+            break
+
         # Measure the exact product where the lanes form it, then round the triangle
         sums = {}
         largest = 0
@@ -412,8 +419,12 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
         scales.append(shift)
         peaks.append(max(abs(rne_shift(v, shift)) for (r, c) in TRIANGLE for v in sums[(r, c)]))
 
+    if kept:
+        xm, e_x = start
+        scales += [0] * (2 - len(scales))
+        peaks += [0] * (2 - len(peaks))
     if trace is not None:
-        trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart,
+        trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart, kept=kept,
                      diagonal=diagonal, failing=failing, bound=bound, drop=drop, scale=scale, e_x_start=e_x_start, e_x=e_x,
                      scales=scales, peaks=peaks, am=am)
     return xm, e_x

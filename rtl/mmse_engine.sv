@@ -187,6 +187,7 @@ module mmse_engine
   logic [5:0]   diag_clog2;
   logic         norm_clear;
   logic         test_fail;
+  logic         u_saturated;
   logic [2:0]   test_drop;
   logic [1:0]   test_scale;
   logic [5:0]   weight_bits;
@@ -228,6 +229,7 @@ module mmse_engine
     .diag_clog2          (diag_clog2),
     .norm_clear          (norm_clear),
     .test_fail           (test_fail),
+    .u_saturated         (u_saturated),
     .test_drop           (test_drop),
     .test_scale          (test_scale),
     .weight_bits         (weight_bits),
@@ -389,6 +391,7 @@ module mmse_engine
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .test_fail     (test_fail),
+    .u_saturated   (u_saturated),
     .test_drop     (test_drop),
     .test_scale    (test_scale),
     .weight_bits   (weight_bits),

@@ -18,6 +18,7 @@ module mmse_norm
   output logic [7:0]   wr_addr,
   output logic [255:0] wr_data,
   output logic         test_fail,
+  output logic         u_saturated,
   output logic [2:0]   test_drop,
   output logic [1:0]   test_scale,
   output logic [5:0]   weight_bits,
@@ -112,6 +113,7 @@ module mmse_norm
   // Form U = 2 sigma I - sigma^2 T with sigma = s / 8. Outside the scaled pass s is 8, which
   // gives 2I - T exactly. T has 16 bits here, so U saturates at both ends.
   logic [255:0] um_word;
+  logic         um_clipped;
 
   always_comb begin
     logic signed [15:0] t_re;
@@ -125,6 +127,7 @@ module mmse_norm
     logic signed [17:0] u_im;
     logic               on_diagonal;
     um_word = '0;
+    um_clipped = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
       t_re = rounded[2*lane][15:0];
       t_im = rounded[2*lane+1][15:0];
@@ -175,7 +178,20 @@ module mmse_norm
       end else if (u_im < -18'sd2048) begin
         u_im = -18'sd2048;
       end
+      if ((u_re == 18'sd2047) | (u_re == -18'sd2048) | (u_im == 18'sd2047)
+          | (u_im == -18'sd2048)) begin
+        um_clipped = 1'b1;
+      end
       um_word[24*lane +: 24] = {u_im[11:0], u_re[11:0]};
+    end
+  end
+
+  // Note a part of U at either end of its range, which keeps a warm start's estimate
+  always_ff @(posedge clk) begin
+    if (rst | norm_clear) begin
+      u_saturated <= 1'b0;
+    end else if (is_um & um_clipped) begin
+      u_saturated <= 1'b1;
     end
   end
 

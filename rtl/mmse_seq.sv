@@ -37,6 +37,7 @@ module mmse_seq
   input  logic [5:0]   diag_clog2,
   output logic         norm_clear,
   input  logic         test_fail,
+  input  logic         u_saturated,
   input  logic [2:0]   test_drop,
   input  logic [1:0]   test_scale,
   input  logic [5:0]   weight_bits,
@@ -205,6 +206,8 @@ module mmse_seq
   logic signed [6:0] exponent_next;
   logic [5:0]        shift_a;
   logic              warm_test;
+  logic              warm_kept;
+  logic              keep_estimate;
   logic [1:0]        u_scale;
   logic              second;
   logic              xu_write;
@@ -967,6 +970,8 @@ module mmse_seq
           if (~active & (quiet == 5'(DRAIN))) begin
             if (warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0))) begin
               state <= C_TLOAD;
+            end else if (warm_kept & u_saturated) begin
+              state <= C_XDONE;
             end else begin
               state <= C_XULOAD;
             end
@@ -1165,14 +1170,17 @@ module mmse_seq
         second <= 1'b0;
         xu_write <= 1'b0;
         u_scale <= 2'd0;
+        keep_estimate <= 1'b0;
         if (subband_bit(inverse_valid, update_subband) & cfg_same) begin
           x_source <= XS_INV;
           exponent_cur <= exponent_stored - 7'sd48;
           warm_test <= 1'b1;
+          warm_kept <= 1'b1;
         end else begin
           x_source <= XS_IDENT;
           exponent_cur <= exponent_cold;
           warm_test <= 1'b0;
+          warm_kept <= 1'b0;
         end
       end
       C_TSTREAM: begin
@@ -1181,10 +1189,17 @@ module mmse_seq
         end
       end
       C_TCHECK: begin
+        // Keep the stored estimate where a part of U saturated, since X U would be wrong
+        if (~active & (quiet == 5'(DRAIN)) & warm_kept & u_saturated
+            & ~(warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0)))) begin
+          second <= 1'b1;
+          keep_estimate <= 1'b1;
+        end
         if (~active & (quiet == 5'(DRAIN)) & warm_test) begin
           if (test_fail | (exponent_dropped < -7'sd48)) begin
             x_source <= XS_IDENT;
             exponent_cur <= exponent_cold;
+            warm_kept <= 1'b0;
           end else begin
             exponent_cur <= exponent_dropped;
             u_scale <= test_scale;
@@ -1216,7 +1231,7 @@ module mmse_seq
       end
       C_XDONE: begin
         if (~active & (quiet == 5'(DRAIN))) begin
-          if (second) begin
+          if (second & ~keep_estimate) begin
             exponent_x[update_subband] <= 6'(exponent_next + 7'sd48);
           end
           exponent_cur <= exponent_next;
