@@ -111,9 +111,16 @@ module mmse_norm
   end
 
   // Form U = 2 sigma I - sigma^2 T with sigma = s / 8. Outside the scaled pass s is 8, which
-  // gives 2I - T exactly. T has 16 bits here, so U saturates at both ends.
+  // gives 2I - T exactly. T has 16 bits here, so U saturates at both ends. The diagonal lane
+  // is found a cycle ahead, from the context of the coming row.
   logic [255:0] um_word;
-  logic         um_clipped;
+  logic [7:0]   um_diagonal;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      um_diagonal[lane] <= {ctx_r1.group, 3'(lane)} == ctx_r1.row;
+    end
+  end
 
   always_comb begin
     logic signed [15:0] t_re;
@@ -127,11 +134,10 @@ module mmse_norm
     logic signed [17:0] u_im;
     logic               on_diagonal;
     um_word = '0;
-    um_clipped = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
       t_re = rounded[2*lane][15:0];
       t_im = rounded[2*lane+1][15:0];
-      on_diagonal = {ctx_r2.group, 3'(lane)} == ctx_r2.row;
+      on_diagonal = um_diagonal[lane];
 
       // Multiply T by s^2 = 64, 49, 36 or 25
       case (ctx_r2.scale)
@@ -178,20 +184,7 @@ module mmse_norm
       end else if (u_im < -18'sd2048) begin
         u_im = -18'sd2048;
       end
-      if ((u_re == 18'sd2047) | (u_re == -18'sd2048) | (u_im == 18'sd2047)
-          | (u_im == -18'sd2048)) begin
-        um_clipped = 1'b1;
-      end
       um_word[24*lane +: 24] = {u_im[11:0], u_re[11:0]};
-    end
-  end
-
-  // Note a part of U at either end of its range, which keeps a warm start's estimate
-  always_ff @(posedge clk) begin
-    if (rst | norm_clear) begin
-      u_saturated <= 1'b0;
-    end else if (is_um & um_clipped) begin
-      u_saturated <= 1'b1;
     end
   end
 
@@ -377,7 +370,7 @@ module mmse_norm
       trace_first <= '0;
     end else if (is_um & ctx_r2.test) begin
       for (int lane = 0; lane < 8; lane++) begin
-        if ({ctx_r2.group, 3'(lane)} == ctx_r2.row) begin
+        if (um_diagonal[lane]) begin
           trace_first <= trace_first + 21'(signed'(rounded[2*lane][15:0]));
         end
       end
@@ -431,7 +424,7 @@ module mmse_norm
     row_magnitude <= compress(parts, 32);
   end
 
-  // Accumulate tr T^2 and S, in carry-save form
+  // Accumulate tr T^2 and 24 S, in carry-save form
   sum_row_t [1:0] trace_second;
   sum_row_t [1:0] magnitude_total;
 
@@ -448,21 +441,34 @@ module mmse_norm
     rows[3] = row_second[1];
     parts[0] = magnitude_total[0];
     parts[1] = magnitude_total[1];
-    parts[2] = row_magnitude[0];
-    parts[3] = row_magnitude[1];
+    parts[2] = row_magnitude[0] << 4;
+    parts[3] = row_magnitude[0] << 3;
+    parts[4] = row_magnitude[1] << 4;
+    parts[5] = row_magnitude[1] << 3;
     if (rst | norm_clear) begin
       trace_second <= '0;
       magnitude_total <= '0;
     end else if (pair_valid) begin
       trace_second <= compress(rows, 4);
-      magnitude_total <= compress(parts, 4);
+      magnitude_total <= compress(parts, 6);
     end
   end
 
-  // Square tr T, and form 16 |tr T| + 2048 with the one that negates the square
+  // Limits floor(256 x 1.5 / sigma) of sigma = (s / 8) 2^-j, from the largest sigma down
+  localparam logic [24:0] SCALE_LIMIT [22] = '{
+    25'd393216, 25'd449389, 25'd524288, 25'd629145, 25'd786432, 25'd898779, 25'd1048576,
+    25'd1258291, 25'd1572864, 25'd1797558, 25'd2097152, 25'd2516582, 25'd3145728,
+    25'd3595117, 25'd4194304, 25'd5033164, 25'd6291456, 25'd7190235, 25'd8388608,
+    25'd10066329, 25'd12582912, 25'd14380470
+  };
+
+  // Square tr T, and form 16 |tr T| + 2048 less the square. Subtract the bound's base from
+  // each limit, so that the last stage compares the root alone.
   logic [SUM_WIDTH-1:0] first_square;
   logic [SUM_WIDTH-1:0] spread_constant;
+  logic [SUM_WIDTH-1:0] spread_rest;
   logic signed [25:0]   bound_base;
+  logic signed [26:0]   level_room [22];
 
   always_ff @(posedge clk) begin
     logic [20:0]        magnitude;
@@ -471,7 +477,11 @@ module mmse_norm
     square = trace_first * trace_first;
     first_square <= SUM_WIDTH'(square);
     spread_constant <= (SUM_WIDTH'(magnitude) << 4) + SUM_WIDTH'(2049);
+    spread_rest <= spread_constant + ~first_square;
     bound_base <= (26'(trace_first) + 26'sd8) <<< 4;
+    for (int level = 0; level < 22; level++) begin
+      level_room[level] <= 27'(SCALE_LIMIT[level]) - 27'(bound_base);
+    end
   end
 
   // Bound the spread of the eigenvalues, W = 16 tr T^2 - (tr T)^2 plus the rounding of the
@@ -487,13 +497,10 @@ module mmse_norm
     end
     rows[0] = trace_second[0] << 4;
     rows[1] = trace_second[1] << 4;
-    rows[2] = ~first_square;
-    rows[3] = magnitude_total[0] << 4;
-    rows[4] = magnitude_total[0] << 3;
-    rows[5] = magnitude_total[1] << 4;
-    rows[6] = magnitude_total[1] << 3;
-    rows[7] = spread_constant;
-    pair = compress(rows, 8);
+    rows[2] = magnitude_total[0];
+    rows[3] = magnitude_total[1];
+    rows[4] = spread_rest;
+    pair = compress(rows, 5);
     sum = pair[0] + pair[1];
     spread <= sum[47] ? 47'd0 : sum[46:0];
   end
@@ -538,23 +545,17 @@ module mmse_norm
   // 16 (tr T + 8) + 16 sqrt(15 W) <= 256 x 1.5 / sigma. Drop the start if none has, or if
   // tr T is 0 or below, which no positive definite X gives.
   // The bound lands in the cycle in which the sequencer reads it at the end of the drain.
-  localparam logic [24:0] SCALE_LIMIT [22] = '{
-    25'd393216, 25'd449389, 25'd524288, 25'd629145, 25'd786432, 25'd898779, 25'd1048576,
-    25'd1258291, 25'd1572864, 25'd1797558, 25'd2097152, 25'd2516582, 25'd3145728,
-    25'd3595117, 25'd4194304, 25'd5033164, 25'd6291456, 25'd7190235, 25'd8388608,
-    25'd10066329, 25'd12582912, 25'd14380470
-  };
   logic bound_over;
 
   always_ff @(posedge clk) begin
-    logic signed [35:0] bound;
-    logic [4:0]         level;
-    logic               found;
-    bound = 36'(bound_base) + (36'(root) << root_half);
+    logic [35:0] root_value;
+    logic [4:0]  level;
+    logic        found;
+    root_value = 36'(root) << root_half;
     level = 5'd0;
     found = 1'b0;
     for (int index = 0; index < 22; index++) begin
-      if (!found && bound <= 36'(SCALE_LIMIT[index])) begin
+      if (!found && !level_room[index][26] && root_value <= 36'(level_room[index])) begin
         level = 5'(index);
         found = 1'b1;
       end
@@ -758,6 +759,33 @@ module mmse_norm
       end else begin
         wr_data <= weight_word;
       end
+    end
+  end
+
+  // Note a part of U at either end of its range in the word just written, which keeps a warm
+  // start's estimate. Reading the registered word keeps the check off the rounding path.
+  logic um_written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      um_written <= 1'b0;
+    end else begin
+      um_written <= is_um & ~second_pending & ~pack_emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic at_limit;
+    at_limit = 1'b0;
+    for (int part = 0; part < 16; part++) begin
+      if ((wr_data[12*part +: 12] == 12'h7ff) | (wr_data[12*part +: 12] == 12'h800)) begin
+        at_limit = 1'b1;
+      end
+    end
+    if (rst | norm_clear) begin
+      u_saturated <= 1'b0;
+    end else if (um_written & at_limit) begin
+      u_saturated <= 1'b1;
     end
   end
 
