@@ -134,11 +134,13 @@ class GaussianScene:
     """Layers on a fixed channel of complex Gaussian entries, sending QPSK, with the symbols kept."""
 
     def __init__(self, seed, layers=8, rms=160.0, noise_rms=32.0):
+        """rms is the complex RMS of every entry, or a sequence of one per layer."""
         self.rng = random.Random(seed)
-        sigma = rms / math.sqrt(2)
+        levels = rms if isinstance(rms, (list, tuple)) else [rms] * layers
+        sigmas = [level / math.sqrt(2) for level in levels]
         self.layers = layers
         self.channel = [[complex(self.rng.gauss(0, sigma), self.rng.gauss(0, sigma))
-                         for _ in range(layers)] for _ in range(16)]
+                         for sigma in sigmas] for _ in range(16)]
         self.noise_rms = noise_rms
         self.sent = []
 
@@ -646,8 +648,8 @@ def case_interferer():
     case.config(24, 0x0F, 10, lambdas)
     case.set_shape(24, 0x0F)
 
-    # Then one more interferer in each subband every other slot, so that every diagonal
-    # position of T (beam modulo 8) fails the test on its own once
+    # Then one more interferer in each subband every other slot, at every diagonal position
+    # of T (beam modulo 8), each of which the test must scale or drop
     arrivals = {4: (quiet_beam, quiet_beam), 6: (0, 9), 8: (2, 11), 10: (4, 13), 12: (7, 8)}
     for slot in range(1, 14):
         if slot in arrivals:
@@ -662,13 +664,18 @@ def case_interferer():
     add_power_step(case, "b", 300, 427, 2047, 179200)
     engine = case.write()
 
-    # Warm starts kept while the beam is quiet, dropped by the new beam alone
+    # Warm starts kept while the beam is quiet
     for slot in (3, 4):
         for update in updates_of(engine, slot):
             assert update["warm"] and not update["restart"], update
-    for slot, beams in arrivals.items():
+    # Warm starts at an arrival scaled to a bound of 1.5, or dropped on a saturated part of T
+    for slot in arrivals:
         for update in updates_of(engine, slot + 1):
-            assert update["restart"] and update["failing"] == [beams[update["subband"]]], update
+            sigma = update["scale"] / 8.0 * 2.0 ** -update["drop"]
+            if update["restart"]:
+                assert update["failing"], update
+            else:
+                assert sigma < 1 and sigma * update["bound"] <= 1.5 * 262144, update
     return engine
 
 
@@ -692,10 +699,8 @@ def warm_start_of(engine):
     xm, e_x = engine.inverse[0]
     tm = model.product_t(trace["am"], xm, trace["e_a"], e_x)
     row_sum = max(sum(abs(v[0]) + abs(v[1]) for v in row) for row in tm)
-    lowered = 0
-    while row_sum > 2048 << lowered:
-        lowered += 1
-    saturated = any(part in (-2048, 2047) for row in tm for v in row for part in v)
+    saturated = bool(model.failing_rows(tm))
+    bound = model.trace_bound(tm) / 262144.0
     diagonal = [tm[r][r][0] / 1024.0 for r in range(16)]
 
     # Iterate on T + 2I, so that the largest eigenvalue dominates while none lies below -2
@@ -708,7 +713,7 @@ def warm_start_of(engine):
         vector = [v / norm for v in vector]
     image = [sum(a * v for a, v in zip(row, vector)) for row in t]
     eigenvalue = sum((p * v.conjugate()).real for p, v in zip(image, vector)) - 2.0
-    return dict(eigenvalue=eigenvalue, row_sum=row_sum / 1024.0, lowered=lowered,
+    return dict(eigenvalue=eigenvalue, row_sum=row_sum / 1024.0, bound=bound,
                 saturated=saturated, diagonal=(min(diagonal), max(diagonal)))
 
 
@@ -735,20 +740,24 @@ def add_gaussian_channel(case, seed=18, slots=8):
         errors = decision_errors(case.engine.outputs[first:], scene.sent)
         case.symbol(scene, DMRS, 144)
         kept = "restarted" if update["restart"] else "kept"
-        print("interferer: slot %d, warm start %s; T at the start: eigenvalue %.2f, row sum of "
-              "|I| + |Q| %.2f (start scaled by %d/8 x 2^-%d), diagonal %.2f to %.2f, %s; QPSK "
-              "decision errors %.1f%%" % (case.engine.slot, kept, start["eigenvalue"],
-                                         start["row_sum"], update.get("scale", 8),
-                                         update.get("drop", 0), start["diagonal"][0],
-                                         start["diagonal"][1],
-                                         "saturated" if start["saturated"] else "not saturated",
-                                         100 * errors))
+        print("interferer: slot %d, warm start %s; T at the start: eigenvalue %.2f, trace bound "
+              "%.2f, row sum of |I| + |Q| %.2f (start scaled by %d/8 x 2^-%d), diagonal %.2f to "
+              "%.2f, %s; QPSK decision errors %.1f%%"
+              % (case.engine.slot, kept, start["eigenvalue"], start["bound"], start["row_sum"],
+                 update.get("scale", 8), update.get("drop", 0), start["diagonal"][0],
+                 start["diagonal"][1], "saturated" if start["saturated"] else "not saturated",
+                 100 * errors))
         starts.append((update, start))
 
-    # Check for a kept warm start with a row sum of T above 2, and a restart where T saturates
-    assert any(u["warm"] and not u["restart"] and s["lowered"] > 0 and not s["saturated"]
+    # Check for a start scaled less than a rule on the row sums would ask, every kept start
+    # scaled to a bound of 1.5, and a start dropped where the bound exceeds 1.5 at every scale
+    kept = [(u["scale"] / 8.0 * 2.0 ** -u["drop"], s) for u, s in starts
+            if u["warm"] and not u["restart"]]
+    assert any(sigma * (s["row_sum"] + 16 / 1024.0) > 1.5 for sigma, s in kept), starts
+    assert all(sigma * s["bound"] <= 1.5 for sigma, s in kept), starts
+    limit = model.scale_limit(model.SCALE_LEVELS - 1) / 262144.0
+    assert any(u["warm"] and u["restart"] and (s["saturated"] or s["bound"] > limit)
                for u, s in starts), starts
-    assert any(u["warm"] and u["restart"] and s["saturated"] for u, s in starts), starts
 
 
 # Power step of a user on every beam
@@ -876,6 +885,116 @@ def add_power_step(case, label, before, after, single, lam, slots=(11, 13), chec
                 assert abs(layer["ratio"] - 1.0) <= layer["bound"], \
                     "power step %s, slot %d, layer %d: %.3f of the combiner, bound %.3f" % (
                         label, case.engine.slot, l, layer["ratio"], layer["bound"])
+
+
+# Stationary users with the covariance sampled afresh each slot
+
+STATIONARY_RMS = (200.0, 200.0, 100.0, 50.0)
+STATIONARY_NOISE = 20.0
+STATIONARY_GAIN = 11
+SETTLE_SLOTS = 10
+DECISIONS = 576
+LOST_LIMIT = 0.10
+CLEAN_LIMIT = 0.01
+
+
+def sign_errors(outputs, sent, layer):
+    """Wrong signs of one layer, counting the I and the Q sign of each RE as one decision each."""
+    wrong = 0
+    for z, x in zip(outputs, sent):
+        wrong += ((z.real > 0) != (x[layer].real > 0)) + ((z.imag > 0) != (x[layer].imag > 0))
+    return wrong
+
+
+def lost_layers(record):
+    """Layers whose engine errs in more than 10% of their sign decisions where the
+    floating-point combiner errs in 1% or fewer."""
+    return [l for l, (engine, reference) in enumerate(zip(record["engine"], record["reference"]))
+            if engine > LOST_LIMIT * DECISIONS and reference <= CLEAN_LIMIT * DECISIONS]
+
+
+def stationary_misses(records):
+    """(slot, layer) of every layer lost from slot 10 on."""
+    return [(record["slot"], l) for record in records[SETTLE_SLOTS:] for l in lost_layers(record)]
+
+
+def add_stationary_users(case, seed, slots, check=True, verbose=True):
+    """After a reset, four QPSK users on a fixed 16 x 4 channel of complex Gaussian entries
+    (200, 200, 100 and 50 LSB RMS) with 20 LSB of noise RMS in each of I and Q. Every slot
+    gathers the covariance afresh from one DMRS symbol and applies the weights to two data
+    symbols, whose 576 sign decisions per layer are held against those of the floating-point
+    2^g h^H A^-1 y, with the A that the slot's update inverted. Returns one record per slot."""
+    if case.events:
+        case.drain(100)
+        case.reset()
+
+    # Configure, then gather the first covariance
+    scene = GaussianScene(seed, layers=4, rms=STATIONARY_RMS, noise_rms=STATIONARY_NOISE)
+    case.config(12, 0x0F, STATIONARY_GAIN, [scene.regularization()] + [0] * 11)
+    case.set_shape(12, 0x0F)
+    case.strobe()
+    case.symbol(scene, DMRS, 144)
+    columns = [[complex(*v) for v in scene.column(0, l)] for l in range(4)]
+    gain = 2.0 ** STATIONARY_GAIN
+    records = []
+    for index in range(slots):
+        # Start the slot with the four columns
+        start = case.engine.inverse[0]
+        case.strobe()
+        case.columns(scene, 1, 4)
+        engine = case.engine
+        update = updates_of(engine, engine.slot)[0]
+
+        # Redo the slot's update for its normalized A
+        trace = {}
+        model.update_inverse(engine.cov_previous[0], engine.slot_config.lambdas[0], None, trace,
+                             engine.samples_previous[0])
+        scale = 2.0 ** trace["e_a"]
+        a = [[complex(*v) * scale for v in row] for row in trace["am"]]
+        combiners = [solve(a, h) for h in columns]
+
+        # Send two data symbols, then the slot's DMRS symbol
+        first = len(engine.outputs)
+        scene.sent = []
+        received = []
+        for symbol in range(2):
+            for k in range(144):
+                values = scene.sample(0)
+                received.append([complex(*v) for v in values])
+                case.beat(DATA, k == 143, model.pack_beat(values))
+        sent = scene.sent
+        outputs = [model.unpack_output(o[0]) for o in engine.outputs[first:]]
+        case.symbol(scene, DMRS, 144)
+
+        # Count wrong signs of the engine and of the combiner
+        engine_errors = []
+        reference_errors = []
+        for l, u in enumerate(combiners):
+            reference = [gain * sum(w.conjugate() * v for w, v in zip(u, y)) for y in received]
+            engine_errors.append(sign_errors([complex(*z[l]) for z in outputs], sent, l))
+            reference_errors.append(sign_errors(reference, sent, l))
+        record = dict(slot=index, engine=engine_errors, reference=reference_errors,
+                      update=update, a=a, start=start, estimate=engine.inverse[0])
+        records.append(record)
+        if verbose:
+            lost = lost_layers(record) if index >= SETTLE_SLOTS else []
+            start_kind = "cold" if not update["warm"] else ("restarted" if update["restart"] else "warm")
+            print("stationary: draw %d, slot %2d, %-9s start, wrong signs of %d per layer: engine "
+                  "%s, combiner %s%s"
+                  % (seed, index, start_kind, DECISIONS, " ".join("%3d" % e for e in engine_errors),
+                     " ".join("%3d" % e for e in reference_errors),
+                     "".join(", layer %d lost" % l for l in lost)))
+
+    misses = stationary_misses(records)
+    if check:
+        assert not misses, "stationary draw %d: layers lost (slot, layer) %s" % (seed, misses)
+    return records
+
+
+# Draws that lost a layer early, each run a slot or two past its first loss: 30 in slot 20
+# while the warm-start scale came from the row sums of T, and 323 in slots 11 to 13 while a
+# diagonal of T below 0 saturated U and the update went on
+STATIONARY_DRAWS = ((30, 22), (323, 13))
 
 
 def add_strong_beam(case):
@@ -1024,6 +1143,10 @@ def case_columns():
     for l in range(4):
         case.beat(COLUMN, l == 3, model.pack_beat(scene.column(1, l)))
     case.symbol(scene, DATA, 288)
+
+    # Then stationary users, each draw after a reset
+    for seed, slots in STATIONARY_DRAWS:
+        add_stationary_users(case, seed, slots)
     return case.write()
 
 

@@ -3,10 +3,14 @@
 
 import cmath
 import math
+import multiprocessing
+import os
 import random
 import sys
+import time
 from fractions import Fraction
 
+import gen_cases
 import mmse_model as model
 
 BEAMS = model.BEAMS
@@ -350,6 +354,80 @@ def test_decision_check_rejects_restart_every_slot():
     assert misses
 
 
+# Four stationary QPSK users (200, 200, 100 and 50 LSB RMS) on a fixed 16 x 4 channel at 20 LSB
+# of noise RMS, with the covariance gathered afresh from one DMRS symbol in every slot, so that
+# A moves by its sampling noise alone. From slot 10 on no layer may err in more than 10% of its
+# 576 sign decisions in a slot where the floating-point combiner errs in 1% or fewer. The
+# scene comes from the generator of the last segment of the bench case columns, and the draws
+# are the first 24, draw 198 and those of that case.
+
+STATIONARY_DRAWS = list(range(1, 25)) + [198] + [seed for seed, _ in gen_cases.STATIONARY_DRAWS]
+STATIONARY_SLOTS = 40
+STATIONARY_WORKERS = 12
+
+
+def stationary_draw(job):
+    """Lost (slot, layer) pairs of one draw, and the most wrong signs of a layer in a checked
+    slot from the engine and from the combiner."""
+    seed, slots = job
+    records = gen_cases.add_stationary_users(gen_cases.Case("stationary", seed), seed, slots,
+                                             check=False, verbose=False)
+    checked = records[gen_cases.SETTLE_SLOTS:]
+    return (seed, gen_cases.stationary_misses(records), max(max(r["engine"]) for r in checked),
+            max(max(r["reference"]) for r in checked))
+
+
+def stationary_report(label, result):
+    seed, lost, engine, reference = result
+    print("%s, draw %d: %d layer-slots lost%s; at most %d of %d signs wrong from the engine and "
+          "%d from the combiner" % (label, seed, len(lost), " (slot, layer) %s" % lost if lost else "",
+                                    engine, gen_cases.DECISIONS, reference))
+    sys.stdout.flush()
+
+
+def test_stationary_users_decide_like_mmse():
+    began = time.time()
+    jobs = [(seed, STATIONARY_SLOTS) for seed in STATIONARY_DRAWS]
+    losing = []
+    with multiprocessing.Pool(min(STATIONARY_WORKERS, os.cpu_count() or 1)) as pool:
+        for result in pool.imap(stationary_draw, jobs):
+            stationary_report("stationary users", result)
+            if result[1]:
+                losing.append(result[0])
+    print("stationary users: %d of %d draws of %d slots lose a layer, %.0f s"
+          % (len(losing), len(jobs), STATIONARY_SLOTS, time.time() - began))
+    assert not losing, "draws %s lose a layer where the combiner decides" % losing
+
+
+def test_stationary_check_rejects_restart_every_slot():
+    original = model.update_inverse
+
+    def cold(r_upper, lam, start, trace=None, *counts):
+        return original(r_upper, lam, None, trace, *counts)
+
+    model.update_inverse = cold
+    try:
+        result = stationary_draw((STATIONARY_DRAWS[0], gen_cases.SETTLE_SLOTS + 2))
+    finally:
+        model.update_inverse = original
+    stationary_report("stationary users, negative control restarting cold in every slot", result)
+    assert result[1]
+
+
+# Draw 198 lost layer 1 in slots 18 and 19 while step b scaled the start by the largest row
+# sum of Tm, which it still does with that rule put back.
+
+def test_stationary_check_rejects_row_sum_rule():
+    rule = model.warm_start_scale
+    model.warm_start_scale = row_sum_scale(1536, 16)
+    try:
+        result = stationary_draw((198, 20))
+    finally:
+        model.warm_start_scale = rule
+    stationary_report("stationary users, negative control with sigma (L + 16) <= 1536", result)
+    assert result[1]
+
+
 # A constant covariance A = c (J + I): one strong direction (all beams alike, 17 c) and
 # fifteen weak ones (c). T = A X must reach I in both after some slots of warm starts.
 
@@ -592,13 +670,26 @@ def test_power_step_user_direction_within_rounding():
     assert not misses, "%d points off, first %s" % (len(misses), misses[0])
 
 
+def row_sum_scale(target, rounding):
+    """A scale rule on the largest row sum L of Tm: the largest sigma with
+    sigma (L + rounding) <= target, in units of 2^-10."""
+    def scale(tm):
+        bound = max(sum(abs(v[0]) + abs(v[1]) for v in row) for row in tm) + rounding
+        for level in range(model.SCALE_LEVELS):
+            drop, index = divmod(level, 4)
+            if bound * model.SCALES[index] <= (target << drop) * 8:
+                return drop, model.SCALES[index]
+        return None
+    return scale
+
+
 def test_power_step_check_rejects_former_scale_rule():
-    target, rounding = model.SCALE_TARGET, model.ROW_ROUNDING
-    model.SCALE_TARGET, model.ROW_ROUNDING = 2048, 0
+    rule = model.warm_start_scale
+    model.warm_start_scale = row_sum_scale(2048, 0)
     try:
         points = power_step_points(commons=(250, 300))
     finally:
-        model.SCALE_TARGET, model.ROW_ROUNDING = target, rounding
+        model.warm_start_scale = rule
     power_step_report(points, "power steps, negative control with sigma L <= 2048")
     misses = power_step_misses(points)
     print("N7 negative control: %d of %d points off" % (len(misses), len(points)))
@@ -917,9 +1008,9 @@ def test_amplitude_close_for_other_sample_counts_after_twenty_slots():
 
 
 # The spread comes from one LSB of Am, not from the count as such: a wider reciprocal only
-# changes which counts land on another rounding of Am (16 bits: 30 and 66 samples, 1.4 dB
-# apart after 20 slots), and only a far wider one (21 bits) gives every count of this scene
-# the same Am.
+# changes which counts land on another rounding of Am (16 bits: 66 samples against the rest
+# after 20 slots), and only a far wider one (21 bits) gives every count of this scene the
+# same Am.
 
 def test_amplitude_spread_against_reciprocal_width():
     rule = model.reciprocal
@@ -940,7 +1031,7 @@ def test_amplitude_spread_against_reciprocal_width():
         spreads[bits] = amplitude_report(levels)[0]
         print("N6, after 20 slots with a %d-bit reciprocal: output power %s dB, spread %.3f dB"
               % (bits, ", ".join("%.3f" % p for _, p, _ in levels), spreads[bits]))
-    assert spreads[16] >= 0.25 and spreads[21] == 0
+    assert spreads[16] > 0 and spreads[21] == 0
 
 
 def test_amplitude_check_rejects_raw_sums():
@@ -1122,7 +1213,7 @@ def test_slot_marks_rules():
     assert engine.slot == 3, "kind 5 is not dropped back in strobe mode"
 
 
-def test_restart_on_saturated_diagonal():
+def test_stronger_beam_scaled_without_divergence():
     upper = [[(0, 0)] * BEAMS for _ in range(BEAMS)]
     for b in range(BEAMS):
         upper[b][b] = (100000, 0)
@@ -1131,10 +1222,17 @@ def test_restart_on_saturated_diagonal():
         start = model.update_inverse(upper, 256 * 1000, start, {})
     upper[6][6] = (400000, 0)
     trace = {}
-    model.update_inverse(upper, 256 * 1000, start, trace)
-    print("R3, one beam four times stronger: T diagonal %s, restart %d"
-          % (trace["diagonal"], trace["restart"]))
-    assert trace["restart"]
+    xm, e_x = model.update_inverse(upper, 256 * 1000, start, trace)
+
+    # Read T of the new estimate on the strong beam and on another
+    tm = model.product_t(trace["am"], xm, trace["e_a"], e_x)
+    strong = tm[6][6][0] / 1024.0
+    other = tm[0][0][0] / 1024.0
+    print("R3, one beam four times stronger: start kept %d, scaled by %d/8 x 2^-%d; T after the "
+          "update %.3f on that beam and %.3f on the others"
+          % (not trace["restart"], trace["scale"], trace["drop"], strong, other))
+    assert trace["restart"] or (trace["scale"] * 2.0 ** -trace["drop"] <= 8 * 1.5 / 4.0)
+    assert 0.9 <= strong <= 1.0 and 0.5 <= other <= 1.0, (strong, other)
 
 
 def test_diagonal_load():
@@ -1202,13 +1300,8 @@ LISTED_MISSES = {
     "test_amplitude_close_for_other_sample_counts_after_twenty_slots":
         "N6: on this rank-6 covariance the strong directions of Xm rest on few LSBs and the "
         "output power wanders by some tenths of a dB from slot to slot under every rule tried, "
-        "so the spread after 20 slots (0.85 dB) is a draw. The spread at 10, 15, 25, 30 and 40 "
-        "slots reads 0.44, 0.47, 0.33, 0.24 and 0.15 dB (n6_slot_spread.py)",
-    "test_constant_covariance_estimate_stays_positive_definite":
-        "the strong directions of A rest on one or two LSBs of the 12-bit Xm where the "
-        "covariance's eigenvalues span 28 to 30 dB, and from slot to slot their estimate moves "
-        "by about its own size, so over 20 to 30 slots some cross 0 and that direction of the "
-        "weights is inverted until it grows back or the start is dropped",
+        "so the spread after 20 slots (0.42 dB) is a draw. The spread at 10, 15, 25, 30 and 40 "
+        "slots reads 0.09, 0.40, 0.68, 0.18 and 0.63 dB (n6_slot_spread.py)",
 }
 
 
