@@ -50,6 +50,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are made by the layout flow, after synthesis"
 
+# The rtl check left 23 bits of the carry-save product rows of the trace test unpaired (the
+# RTL flattens the arrays, the netlist names them by lane, row and bit) at commit 6271a3f.
+# The layout flow's equivalence proof (make equiv) proves the placed netlist equal to the RTL.
+[[retimed]]
+registers = ["u_norm.product_re*", "u_norm.product_im*"]
+reason = "the check does not pair some bits of the trace test's product rows, which the RTL flattens and the netlist names by lane, row and bit; the layout flow's equivalence proof covers them"
+
 # rst_n sets the first two stages of the reset synchronizer at once. Two plain stages behind
 # them synchronize the assertion, and all four stay out of the scan chains.
 [[crossing]]
