@@ -37,8 +37,10 @@ the plan once (row C1), and that change was worked through the same way.
        ``A X = 3`` on that beam the warm start diverges. A beam 36 dB above the others rounds
        their diagonal of ``A`` to 0.
      - high
-     - The row-sum test on the first ``T`` restarts from the scaled identity; every
-       normalized diagonal carries a load of 12 LSB (row N4).
+     - The test on the first ``T`` scales the start so that no eigenvalue of ``T`` exceeds
+       1.5, and restarts from the scaled identity where a part of ``Tm`` saturates, ``tr T``
+       is 0 or below or no scale down to 5/256 suffices (row I13); every normalized diagonal
+       carries a load of 12 LSB (row N4).
      - bench run ``interferer`` (restart taken, checked in the model), bench run
        ``corners`` (its strong beam)
    * - R4
@@ -98,10 +100,10 @@ the plan once (row C1), and that change was worked through the same way.
      - high
      - The test restarts on a diagonal of ``Tm`` at or above 1,536 or below 0; the class
        thresholds became 512 and 128, and later a measured exponent (row N7). The diagonal
-       test was later replaced by a lowered exponent from the largest row sum of ``Tm``
-       (Specification, The update).
-     - ``model/test_model.py`` (warm start kept at realistic SNR, restart on a saturated
-       diagonal); bench run ``interferer``
+       test was later replaced by a scale from a bound on the eigenvalues of ``T`` (rows I8,
+       I12 and I13).
+     - ``model/test_model.py`` (warm start kept at realistic SNR, a beam four times stronger
+       scaled without divergence); bench run ``interferer``
 
 A second review of the plan, by reading alone, gave cases N1 to N6 below. Each was checked
 against the specification as built. N1 was fixed at once, and N2 to N6 and N7 (in part) after
@@ -216,8 +218,8 @@ gave case N7.
        rounding errors (``model/n7_row_rounding.py``) holds 0.993 to 1.007 over 20 sizes.
        It spoiled the weights of other covariances under the diagonal test of step b (up to
        0.998 relative error against 0.0041) and under the row-sum limit of 2 (0.988 against
-       0.080), but under the present limit of 1.5 it errs by 0.278 at most against the
-       engine's 0.298 (spec, The update). It is not in the RTL.
+       0.080). Under the trace bound of step b it errs by 0.021 at most against the
+       engine's 0.0041 (spec, The update). It is not in the RTL.
      - ``model/test_model.py``, each for ``R = c (J + I)`` from one sample and ``lambda`` of
        ``c / 100``: ``test_j_plus_i_strong_direction_converges`` stays a listed miss (0.94
        for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
@@ -231,8 +233,8 @@ gave case N7.
 A reading of the implementation against the requirements after its first whole sign-off
 pass (run 19) gave findings I1 to I6 below. The proof of a surviving mutant gave I7 while
 release 1.0 was being signed off. A reading of release 1.1 against the requirements and its
-own documents gave I8 to I11, and a test of the scaled warm start through the stream gave
-I12.
+own documents gave I8 to I11, and tests of the scaled warm start through the stream gave
+I12 and I13.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +330,7 @@ I12.
      - high
      - Step b scales a kept warm start by the largest of 1, 7/8, 3/4, 5/8, 1/2 and so on that
        brings the largest row sum of ``T`` to 2, and drops it on a negative diagonal or a
-       saturated part (spec, The update), commits 84c0f38 and 249456e. Constant covariances
-       then settle a few percent below their inverse (listed in the README).
+       saturated part, commits 84c0f38 and 249456e. Rows I12 and I13 changed the bound.
      - ``model/test_model.py``: ``test_settled_slots_decide_like_mmse`` (0 of 84 settled
        slots over 5%) with its control ``test_decision_check_rejects_restart_every_slot``;
        bench run ``interferer``, which ends with eight such slots and fails on the RTL of
@@ -375,12 +376,35 @@ I12.
        decision for the user was inverted in the 12 slots that followed.
      - high
      - Step b scales the start until ``sigma (L + 16) <= 1536``, so that every eigenvalue of
-       the scaled ``T`` is 1.5 or below (spec, The update), commit 4919e8f. The user's
-       direction settles at 0.79 of its inverse. A start that converges is now scaled more
-       often, and the weights of constant covariances err by 0.077 on average and 0.298 at
-       most after 10 slots, against 0.024 and 0.080.
+       the scaled ``T`` is 1.5 or below, commit 4919e8f. The user's direction settles at
+       0.79 of its inverse. Row I13 replaced the row sums by a bound from ``tr T`` and
+       ``tr T^2``, with the same result on these steps.
      - bench run ``interferer``, which ends with two such power steps, each layer held to
        the MMSE combiner in the last 10 slots (the case's generator fails on the former
        model, and the steps' outputs differ from the former RTL's at the first data RE
        after the step); ``test_power_step_user_direction_within_rounding`` over 162 steps
        in the model, with its control ``test_power_step_check_rejects_former_scale_rule``
+   * - I13
+     - On a stationary channel whose covariance is sampled afresh each slot (four QPSK users
+       at 17, 17, 11 and 5 dB a beam, 20 LSB of noise, one DMRS symbol a slot), ``T`` of a
+       settled estimate has every eigenvalue between about 0.3 and 2 but row sums of 3 to
+       14. The bound of I12 scaled the start by 3/16 to 1/2 in every slot, the estimate
+       never settled, and the strong users' directions fell into the rounding of ``Xm``. In
+       24 of 399 draws of the model a layer erred in more than 10% of its decisions in a
+       slot where the floating-point combiner erred in 1% or fewer. The 12-bit ``Tm``
+       saturated on such starts, and a negative diagonal of ``Tm`` dropped starts whose
+       eigenvalues were all positive.
+     - high
+     - Step b scales the start by a bound on the largest eigenvalue from ``tr T`` and
+       ``tr T^2``, with a margin for the rounding of ``Tm``; ``Tm`` has 16 bits, a negative
+       diagonal no longer drops the start, and ``tr T`` of 0 or below does. A warm update
+       in which a part of ``U`` saturates keeps the stored estimate (spec, The update),
+       commits 020aa4a to 6271a3f. No draw of 399 loses a layer, and the weights of constant
+       covariances err by 0.0041 at most (0.298 under I12).
+     - bench run ``columns``, which ends with draws 30 and 323 of the scene (the generator
+       fails on the former model at draw 30, slot 20);
+       ``test_stationary_users_decide_like_mmse`` (27 draws of 40 slots) with its controls
+       ``test_stationary_check_rejects_restart_every_slot`` and
+       ``test_stationary_check_rejects_row_sum_rule``;
+       ``test_constant_covariance_estimate_stays_positive_definite``;
+       ``model/stationary_sweep.py`` over 399 draws

@@ -97,21 +97,27 @@ LSB.
 4. Two iterations, ``k = 0, 1``. Each forms ``T = A X`` in full, the test (k = 0, warm
    start only) and ``X' = X (2I - T)`` in its upper triangle:
 
-   a. ``Tm(r, c) = rs(sum_m Am(r, m) Xm(m, c), -(eA + eX + 10), 12)`` for all ``r, c``.
+   a. ``Tm(r, c) = rs(sum_m Am(r, m) Xm(m, c), -(eA + eX + 10), 16)`` for all ``r, c``.
       ``Tm`` is ``T`` with 10 fractional bits.
-   b. Test: the warm start is dropped if any ``Re Tm(r, r)`` is below 0, or if any part
-      (I or Q) of any ``Tm(r, c)`` is -2048 or 2047. Otherwise
-      ``L = max_r sum_c (|Re Tm(r, c)| + |Im Tm(r, c)|)``, the largest row sum over all 16
-      columns, and the start is scaled by ``sigma = (s / 8) 2^-j``, the largest of 1, 7/8,
-      3/4, 5/8, 1/2, 7/16 and so on (``s`` = 8, 7, 6 or 5, ``j >= 0``) with
-      ``sigma (L + 16) <= 1536``. If ``sigma`` is below 1, the exponent becomes ``eX - j``, ``Xm`` is
-      kept and ``s`` enters in step c, unless ``eX - j`` is below -48, in which case the warm
-      start is dropped. A dropped start becomes the scaled identity of step 3. After a drop or
-      a scaling, step a is repeated, with no second test.
+   b. Test: the warm start is dropped if any part (I or Q) of any ``Tm(r, c)`` is -32768 or
+      32767. Otherwise ``t1 = sum_r Re Tm(r, r)``, ``t2 = sum_r sum_c Re(Tm(r, c) Tm(c, r))``
+      and ``S = sum_r sum_c (|Re Tm(r, c)| + |Im Tm(r, c)|)``, and the start is dropped if
+      ``t1`` is 0 or below. ``W = 16 t2 - t1^2 + 24 S + 16 |t1| + 2048``, or 0 if that is
+      negative. With ``h`` the smallest integer ``>= 0`` for which ``W < 2^(2h + 8)``,
+      ``m = floor(W 2^-2h)``, plus 1 if ``h`` is above 0, and the bound is
+      ``B = 16 (t1 + 8) + ceil(16 sqrt(15 m)) 2^h``. The start is scaled by
+      ``sigma = (s / 8) 2^-j``, the largest of 1, 7/8, 3/4, 5/8, 1/2, 7/16 and so on (``s`` = 8,
+      7, 6 or 5, ``j`` = 0 to 5) with ``B <= floor(393216 / sigma)``, and dropped if none
+      has. If ``sigma`` is below 1, the exponent becomes ``eX - j``, ``Xm`` is kept and ``s``
+      enters in step c, unless ``eX - j`` is below -48, in which case the warm start is
+      dropped. A dropped start becomes the scaled identity of step 3. After a drop or a
+      scaling, step a is repeated, with no second test.
    c. ``Um(r, c) = rs(16384 s delta(r, c) - s^2 Tm(r, c), 6, 12)``, with ``s`` from step b in
       the first iteration of a scaled warm start and ``s = 8`` otherwise, which gives
       ``sat_12(2048 delta(r, c) - Tm(r, c))``. ``U`` is ``2 (s / 8) I - (s / 8)^2 T``, so step d
-      takes the step ``X (2I - T)`` from the start ``(s / 8) X``.
+      takes the step ``X (2I - T)`` from the start ``(s / 8) X``. If any part of ``Um`` is
+      -2048 or 2047 in either iteration of a warm start that was not dropped, the update ends
+      and the subband keeps its stored ``Xm`` and ``eX`` unchanged.
    d. Product: ``G(r, c) = sum_m Xm(r, m) Um(m, c)``, exactly, for ``r <= c`` and for
       ``r > c`` within the two diagonal blocks (``r, c <= 7`` or ``r, c >= 8``). ``M`` is the
       largest ``|G(r, c)|max`` over all of these.
@@ -126,43 +132,56 @@ LSB.
 The exponent ``eX`` is stored as ``eX + 48`` in 6 bits.
 
 The iteration maps each eigenvalue ``mu`` of ``T`` to ``mu (2 - mu)``, so it converges when
-every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. No eigenvalue
-exceeds the largest absolute row sum of ``T``, and ``|Re| + |Im|`` is at least the modulus of
-an entry. Each of the 32 parts of a row of ``Tm`` is within half an LSB of ``T``, so a row sum
-of ``T`` is at most ``L + 16`` LSB, and ``sigma`` brings every eigenvalue of the scaled start
-to 1.5 or below. Two iterations then leave a direction that starts between 0.5 and 1.5 at
-0.9375 of its inverse or above. A limit of 2 is not enough. Where the row sum is tight, as
-for a user equally strong on every beam (``R = a J + b I``), the scaled start then keeps an
-eigenvalue at or just below 2, two iterations take that direction to a small fraction of its
-inverse or below 0, and the rounding of ``Xm`` holds it there, since it rests on a few LSBs
-of each entry (see below). Over the 162 power steps of ``model/test_model.py`` (the user 1.2
-to 1.7 times stronger after the step, ten constant slots after it), that limit left two
-directions inverted and the row sum of ``Xm`` up to 75.4 LSB off the exact inverse, and the
-present limit leaves every one within 8.93 LSB and at 0.664 of its inverse or above. The
-diagonal of ``T`` alone bounds no eigenvalue. With 72 samples of 16 beams the noise
-eigenvalues of ``A`` move by a factor of 2 or more between slots, so a settled estimate often starts a slot with an
-eigenvalue of ``T`` near 2 while every diagonal stays below 1.5. A negative diagonal shows a
-direction that has already diverged, and a saturated part makes ``L`` too small, so either
-restarts the subband.
+every eigenvalue lies between 0 and 2, and it diverges from one at 2 or above. ``T = A X``,
+with ``A`` positive definite and ``X`` Hermitian, has the eigenvalues of
+``A^(1/2) X A^(1/2)``, which are real. Their sum is ``tr T`` and the sum of their squares
+``tr T^2``, and the largest of 16 real numbers exceeds their mean by at most
+``sqrt(15 / 16)`` times the root of their summed squared deviations, so no eigenvalue
+exceeds ``(tr T + sqrt(15 (16 tr T^2 - (tr T)^2))) / 16``. The bound is exact when 15 of the
+eigenvalues are equal, as for a user equally strong on every beam (``R = a J + b I``). Each
+part of ``Tm`` is within half an LSB of ``T``, which moves ``t1`` by at most 8 LSB and ``t2``
+by at most ``1.42 S + 128`` LSB squared, and ``W`` and the 8 in ``B`` cover both. The table
+rounds the root up, so ``B / 256`` bounds every eigenvalue of ``T`` in units of ``2^-10``,
+and ``sigma`` brings it to 1.5 or below. Two iterations then leave a direction that starts
+between 0.5 and 1.5 at 0.9375 of its inverse or above, and one that starts lower gains a
+factor of up to 4. The imaginary parts that step f leaves on the diagonal of ``Xm`` make
+``X`` Hermitian only within its rounding, which the margin between 1.5 and 2 covers.
 
-The bound is loose. In 16 dimensions, and with ``|Re| + |Im|`` in place of the modulus, ``L``
-of a settling estimate is often 2 or more while every eigenvalue of ``T`` is near 1, so the
-start is scaled in most slots although it converges. The steps of 7/8, 3/4 and
-5/8 between the powers of two keep ``sigma`` above 0.8 of its limit. A direction scaled to
-1/2 returns only to 0.9375 of its inverse in the two iterations, so where the start is scaled
-in every slot the estimate settles below the inverse instead of on it, and slow directions
-gain less per slot. On the weights of the 36 constant covariances of
-``model/n7_row_rounding.py`` (10 slots each) that is an error of 0.077 on average and 0.298
-at most against the exact inverse of ``Am``, where the limit of 2 gave 0.024 and 0.080.
-Over more slots the estimate of some of these covariances does not stay positive definite,
-under either limit: in 5 of the 36 (4 with the limit of 2) an eigenvalue of ``T`` falls below
-0 in some slot from 10 to 30, and that direction of the weights is inverted until it grows
-back (``test_constant_covariance_estimate_stays_positive_definite``, a listed miss). Their
-eigenvalues span 26 to 30 dB, so the strong directions of ``A`` rest on one or two LSBs of
-``Xm`` and move by about their own size from slot to slot. The plan's test, a row sum of
-``|I - T|`` below 1, restarted instead, and at realistic SNR it rejected every warm start
-(row sums of 1.8 to 2.4 for a converging estimate), so the estimate never got past two
-iterations.
+The traces do not depend on how far ``T`` is from normal, and its row sums do. Where ``A``
+spans 25 dB or more, ``T`` of a settled estimate against the next slot's covariance has every
+eigenvalue between about 0.3 and 2, while its largest absolute row sum reaches 3 to 14,
+because each new sample of a strong user moves the strong directions of ``A`` against the
+weak directions of ``X``. A limit on the row sums would scale such a start by 3/16 to 1/2 in
+every slot, and two iterations bring its directions back only part of the way, so the
+estimate would never settle and the strong users' directions, which rest on a few LSBs of
+``Xm``, would fall into its rounding. For the same reason the parts of ``T`` reach 8 and
+more, so ``Tm`` has 16 bits, and only a part at the end of that range drops the start. A
+negative diagonal of ``Tm`` occurs on such starts with every eigenvalue positive, and does
+not drop them. A trace of 0 or below shows an eigenvalue below 0, which no positive definite
+``X`` gives, and restarts the subband, and so does a start that no ``sigma`` down to 5/256
+brings to 1.5. ``U`` keeps 12 bits. A diagonal of ``T`` below 0, which a kept start may now
+have, takes ``2 - T(r, r)`` past the largest ``Um``, and the saturated part would leave that
+column of ``X U`` short by the difference, enough to invert a direction that rests on a few
+LSBs. The update therefore keeps the stored estimate for that slot, which is the inverse of a
+covariance sampled one slot earlier. A ``U`` of 9 fractional bits would not saturate there,
+but its coarser rounding lost layers and positive definiteness elsewhere in the same scenes.
+
+With 72 samples of 16 beams the noise eigenvalues of ``A`` move by a factor of 2 or more
+between slots, so a settled estimate often starts a slot with an eigenvalue of ``T`` above
+1.5, and the start is scaled in some slots. On the four-user scene of
+``model/stationary_sweep.py`` (users at 17, 17, 11 and 5 dB a beam, 20 LSB of noise, one
+DMRS symbol a slot), 399 draws of 40 slots lose no layer: from slot 10 on, no layer gets more
+than 10% of its 576 signs wrong in a slot where the floating-point MMSE combiner gets 1% or
+fewer wrong. No warm start is dropped there, and after the update every eigenvalue of
+``A X'`` lies between 0.41 and 1.56, except in the one update that kept its stored estimate on
+a saturated part of ``U`` (2.04). On the weights of the 36 constant covariances of
+``model/n7_row_rounding.py`` (10 slots each) the estimate errs by 0.0027 on average and
+0.0041 at most against the exact inverse of ``Am``. Their estimates stay positive definite in every slot from 10 to 30
+(``test_constant_covariance_estimate_stays_positive_definite``). Their eigenvalues span 26
+to 30 dB, so the strong directions of ``A`` rest on one or two LSBs of ``Xm``. The plan's
+test, a row sum of ``|I - T|`` below 1, restarted instead, and at realistic SNR it rejected
+every warm start (row sums of 1.8 to 2.4 for a converging estimate), so the estimate never
+got past two iterations.
 
 Unless ``e'`` is clamped, step e puts the largest part of ``Xm'`` between 1,024 and 2,047,
 whatever the growth of the iteration. Step d takes ``M`` over the entries that the lanes form
@@ -192,18 +211,17 @@ subband of a 140-PRB range (48) and a full subband with an extra SRS symbol (144
 output are the same bit for bit, as long as ``eP`` is above 0 in all three. For other counts
 the rounding of ``q`` can move entries of ``Am`` by one LSB, and the outputs then differ by
 what one LSB of ``Am`` does to the inverse. In the scene of ``model/test_model.py`` (a
-covariance of rank 6 of 16, from six noisy samples repeated) that is 0.03 dB of output
-power for 72, 42, 30, 66 and 36 samples after 6 slots, and 0.85 dB after 20 slots, where the
-estimate for 72 samples reads 78.02 dB and the one for 66 samples, whose ``Am`` differs by one
-LSB in some entries, reads 77.17 dB. The inverse of such a covariance is badly conditioned,
+covariance of rank 6 of 16, from six noisy samples repeated) that is 0.12 dB of output
+power for 72, 42, 30, 66 and 36 samples after 6 slots, and 0.42 dB after 20 slots, where the
+estimate for 72 samples reads 77.40 dB and the one for 66 samples, whose ``Am`` differs by one
+LSB in some entries, reads 77.82 dB. The inverse of such a covariance is badly conditioned,
 and the 12-bit estimate of it does not settle: the output power of one count wanders by
 tenths of a dB from slot to slot, so the spread depends on the slot and on which entries the
-LSB moves (0.44, 0.47, 0.85, 0.33, 0.24 and 0.15 dB after 10, 15, 20, 25, 30 and 40 slots,
-``model/n6_slot_spread.py``). It comes
-from one LSB of ``Am``, not from the count as such: in the model, a 16-bit reciprocal moves
-other entries and leaves 0.77 dB after 20 slots (30 samples against the rest), and only a
-21-bit one gives every count of that scene the same ``Am``
-(``test_amplitude_spread_against_reciprocal_width``). The RTL keeps the 11-bit reciprocal.
+LSB moves (0.09, 0.40, 0.42, 0.68, 0.18 and 0.63 dB after 10, 15, 20, 25, 30 and 40 slots,
+``model/n6_slot_spread.py``). It comes from one LSB of ``Am``, not from the count as such: in
+the model, a 16-bit reciprocal moves other entries and leaves 0.11 dB after 20 slots (66
+samples against the rest), and only a 21-bit one gives every count of that scene the same
+``Am`` (``test_amplitude_spread_against_reciprocal_width``). The RTL keeps the 11-bit reciprocal.
 
 A direction in which ``X`` is much smaller than its largest eigenvalue still rests on few
 LSBs. Near convergence an iteration moves each entry by the matching entry of
@@ -233,11 +251,9 @@ sum errs by half an LSB at most, and every rounding is still to nearest. Over 20
 ``J + I`` it holds the strong direction within 0.007 and the weak ones within 0.007, where
 the engine's rule errs by up to 0.094 on the strong direction. On the weights of 36 random
 covariances (three strong directions and noise, 10 slots each), against the exact inverse of
-their ``Am``, it errs by up to 0.278 (0.113 on average), where the engine's rule errs by
-0.298 at most (0.077 on average). With the warm-start limit of 2 that step b had before, it
-erred by up to 0.988 against 0.080, and it was set aside for that reason. The engine keeps
-rounding each part on its own. The row rule was not carried into the RTL, and whether it
-should be is open.
+their ``Am``, it errs by up to 0.021 (0.0041 on average), where the engine's rule errs by
+0.0041 at most (0.0027 on average). The engine keeps rounding each part on its own. The row
+rule is not in the RTL, and whether it should be is open.
 
 Weights
 ~~~~~~~
@@ -354,15 +370,18 @@ REs ever meet that rule. ``make -C tests/formal proofs`` proves this rule of the
 The engine also asserts in every bench run that no SRAM read meets a write-back, which
 checks the write latency as well.
 
-In the first ``T`` of a warm start the normalize unit also forms ``L`` for step b. The
-group 0 pass gives the left half of each row and the group 1 pass the right half, so the unit
-keeps the 16 half-row sums of group 0 in a shift register and adds each to the other half of
-its row as it arrives. ``L`` is therefore the exact largest row sum. Each row sum is
-compared with the 22 limits ``floor(1536 / sigma) - 16`` from ``sigma = 1`` down to
-``7 / 256``, and the highest limit that any row exceeds gives ``j`` and ``s``. They are ready one cycle before the
-sequencer reads them at the end of the drain of the group 1 pass, so the row sums add no
-cycles to the update. The sequencer passes ``s`` with the repeated ``T``, whose ``U`` words the
-normalize unit then forms with it.
+In the first ``T`` of a warm start the normalize unit also forms ``t1``, ``t2`` and ``S``
+for step b. A row of ``T`` pairs with entries of earlier rows, so the unit keeps rows 0 to 7
+of the group 0 pass, whose upper triangle serves the rest of that pass and is then reused for
+rows 8 to 15 of the group 1 pass, and rows 8 to 15 of the group 0 pass for rows 0 to 7 of the
+group 1 pass. As each row arrives, every lane multiplies its part by its partner's, I by I
+and Q by Q, leaving each product as two carry-save rows, and in the next cycle one compressor
+adds the 32 rows, their constant and ``t2`` so far. ``W`` follows one cycle later, ``m``,
+``h`` and the table's root one cycle after that, and the comparison of ``B`` with the 22
+limits gives ``j``, ``s`` and a drop in the next. They land one cycle before the sequencer
+reads them at the end of the drain of the group 1 pass, so the test adds no cycles to the
+update. The sequencer passes ``s`` with the repeated ``T``, whose ``U`` words the normalize
+unit then forms with it.
 
 The plan interleaved two subbands so that one subband's pass runs while the other's result
 drains. In this implementation a dependent pass waits 20 cycles for its predecessor's last
@@ -581,9 +600,9 @@ fixed from then on in the floorplan script (``flow/outline.tcl``):
 - with a 2.16 um margin, the die is **257.58 um square** (aspect 1.0, at most 1.2 allowed).
 
 The outline of the RTL freeze had rounded the side up in 5.4 um steps to 253.8 um, which
-started at 46.6% with the netlist of that time. The RTL of the scaled warm start and the
-back-to-back accumulation passes with the warm-start limit of 1.5 has 14,334.6 um2 of
-standard cells, so the same outline starts at 48.80% (run 44). The sign-off configuration
+started at 46.6% with the netlist of that time. The RTL with the trace-bound test of step b
+has 19,760.7 um2 of standard cells, so the same outline starts at 57.26% (run 48), where the
+requirements ask for 48% (README, Open). The sign-off configuration
 holds the core
 and die areas (64,140.6 and 66,347.5 um2) as goals, so that a change of outline fails it.
 
@@ -776,3 +795,30 @@ cells and 18,020 registers against 90,389 and 18,018. The apply latency (27 cycl
 24-PRB slot (77,195 cycles) and the full slot (442,060 cycles) are unchanged. The layout keeps
 the outline and meets setup at SS by +13.6 ps and hold at FF by +9.5 ps at sign-off (run 44,
 README).
+
+A fault of the bound in step b changed step b and c, the model, ``mmse_norm``, ``mmse_seq``
+and two bench cases:
+
+==========================================================  ====================================
+failing case                                                change
+==========================================================  ====================================
+12 PRBs, four QPSK users at 17, 17, 11 and 5 dB a beam on   Step b bounds the largest
+a fixed channel, the covariance sampled afresh from one     eigenvalue of ``T`` from ``tr T``
+DMRS symbol a slot. ``T`` of a settled estimate has every   and ``tr T^2``, which do not see
+eigenvalue between about 0.3 and 2 and row sums of 3 to     how far ``T`` is from normal.
+14, so the start is scaled by 3/16 to 1/2 in every slot.    ``Tm`` has 16 bits, and a negative
+The estimate never settles, the strong users' directions    diagonal no longer drops the start.
+fall into the rounding of ``Xm``, and in 24 of 399 draws    A warm update in which a part of
+of the model a layer errs in more than 10% of its           ``U`` saturates keeps the stored
+decisions in a slot where the MMSE combiner errs in 1% or   estimate (section The update).
+fewer.
+==========================================================  ====================================
+
+The normalize unit keeps 92 entries of the first ``T`` for ``tr T^2`` and forms it with 16
+products a row, in carry-save form, and the bound lands in the cycle in which the sequencer
+reads it, so the update takes no more cycles. The expected outputs of the bench cases
+``columns``, ``corners``, ``interferer``, ``latency``, ``slot_marks`` and ``stress_a``
+changed, and ``columns`` gained two draws of the scene above. Synthesis gives 125,573 cells
+and 23,620 registers against 89,805 and 18,020, and the layout places 149,916 standard cells
+against 110,649 on the same outline. The apply latency (27 cycles), the 24-PRB slot (77,195
+cycles) and the full slot (442,060 cycles) are unchanged.

@@ -52,6 +52,10 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 42   `42-head-signoff.rst`_              whole sign-off   +17.7       0           +9.6       n/r         0 (h)      rebuild of 40
 43   `44-warm-start-limit-signoff.rst`_  whole sign-off   +13.6       0           +9.5       n/r         0 (j)      89,799 synth cells
 44   `44-warm-start-limit-signoff.rst`_  whole sign-off   +13.6       0           +9.5       n/r         0 (h)      layout of 43
+45   `45-trace-bound-layout.rst`_        clock tree       -178.9      -53,272     n/r        n/r         n/a        stopped
+46   `45-trace-bound-layout.rst`_        global route     +9.2        0           +10.1      n/r         n/a        stopped
+47   `45-trace-bound-layout.rst`_        floorplan        -342.3      -233,542    n/r        n/a         n/a        stopped
+48   `45-trace-bound-layout.rst`_        ECO, views       +7.6        0           +10.3      n/r         0 (b)      125,573 synth cells
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -129,3 +133,4 @@ which commits the views of that layout, and rebuilt it exactly.
 .. _39-head-signoff.rst: 39-head-signoff.rst
 .. _42-head-signoff.rst: 42-head-signoff.rst
 .. _44-warm-start-limit-signoff.rst: 44-warm-start-limit-signoff.rst
+.. _45-trace-bound-layout.rst: 45-trace-bound-layout.rst
