@@ -277,7 +277,8 @@ I12 and I13.
        pitch, VDD and VSS alternating (Integration, Power). The macro's grid stacks every
        SRAM pin to each M9 strap of its net, lays M8 on every rail, and widens M9 to 2.0 um.
      - sign-off's ir check with the bumps as its sources (``scripts/feed_points.py``);
-       run 44: 1.25% on VDD and 1.34% on VSS, which leaves at least 1.66% to the chip;
+       run 50 (layout of commit 0554893): 2.28% on VDD and 2.07% on VSS, which leaves at
+       least 0.72% to the chip (run 44: 1.25% and 1.34%);
        ``make ir-feeds`` on run 44's build: 4.6% to 14.5% when fed at the strap ends only
        or from pads at two or three times the pitch
    * - I4

@@ -5,9 +5,9 @@ Integration notes
 asynchronous reset, two AXI4-Stream interfaces, the slot strobe and 16 scan chains. This page
 gives what you need to place it, clock it, power it and time it in the chip. The ports and
 their behaviour are on the Interface page, and the timing budgets behind the views in the
-Specification, section Timing budgets. Every figure below comes from run 44, the sign-off
-of the design at commit 3aab645 (``runs/44-warm-start-limit-signoff.rst``), unless another run
-is named.
+Specification, section Timing budgets. Every figure below comes from runs 49 and 50, the layout
+of commit 0554893 and its checks (``runs/49-trace-bound-signoff.rst``), unless another run is
+named. That layout is not signed off (README, Status); the last signed-off one is run 44's.
 
 Views
 -----
@@ -49,8 +49,8 @@ with the project's constraints and once with each hand-off file, and every port'
 agreed within 0.0005 ps in both modes at both corners. It also fails if any port has no
 setup or hold check in shift mode (``rst_n`` has no hold check). ``make views-check`` times a
 wrapper that registers every port of the macro, once with the Liberty views and once with
-the netlist and SPEF. For setup at SS every port agreed within 1.12 ps, and for hold at FF
-within 1.05 ps (the check allows 5 ps). The same check rejects the fast view timed at SS.
+the netlist and SPEF. For setup at SS every port agreed within 1.11 ps, and for hold at FF
+within 0.81 ps (the check allows 5 ps). The same check rejects the fast view timed at SS.
 
 Placement and pins
 ------------------
@@ -87,15 +87,15 @@ and the hold margin of every input.
 corner  reference register of the budgets, functional   ``clk`` to registers in the
         mode (ps after ``clk``, early and late)         Liberty view (ps)
 ======  ==============================================  ==============================
-SS      296.0 and 348.1                                 244.1 to 316.9
-FF      181.4 and 210.7                                 155.8 to 197.6
+SS      322.3 and 371.7                                 279.6 to 355.9
+FF      194.1 and 223.3                                 172.5 to 216.7
 ======  ==============================================  ==============================
 
 The reference register is the one that the hand-off SDC of each corner names in its header
-(``u_opnet.stage_lo_q[49]`` at SS, ``u_lanes.u_lane[0].u_lane.ii_rows_2[17]`` at FF).
+(``u_norm.bank_b[6][170]`` at SS, ``u_lanes.u_lane[2].u_lane.rr_rows_2[35]`` at FF).
 The Liberty figures are the first entries of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``, at the smallest transition. The registers' arrivals
-span 310.9 to 331.5 ps at SS (skew 20.6 ps) and 179.2 to 194.3 ps at FF (``make
+span 337.1 to 357.0 ps at SS (skew 19.9 ps) and 190.3 to 210.5 ps at FF (``make
 clock-report``). The SRAM clock pins are placed on purpose at the offsets of the Specification,
 section Clocks, reset and test.
 
@@ -113,21 +113,21 @@ Reset.
 Scan
 ----
 
-There are 16 chains, from ``scan_in[c]`` to ``scan_out[c]``, of 1,126 flip-flops each. They
+There are 16 chains, from ``scan_in[c]`` to ``scan_out[c]``, of 1,476 flip-flops each. They
 shift at 200 MHz with ``scan_en`` = 1, which is also the test enable of every clock gate.
 Every scan flip-flop's output is QN, so a chain inverts the data once per flip-flop, and a
 chain of odd length delivers the pattern inverted. The four reset synchronizer flip-flops are
 on no chain.
 
-``scan_en`` fans out through a buffer tree to the SE pins of 18,046 scan flip-flops and clock
+``scan_en`` fans out through a buffer tree to the SE pins of 23,646 scan flip-flops and clock
 gates. From the pin, behind the constraints' ``BUFx2`` driver, it reaches them within these
 delays (``make scan-enable-delay``):
 
 ======  =============  ===========
 corner  earliest pin   latest pin
 ======  =============  ===========
-SS      149.0 ps       952.1 ps
-FF      75.6 ps        470.4 ps
+SS      124.5 ps       1,078.0 ps
+FF      60.1 ps        555.3 ps
 ======  =============  ===========
 
 The shift-mode SDCs time ``scan_en`` against its 2.0 ns budget like any other port, and the
@@ -167,8 +167,9 @@ bumps. Sign-off models each pad as points every 2 um along the straps under it (
 of the sign-off configuration, written by ``scripts/feed_points.py``).
 
 You cannot feed the macro from a coarser array directly over it, nor from its edges alone.
-``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power (on
-the build of run 44, after it; the first row is run 44's):
+``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power. It
+was run on the layout of run 44, which drew less power; the present layout was not run
+under these feeds, and its drop under the array is 2.28% on VDD and 2.07% on VSS:
 
 ==================================================  ==========  ==========
 feed                                                VDD         VSS
@@ -187,14 +188,14 @@ Vt mix and IR drop
 =================================  ======================================  ===============
 figure                             value                                   limit
 =================================  ======================================  ===============
-SLVT cells                         12,345 of 110,643 (11.2%)               35% of cells
-LVT and RVT cells                  23,533 (21.3%) and 74,765 (67.6%)
-static drop on VDD                 1.25% (8.7 mV)                          3%
-static drop on VSS                 1.34% (9.4 mV)                          3%
-power at the workload (TT)         89.4 mW, 44.7 mW of it in the SRAMs
+SLVT cells                         38,619 of 149,910 (25.8%)               35% of cells
+LVT and RVT cells                  22,072 (14.7%) and 89,219 (59.5%)
+static drop on VDD                 2.28% (15.9 mV)                         3%
+static drop on VSS                 2.07% (14.5 mV)                         3%
+power at the workload (TT)         105.7 mW, with the SRAMs at 4 mW each
 =================================  ======================================  ===============
 
 The drop is taken from the pads above to the cells, so it is the macro's own share of the 3%
-per rail. At least 1.6% on each rail (1.75% on VDD, 1.66% on VSS) is left to the chip's bumps,
+per rail. At least 0.7% on each rail (0.72% on VDD, 0.93% on VSS) is left to the chip's bumps,
 package and board. The SRAM power in it is the Specification's assumption of 4 mW each at full
 access, not a characterized figure, so the drop is an estimate.

@@ -822,3 +822,5 @@ changed, and ``columns`` gained two draws of the scene above. Synthesis gives 12
 and 23,620 registers against 89,805 and 18,020, and the layout places 149,916 standard cells
 against 110,649 on the same outline. The apply latency (27 cycles), the 24-PRB slot (77,195
 cycles) and the full slot (442,060 cycles) are unchanged.
+The layout keeps the outline and meets setup at SS by +13.2 ps and hold by +7.3 ps (shift
+mode at FF) in sign-off's slack check (run 50, README), which is not a whole sign-off pass.

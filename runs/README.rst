@@ -56,6 +56,8 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 46   `45-trace-bound-layout.rst`_        global route     +9.2        0           +10.1      n/r         n/a        stopped
 47   `45-trace-bound-layout.rst`_        floorplan        -342.3      -233,542    n/r        n/a         n/a        stopped
 48   `45-trace-bound-layout.rst`_        ECO, views       +7.6        0           +10.3      n/r         0 (b)      125,573 synth cells
+49   `49-trace-bound-signoff.rst`_       own checks       n/r         n/r         n/r        n/r         0 (k)      rebuild of 48
+50   `49-trace-bound-signoff.rst`_       sign-off record  +13.2       0           +7.3       n/r         0 (k)      layout of 49
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -73,7 +75,9 @@ register skew at SS 28.3 to 20.0 ps, hold buffers 6,820 to 7,406, setup at SS +1
 +3.6 ps and hold at FF +9.4 to +9.5 ps (both by the clock report), cells 103,080 to 103,761.
 (e) M8.L.1 markers on one line at x = 83.58 um (run 27's record); the router had reported
 436 M8 markers there. (f) the router's count is 0, and sign-off's DRC (136 windows) passes. (g) global routing's tightest gcell at 104% of what detailed routing can fill, none of the
-die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on seeds 2 and 3.
+die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on seeds 2 and 3. (k) seeds 2 and 3 in
+run 49 and the default draw in run 50; run 49's sign-off step was killed for lack of memory,
+and run 50 left out gate-level simulation, coverage and mutants (its record).
 Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1. Run 34
 signed off the head after release 1.1, whose flow scripts read the kit through one script and
 rebuilt run 33's layout exactly. Run 35 signed off the head again on a new machine with no
@@ -134,3 +138,4 @@ which commits the views of that layout, and rebuilt it exactly.
 .. _42-head-signoff.rst: 42-head-signoff.rst
 .. _44-warm-start-limit-signoff.rst: 44-warm-start-limit-signoff.rst
 .. _45-trace-bound-layout.rst: 45-trace-bound-layout.rst
+.. _49-trace-bound-signoff.rst: 49-trace-bound-signoff.rst

@@ -10,31 +10,35 @@ to 8 layers, bit-true to the reference model in `model/`.
 
 ![Layout of mmse_engine: cells coloured by unit, staging SRAMs on the west edge, covariance pair north, inverse and weight pair south, lanes in the centre, normalize unit east](doc/layout.png)
 
-The picture shows the final layout of run 44 (`make doc-picture`, halved), 257.58 um square,
-with the power grid hidden and the cells coloured by unit. Its global-route congestion map is
-in `runs/44/congestion.png`.
+The picture shows the final layout of runs 48 and 49 (`make doc-picture`, halved), 257.58 um
+square, with the power grid hidden and the cells coloured by unit; the normalize unit (red)
+now fills the east side with the test of step b. Its global-route congestion map is in
+`runs/49/congestion.png`.
 
 ## Status
 
-**The design at commit 3aab645 is signed off by run 44** (`runs/44-warm-start-limit-signoff.rst`):
-`make signoff THREADS=8` in a fresh clone of that commit with an empty `build/` rebuilt the
-design from RTL to GDS, wrote every hand-off view, ran the whole sign-off with the release bars
-in modes func and shift at every corner, and ran the project's own checks. The verdict is
-**SIGNOFF PASS**, with nothing on either pending list. Every own check passed; the full slot
-passed as a listed miss (Open). The commits after 3aab645 change documents, the model's tests
-(a listed miss on constant covariances, Open) and a model script
-(`model/n6_slot_spread.py`), none of which `make signoff` runs.
+**The head is not signed off.** Its RTL, with the trace-bound test of step b (review row
+I13, below), was laid out from a fresh clone of commit 3edeaee (run 49) and checked by
+sign-off on that build at commit 0554893 (runs 49 and 50, `runs/49-trace-bound-signoff.rst`).
+The mutants check fails at 25 of 30 (bar 26), with every survivor shown to change no output
+and one of them a 'tool:' row in `signoff/pending` (Open). Gate-level simulation was not run
+on this layout, and no release run of `make signoff` (which compares the figures with
+`runs/signoff.csv` and allows nothing open) has passed on it. Run 50 passed every other sign-off check that it ran on that build (timing in both modes at every corner, clocks, electrical, DRC, IR drop, power, routing, equivalence with the RTL and synthesis), and renewed `runs/signoff.csv`.
+
+The last signed-off design is commit 3aab645, by run 44 (`runs/44-warm-start-limit-signoff.rst`,
+SIGNOFF PASS from a fresh clone, nothing pending); its hand-off views are those of that
+commit. It has the fault of review row I13.
 
 Against release 1.1 (commit 0bf9241, run 33), the head changes the RTL, the model and the
-shift-mode constraints for four faults of release 1.1 and one of the scaled warm start that
-fixed the first of them (rows I8 to I12 of
+shift-mode constraints for four faults of release 1.1 and two of the scaled warm start that
+fixed the first of them (rows I8 to I13 of
 [doc/design_review.rst](doc/design_review.rst); the Specification, section Changes after the
 RTL freeze):
 - A warm start whose `T` has an eigenvalue of 2 or more diverges, and the old test looked only
   at the diagonal of `Tm`: at 20 dB per beam, 23 of 84 settled slots of six channel draws
   erred in more than 5% of QPSK decisions. A kept warm start is now scaled by the largest of
-  1, 7/8, 3/4, 5/8, 1/2 and so on that brings the largest row sum of `T` below a limit
-  (commits 84c0f38 and 249456e, with a limit of 2 that I12 below lowered to 1.5), and the
+  1, 7/8, 3/4, 5/8, 1/2 and so on that brings a bound on the largest eigenvalue of `T` to 1.5
+  (commits 84c0f38 and 249456e, with the bound that I12 and I13 below changed), and the
   model test holds every settled slot to 5%.
 - The accumulation passes of a subband waited a 20-cycle drain each; they now start back to
   back (commits 6c4f2c4 and 6c68af0). Six 144-PRB DMRS symbols at full rate take 98,278
@@ -47,20 +51,31 @@ RTL freeze):
 - The scaled warm start kept an eigenvalue of `T` at or just below 2 where the row sum of
   `Tm` is tight, as for a user equally strong on every beam. After a power step of such a
   user, two iterations left `T` on the user's direction at -0.14 and the rounding held it at
-  -0.11, so every decision for that user was inverted (review row I12). The start is now
-  scaled until `sigma (L + 16) <= 1536`, so that every eigenvalue of the scaled `T` is 1.5 or
-  below (commit 4919e8f), and the user's direction settles at 0.79 of its inverse, within the
-  rounding of `Xm`. The bench run `interferer` ends with two such power steps, and a model
-  test sweeps 162 of them.
+  -0.11, so every decision for that user was inverted (review row I12). The bound now leaves
+  every eigenvalue of the scaled `T` at 1.5 or below (commit 4919e8f), and the user's
+  direction settles at 0.79 of its inverse, within the rounding of `Xm`. The bench run
+  `interferer` ends with two such power steps, and a model test sweeps 162 of them.
+- The bound of I12 was the largest row sum of `T`, which on a stationary channel is 4 to 8
+  times the largest eigenvalue, since `T` of a settled estimate against a freshly sampled
+  covariance is far from normal. It scaled starts in every slot, the estimate never settled,
+  and in 24 of 399 draws of four users at 17, 17, 11 and 5 dB a beam a layer erred in more
+  than 10% of its decisions where the MMSE combiner erred in 1% or fewer (review row I13).
+  Step b now bounds the largest eigenvalue from `tr T` and `tr T^2`, `Tm` has 16 bits, a
+  negative diagonal no longer drops a start, and a warm update whose `U` saturates keeps the
+  stored estimate (commits 020aa4a to 6271a3f). No draw of 399 loses a layer. The bench run
+  `columns` ends with two draws of that scene.
 
 The layout is made from RTL in one pass of the flow, its scripted ECO stage (`flow/eco.tcl`)
 included. No other ECO script or metal patch is needed for it or kept in the tree.
 
-Signed off by run 44:
-- RTL and bench: 12 bench runs bit-true to the model, coverage, mutants, gate-level
-  simulation of both netlists, equivalence of the layout netlist with synthesis and RTL.
-- Layout: placement, grid, routing on M1 to M7, DRC on the default draw of windows, LVS,
-  static IR drop under the chip's bump array, and timing in both modes at SS, TT and FF.
+Checked on the layout of run 49 (commit 0554893), by sign-off's checks in runs 49 and 50 and
+by the project's own checks in run 49:
+- RTL and bench: 12 bench runs bit-true to the model, coverage (at commit 6271a3f, the same
+  RTL), equivalence of the layout netlist with synthesis, and of the placed netlist with the
+  RTL by the layout flow's proof. Mutants fail (Open); gate-level simulation was not run.
+- Layout: placement, grid, routing on M1 to M7, DRC on the default draw of windows and on
+  seeds 2 and 3, LVS, static IR drop under the chip's bump array, and timing in both modes at
+  SS, TT and FF.
 - The committed LEF and Liberty views under `views/` equal the rebuilt ones.
 
 Hand-off views, built by `make views` from the final database: GDS, LEF (every signal pin on
@@ -71,23 +86,23 @@ at SS and FF. The chip team's notes are in [doc/integration.rst](doc/integration
 Estimated or not checked:
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
   specification's 4 mW per SRAM, and are estimates.
-- DRC ran on draws of 136 windows of the die's 676, all passing: the default one and seeds 2
-  and 3 in run 44, and seeds 4 to 8 on its build after it. Counted by `make drc-windows`,
-  the 8 draws cover 375 windows, which hold 96.7% of the 110,643 standard cells. The other
-  301 windows, 265 of them with fewer than 20 cells and 153 half or more over an SRAM, hold
-  3,695 cells (3.3%, at most 410 in one window) and were not checked (map in
-  `runs/44/drc_windows.txt`). Seeds 9 to 11, which run 42's layout had, were not run.
+- DRC ran on draws of 136 windows of the die's 676, all passing: the default one in run 50
+  and seeds 2 and 3 in run 49. Counted by `make drc-windows`, the 3 draws cover 309 windows, which
+  hold 68.8% of the 149,910 standard cells; the other 367 windows hold 46,740 cells (31.2%, at
+  most 513 in one window) and were not checked (map in `runs/49/drc_windows.txt`). More seeds
+  were not run on this layout.
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
-  chip. Under other feeds the macro misses 3% (`make ir-feeds` on run 44's build): 4.70 and
-  4.59% with every M9 strap fed at its ends only, 5.77 and 4.82% under pads at twice the
-  pitch, and 14.45 and 14.14% at three times, one centred placement each.
-- The RTL equivalence check compared 805 of 55,922 points over 20,000 random cycles rather
-  than by proof, and both equivalence checks held `scan_en` at 0. LVS traced metal and vias
+  chip. Under other feeds the layout of run 44 missed 3% (`make ir-feeds` on its build): 4.70
+  and 4.59% with every M9 strap fed at its ends only, 5.77 and 4.82% under pads at twice the
+  pitch, and 14.45 and 14.14% at three times, one centred placement each. Those feeds were
+  not run on the present layout.
+- The RTL equivalence check compares part of the points over random cycles rather than by
+  proof (884 of 72,160 points over 20,000 random cycles in run 50), and both equivalence checks hold `scan_en` at 0. LVS traced metal and vias
   to the cells' pins; the kit has no device extraction deck.
 
 Open:
 - Full slot: 442,060 cycles for a 144-PRB slot with 12 data symbols and 8 layers, bit-true
-  (`python3 scripts/slot_cycles.py`, run 44), against the requirements' about 420,000,
+  (`python3 scripts/slot_cycles.py`, run 49), against the requirements' about 420,000,
   read as at most 441,000, which it misses by 0.2%. Where the warm start is scaled in every
   subband, the repeated `T` adds 9,216 cycles to the Specification's count of 417,012, and the
   starts, preload reads and drains of the passes add about 16,000 (section Throughput). The
@@ -99,52 +114,56 @@ Open:
   same 0.938 there; an estimate within 5% exists only off the nearest rounding, which the
   update, aiming at the inverse, reaches only by chance. A model experiment
   (`python3 model/n7_row_rounding.py`) that rounds each diagonal after adding its row's
-  rounding errors holds 0.993 to 1.007 over 20 sizes. It was set aside because it spoiled the
-  weights of other covariances under the former warm-start limit of 2 (up to 0.988 relative
-  error, against 0.080). Under the present limit it errs by 0.278 at most against the
-  engine's 0.298, so that reason no longer holds; the rule is not in the RTL.
-- Warm starts of a constant covariance settle below the inverse: the row-sum bound of the
-  warm-start test is loose in 16 dimensions and scales starts that converge. Over the 36
-  constant covariances of `model/n7_row_rounding.py` the weights err by 0.077 on average and
-  0.298 at most against the exact inverse of `Am` after 10 slots (0.024 and 0.080 with the
-  former limit of 2).
-- The stored estimate of a constant covariance does not stay positive definite over many
-  slots. Where its eigenvalues span 26 to 30 dB, the strong directions of `A` rest on one or
-  two LSBs of `Xm` and move by about their own size from slot to slot. In 5 of the 36
-  covariances above an eigenvalue of `T` falls below 0 in some slot from 10 to 30, which
-  inverts that direction of the weights until it grows back (4 of 36 with the former limit).
-  The model test `test_constant_covariance_estimate_stays_positive_definite` is a listed miss.
+  rounding errors holds 0.993 to 1.007 over 20 sizes, but its weights of the 36 constant
+  covariances of that script err by up to 0.021 against the engine's 0.0041. It is not in
+  the RTL, and whether it should be is open.
 - A direction whose exact inverse rests on about the rounding of `Xm` (a row sum near 8 LSB,
-  as for `R = 56 s^2 J + 14 s^2 I`) is mostly rounding, and can come out inverted under any
-  limit of the warm start. The model test of power steps leaves such users out of its grid.
+  as for `R = 56 s^2 J + 14 s^2 I`) is mostly rounding, and can come out inverted. The model
+  test of power steps leaves such users out of its grid.
+- A warm update in which a part of `U` saturates keeps the stored estimate, which is the
+  inverse of the covariance one slot older. In the 399 draws of the stationary scene that
+  happened once (`python3 model/stationary_sweep.py`); a channel that changes every slot
+  while `U` saturates would keep an estimate for as long as that lasts. No such case was
+  found or tested.
 - N6 in part: the amplitude no longer depends on the sample count where counts differ by a
   power of two (bit for bit). For other counts the 11-bit reciprocal moves `Am` by one LSB;
-  on a rank-deficient covariance that moves the outputs by 0.03 dB after 6 slots and 0.85 dB
+  on a rank-deficient covariance that moves the outputs by 0.12 dB after 6 slots and 0.42 dB
   after 20 (`model/test_model.py`). The test after 20 slots, held to 0.25 dB, is a listed
-  miss: the output power of that scene wanders by tenths of a dB from slot to slot under
-  either limit of the warm start (0.15 to 0.85 dB of spread at 10 to 40 slots now, 0.04 to
-  0.44 dB with the former limit, `python3 model/n6_slot_spread.py`), so its 0.20 dB under the
-  former limit was a draw. In the
-  model a 16-bit reciprocal moves other entries and leaves 0.77 dB; a 21-bit one removes the
-  spread there.
-- Mutants: sign-off's check passes at 26 of 30 (its bar) and 15 of 20 in control logic (bar
-  14). Its nine survivors in run 44 (20, 24, 27 and 30 in the draw over all modules, 93, 95,
-  103, 104 and 108 in control logic) are the nine that `make -C tests/mutants proofs` proves
-  to change no output (37 of 37 proofs and controls as expected on the RTL of run 44): 24
-  and 27 under a bound on the lanes' sums argued by hand, and 30, 93, 95 and 104 with one step
-  each read from the RTL, 30 and 93 with `scan_en` held at 0 (tb/README.rst, section
-  Surviving mutants).
-- The bench's twelve runs took 29.0 s in run 44, and 41 s in run 43 beside another layout run;
-  the sign-off tool asks for under 40 s, since gate-level simulation and mutants repeat them,
-  and notes a longer bench without failing it. The two power steps added to the interferer
-  run more than doubled its simulated time (227 to 525 us).
+  miss: the output power of that scene wanders by tenths of a dB from slot to slot (0.09 to
+  0.68 dB of spread at 10 to 40 slots, `python3 model/n6_slot_spread.py`). In the model a
+  16-bit reciprocal moves other entries and leaves 0.11 dB; a 21-bit one removes the spread
+  there.
+- Starting utilization: the test of step b added 36,000 cells (125,573 at synthesis against
+  89,805, 149,916 placed against 110,649), so the outline fixed at the RTL freeze starts at
+  57.26% against the 48% asked. The flow closes on it (Targets). The products and carry-save
+  sums of `tr T^2` could share multipliers across the 16 cycles of a row, at the cost of a
+  longer test for the last row; that was not tried.
+- Static IR drop rose with the test of step b to 2.28% on VDD and 2.07% on VSS (1.25% and
+  1.34% in run 44), which leaves the chip 0.72% of the 3% per rail.
+- Mutants: sign-off's check catches 25 of 30 in the draw over all modules (bar 26) and 15 of
+  20 in control logic (bar 14). Nine of its ten survivors have the sites and changes of the
+  earlier draw's nine survivors, which `make -C tests/mutants proofs` proves to change no
+  output on the present RTL (tb/README.rst, section Surviving mutants). One of them reads an
+  array entry that does not exist, which the check's simulator never returns as zero; it
+  stands in `signoff/pending` as a 'tool:' row, and without it 25 of 29 are caught. The tenth,
+  a bit of the room of level 5 in the new test of step b, changes no decision unless the
+  rounding of every part of `Tm` comes within 1,024 of its worst case at once; that is argued,
+  not proved.
+- The bench's twelve runs took 84 to 116 s in all in runs 49 and 50, on a loaded machine,
+  against 29.0 s in run 44. The two stationary draws at the end of the columns run take about
+  25 s of it. The sign-off tool asks for under 40 s, since gate-level simulation and mutants
+  repeat the runs, and notes a longer bench without failing it; run 50 was stopped in
+  gate-level simulation for that reason.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
-- The starting utilization is 48.80% with the current RTL on the outline fixed at 48.00% for
-  the netlist of the RTL with the review fixes; the outline stays fixed after the RTL freeze.
 
-Continuous integration (`bash .ci/run`) passed at commit 14136e1 in a fresh clone with an
-empty HOME, 10 of 10 steps in 17 minutes on the machine of run 44; the commit after it
-changes the README only. It had passed at 7963931 and 9a6be7d as well.
+Continuous integration (`bash .ci/run`) last passed as a whole at commit 14136e1 (10 of 10 in
+17 minutes). On the RTL of the head its steps were run one at a time in the working checkout:
+the model tests (39 of 41, 2 listed misses), `model/n7_row_rounding.py`, the regenerated cases
+(unchanged), the unit tests, the lock, the four-state reset check, sign-off's function checks
+(mutants fail, open under the 'tool:' row, so the step reads OPEN), the floorplan check, the
+early sign-off and the equivalence proof on run 48's placement. The scan test ran on run 49's
+final netlist. The whole script was not run on the head; with the longer bench it will take
+longer than 17 minutes.
 
 ## Release 1.1
 
@@ -155,40 +174,41 @@ record. Runs 34 to 39 signed off later heads with the same layout.
 
 ## Targets and results
 
-Every figure is from run 44 (`make signoff` at commit 3aab645) unless another run is named.
-Other runs are in `runs/`.
+Every figure is from the layout of run 49 (commit 0554893): sign-off's figures from run 50 on
+its build, the project's own checks from run 49, unless another run is named. Other runs are
+in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +13.6 ps | sign-off `slack` |
-| hold at SS, TT and FF | >= 0 | +9.5 ps (FF) | sign-off `slack` |
-| scan shift clock | 200 MHz | +1.829 ns setup (`scan_en` to an SE pin at SS) | sign-off `slack` |
+| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +13.2 ps (`u_norm.trace_second` to `u_norm.spread`) | sign-off `slack` |
+| hold at SS, TT and FF | >= 0 | +9.8 ps (FF, func), +7.3 ps (FF, shift) | sign-off `slack` |
+| scan shift clock | 200 MHz | +1.787 ns setup at SS | sign-off `slack` |
 | uncertainty and derates | 24 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | applied, `sdc` passes | sign-off `sdc` |
-| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports); 2.0 ns every port in shift | `sdc` and `clocks` pass; port skew 9.0 ps at SS (limit 40.7 ps); `scan_en` reaches its latest SE pin 952.1 ps after the port at SS | sign-off `clocks`, `make scan-enable-delay` |
+| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports); 2.0 ns every port in shift | `sdc` passes (run 49: `make sdc-check`); `scan_en` reaches its latest SE pin 1,078.0 ps after the port at SS; port skew 7.5 ps at SS (limit 40.7 ps) | sign-off `clocks`, `make scan-enable-delay` |
 | slew, capacitance, fanout | Liberty and SDC limits | `electrical` passes | sign-off `electrical` |
-| clock slew | 60 ps at sign-off; the project holds 54 ps | 29.0 ps at TT (sign-off); 49.0 ps worst at SS, none over 54 ps | sign-off `clocks`, `make clock-report` |
-| outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | sign-off `placement` |
-| starting utilization | 48% | 48.80% at the floorplan, on the outline fixed at 48.00% for the netlist of the RTL freeze's review fixes; 51.6% routed | floorplan log, `make clock-report` |
+| clock slew | 60 ps at sign-off; the project holds 54 ps | 31.2 ps at TT (sign-off); 49.6 ps worst at SS, none over 54 ps (run 49) | sign-off `clocks`, `make clock-report` |
+| outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | sign-off `placement`, `goals` |
+| starting utilization | 48% | **missed**: 57.26% at the floorplan on the outline fixed at the RTL freeze (Open) | floorplan log |
 | routing layers | signals M1 to M7, power M8 and M9 | `routing` passes, no net above M7 | sign-off `routing` |
-| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 and 3 (88,702, 93,175 and 90,652 stock markers); seeds 4 to 8 pass after the run. The 8 draws cover 375 windows with 96.7% of the standard cells; 301 windows with 3.3% not checked | sign-off `drc`, `make drc-seeds`, `make drc-windows` |
-| LVS | clean | passes | sign-off `lvs` |
-| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 1.25%, VSS 1.34% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
-| SLVT share | at most 35% of cells | 11.2% (12,345 of 110,643) | `make vt-share` |
+| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 (run 50) and on seeds 2 and 3 (run 49), with 92,230, 92,423 and 89,103 stock markers; the 3 draws cover 309 windows with 68.8% of the standard cells | sign-off `drc`, `make drc-seeds`, `make drc-windows` |
+| LVS | clean | passes (run 50) | sign-off `lvs` |
+| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 2.28%, VSS 2.07% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
+| SLVT share | at most 35% of cells | 25.8% (38,619 of 149,910) | `make vt-share` |
 | 24-PRB slot workload | at most 102,400 cycles, bit-true | 77,195 cycles | sign-off `bench` (`bench_slot24_cycles`) |
 | apply latency | at most 29 cycles | 27 cycles | sign-off `bench` (`bench_max_latency_cycles`) |
 | full 144-PRB slot | about 420,000 of 614,400 cycles, read as at most 441,000 | **missed**: 442,060 cycles (71.9%), bit-true; a listed miss (Open) | `scripts/slot_cycles.py` |
-| size | 100,000 cells planned at most; about 50,000 placed in the plan | 89,799 at synthesis, 110,643 placed | sign-off `size`, `placement` |
+| size | 100,000 cells planned at most; about 50,000 placed in the plan | 125,573 at synthesis, 149,916 placed | sign-off `size`, `placement` |
 | bench on RTL | every run passes, bit-true | 12 of 12 | sign-off `bench` |
-| coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20; the survivors proved (see Open) | sign-off `mutants` |
-| gate-level simulation | every run on both netlists, 4 starts | 24 of 24 | sign-off `gatesim` |
-| equivalence | layout netlist equal to synthesis and RTL | `equiv` and `rtl` pass | sign-off |
-| scan | 16 chains, full scan | 16 chains of 1,126, shift test passes | `make -C tests/scan scan` |
+| coverage | 90% of lines and branches | 99.4% lines, 97.9% branches (commit 6271a3f, the same RTL) | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | **fails**: 25 of 30, 15 of 20 (commit 6271a3f, the same RTL); the survivors proved or argued, one a 'tool:' row (Open) | sign-off `mutants` |
+| gate-level simulation | every run on both netlists, 4 starts | **not run** on this layout (run 50 was stopped in it) | sign-off `gatesim` |
+| equivalence | layout netlist equal to synthesis and RTL | `equiv` passes (run 49), `rtl` passes (run 50, 884 of 72,160 points by random cycles); `make equiv` proves the placed netlist equal to the RTL | sign-off, `make equiv` |
+| scan | 16 chains, full scan | 16 chains of 1,476, shift test passes | `make -C tests/scan scan` |
 | no unknown control output after reset | four-state simulation | passes | `make -C tb xprop` |
 | reset assertion reaches no port, clock-gate enable or data input unsynchronized | the project's own query of the placed netlist | passes | `make reset-paths` |
-| clock insertion delay and skew | measured by the project | registers 310.9 to 331.5 ps at SS (skew 20.6 ps), 179.2 to 194.3 ps at FF; SRAM pins -49.7 to +5.3 ps from the registers' mean at SS, against the stated 50 ps early (staging), 20 ps early (inverse, weights) and at the mean (covariance) | `make clock-report` |
-| operand-network timing | routed, per path group, sign-off's parasitics | setup at SS: SRAM read +392.8 ps, lane operand +72.8 ps, write-back +172.6 ps; hold at FF: +132.5, +18.9 and +17.9 ps | `make opnet-timing`, excerpt in `runs/44-warm-start-limit-signoff.rst` |
-| hand-off SDC and timing views | self-contained, equal to the project's constraints | hand-off SDCs: every port slack equal within 0.0005 ps in both modes at SS and FF, and every port timed in shift. Views: every port within 1.12 ps for setup at SS and 1.05 ps for hold at FF (limit 5 ps) | `make sdc-check`, `make views-check` |
+| clock insertion delay and skew | measured by the project | registers 337.1 to 357.0 ps at SS (skew 19.9 ps), 190.3 to 210.5 ps at FF; SRAM pins -53.2 to +3.1 ps from the registers' mean at SS, against the stated 50 ps early (staging), 20 ps early (inverse, weights) and at the mean (covariance) | `make clock-report` |
+| operand-network timing | routed, per path group, sign-off's parasitics | setup at SS: SRAM read +373.1 ps, lane operand +93.8 ps, write-back +159.9 ps; hold at FF: +134.2, +17.9 and +21.9 ps | `make opnet-timing` |
+| hand-off SDC and timing views | self-contained, equal to the project's constraints | hand-off SDCs: every port slack equal within 0.0005 ps in both modes at SS and FF, and every port timed in shift. Views: every port within 1.11 ps for setup at SS and 0.81 ps for hold at FF (limit 5 ps) | `make sdc-check`, `make views-check` |
 
 ## Documents
 
