@@ -20,8 +20,9 @@ now fills the east side with the test of step b. Its global-route congestion map
 **The head is not signed off.** Its RTL, with the trace-bound test of step b (review row
 I13, below), was laid out from a fresh clone of commit 3edeaee (run 49) and checked by
 sign-off on that build at commit 0554893 (runs 49 and 50, `runs/49-trace-bound-signoff.rst`).
-The mutants check fails at 25 of 30 (bar 26), with every survivor shown to change no output
-and one of them a 'tool:' row in `signoff/pending` (Open). Gate-level simulation was not run
+The mutants check fails at 25 of 30 (bar 26): nine of its survivors are proved to change no
+output, the tenth is argued, not proved, and one of the nine is a 'tool:' row in
+`signoff/pending` (Open). Gate-level simulation was not run
 on this layout, and no release run of `make signoff` (which compares the figures with
 `runs/signoff.csv` and allows nothing open) has passed on it. Run 50 passed every other sign-off check that it ran on that build (timing in both modes at every corner, clocks, electrical, DRC, IR drop, power, routing, equivalence with the RTL and synthesis), and renewed `runs/signoff.csv`.
 
@@ -160,7 +161,8 @@ Continuous integration (`bash .ci/run`) last passed as a whole at commit 14136e1
 17 minutes). On the RTL of the head its steps were run one at a time in the working checkout:
 the model tests (39 of 41, 2 listed misses), `model/n7_row_rounding.py`, the regenerated cases
 (unchanged), the unit tests, the lock, the four-state reset check, sign-off's function checks
-(mutants fail, open under the 'tool:' row, so the step reads OPEN), the floorplan check, the
+(at commit 6271a3f, before the 'tool:' row was added, they failed on mutants; the step's
+verdict with the row was not observed), the floorplan check, the
 early sign-off and the equivalence proof on run 48's placement. The scan test ran on run 49's
 final netlist. The whole script was not run on the head; with the longer bench it will take
 longer than 17 minutes.
