@@ -363,7 +363,6 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
     else:
         xm, e_x = cold_start(s_sum, fraction)
     restart = False
-    kept = False
     bound = None
     diagonal = None
     failing = []
@@ -373,9 +372,12 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
     scales = []
     peaks = []
 
-    for k in range(2):
+    k = 0
+    level = 0
+    steps = 0
+    while k < 2:
         tm = product_t(am, xm, e_a, e_x)
-        if k == 0 and warm:
+        if k == 0 and warm and not restart:
             diagonal = diagonal_range(tm)
             failing = failing_rows(tm)
             bound = None if failing else trace_bound(tm)
@@ -386,17 +388,34 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
                 scale = 8
                 xm, e_x = cold_start(s_sum, fraction)
                 tm = product_t(am, xm, e_a, e_x)
-            elif drop or scale != 8:
-                e_x -= drop
+            else:
+                level = 4 * drop + SCALES.index(scale)
+                if drop:
+                    e_x -= drop
+                    tm = product_t(am, xm, e_a, e_x)
+
+        um = form_u(tm, SCALES[level % 4])
+
+        # Scale an iteration of a warm start further, a level at a time, while a part of U
+        # saturates; restart from the scaled identity where no level is left
+        while warm and not restart and any(v in (-2048, 2047) for row in um for value in row
+                                           for v in value):
+            steps += 1
+            level += 1
+            if level == SCALE_LEVELS or (level % 4 == 0 and e_x - 1 < EXPONENT_LOW):
+                restart = True
+                break
+            if level % 4 == 0:
+                e_x -= 1
                 tm = product_t(am, xm, e_a, e_x)
-
-        um = form_u(tm, scale if k == 0 else 8)
-
-        # Keep a warm start's stored estimate where a part of U saturates
-        if warm and not restart and any(v in (-2048, 2047) for row in um for value in row
-                                        for v in value):
-            kept = True
-            break
+            um = form_u(tm, SCALES[level % 4])
+        if restart and level:
+            level = 0
+            xm, e_x = cold_start(s_sum, fraction)
+            scales = []
+            peaks = []
+            k = 0
+            continue
 
         # Measure the exact product where the lanes form it, then round the triangle
         sums = {}
@@ -418,13 +437,11 @@ def update_inverse(r_upper, lam, start, trace=None, count=1, rounding=round_tria
         e_x = e_next
         scales.append(shift)
         peaks.append(max(abs(rne_shift(v, shift)) for (r, c) in TRIANGLE for v in sums[(r, c)]))
+        k += 1
+        level = 0
 
-    if kept:
-        xm, e_x = start
-        scales += [0] * (2 - len(scales))
-        peaks += [0] * (2 - len(peaks))
     if trace is not None:
-        trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart, kept=kept,
+        trace.update(e_a=e_a, e_p=e_p, q=q, vanished=vanished, warm=warm, restart=restart, steps=steps,
                      diagonal=diagonal, failing=failing, bound=bound, drop=drop, scale=scale, e_x_start=e_x_start, e_x=e_x,
                      scales=scales, peaks=peaks, am=am)
     return xm, e_x

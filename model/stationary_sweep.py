@@ -90,7 +90,7 @@ def run_draw(seed):
             continue
         low = cholesky(record["a"])
         starts.append(dict(slot=record["slot"], restart=update["restart"],
-                           negative=update["diagonal"][0] < 0, saturated=update["kept"],
+                           negative=update["diagonal"][0] < 0, saturated=update["steps"] > 0,
                            start=product_range(low, record["start"]),
                            after=product_range(low, record["estimate"])))
     return seed, lost, starts

@@ -207,8 +207,8 @@ module mmse_seq
   logic [5:0]        shift_a;
   logic              warm_test;
   logic              warm_kept;
-  logic              keep_estimate;
   logic [1:0]        u_scale;
+  logic [2:0]        level_drop;
   logic              second;
   logic              xu_write;
   logic              group_step;
@@ -968,10 +968,9 @@ module mmse_seq
         end
         C_TCHECK: begin
           if (~active & (quiet == 5'(DRAIN))) begin
-            if (warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0))) begin
+            // T again for a scaled or dropped start, or a start scaled further after a saturated U
+            if ((warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0))) | u_step) begin
               state <= C_TLOAD;
-            end else if (warm_kept & u_saturated) begin
-              state <= C_XDONE;
             end else begin
               state <= C_XULOAD;
             end
@@ -1144,6 +1143,17 @@ module mmse_seq
 
   assign exponent_dropped = exponent_cur - 7'(signed'({1'b0, test_drop}));
 
+  // A warm start's U saturated: the next level of sigma, or a restart where none is left (the
+  // 22nd level, or an exponent at its floor where the next level lowers it)
+  localparam logic [4:0] LAST_LEVEL = 5'd21;
+  logic u_step;
+  logic u_restart;
+
+  assign u_step = warm_kept & u_saturated
+                  & ~(warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0)));
+  assign u_restart = ({level_drop, u_scale} == LAST_LEVEL)
+                     | ((u_scale == 2'd3) & (exponent_cur == -7'sd48));
+
   // Choose the exponent of X U from the bit length of its largest entry, so that the entry
   // lands between 1,024 and 2,047
   logic signed [7:0] exponent_fill;
@@ -1170,7 +1180,7 @@ module mmse_seq
         second <= 1'b0;
         xu_write <= 1'b0;
         u_scale <= 2'd0;
-        keep_estimate <= 1'b0;
+        level_drop <= 3'd0;
         if (subband_bit(inverse_valid, update_subband) & cfg_same) begin
           x_source <= XS_INV;
           exponent_cur <= exponent_stored - 7'sd48;
@@ -1189,12 +1199,6 @@ module mmse_seq
         end
       end
       C_TCHECK: begin
-        // Keep the stored estimate where a part of U saturated, since X U would be wrong
-        if (~active & (quiet == 5'(DRAIN)) & warm_kept & u_saturated
-            & ~(warm_test & (test_fail | (test_drop != 3'd0) | (test_scale != 2'd0)))) begin
-          second <= 1'b1;
-          keep_estimate <= 1'b1;
-        end
         if (~active & (quiet == 5'(DRAIN)) & warm_test) begin
           if (test_fail | (exponent_dropped < -7'sd48)) begin
             x_source <= XS_IDENT;
@@ -1203,12 +1207,31 @@ module mmse_seq
           end else begin
             exponent_cur <= exponent_dropped;
             u_scale <= test_scale;
+            level_drop <= test_drop;
           end
         end
         if (~active & (quiet == 5'(DRAIN))) begin
           warm_test <= 1'b0;
           if (~warm_test) begin
             u_scale <= 2'd0;
+          end
+        end
+        // Where a part of U of a warm start saturated, since X U would be wrong, form the
+        // iteration's T again at the next level of sigma, or restart from the scaled identity
+        // with two iterations to follow
+        if (~active & (quiet == 5'(DRAIN)) & u_step) begin
+          if (u_restart) begin
+            second <= 1'b0;
+            x_source <= XS_IDENT;
+            exponent_cur <= exponent_cold;
+            warm_kept <= 1'b0;
+            u_scale <= 2'd0;
+          end else if (u_scale == 2'd3) begin
+            exponent_cur <= exponent_cur - 7'sd1;
+            u_scale <= 2'd0;
+            level_drop <= level_drop + 3'd1;
+          end else begin
+            u_scale <= u_scale + 2'd1;
           end
         end
       end
@@ -1231,10 +1254,11 @@ module mmse_seq
       end
       C_XDONE: begin
         if (~active & (quiet == 5'(DRAIN))) begin
-          if (second & ~keep_estimate) begin
+          if (second) begin
             exponent_x[update_subband] <= 6'(exponent_next + 7'sd48);
           end
           exponent_cur <= exponent_next;
+          level_drop <= 3'd0;
           x_source <= XS_FIRST;
           second <= 1'b1;
           xu_write <= 1'b0;
