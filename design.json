@@ -49,7 +49,8 @@
       "+test=slot_marks",
       "+test=sample_count",
       "+test=stress_a +seed=1",
-      "+test=stress_b +seed=2"
+      "+test=stress_b +seed=2",
+      "+test=fading"
     ]
   },
   "spec": "doc/spec.rst",
