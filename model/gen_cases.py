@@ -138,6 +138,7 @@ class GaussianScene:
         self.rng = random.Random(seed)
         levels = rms if isinstance(rms, (list, tuple)) else [rms] * layers
         sigmas = [level / math.sqrt(2) for level in levels]
+        self.sigmas = sigmas
         self.layers = layers
         self.channel = [[complex(self.rng.gauss(0, sigma), self.rng.gauss(0, sigma))
                          for sigma in sigmas] for _ in range(16)]
@@ -157,6 +158,14 @@ class GaussianScene:
 
     def column(self, subband, layer):
         return [quantize(h) for h in (self.channel[b][layer] for b in range(16))]
+
+    def fade(self, correlation):
+        """Move every entry h to rho h + sqrt(1 - rho^2) g, with g a fresh draw of its RMS."""
+        fresh = math.sqrt(1 - correlation ** 2)
+        for row in self.channel:
+            for l, sigma in enumerate(self.sigmas):
+                g = complex(self.rng.gauss(0, sigma), self.rng.gauss(0, sigma))
+                row[l] = correlation * row[l] + fresh * g
 
     def regularization(self):
         """Noise power of one beam, 2 sigma^2, in the 8 fractional bits of lambda."""
@@ -997,6 +1006,101 @@ def add_stationary_users(case, seed, slots, check=True, verbose=True):
 STATIONARY_DRAWS = ((30, 22), (323, 13))
 
 
+# Users on a fading channel
+
+FADING_CORRELATION = 0.99
+PROBE_FROM = 2
+
+
+def add_fading_users(case, seed, slots, correlation=FADING_CORRELATION, verbose=True):
+    """After a reset, the four users of add_stationary_users on a channel whose every entry h
+    becomes rho h + sqrt(1 - rho^2) g at each strobe, g a fresh draw of the entry's RMS. Each
+    slot first weights one fixed probe RE with the columns of the first channel, so that the
+    probe's output moves only with the estimate, then weights two data symbols with the
+    present columns and gathers one DMRS symbol. Returns one record per slot."""
+    if case.events:
+        case.drain(100)
+        case.reset()
+
+    # Configure, gather the first covariance, then draw the probe from the same channel
+    scene = GaussianScene(seed, layers=4, rms=STATIONARY_RMS, noise_rms=STATIONARY_NOISE)
+    case.config(12, 0x0F, STATIONARY_GAIN, [scene.regularization()] + [0] * 11)
+    case.set_shape(12, 0x0F)
+    case.strobe()
+    case.symbol(scene, DMRS, 144)
+    fixed = [model.pack_beat(scene.column(0, l)) for l in range(4)]
+    probe = model.pack_beat(scene.sample(0))
+    gain = 2.0 ** STATIONARY_GAIN
+    records = []
+    for index in range(slots):
+        # Fade, then weight the probe with the first columns
+        scene.fade(correlation)
+        start = case.engine.inverse[0]
+        case.strobe()
+        for l, data in enumerate(fixed):
+            case.beat(COLUMN, l == 3, data)
+        case.cycles += 600
+        engine = case.engine
+        update = updates_of(engine, engine.slot)[0]
+        case.beat(DATA, True, probe)
+        probe_output = engine.outputs[-1][0]
+
+        # Send the present columns
+        case.columns(scene, 1, 4)
+        columns = [[complex(*v) for v in scene.column(0, l)] for l in range(4)]
+
+        # Redo the slot's update for its normalized A
+        trace = {}
+        model.update_inverse(engine.cov_previous[0], engine.slot_config.lambdas[0], None, trace,
+                             engine.samples_previous[0])
+        scale = 2.0 ** trace["e_a"]
+        a = [[complex(*v) * scale for v in row] for row in trace["am"]]
+        combiners = [solve(a, h) for h in columns]
+
+        # Send two data symbols, then the slot's DMRS symbol
+        first = len(engine.outputs)
+        scene.sent = []
+        received = []
+        for symbol in range(2):
+            for k in range(144):
+                values = scene.sample(0)
+                received.append([complex(*v) for v in values])
+                case.beat(DATA, k == 143, model.pack_beat(values))
+        sent = scene.sent
+        outputs = [model.unpack_output(o[0]) for o in engine.outputs[first:]]
+        case.symbol(scene, DMRS, 144)
+
+        # Count wrong signs of the engine and of the combiner
+        engine_errors = []
+        reference_errors = []
+        for l, u in enumerate(combiners):
+            reference = [gain * sum(w.conjugate() * v for w, v in zip(u, y)) for y in received]
+            engine_errors.append(sign_errors([complex(*z[l]) for z in outputs], sent, l))
+            reference_errors.append(sign_errors(reference, sent, l))
+        kept = start is not None and engine.inverse[0] == start
+        record = dict(slot=index, engine=engine_errors, reference=reference_errors,
+                      update=update, probe=probe_output, kept=kept, a=a, start=start,
+                      estimate=engine.inverse[0])
+        records.append(record)
+        if verbose:
+            lost = lost_layers(record) if index >= SETTLE_SLOTS else []
+            start_kind = "cold" if not update["warm"] else ("restarted" if update["restart"] else "warm")
+            changed = "-" if not index else ("same" if probe_output == records[-2]["probe"] else "moved")
+            print("fading: draw %d, slot %2d, %-9s start, %d extra levels%s, probe %s, wrong signs "
+                  "of %d per layer: engine %s, combiner %s%s"
+                  % (seed, index, start_kind, update.get("steps", 0), ", estimate kept" if kept else "",
+                     changed, DECISIONS, " ".join("%3d" % e for e in engine_errors),
+                     " ".join("%3d" % e for e in reference_errors),
+                     "".join(", layer %d lost" % l for l in lost)))
+    return records
+
+
+def unchanged_probes(records):
+    """Slots from slot 2 on whose probe output equals that of the slot before."""
+    return [record["slot"] for previous, record in zip(records, records[1:])
+            if record["slot"] >= PROBE_FROM and record["probe"] == previous["probe"]]
+
+
 def add_strong_beam(case):
     """One beam 40 dB above the rest, so that most normalized diagonals are floored."""
     scene = Scene(case.rng, 2, 2, amplitude=12.0, snr_db=10.0, beams_of=[[3], [9]])
@@ -1147,6 +1251,21 @@ def case_columns():
     # Then stationary users, each draw after a reset
     for seed, slots in STATIONARY_DRAWS:
         add_stationary_users(case, seed, slots)
+    return case.write()
+
+
+# Draws of 4 and 6 slots. An update that kept its stored estimate where U saturated, in place
+# of scaling further, left the probe unchanged in slot 3 of draw 21 and slots 4 and 5 of draw
+# 142. Draw 21 takes the next exponent in slot 3, and draw 142 takes 2 and 4 extra levels.
+FADING_DRAWS = ((21, 4), (142, 6))
+
+
+def case_fading():
+    case = Case("fading", 113)
+    for seed, slots in FADING_DRAWS:
+        records = add_fading_users(case, seed, slots)
+        unchanged = unchanged_probes(records)
+        assert not unchanged, "fading draw %d: probe output unchanged in slots %s" % (seed, unchanged)
     return case.write()
 
 
@@ -1725,6 +1844,7 @@ def main():
         ("sample_count", case_sample_count),
         ("stress_a", lambda: case_stress("stress_a", 201)),
         ("stress_b", lambda: case_stress("stress_b", 202)),
+        ("fading", case_fading),
     ]
     for name, maker in makers:
         if not only or name in only:

@@ -428,6 +428,73 @@ def test_stationary_check_rejects_row_sum_rule():
     assert result[1]
 
 
+# The same four users on a channel whose every entry fades at each strobe with correlation
+# 0.99, the scene of the bench case fading. A fixed probe RE, weighted with the columns of the
+# channel before its first fade, must come out different in every slot from slot 2 on, which
+# it does not where an update keeps the stored estimate. Lost layer-slots from slot 10 on are
+# held to 80. In 200 draws of 30 slots (fading_sweep.py) the update that scales further where
+# U saturates loses 250, and at most 62 in any 24 draws of consecutive seeds, 57 in the first
+# 24. The update that kept the stored estimate there loses 1,402, and at least 139 in any 24
+# such draws, 181 in the first 24.
+
+FADING_DRAWS = 24
+FADING_SLOTS = 30
+FADING_LOST_LIMIT = 80
+FADING_WORKERS = 4
+
+
+def fading_draw(job):
+    """Unchanged probes, lost (slot, layer) pairs and kept estimates of one draw."""
+    seed, slots = job
+    records = gen_cases.add_fading_users(gen_cases.Case("fading", seed), seed, slots, verbose=False)
+    return (seed, gen_cases.unchanged_probes(records), gen_cases.stationary_misses(records),
+            sum(record["kept"] for record in records))
+
+
+def fading_report(label, result):
+    seed, unchanged, lost, kept = result
+    print("%s, draw %d: probe unchanged in %d slots%s, %d estimates kept, %d layer-slots lost%s"
+          % (label, seed, len(unchanged), " %s" % unchanged if unchanged else "", kept, len(lost),
+             " (slot, layer) %s" % lost if lost else ""))
+    sys.stdout.flush()
+
+
+def test_fading_users_follow_the_channel():
+    began = time.time()
+    jobs = [(seed, FADING_SLOTS) for seed in range(1, FADING_DRAWS + 1)]
+    stuck = []
+    lost = 0
+    with multiprocessing.Pool(min(FADING_WORKERS, os.cpu_count() or 1)) as pool:
+        for result in pool.imap(fading_draw, jobs):
+            fading_report("fading users", result)
+            if result[1]:
+                stuck.append(result[0])
+            lost += len(result[2])
+    print("fading users: %d of %d draws of %d slots leave the probe unchanged in a slot, %d "
+          "layer-slots lost (limit %d), %.0f s" % (len(stuck), len(jobs), FADING_SLOTS, lost,
+                                                   FADING_LOST_LIMIT, time.time() - began))
+    assert not stuck, "draws %s leave the probe unchanged in a slot" % stuck
+    assert lost <= FADING_LOST_LIMIT, "%d layer-slots lost, limit %d" % (lost, FADING_LOST_LIMIT)
+
+
+def test_fading_check_rejects_kept_estimate():
+    original = model.update_inverse
+
+    # Keep the stored estimate wherever the update would scale further
+    def keep(r_upper, lam, start, trace=None, *counts):
+        record = {} if trace is None else trace
+        result = original(r_upper, lam, start, record, *counts)
+        return start if record["steps"] else result
+
+    model.update_inverse = keep
+    try:
+        result = fading_draw((1, 8))
+    finally:
+        model.update_inverse = original
+    fading_report("fading users, negative control keeping the estimate where U saturates", result)
+    assert result[1]
+
+
 # A constant covariance A = c (J + I): one strong direction (all beams alike, 17 c) and
 # fifteen weak ones (c). T = A X must reach I in both after some slots of warm starts.
 
