@@ -49,8 +49,7 @@
       "+test=slot_marks",
       "+test=sample_count",
       "+test=stress_a +seed=1",
-      "+test=stress_b +seed=2",
-      "+test=fading"
+      "+test=stress_b +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

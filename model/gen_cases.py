@@ -1248,9 +1248,13 @@ def case_columns():
         case.beat(COLUMN, l == 3, model.pack_beat(scene.column(1, l)))
     case.symbol(scene, DATA, 288)
 
-    # Then stationary users, each draw after a reset
+    # Then stationary users and users on a fading channel, each draw after a reset
     for seed, slots in STATIONARY_DRAWS:
         add_stationary_users(case, seed, slots)
+    for seed, slots in FADING_DRAWS:
+        records = add_fading_users(case, seed, slots)
+        unchanged = unchanged_probes(records)
+        assert not unchanged, "fading draw %d: probe output unchanged in slots %s" % (seed, unchanged)
     return case.write()
 
 
@@ -1258,15 +1262,6 @@ def case_columns():
 # of scaling further, left the probe unchanged in slot 3 of draw 21 and slots 4 and 5 of draw
 # 142. Draw 21 takes the next exponent in slot 3, and draw 142 takes 2 and 4 extra levels.
 FADING_DRAWS = ((21, 4), (142, 6))
-
-
-def case_fading():
-    case = Case("fading", 113)
-    for seed, slots in FADING_DRAWS:
-        records = add_fading_users(case, seed, slots)
-        unchanged = unchanged_probes(records)
-        assert not unchanged, "fading draw %d: probe output unchanged in slots %s" % (seed, unchanged)
-    return case.write()
 
 
 def case_config_switch():
@@ -1844,7 +1839,6 @@ def main():
         ("sample_count", case_sample_count),
         ("stress_a", lambda: case_stress("stress_a", 201)),
         ("stress_b", lambda: case_stress("stress_b", 202)),
-        ("fading", case_fading),
     ]
     for name, maker in makers:
         if not only or name in only:

@@ -429,7 +429,7 @@ def test_stationary_check_rejects_row_sum_rule():
 
 
 # The same four users on a channel whose every entry fades at each strobe with correlation
-# 0.99, the scene of the bench case fading. A fixed probe RE, weighted with the columns of the
+# 0.99, the scene at the end of the bench case columns. A fixed probe RE, weighted with the columns of the
 # channel before its first fade, must come out different in every slot from slot 2 on, which
 # it does not where an update keeps the stored estimate. Lost layer-slots from slot 10 on are
 # held to 80. In 200 draws of 30 slots (fading_sweep.py) the update that scales further where

@@ -17,7 +17,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 SOURCES = $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 
 # One run per entry, as in the design's bench plusargs
-RUNS := workload latency reset range interferer columns config_switch corners slot_marks sample_count stress_a stress_b fading
+RUNS := workload latency reset range interferer columns config_switch corners slot_marks sample_count stress_a stress_b
 workload_ARGS := +test=workload
 latency_ARGS := +test=latency
 reset_ARGS := +test=reset
@@ -30,7 +30,6 @@ slot_marks_ARGS := +test=slot_marks
 sample_count_ARGS := +test=sample_count
 stress_a_ARGS := +test=stress_a +seed=1
 stress_b_ARGS := +test=stress_b +seed=2
-fading_ARGS := +test=fading
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 BINARY := $(BUILD)/bench/Vmmse_engine_tb
