@@ -231,8 +231,12 @@ CHECK_108 = """
   assign in_iteration = (state == C_TLOAD) | (state == C_TSTREAM) | (state == C_TCHECK) | (state == C_XULOAD)
                         | (state == C_XUSTREAM) | (state == C_XSCALE) | (state == C_XDONE);
 
+  // A warm start's subband is valid all through its iterations, so a restart from the
+  // identity after a saturated U, which clears second, meets the flag already set
   always_comb begin
     if (proof_cycles <= 3'd1) assume (rst);
+    if (proof_cycles >= 3'd2 && in_iteration && warm_kept)
+      assert (subband_bit(inverse_valid, update_subband));
     if (proof_cycles >= 3'd2)
       assert (shadow_inverse_valid == (inverse_valid | ((second & in_iteration) ? (12'd1 << update_subband) : 12'd0)));
     if (proof_cycles >= 3'd2 && state == C_IDLE && dispatch_column && !head_tags.forget && head_tags.column_last)
