@@ -23,6 +23,15 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 repair_timing -setup
+
+# Buffer the scan enable at its port, since the slew repair can leave a scan flop on the
+# port's own net, where it misses hold in shift mode. Then repair hold on the enable's paths
+# with the case analysis lifted: shift mode times them against the same minimum input delay.
+insert_buffer -net scan_en -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Route what changed, fill and time again
@@ -39,6 +48,9 @@ global_connect
 extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -violators
+unset_case_analysis [get_ports scan_en]
+puts [format "eco: after, hold %.1f ps with scan_en free" [sta::worst_slack -min]]
+set_case_analysis 0 [get_ports scan_en]
 
 write_db $::env(ECO_DIR)/mmse_engine.odb
 write_def $::env(ECO_DIR)/mmse_engine.def
