@@ -39,7 +39,7 @@ the plan once (row C1), and that change was worked through the same way.
      - high
      - The test on the first ``T`` scales the start so that no eigenvalue of ``T`` exceeds
        1.5, and restarts from the scaled identity where a part of ``Tm`` saturates, ``tr T``
-       is 0 or below or no scale down to 5/256 suffices (row I13); every normalized diagonal
+       is 0 or below or no scale down to 7/256 suffices (row I13); every normalized diagonal
        carries a load of 12 LSB (row N4).
      - bench run ``interferer`` (restart taken, checked in the model), bench run
        ``corners`` (its strong beam)
@@ -218,8 +218,8 @@ gave case N7.
        rounding errors (``model/n7_row_rounding.py``) holds 0.993 to 1.007 over 20 sizes.
        It spoiled the weights of other covariances under the diagonal test of step b (up to
        0.998 relative error against 0.0041) and under the row-sum limit of 2 (0.988 against
-       0.080). Under the trace bound of step b it errs by 0.021 at most against the
-       engine's 0.0041 (spec, The update). It is not in the RTL.
+       0.080). Under the trace bound of step b and the further scaling of step c it errs
+       by 0.657 at most against the engine's 0.0041 (spec, The update). It is not in the RTL.
      - ``model/test_model.py``, each for ``R = c (J + I)`` from one sample and ``lambda`` of
        ``c / 100``: ``test_j_plus_i_strong_direction_converges`` stays a listed miss (0.94
        for ``c = 1000``; 0.97 and 1.05 for the other two sizes, within 5% asked);
@@ -277,8 +277,8 @@ I12 and I13.
        pitch, VDD and VSS alternating (Integration, Power). The macro's grid stacks every
        SRAM pin to each M9 strap of its net, lays M8 on every rail, and widens M9 to 2.0 um.
      - sign-off's ir check with the bumps as its sources (``scripts/feed_points.py``);
-       run 50 (layout of commit 0554893): 2.28% on VDD and 2.07% on VSS, which leaves at
-       least 0.72% to the chip (run 44: 1.25% and 1.34%);
+       run 54 (layout of commit 87367a4): 2.08% on VDD and 1.84% on VSS, which leaves at
+       least 0.92% to the chip (run 44: 1.25% and 1.34%);
        ``make ir-feeds`` on run 44's build: 4.6% to 14.5% when fed at the strap ends only
        or from pads at two or three times the pitch
    * - I4
@@ -398,10 +398,10 @@ I12 and I13.
      - high
      - Step b scales the start by a bound on the largest eigenvalue from ``tr T`` and
        ``tr T^2``, with a margin for the rounding of ``Tm``; ``Tm`` has 16 bits, a negative
-       diagonal no longer drops the start, and ``tr T`` of 0 or below does. A warm update
-       in which a part of ``U`` saturates keeps the stored estimate (spec, The update),
-       commits 020aa4a to 6271a3f. No draw of 399 loses a layer, and the weights of constant
-       covariances err by 0.0041 at most (0.298 under I12).
+       diagonal no longer drops the start, and ``tr T`` of 0 or below does (spec, The
+       update), commits 020aa4a to 6271a3f. A part of ``U`` at an end is handled as in row
+       I14. No draw of 399 loses a layer, and the weights of constant covariances err by
+       0.0041 at most (0.298 under I12).
      - bench run ``columns``, which ends with draws 30 and 323 of the scene (the generator
        fails on the former model at draw 30, slot 20);
        ``test_stationary_users_decide_like_mmse`` (27 draws of 40 slots) with its controls
@@ -409,3 +409,17 @@ I12 and I13.
        ``test_stationary_check_rejects_row_sum_rule``;
        ``test_constant_covariance_estimate_stays_positive_definite``;
        ``model/stationary_sweep.py`` over 399 draws
+   * - I14
+     - On a slowly fading channel (the users of I13, every entry of ``H`` moved to
+       ``0.99 h + 0.14 g`` a slot), a warm update whose ``U`` saturated kept the stored
+       estimate. ``T`` of a kept estimate against the next covariance drifts further from
+       ``I`` every slot, so ``U`` saturated again, and the estimate was kept for up to 37
+       slots in a row (draws of 40 slots) while the weaker users' layers were lost.
+     - high
+     - Step c moves an iteration whose ``U`` saturates to the next level of ``sigma``, a
+       level at a time, and restarts from the scaled identity where no level is left (spec,
+       The update), commit 26d1420. In 200 draws of 30 slots no update keeps its estimate and
+       250 layer-slots are lost (1,402 before).
+     - bench run ``columns``, which ends with draws 21 and 142 of the scene (the RTL of
+       commit 1554ad1 fails them at the probe of draw 21, slot 3); ``test_fading_users_follow_the_channel`` (24 draws of 30 slots) with its
+       control ``test_fading_check_rejects_kept_estimate``; ``model/fading_sweep.py``

@@ -169,7 +169,7 @@ of the sign-off configuration, written by ``scripts/feed_points.py``).
 You cannot feed the macro from a coarser array directly over it, nor from its edges alone.
 ``make ir-feeds`` runs sign-off's ir check under such feeds, with the same pads and power. It
 was run on the layout of run 44, which drew less power; the present layout was not run
-under these feeds, and its drop under the array is 2.28% on VDD and 2.07% on VSS:
+under these feeds, and its drop under the array is 2.08% on VDD and 1.84% on VSS (run 54):
 
 ==================================================  ==========  ==========
 feed                                                VDD         VSS
@@ -190,12 +190,12 @@ figure                             value                                   limit
 =================================  ======================================  ===============
 SLVT cells                         38,619 of 149,910 (25.8%)               35% of cells
 LVT and RVT cells                  22,072 (14.7%) and 89,219 (59.5%)
-static drop on VDD                 2.28% (15.9 mV)                         3%
-static drop on VSS                 2.07% (14.5 mV)                         3%
-power at the workload (TT)         105.7 mW, with the SRAMs at 4 mW each
+static drop on VDD                 2.08% (14.6 mV)                         3%
+static drop on VSS                 1.84% (12.9 mV)                         3%
+power at the workload (TT)         106.4 mW, with the SRAMs at 4 mW each
 =================================  ======================================  ===============
 
 The drop is taken from the pads above to the cells, so it is the macro's own share of the 3%
-per rail. At least 0.7% on each rail (0.72% on VDD, 0.93% on VSS) is left to the chip's bumps,
+per rail. At least 0.9% on each rail (0.92% on VDD, 1.16% on VSS) is left to the chip's bumps,
 package and board. The SRAM power in it is the Specification's assumption of 4 mW each at full
 access, not a characterized figure, so the drop is an estimate.

@@ -107,17 +107,24 @@ LSB.
       ``m = floor(W 2^-2h)``, plus 1 if ``h`` is above 0, and the bound is
       ``B = 16 (t1 + 8) + ceil(16 sqrt(15 m)) 2^h``. The start is scaled by
       ``sigma = (s / 8) 2^-j``, the largest of 1, 7/8, 3/4, 5/8, 1/2, 7/16 and so on (``s`` = 8,
-      7, 6 or 5, ``j`` = 0 to 5) with ``B <= floor(393216 / sigma)``, and dropped if none
-      has. If ``sigma`` is below 1, the exponent becomes ``eX - j``, ``Xm`` is kept and ``s``
-      enters in step c, unless ``eX - j`` is below -48, in which case the warm start is
-      dropped. A dropped start becomes the scaled identity of step 3. After a drop or a
-      scaling, step a is repeated, with no second test.
-   c. ``Um(r, c) = rs(16384 s delta(r, c) - s^2 Tm(r, c), 6, 12)``, with ``s`` from step b in
-      the first iteration of a scaled warm start and ``s = 8`` otherwise, which gives
-      ``sat_12(2048 delta(r, c) - Tm(r, c))``. ``U`` is ``2 (s / 8) I - (s / 8)^2 T``, so step d
-      takes the step ``X (2I - T)`` from the start ``(s / 8) X``. If any part of ``Um`` is
-      -2048 or 2047 in either iteration of a warm start that was not dropped, the update ends
-      and the subband keeps its stored ``Xm`` and ``eX`` unchanged.
+      7, 6 or 5 for ``j`` = 0 to 4, and ``s`` = 8 or 7 for ``j`` = 5: 22 levels, down to
+      7/256) with ``B <= floor(393216 / sigma)``, and dropped if none has. If ``sigma`` is
+      below 1, the exponent becomes ``eX - j``, ``Xm`` is kept and ``s`` enters in step c,
+      unless ``eX - j`` is below -48, in which case the warm start is dropped. A dropped
+      start becomes the scaled identity of step 3. After a drop or a scaling, step a is
+      repeated, with no second test.
+   c. ``Um(r, c) = rs(16384 s delta(r, c) - s^2 Tm(r, c), 6, 12)``, which for ``s = 8`` gives
+      ``sat_12(2048 delta(r, c) - Tm(r, c))``. ``U`` is ``2 (s / 8) I - (s / 8)^2 T``, so step
+      d takes the step ``X (2I - T)`` from the start ``(s / 8) X``. An iteration starts at
+      the level of ``sigma`` that step b chose, in the first iteration of a warm start, and
+      at ``sigma = 1`` otherwise. If any part of ``Um`` is -2048 or 2047 in an iteration of a
+      warm start that was not dropped, the iteration moves to the next level: ``s`` steps
+      from 8 to 7, 6 and 5, and from 5 back to 8 with the exponent lowered by one
+      (``eX - 1``, with ``Xm`` kept), and steps a and c are repeated. Where the next level is
+      the 23rd counted from ``sigma = 1`` of the iteration's ``Xm`` and ``eX``, or takes
+      ``eX`` below -48, the warm start is dropped, and the update begins again from the
+      scaled identity of step 3 with both iterations. The iterations of the scaled identity
+      are not tested.
    d. Product: ``G(r, c) = sum_m Xm(r, m) Um(m, c)``, exactly, for ``r <= c`` and for
       ``r > c`` within the two diagonal blocks (``r, c <= 7`` or ``r, c >= 8``). ``M`` is the
       largest ``|G(r, c)|max`` over all of these.
@@ -158,13 +165,29 @@ estimate would never settle and the strong users' directions, which rest on a fe
 more, so ``Tm`` has 16 bits, and only a part at the end of that range drops the start. A
 negative diagonal of ``Tm`` occurs on such starts with every eigenvalue positive, and does
 not drop them. A trace of 0 or below shows an eigenvalue below 0, which no positive definite
-``X`` gives, and restarts the subband, and so does a start that no ``sigma`` down to 5/256
-brings to 1.5. ``U`` keeps 12 bits. A diagonal of ``T`` below 0, which a kept start may now
-have, takes ``2 - T(r, r)`` past the largest ``Um``, and the saturated part would leave that
-column of ``X U`` short by the difference, enough to invert a direction that rests on a few
-LSBs. The update therefore keeps the stored estimate for that slot, which is the inverse of a
-covariance sampled one slot earlier. A ``U`` of 9 fractional bits would not saturate there,
-but its coarser rounding lost layers and positive definiteness elsewhere in the same scenes.
+``X`` gives, and restarts the subband, and so does a start that no ``sigma`` down to 7/256
+brings to 1.5.
+
+``U`` keeps 12 bits, the width of the lanes' operands. A diagonal of ``T`` below 0, which a
+kept start may have, or an off-diagonal part of ``sigma^2 T`` of 2 or more, which a channel
+that changes between slots gives, takes a part of ``U`` past the range of ``Um``. The
+saturated part would leave that column of ``X U`` short by the difference, enough to invert
+a direction that rests on a few LSBs. The next level of ``sigma`` shrinks ``sigma^2 T``, so
+step c scales the iteration further until ``U`` fits, at the cost of one more ``T`` pass a
+level, and the estimate still follows the covariance of the slot before. A ``U`` of 9
+fractional bits would not saturate there, but its coarser rounding lost layers and positive
+definiteness elsewhere in the same scenes. The scaled identity needs no test: its ``T`` and
+that of its first iteration are polynomials in ``A`` up to rounding, with every eigenvalue
+between 0 and 1, so every part of ``T`` is within 1 in size and only a diagonal below one
+LSB of ``Tm`` takes its part of ``Um`` to 2,047, which errs by less than one LSB.
+On the fading scene of ``model/fading_sweep.py`` (the same users, every entry ``h`` of the
+channel moved to ``0.99 h + sqrt(1 - 0.99^2) g`` at each slot, about 60 Hz of Doppler over a
+0.5 ms slot), 200 draws of 30 slots lose 250 of 16,000 layer-slots from slot 10 on, by the
+measure above, and no update keeps its stored estimate. 3,972 of the 6,000 updates take
+further levels. At a correlation of 0.95 a slot the same draws lose 21 layer-slots. Where the
+levels climb over several slots, a direction that rests on a few LSBs of ``Xm`` can come out
+inverted until the start is dropped, so strong users lose layers there as well as weak ones
+(draw 4, slots 13 to 19).
 
 With 72 samples of 16 beams the noise eigenvalues of ``A`` move by a factor of 2 or more
 between slots, so a settled estimate often starts a slot with an eigenvalue of ``T`` above
@@ -173,8 +196,8 @@ between slots, so a settled estimate often starts a slot with an eigenvalue of `
 DMRS symbol a slot), 399 draws of 40 slots lose no layer: from slot 10 on, no layer gets more
 than 10% of its 576 signs wrong in a slot where the floating-point MMSE combiner gets 1% or
 fewer wrong. No warm start is dropped there, and after the update every eigenvalue of
-``A X'`` lies between 0.41 and 1.56, except in the one update that kept its stored estimate on
-a saturated part of ``U`` (2.04). On the weights of the 36 constant covariances of
+``A X'`` lies between 0.41 and 1.56. One update of the 11,970 from slot 10 on scales further
+on a saturated part of ``U`` (draw 323, slot 11). On the weights of the 36 constant covariances of
 ``model/n7_row_rounding.py`` (10 slots each) the estimate errs by 0.0027 on average and
 0.0041 at most against the exact inverse of ``Am``. Their estimates stay positive definite in every slot from 10 to 30
 (``test_constant_covariance_estimate_stays_positive_definite``). Their eigenvalues span 26
@@ -251,8 +274,9 @@ sum errs by half an LSB at most, and every rounding is still to nearest. Over 20
 ``J + I`` it holds the strong direction within 0.007 and the weak ones within 0.007, where
 the engine's rule errs by up to 0.094 on the strong direction. On the weights of 36 random
 covariances (three strong directions and noise, 10 slots each), against the exact inverse of
-their ``Am``, it errs by up to 0.021 (0.0041 on average), where the engine's rule errs by
-0.0041 at most (0.0027 on average). The engine keeps rounding each part on its own. The row
+their ``Am``, it errs by up to 0.657 (0.022 on average), where the engine's rule errs by
+0.0041 at most (0.0027 on average). On 11 of those covariances its ``U`` saturates within 30
+slots, and the further scaling of step c then ends in a restart every 10 slots. The engine keeps rounding each part on its own. The row
 rule is not in the RTL, and whether it should be is open.
 
 Weights
@@ -512,7 +536,11 @@ total before pass overhead and port stalls       417,012
 
 The 15 cycles of each subband's update are the sequencer's division for ``q``, one quotient
 bit a cycle. A warm start that is dropped or scaled costs another 768 cycles for the
-repeated ``T``. The 24-PRB workload (2 subbands, otherwise the same) needs 55,296 + 4,896 +
+repeated ``T``, and so does each further level of step c. On the fading scene of
+``model/fading_sweep.py`` two thirds of the updates take further levels, up to 14 in one
+update (10,752 cycles). A full slot in which every subband took 14 would need 129,024 cycles
+more than the count below, which still fits the 614,400-cycle slot. The measured slots below
+take no further level. The 24-PRB workload (2 subbands, otherwise the same) needs 55,296 + 4,896 +
 8,286 + 1,024 = 69,502 cycles before overhead, against its bound of 102,400. The testbench
 measures ``slot24_cycles`` from the strobe of the measured slot to its last output beat,
 after a first slot that fills the covariance, with the input offered in every cycle and the
@@ -601,7 +629,7 @@ fixed from then on in the floorplan script (``flow/outline.tcl``):
 
 The outline of the RTL freeze had rounded the side up in 5.4 um steps to 253.8 um, which
 started at 46.6% with the netlist of that time. The RTL with the trace-bound test of step b
-has 19,760.7 um2 of standard cells, so the same outline starts at 57.26% (run 48), where the
+has 19,699.2 um2 of standard cells, so the same outline starts at 57.17% (run 51), where the
 requirements ask for 48% (README, Open). The sign-off configuration
 holds the core
 and die areas (64,140.6 and 66,347.5 um2) as goals, so that a change of outline fails it.
@@ -824,3 +852,27 @@ against 110,649 on the same outline. The apply latency (27 cycles), the 24-PRB s
 cycles) and the full slot (442,060 cycles) are unchanged.
 The layout keeps the outline and meets setup at SS by +13.2 ps and hold by +7.3 ps (shift
 mode at FF) in sign-off's slack check (run 50, README), which is not a whole sign-off pass.
+
+A fault of step c changed step c, the model, ``mmse_seq`` and two bench cases:
+
+==========================================================  ====================================
+failing case                                                change
+==========================================================  ====================================
+The four users above on a channel whose every entry moves   Step c moves an iteration whose
+to ``0.99 h + sqrt(1 - 0.99^2) g`` at each slot. A warm     ``U`` saturates to the next level
+update whose ``U`` saturated kept its stored estimate, and  of ``sigma``, a level at a time,
+``T`` of a kept estimate drifts further from ``I`` each     and restarts from the scaled
+slot, so the estimate was kept in most slots and the        identity where no level is left
+weights came from a covariance many slots old. In 200       (section The update).
+draws of 30 slots of the model 1,402 layer-slots were
+lost.
+==========================================================  ====================================
+
+The sequencer keeps the level's drop count beside the scale of ``U`` and repeats the ``T``
+pass for each further level. The expected outputs of the bench cases ``columns`` and
+``latency`` changed, and ``columns`` gained two draws of the scene above, which the former
+RTL fails. The apply latency (27 cycles), the 24-PRB slot (77,195 cycles) and the full
+slot (442,060 cycles) are unchanged. Synthesis gives 124,485 cells and 23,622 registers
+against 125,573 and 23,620. The layout keeps the outline and meets setup at SS by +15.8 ps and
+hold at FF by +10.2 ps in run 54, the release run of ``make signoff``, which failed on the
+mutants check alone (README).

@@ -15,7 +15,8 @@ when the row rule holds J + I within 5% (strong) and 1% (weak), where the engine
 5% somewhere, and passes the model tests, and 1 otherwise. With the engine's rule put in the
 place of the row rule, it exits 1, as it must. The weights of the random covariances are
 reported for both rules, not judged: with the warm-start limit of 2 the row rule erred by up
-to 0.988 against the engine's 0.080, and with the limit of 1.5 by 0.278 against 0.298."""
+to 0.988 against the engine's 0.080, with the limit of 1.5 by 0.278 against 0.298, and
+with the trace bound and the further scaling of a saturated U by 0.657 against 0.0041."""
 
 import sys
 

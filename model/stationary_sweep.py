@@ -160,7 +160,7 @@ def main():
     negative = sum(1 for s in kept if s["negative"])
     print("stationary_sweep: kept warm starts with a diagonal of Tm below 0 at the start: %d" % negative)
     saturated = sum(1 for s in kept if s["saturated"])
-    print("stationary_sweep: updates that kept the stored estimate on a saturated part of U: %d"
+    print("stationary_sweep: kept warm starts scaled further on a saturated part of U: %d"
           % saturated)
     restarted = [s for s in starts if s["restart"]]
     if restarted:
