@@ -49,8 +49,8 @@ with the project's constraints and once with each hand-off file, and every port'
 agreed within 0.0005 ps in both modes at both corners. It also fails if any port has no
 setup or hold check in shift mode (``rst_n`` has no hold check). ``make views-check`` times a
 wrapper that registers every port of the macro, once with the Liberty views and once with
-the netlist and SPEF. For setup at SS every port agreed within 1.11 ps, and for hold at FF
-within 0.81 ps (the check allows 5 ps). The same check rejects the fast view timed at SS.
+the netlist and SPEF. For setup at SS every port agreed within 0.97 ps, and for hold at FF
+within 0.90 ps (the check allows 5 ps), on the layout of run 54. The same check rejects the fast view timed at SS.
 
 Placement and pins
 ------------------
@@ -119,15 +119,15 @@ Every scan flip-flop's output is QN, so a chain inverts the data once per flip-f
 chain of odd length delivers the pattern inverted. The four reset synchronizer flip-flops are
 on no chain.
 
-``scan_en`` fans out through a buffer tree to the SE pins of 23,646 scan flip-flops and clock
+``scan_en`` fans out through a buffer tree to the SE pins of 23,648 scan flip-flops and clock
 gates. From the pin, behind the constraints' ``BUFx2`` driver, it reaches them within these
 delays (``make scan-enable-delay``):
 
 ======  =============  ===========
 corner  earliest pin   latest pin
 ======  =============  ===========
-SS      124.5 ps       1,078.0 ps
-FF      60.1 ps        555.3 ps
+SS      160.4 ps       1,403.4 ps
+FF      81.2 ps        707.1 ps
 ======  =============  ===========
 
 The shift-mode SDCs time ``scan_en`` against its 2.0 ns budget like any other port, and the

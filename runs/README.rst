@@ -58,6 +58,10 @@ run  record                              stage reached    WNS (ps)    TNS (ps)  
 48   `45-trace-bound-layout.rst`_        ECO, views       +7.6        0           +10.3      n/r         0 (b)      125,573 synth cells
 49   `49-trace-bound-signoff.rst`_       own checks       n/r         n/r         n/r        n/r         0 (k)      rebuild of 48
 50   `49-trace-bound-signoff.rst`_       sign-off record  +13.2       0           +7.3       n/r         0 (k)      layout of 49
+51   `51-fading-signoff.rst`_            ECO, views       +10.7       0           +10.1      n/r         0 (b)      124,485 synth cells
+52   `51-fading-signoff.rst`_            whole sign-off   n/r         n/r         -27.4 (l)  n/r         not run    layout of 51, stopped
+53   `51-fading-signoff.rst`_            ECO, views       +10.7       0           +10.1      n/r         0 (b)      layout of 51, new ECO
+54   `51-fading-signoff.rst`_            whole sign-off   +15.8       0           +10.2      n/r         0 (h)      layout of 53, 57.17% start
 ===  ==================================  ===============  ==========  ==========  =========  ==========  =========  ===============================
 
 n/a: the stage does not give the figure. n/r: not recorded in that run. (a) no marker; the
@@ -77,7 +81,9 @@ register skew at SS 28.3 to 20.0 ps, hold buffers 6,820 to 7,406, setup at SS +1
 436 M8 markers there. (f) the router's count is 0, and sign-off's DRC (136 windows) passes. (g) global routing's tightest gcell at 104% of what detailed routing can fill, none of the
 die above 100%. (h) sign-off's DRC on the default draw of 136 windows and on seeds 2 and 3. (k) seeds 2 and 3 in
 run 49 and the default draw in run 50; run 49's sign-off step was killed for lack of memory,
-and run 50 left out gate-level simulation, coverage and mutants (its record).
+and run 50 left out gate-level simulation, coverage and mutants (its record). (l) sign-off's
+shift-mode hold at SS, ``scan_en`` straight into one SE pin, which the ECO of run 53 mends;
+run 52 was stopped after its timing checks.
 Runs 32 and 33 are the queue fix's RTL at eight threads; run 33 is release 1.1. Run 34
 signed off the head after release 1.1, whose flow scripts read the kit through one script and
 rebuilt run 33's layout exactly. Run 35 signed off the head again on a new machine with no
@@ -139,3 +145,4 @@ which commits the views of that layout, and rebuilt it exactly.
 .. _44-warm-start-limit-signoff.rst: 44-warm-start-limit-signoff.rst
 .. _45-trace-bound-layout.rst: 45-trace-bound-layout.rst
 .. _49-trace-bound-signoff.rst: 49-trace-bound-signoff.rst
+.. _51-fading-signoff.rst: 51-fading-signoff.rst

@@ -10,29 +10,30 @@ to 8 layers, bit-true to the reference model in `model/`.
 
 ![Layout of mmse_engine: cells coloured by unit, staging SRAMs on the west edge, covariance pair north, inverse and weight pair south, lanes in the centre, normalize unit east](doc/layout.png)
 
-The picture shows the final layout of runs 48 and 49 (`make doc-picture`, halved), 257.58 um
-square, with the power grid hidden and the cells coloured by unit; the normalize unit (red)
-now fills the east side with the test of step b. Its global-route congestion map is in
-`runs/49/congestion.png`.
+The picture shows the final layout of run 54 (`make doc-picture`, halved), 257.58 um square,
+with the power grid hidden and the cells coloured by unit; the normalize unit (red) fills the
+east side with the test of step b. Its global-route congestion map is in
+`runs/51/congestion.png`.
 
 ## Status
 
-**The head is not signed off.** Its RTL, with the trace-bound test of step b (review row
-I13, below), was laid out from a fresh clone of commit 3edeaee (run 49) and checked by
-sign-off on that build at commit 0554893 (runs 49 and 50, `runs/49-trace-bound-signoff.rst`).
-The mutants check fails at 25 of 30 (bar 26): nine of its survivors are proved to change no
-output, the tenth is argued, not proved, and one of the nine is a 'tool:' row in
-`signoff/pending` (Open). Gate-level simulation was not run
-on this layout, and no release run of `make signoff` (which compares the figures with
-`runs/signoff.csv` and allows nothing open) has passed on it. Run 50 passed every other sign-off check that it ran on that build (timing in both modes at every corner, clocks, electrical, DRC, IR drop, power, routing, equivalence with the RTL and synthesis), and renewed `runs/signoff.csv`.
+**The head is not signed off.** Run 54, the release run of `make signoff` at commit 87367a4,
+passed 28 of sign-off's checks and failed one, mutants: 25 of 30 caught in the draw over all
+modules, against a bar of 26 (`runs/51-fading-signoff.rst`). It ran in a clone that started
+with an empty `build/` at commit 9602187 (run 51); the later commits redid only the stages
+whose inputs changed (synthesis with the same netlist, and the ECO stage). Gate-level
+simulation passed, every figure lay within 2% of `runs/signoff.csv`, and every project check
+of the target passed, the full slot as a listed miss. Nine of the ten mutant survivors are proved to change no output, the
+tenth is argued, not proved, and one of the nine is a 'tool:' row in `signoff/pending`
+(Open). Later commits change documents and the run record only.
 
 The last signed-off design is commit 3aab645, by run 44 (`runs/44-warm-start-limit-signoff.rst`,
 SIGNOFF PASS from a fresh clone, nothing pending); its hand-off views are those of that
-commit. It has the fault of review row I13.
+commit. It has the faults of review rows I13 and I14.
 
 Against release 1.1 (commit 0bf9241, run 33), the head changes the RTL, the model and the
-shift-mode constraints for four faults of release 1.1 and two of the scaled warm start that
-fixed the first of them (rows I8 to I13 of
+shift-mode constraints for four faults of release 1.1 and three of the scaled warm start that
+fixed the first of them (rows I8 to I14 of
 [doc/design_review.rst](doc/design_review.rst); the Specification, section Changes after the
 RTL freeze):
 - A warm start whose `T` has an eigenvalue of 2 or more diverges, and the old test looked only
@@ -61,19 +62,26 @@ RTL freeze):
   covariance is far from normal. It scaled starts in every slot, the estimate never settled,
   and in 24 of 399 draws of four users at 17, 17, 11 and 5 dB a beam a layer erred in more
   than 10% of its decisions where the MMSE combiner erred in 1% or fewer (review row I13).
-  Step b now bounds the largest eigenvalue from `tr T` and `tr T^2`, `Tm` has 16 bits, a
-  negative diagonal no longer drops a start, and a warm update whose `U` saturates keeps the
-  stored estimate (commits 020aa4a to 6271a3f). No draw of 399 loses a layer. The bench run
-  `columns` ends with two draws of that scene.
+  Step b now bounds the largest eigenvalue from `tr T` and `tr T^2`, `Tm` has 16 bits, and a
+  negative diagonal no longer drops a start (commits 020aa4a to 6271a3f). No draw of 399
+  loses a layer. The bench run `columns` ends with two draws of that scene.
+- Where a part of `U` saturated, a warm update kept the stored estimate (commit e273d9c). On
+  a channel that changes a little every slot (each entry of `H` moved to `0.99 h + 0.14 g`
+  a slot) that held in most slots, the weights came from a covariance many slots old, and
+  200 draws of 30 slots lost 1,402 layer-slots (review row I14). Step c now scales such an
+  iteration further, a level of `sigma` at a time, until `U` fits, and restarts from the
+  scaled identity where no level is left (commit 26d1420). The same draws lose 250, and no
+  update keeps its estimate. The bench run `columns` ends with two draws of that scene.
 
 The layout is made from RTL in one pass of the flow, its scripted ECO stage (`flow/eco.tcl`)
 included. No other ECO script or metal patch is needed for it or kept in the tree.
 
-Checked on the layout of run 49 (commit 0554893), by sign-off's checks in runs 49 and 50 and
-by the project's own checks in run 49:
-- RTL and bench: 12 bench runs bit-true to the model, coverage (at commit 6271a3f, the same
-  RTL), equivalence of the layout netlist with synthesis, and of the placed netlist with the
-  RTL by the layout flow's proof. Mutants fail (Open); gate-level simulation was not run.
+Checked on the layout of run 54 (commit 87367a4), by sign-off's checks and the project's own
+checks of `make signoff`:
+- RTL and bench: 12 bench runs bit-true to the model, coverage, gate-level simulation of the
+  synthesized and the final netlist (24 runs), equivalence of the layout netlist with
+  synthesis and with the RTL, and of the placed netlist with the RTL by the layout flow's
+  proof. Mutants fail (Open).
 - Layout: placement, grid, routing on M1 to M7, DRC on the default draw of windows and on
   seeds 2 and 3, LVS, static IR drop under the chip's bump array, and timing in both modes at
   SS, TT and FF.
@@ -87,10 +95,10 @@ at SS and FF. The chip team's notes are in [doc/integration.rst](doc/integration
 Estimated or not checked:
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and the
   specification's 4 mW per SRAM, and are estimates.
-- DRC ran on draws of 136 windows of the die's 676, all passing: the default one in run 50
-  and seeds 2 and 3 in run 49. Counted by `make drc-windows`, the 3 draws cover 309 windows, which
-  hold 68.8% of the 149,910 standard cells; the other 367 windows hold 46,740 cells (31.2%, at
-  most 513 in one window) and were not checked (map in `runs/49/drc_windows.txt`). More seeds
+- DRC ran on draws of 136 windows of the die's 676, all passing: the default one and seeds 2
+  and 3, in run 54. Counted by `make drc-windows`, the 3 draws cover 300 windows, which hold
+  68.5% of the 153,129 standard cells; the other 376 windows hold 48,187 cells (31.5%, at
+  most 552 in one window) and were not checked (map in `runs/51/drc_windows.txt`). More seeds
   were not run on this layout.
 - The IR drop assumes the bump array of the integration notes, which is a requirement on the
   chip. Under other feeds the layout of run 44 missed 3% (`make ir-feeds` on its build): 4.70
@@ -98,12 +106,12 @@ Estimated or not checked:
   pitch, and 14.45 and 14.14% at three times, one centred placement each. Those feeds were
   not run on the present layout.
 - The RTL equivalence check compares part of the points over random cycles rather than by
-  proof (884 of 72,160 points over 20,000 random cycles in run 50), and both equivalence checks hold `scan_en` at 0. LVS traced metal and vias
+  proof (893 of 72,223 points over 20,000 random cycles in run 54), and both equivalence checks hold `scan_en` at 0. LVS traced metal and vias
   to the cells' pins; the kit has no device extraction deck.
 
 Open:
 - Full slot: 442,060 cycles for a 144-PRB slot with 12 data symbols and 8 layers, bit-true
-  (`python3 scripts/slot_cycles.py`, run 49), against the requirements' about 420,000,
+  (`python3 scripts/slot_cycles.py`, run 54), against the requirements' about 420,000,
   read as at most 441,000, which it misses by 0.2%. Where the warm start is scaled in every
   subband, the repeated `T` adds 9,216 cycles to the Specification's count of 417,012, and the
   starts, preload reads and drains of the passes add about 16,000 (section Throughput). The
@@ -116,16 +124,23 @@ Open:
   update, aiming at the inverse, reaches only by chance. A model experiment
   (`python3 model/n7_row_rounding.py`) that rounds each diagonal after adding its row's
   rounding errors holds 0.993 to 1.007 over 20 sizes, but its weights of the 36 constant
-  covariances of that script err by up to 0.021 against the engine's 0.0041. It is not in
+  covariances of that script err by up to 0.657 against the engine's 0.0041. It is not in
   the RTL, and whether it should be is open.
 - A direction whose exact inverse rests on about the rounding of `Xm` (a row sum near 8 LSB,
   as for `R = 56 s^2 J + 14 s^2 I`) is mostly rounding, and can come out inverted. The model
   test of power steps leaves such users out of its grid.
-- A warm update in which a part of `U` saturates keeps the stored estimate, which is the
-  inverse of the covariance one slot older. In the 399 draws of the stationary scene that
-  happened once (`python3 model/stationary_sweep.py`); a channel that changes every slot
-  while `U` saturates would keep an estimate for as long as that lasts. No such case was
-  found or tested.
+- Fading channel: a warm iteration whose `U` saturates is scaled further until `U` fits, so
+  no update keeps an old estimate. On the fading scene of `python3 model/fading_sweep.py`
+  (correlation 0.99 a slot) 200 draws of 30 slots still lose 250 of 16,000 layer-slots from
+  slot 10 on, 514 of 24,000 over 40 slots, and 21 at a correlation of 0.95. Where the levels
+  climb over several slots, a direction that rests on a few LSBs of `Xm` can come out
+  inverted until the start is dropped, and strong users lose layers there too (draw 4, slots
+  13 to 19). Two thirds of the updates there take further levels, up to 14 in one update
+  (10,752 cycles). The full slot is measured without them; with 14 in every subband it would
+  take 129,024 cycles more, within the 614,400-cycle slot. Neither the loss nor that time
+  was tried on other scenes. Sign-off's coverage shows that no bench run reaches the restart
+  after the last level (the branch on `u_restart` in `rtl/mmse_seq.sv`), so that path is
+  checked against the model by no bench run. The sweeps do not count how often it is taken.
 - N6 in part: the amplitude no longer depends on the sample count where counts differ by a
   power of two (bit for bit). For other counts the 11-bit reciprocal moves `Am` by one LSB;
   on a rank-deficient covariance that moves the outputs by 0.12 dB after 6 slots and 0.42 dB
@@ -134,38 +149,35 @@ Open:
   0.68 dB of spread at 10 to 40 slots, `python3 model/n6_slot_spread.py`). In the model a
   16-bit reciprocal moves other entries and leaves 0.11 dB; a 21-bit one removes the spread
   there.
-- Starting utilization: the test of step b added 36,000 cells (125,573 at synthesis against
-  89,805, 149,916 placed against 110,649), so the outline fixed at the RTL freeze starts at
-  57.26% against the 48% asked. The flow closes on it (Targets). The products and carry-save
-  sums of `tr T^2` could share multipliers across the 16 cycles of a row, at the cost of a
-  longer test for the last row; that was not tried.
-- Static IR drop rose with the test of step b to 2.28% on VDD and 2.07% on VSS (1.25% and
-  1.34% in run 44), which leaves the chip 0.72% of the 3% per rail.
+- Starting utilization: the test of step b added 36,000 cells (124,485 at synthesis in run 51
+  against 89,805 in run 44), so the outline fixed at the RTL freeze starts at 57.17% against
+  the 48% asked. The flow closes on it (Targets). The products and carry-save sums of
+  `tr T^2` could share multipliers across the 16 cycles of a row, at the cost of a longer
+  test for the last row; that was not tried.
+- Static IR drop rose with the test of step b to 2.08% on VDD and 1.84% on VSS (1.25% and
+  1.34% in run 44), which leaves the chip 0.92% of the 3% per rail.
 - Mutants: sign-off's check catches 25 of 30 in the draw over all modules (bar 26) and 15 of
-  20 in control logic (bar 14). Nine of its ten survivors have the sites and changes of the
-  earlier draw's nine survivors, which `make -C tests/mutants proofs` proves to change no
-  output on the present RTL (tb/README.rst, section Surviving mutants). One of them reads an
-  array entry that does not exist, which the check's simulator never returns as zero; it
-  stands in `signoff/pending` as a 'tool:' row, and without it 25 of 29 are caught. The tenth,
-  a bit of the room of level 5 in the new test of step b, changes no decision unless the
-  rounding of every part of `Tm` comes within 1,024 of its worst case at once; that is argued,
-  not proved.
-- The bench's twelve runs took 84 to 116 s in all in runs 49 and 50, on a loaded machine,
-  against 29.0 s in run 44. The two stationary draws at the end of the columns run take about
-  25 s of it. The sign-off tool asks for under 40 s, since gate-level simulation and mutants
-  repeat the runs, and notes a longer bench without failing it; run 50 was stopped in
-  gate-level simulation for that reason.
+  20 in control logic (bar 14), in run 54 as in the draw at commit 6271a3f. Nine of its ten
+  survivors have the sites and changes of the earlier draw's nine survivors, which
+  `make -C tests/mutants proofs` proves to change no output on the present RTL (tb/README.rst,
+  section Surviving mutants; the proof of m108 needed a further assertion after the change of
+  step c). One of them reads an array entry that does not exist, which the check's simulator
+  never returns as zero; it stands in `signoff/pending` as a 'tool:' row, and without it 25 of
+  29 are caught. The tenth, a bit of the room of level 5 in the test of step b, changes no
+  decision unless the rounding of every part of `Tm` comes within 1,024 of its worst case at
+  once while levels 0 to 4 fail; that is argued, not proved. Sign-off's `patience` setting
+  does not lengthen the check's proofs, which kept their 20 s limit in a trial run at
+  `patience = 10` and gave the same survivors.
+- The bench's twelve runs took 136 s in all in run 54, against 29.0 s in run 44. The
+  stationary and fading draws at the end of the columns run take about 25 s of it. The
+  sign-off tool asks for under 40 s, since gate-level simulation and mutants repeat the runs,
+  and notes a longer bench without failing it.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
 
-Continuous integration (`bash .ci/run`) last passed as a whole at commit 14136e1 (10 of 10 in
-17 minutes). On the RTL of the head its steps were run one at a time in the working checkout:
-the model tests (39 of 41, 2 listed misses), `model/n7_row_rounding.py`, the regenerated cases
-(unchanged), the unit tests, the lock, the four-state reset check, sign-off's function checks
-(at commit 6271a3f, before the 'tool:' row was added, they failed on mutants; the step's
-verdict with the row was not observed), the floorplan check, the
-early sign-off and the equivalence proof on run 48's placement. The scan test ran on run 49's
-final netlist. The whole script was not run on the head; with the longer bench it will take
-longer than 17 minutes.
+Continuous integration (`bash .ci/run`) passed as a whole at commit 87367a4 in a fresh clone
+with an empty HOME: 10 of 10 steps in 49 minutes, beside the project checks of run 54. The
+model tests gave 41 of 43 with the 2 listed misses, sign-off's function checks read OPEN on
+the mutants row, and the flow step proved the placed netlist equal to the RTL.
 
 ## Release 1.1
 
@@ -176,41 +188,40 @@ record. Runs 34 to 39 signed off later heads with the same layout.
 
 ## Targets and results
 
-Every figure is from the layout of run 49 (commit 0554893): sign-off's figures from run 50 on
-its build, the project's own checks from run 49, unless another run is named. Other runs are
-in `runs/`.
+Every figure is from the layout of run 54 (commit 87367a4), by sign-off and the project's own
+checks of its `make signoff`, unless another run is named. Other runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +13.2 ps (`u_norm.trace_second` to `u_norm.spread`) | sign-off `slack` |
-| hold at SS, TT and FF | >= 0 | +9.8 ps (FF, func), +7.3 ps (FF, shift) | sign-off `slack` |
-| scan shift clock | 200 MHz | +1.787 ns setup at SS | sign-off `slack` |
+| functional clock at SS (0.63 V, 100 C) | 1,228.8 MHz, setup slack >= 0 | +15.8 ps (`u_norm.trace_second` to `u_norm.spread`) | sign-off `slack` |
+| hold at SS, TT and FF | >= 0 | +10.2 ps (FF, func and shift) | sign-off `slack` |
+| scan shift clock | 200 MHz | +1.406 ns setup at SS | sign-off `slack` |
 | uncertainty and derates | 24 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | applied, `sdc` passes | sign-off `sdc` |
-| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports); 2.0 ns every port in shift | `sdc` passes (run 49: `make sdc-check`); `scan_en` reaches its latest SE pin 1,078.0 ps after the port at SS; port skew 7.5 ps at SS (limit 40.7 ps) | sign-off `clocks`, `make scan-enable-delay` |
+| port budgets | 285 ps (input stream), 325 ps (output stream), 445 ps (strobe and south ports); 2.0 ns every port in shift | `sdc` passes; `scan_en` reaches its latest SE pin 1,403.4 ps after the port at SS; port skew 8.9 ps at SS (limit 40.7 ps) | sign-off `clocks`, `make scan-enable-delay` |
 | slew, capacitance, fanout | Liberty and SDC limits | `electrical` passes | sign-off `electrical` |
-| clock slew | 60 ps at sign-off; the project holds 54 ps | 31.2 ps at TT (sign-off); 49.6 ps worst at SS, none over 54 ps (run 49) | sign-off `clocks`, `make clock-report` |
+| clock slew | 60 ps at sign-off; the project holds 54 ps | 31.8 ps at TT (sign-off); 46.0 ps worst at SS, none over 54 ps | sign-off `clocks`, `make clock-report` |
 | outline | near-square, aspect at most 1.2 | 253.26 um core, 257.58 um die, aspect 1.0; `goals` pass | sign-off `placement`, `goals` |
-| starting utilization | 48% | **missed**: 57.26% at the floorplan on the outline fixed at the RTL freeze (Open) | floorplan log |
+| starting utilization | 48% | **missed**: 57.17% at the floorplan on the outline fixed at the RTL freeze (Open) | floorplan log |
 | routing layers | signals M1 to M7, power M8 and M9 | `routing` passes, no net above M7 | sign-off `routing` |
-| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 (run 50) and on seeds 2 and 3 (run 49), with 92,230, 92,423 and 89,103 stock markers; the 3 draws cover 309 windows with 68.8% of the standard cells | sign-off `drc`, `make drc-seeds`, `make drc-windows` |
-| LVS | clean | passes (run 50) | sign-off `lvs` |
-| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 2.28%, VSS 2.07% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
-| SLVT share | at most 35% of cells | 25.8% (38,619 of 149,910) | `make vt-share` |
+| DRC | no class of error beyond a stock block's | passes on the default draw of 136 windows of 676 and on seeds 2 and 3, with 94,835, 92,669 and 93,810 stock markers; the 3 draws cover 300 windows with 68.5% of the standard cells | sign-off `drc`, `make drc-seeds`, `make drc-windows` |
+| LVS | clean | passes | sign-off `lvs` |
+| static IR drop | at most 3% per rail, 4 mW per SRAM | VDD 2.08%, VSS 1.84% (estimate, under the bump array of doc/integration.rst) | sign-off `ir` |
+| SLVT share | at most 35% of cells | 26.4% (40,453 of 153,129) | `make vt-share` |
 | 24-PRB slot workload | at most 102,400 cycles, bit-true | 77,195 cycles | sign-off `bench` (`bench_slot24_cycles`) |
 | apply latency | at most 29 cycles | 27 cycles | sign-off `bench` (`bench_max_latency_cycles`) |
 | full 144-PRB slot | about 420,000 of 614,400 cycles, read as at most 441,000 | **missed**: 442,060 cycles (71.9%), bit-true; a listed miss (Open) | `scripts/slot_cycles.py` |
-| size | 100,000 cells planned at most; about 50,000 placed in the plan | 125,573 at synthesis, 149,916 placed | sign-off `size`, `placement` |
+| size | 100,000 cells planned at most; about 50,000 placed in the plan | 124,485 at synthesis, 153,129 standard cells in the final layout (`make vt-share`) | sign-off `size`, `placement` |
 | bench on RTL | every run passes, bit-true | 12 of 12 | sign-off `bench` |
-| coverage | 90% of lines and branches | 99.4% lines, 97.9% branches (commit 6271a3f, the same RTL) | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | **fails**: 25 of 30, 15 of 20 (commit 6271a3f, the same RTL); the survivors proved or argued, one a 'tool:' row (Open) | sign-off `mutants` |
-| gate-level simulation | every run on both netlists, 4 starts | **not run** on this layout (run 50 was stopped in it) | sign-off `gatesim` |
-| equivalence | layout netlist equal to synthesis and RTL | `equiv` passes (run 49), `rtl` passes (run 50, 884 of 72,160 points by random cycles); `make equiv` proves the placed netlist equal to the RTL | sign-off, `make equiv` |
+| coverage | 90% of lines and branches | 98.8% lines, 97.6% branches; the bench does not reach the restart after the last level of step c (Open) | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | **fails**: 25 of 30, 15 of 20; the survivors proved or argued, one a 'tool:' row (Open) | sign-off `mutants` |
+| gate-level simulation | every run on both netlists, 4 starts | 24 of 24 pass | sign-off `gatesim` |
+| equivalence | layout netlist equal to synthesis and RTL | `equiv` and `rtl` pass (`rtl` with 893 of 72,223 points by random cycles); `make equiv` proves the placed netlist equal to the RTL (CI at commit 87367a4) | sign-off, `make equiv` |
 | scan | 16 chains, full scan | 16 chains of 1,476, shift test passes | `make -C tests/scan scan` |
 | no unknown control output after reset | four-state simulation | passes | `make -C tb xprop` |
 | reset assertion reaches no port, clock-gate enable or data input unsynchronized | the project's own query of the placed netlist | passes | `make reset-paths` |
-| clock insertion delay and skew | measured by the project | registers 337.1 to 357.0 ps at SS (skew 19.9 ps), 190.3 to 210.5 ps at FF; SRAM pins -53.2 to +3.1 ps from the registers' mean at SS, against the stated 50 ps early (staging), 20 ps early (inverse, weights) and at the mean (covariance) | `make clock-report` |
-| operand-network timing | routed, per path group, sign-off's parasitics | setup at SS: SRAM read +373.1 ps, lane operand +93.8 ps, write-back +159.9 ps; hold at FF: +134.2, +17.9 and +21.9 ps | `make opnet-timing` |
-| hand-off SDC and timing views | self-contained, equal to the project's constraints | hand-off SDCs: every port slack equal within 0.0005 ps in both modes at SS and FF, and every port timed in shift. Views: every port within 1.11 ps for setup at SS and 0.81 ps for hold at FF (limit 5 ps) | `make sdc-check`, `make views-check` |
+| clock insertion delay and skew | measured by the project | registers 305.1 to 323.7 ps at SS (skew 18.5 ps), 174.2 to 194.4 ps at FF; SRAM pins -49.7 to +1.8 ps from the registers' mean at SS, against the stated 50 ps early (staging), 20 ps early (inverse, weights) and at the mean (covariance) | `make clock-report` |
+| operand-network timing | routed, per path group, sign-off's parasitics | setup at SS: SRAM read +436.9 ps, lane operand +77.0 ps, write-back +160.7 ps; hold at FF: +124.7, +19.7 and +20.7 ps | `make opnet-timing` |
+| hand-off SDC and timing views | self-contained, equal to the project's constraints | hand-off SDCs: every port slack equal within 0.0005 ps in both modes at SS and FF, and every port timed in shift. Views: every port within 0.97 ps for setup at SS and 0.90 ps for hold at FF (limit 5 ps) | `make sdc-check`, `make views-check` |
 
 ## Documents
 
