@@ -63,9 +63,10 @@ parasitics, corners, and more)::
 The slew repair after the clock tree had left the scan flop ``u_opnet.wgt_q[6]`` on the
 port's own net. Commit db95cdd makes the ECO stage insert a buffer after the ``scan_en`` port
 and repair hold with the enable's case analysis lifted, since shift mode times its paths
-against the same minimum input delay. On the routed database of run 51 that added 269 hold
-buffers, the router ended with no violation, and the worst hold with ``scan_en`` free rose from
--18.7 to +10.1 ps (``flow/eco.tcl``'s report). Run 52 also failed ``mutants``, as in run 54.
+against the same minimum input delay. In run 53 that added 269 hold buffers, the router
+ended with no violation, and the ECO's report gives +10.1 ps of hold with ``scan_en`` free.
+A trial of the same steps on run 51's database, outside the flow, read -18.7 ps with the port
+buffer in and before that repair. Run 52 also failed ``mutants``, as in run 54.
 
 Sign-off
 --------

@@ -23,9 +23,9 @@ modules, against a bar of 26 (`runs/51-fading-signoff.rst`). It ran in a clone t
 with an empty `build/` at commit 9602187 (run 51); the later commits redid only the stages
 whose inputs changed (synthesis with the same netlist, and the ECO stage). Gate-level
 simulation passed, every figure lay within 2% of `runs/signoff.csv`, and every project check
-of the target passed, the full slot as a listed miss. Nine of the ten mutant survivors are proved to change no output, the
-tenth is argued, not proved, and one of the nine is a 'tool:' row in `signoff/pending`
-(Open). Later commits change documents and the run record only.
+of the target passed, the full slot as a listed miss. Nine of the ten mutant survivors are
+proved to change no output, the tenth is argued, not proved, and one of the nine is a 'tool:'
+row in `signoff/pending` (Open). Later commits change documents and the run record only.
 
 The last signed-off design is commit 3aab645, by run 44 (`runs/44-warm-start-limit-signoff.rst`,
 SIGNOFF PASS from a fresh clone, nothing pending); its hand-off views are those of that
@@ -71,7 +71,8 @@ RTL freeze):
   200 draws of 30 slots lost 1,402 layer-slots (review row I14). Step c now scales such an
   iteration further, a level of `sigma` at a time, until `U` fits, and restarts from the
   scaled identity where no level is left (commit 26d1420). The same draws lose 250, and no
-  update keeps its estimate. The bench run `columns` ends with two draws of that scene.
+  update keeps its estimate (`python3 model/fading_sweep.py` on the models of commits 1554ad1
+  and 26d1420). The bench run `columns` ends with two draws of that scene.
 
 The layout is made from RTL in one pass of the flow, its scripted ECO stage (`flow/eco.tcl`)
 included. No other ECO script or metal patch is needed for it or kept in the tree.
@@ -131,7 +132,7 @@ Open:
   test of power steps leaves such users out of its grid.
 - Fading channel: a warm iteration whose `U` saturates is scaled further until `U` fits, so
   no update keeps an old estimate. On the fading scene of `python3 model/fading_sweep.py`
-  (correlation 0.99 a slot) 200 draws of 30 slots still lose 250 of 16,000 layer-slots from
+  (model of commit 26d1420, correlation 0.99 a slot) 200 draws of 30 slots still lose 250 of 16,000 layer-slots from
   slot 10 on, 514 of 24,000 over 40 slots, and 21 at a correlation of 0.95. Where the levels
   climb over several slots, a direction that rests on a few LSBs of `Xm` can come out
   inverted until the start is dropped, and strong users lose layers there too (draw 4, slots
@@ -168,8 +169,9 @@ Open:
   once while levels 0 to 4 fail; that is argued, not proved. Sign-off's `patience` setting
   does not lengthen the check's proofs, which kept their 20 s limit in a trial run at
   `patience = 10` and gave the same survivors.
-- The bench's twelve runs took 136 s in all in run 54, against 29.0 s in run 44. The
-  stationary and fading draws at the end of the columns run take about 25 s of it. The
+- The bench's twelve runs took 136 s in all in run 54, against 29.0 s in run 44. The columns
+  run, which ends with the stationary and fading draws, took 26.3 s alone on one thread
+  (`make -C tb run-columns` at commit 2cc93da). The
   sign-off tool asks for under 40 s, since gate-level simulation and mutants repeat the runs,
   and notes a longer bench without failing it.
 - In RTL simulation the late reset entry (edge 3) is never produced; the bench allows it.
